@@ -1,0 +1,196 @@
+.. ============================================================================
+.. interface.rst : Lapidary-TF ports, transfers and register map
+.. ============================================================================
+
+=====================================
+Lapidary-TF Sector Engine: Interface
+=====================================
+
+1 Ports
+=======
+
+Every data port is registered at the block edge. Every ready and valid output
+comes from a flop and is held low while its domain's synchronized reset is
+active. The following table lists the ports.
+
+======================  ====  =====  ======  ==========  =======================
+Port                    Dir   Width  Edge    Clock       Function
+======================  ====  =====  ======  ==========  =======================
+``clk_core``            in    1      south   -           core clock, 941 ps
+``clk_ring``            in    1      south   -           ring clock, 10 ns
+``rst_core_n``          in    1      south   async       core reset, active low
+``rst_ring_n``          in    1      south   async       ring reset, active low
+``stub_valid``          in    1      west    clk_core    stub word valid
+``stub_data``           in    64     west    clk_core    two stub words
+``stub_keep``           in    2      west    clk_core    bit h: half h is a stub
+``stub_last``           in    1      west    clk_core    last word of the event
+``stub_ready``          out   1      west    clk_core    stub word accepted
+``seed_valid``          in    1      west    clk_core    seed word valid
+``seed_data``           in    48     west    clk_core    seed word
+``seed_keep``           in    1      west    clk_core    the word is a seed
+``seed_last``           in    1      west    clk_core    last word of the event
+``seed_ready``          out   1      west    clk_core    seed word accepted
+``track_valid``         out   1      east    clk_core    track word valid
+``track_data``          out   96     east    clk_core    track or closing word
+``track_keep``          out   1      east    clk_core    the word is a track
+``track_last``          out   1      east    clk_core    closing word
+``track_ready``         in    1      east    clk_core    track word taken
+``ring_in_valid``       in    1      south   clk_ring    flit from the ring
+``ring_in_data``        in    48     south   clk_ring    flit
+``ring_in_ready``       out   1      south   clk_ring    flit taken
+``ring_out_valid``      out   1      south   clk_ring    flit to the ring
+``ring_out_data``       out   48     south   clk_ring    flit
+``ring_out_ready``      in    1      south   clk_ring    flit taken downstream
+``scan_en``             in    1      south   -           scan shift enable
+``scan_in``             in    8      south   -           scan chain inputs
+``scan_out``            out   8      south   -           scan chain outputs
+======================  ====  =====  ======  ==========  =======================
+
+The following table gives the port budgets in functional mode, counted from
+the mean clock arrival at the registers. Every port is driven by a
+``BUFx4_ASAP7_75t_L`` and loaded with 6 fF.
+
+=====================  ==================  ===================================
+Ports                  Budget outside      Reason
+=====================  ==================  ===================================
+``stub_*``             470 ps              distribution block across the die
+``seed_*``             375 ps              seeding block abuts
+``track_*``            425 ps              output delay of the top
+``ring_*``             4 ns                ring at 100 MHz
+scan ports (shift)     40% of 5 ns         scan shift at 200 MHz
+=====================  ==================  ===================================
+
+2 Transfers
+===========
+
+A word is transferred at a rising edge of the port's clock at which valid and
+ready are both high. A sender holds valid high and the word stable until it is
+taken. A receiver may hold ready low for any time. The two input ports are
+independent, and upstream must not hold one back until the other moves.
+
+``stub_keep`` and ``seed_keep`` mark words that carry payload, and
+``_last`` marks the last word of an event. An event with no stubs, no seeds or
+no tracks is a single word with keep clear and last set. A stub word with
+both keep bits clear and last clear is accepted and ignored. On the track
+port every event ends with one closing word (keep clear, last set), after all
+of its track words (keep set, last clear).
+
+Seed event k after the core reset belongs to stub event k. The seed index of
+a track is the position of its seed within the seed event, counting every
+word with ``seed_keep`` set from 0, modulo 32.
+
+3 Ordering and Outcomes
+=======================
+
+The following table gives the outcome wherever requests meet on one address
+or resource.
+
+===========================================  ================================
+Case                                         Outcome
+===========================================  ================================
+two stubs of one word in one bin             low half takes the lower slot
+a ninth stub in a bin                        dropped and counted, the first
+                                             eight kept
+stubs of one bin in successive words         slots in arrival order
+ring write and dispatch read at the table    write first, the read returns
+in one cycle                                 the new entry
+several lanes request one bank               round-robin by window, starting
+                                             after the lane granted last; a
+                                             window is never interleaved
+two lanes read one bank back to back         each lane gets its own data
+tracks within an event                       order is free
+events                                       in order, each closed by its
+                                             closing word
+equal metrics in one layer                   the earlier candidate stays
+ring write with the write FIFO full          answered busy, not performed
+ring write answered accepted, then core      performed after the core reset
+reset                                        ends
+two read-back selects before the result      the later one wins; the result
+is read                                      carries its entry number
+===========================================  ================================
+
+4 Resets at the Ports
+=====================
+
+No port completes a transfer while the logic behind it is in reset. The ready
+and valid outputs of a domain are low from the asynchronous assertion of its
+reset until its synchronizer releases, two clock edges after the reset input
+rises. From the next cycle the ports work as after power-up: a stub word or
+seed word offered in the first cycle after release is accepted as the first
+word of event 0, and a flit offered on the ring in the first cycle after
+release is taken. A reset of one domain alone leaves the other domain's ports
+working.
+
+5 Ring
+======
+
+5.1 Flit Format
+---------------
+
+=========  ======  ============================================================
+Bits       Field   Meaning
+=========  ======  ============================================================
+47:46      op      0 idle, 1 write, 2 read, 3 response
+45:43      hops    hops left before the flit is executed
+42:32      addr    register address
+31:0       data    write data, read data or write status
+=========  ======  ============================================================
+
+5.2 Node Behaviour
+------------------
+
+The node takes flits from ``ring_in`` and sends flits on ``ring_out`` in the
+order taken.
+
+=========================  ===================================================
+Flit taken                 Flit sent
+=========================  ===================================================
+idle                       none
+response                   the same flit, unchanged
+write or read, hops > 0    the same flit with hops decremented
+write or read, hops = 0    executed, then sent as a response: op 3, hops 0,
+                           the same addr, data the read value or write status
+=========================  ===================================================
+
+The following table gives the write status codes.
+
+=====  =======================================================================
+Code   Meaning
+=====  =======================================================================
+0      accepted, and will be performed
+1      busy, the write FIFO was full, not performed
+2      rejected, the address is not writable
+=====  =======================================================================
+
+5.3 Register Map
+----------------
+
+The following table gives the register map. Reads of addresses not listed
+return 0. Counters are 16 bits wide, wrap, are read in data[15:0] and count
+from the core reset.
+
+==========  ==============  ======  ===========================================
+Address     Name            Access  Content
+==========  ==============  ======  ===========================================
+0x000-03F   TABLE[n]        W       window table entry n, data[27:0]
+0x040       RB_SELECT       W       table read-back entry, data[5:0]
+0x041       RB_DATA         R       read-back entry content, data[27:0]
+0x042       RB_STATUS       R       data[31] valid, data[5:0] entry number
+0x080       EVENTS          R       events closed
+0x081       STUBS           R       stubs accepted (halves with keep set)
+0x082       DROPPED         R       stubs dropped at full bins
+0x083       SEEDS           R       seeds accepted (words with keep set)
+0x084       TRACKS          R       track words sent
+0x085       TRUNC_EVENTS    R       events whose search slot was truncated
+0x086       UNDISPATCHED    R       seeds discarded without dispatch
+0x087       FAILED          R       seeds that ended with fewer than two hits
+0x088       TRUNC_SEEDS     R       seeds whose search was stopped
+==========  ==============  ======  ===========================================
+
+Writes to TABLE and RB_SELECT pass the write FIFO and are performed in
+``clk_core`` in the order accepted. A write of RB_SELECT clears the read-back
+valid bit; the core then reads the entry and sets RB_DATA, the entry number
+and the valid bit together. RB_DATA, RB_STATUS and the counters are answered
+from ring-side copies that a request and acknowledge handshake refreshes
+continuously, so a read returns a value at most a few ring cycles old and
+never waits on ``clk_core``.

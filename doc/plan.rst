@@ -1,0 +1,622 @@
+.. ============================================================================
+.. plan.rst : Lapidary-TF specification and implementation plan
+.. ============================================================================
+
+====================================
+Lapidary-TF Sector Engine: Specification
+====================================
+
+1 Design
+========
+
+Lapidary-TF is the road-search track finder of one phi sector of the Level-1
+track trigger. It receives the inner-layer stubs and the seeds of an event,
+searches a window around each seed's prediction in the four inner layers from
+the outside in, and sends one 96-bit track word for every seed that collects
+at least two inner hits. The die carries eight engines, one per phi sector.
+
+The block is one flat level, ``lapidary_tf``, on ASAP7. It runs at
+1.0625 GHz (941 ps) at SS, 0.63 V, 100 C with 5% OCV, and is delivered as a
+hard macro with GDS, LEF, Liberty views at SS and FF, a netlist and the pin
+order.
+
+The following table lists the main figures of the block.
+
+=============================  ==============================================
+Item                           Value
+=============================  ==============================================
+Core clock ``clk_core``        941 ps (1.0625 GHz)
+Ring clock ``clk_ring``        10 ns, asynchronous to ``clk_core``
+Event period                   160 cycles, up to 320 stubs an event
+Latency                        last word of an event at most 400 cycles after
+                               its first stub word
+Search lanes (``LANES``)       6 (the parameter accepts 4 to 8)
+Memories                       eight ``fakeram7_256x32``, one
+                               ``fakeram7_64x28``
+Planned size                   about 51,000 cells and nine macros
+=============================  ==============================================
+
+2 Data Formats
+==============
+
+All fields are two's-complement fixed point where signed. Bit ranges are
+inclusive. The port-level framing (valid, ready, keep, last) is given in the
+interface description.
+
+2.1 Stub Word
+-------------
+
+Each ``stub_data`` transfer carries two 32-bit stub words, the low half
+(bits 31:0) first.
+
+=========  ======  ======  ====================================================
+Bits       Field   Type    Meaning
+=========  ======  ======  ====================================================
+31:18      phi     u14     phi across the sector, 0 to 16383
+17:6       z       s12     z in z units
+5:2        bend    s4      bend, stored and returned, not used by the search
+1:0        layer   u2      inner layer, 0 is the innermost
+=========  ======  ======  ====================================================
+
+The phi bin of a stub is phi[13:9], so the sector has 32 bins of 512 phi units.
+
+2.2 Seed Word
+-------------
+
+=========  ======  ======  ====================================================
+Bits       Field   Type    Meaning
+=========  ======  ======  ====================================================
+47:34      phi0    u14     phi at the beam line, in phi units
+33:24      curv    s10     curvature, phi units per 8 radius units
+23:14      z0      s10     z at the beam line, in z units
+13:6       tanl    s8      tan(lambda), z units per 4 radius units
+5:0        cbin    u6      curvature bin, the window table address
+=========  ======  ======  ====================================================
+
+2.3 Window Table Entry
+----------------------
+
+The window table holds 64 entries of 28 bits, one per curvature bin. Each
+inner layer L has a 7-bit field at bits [7L+6:7L].
+
+=========  ======  ======  ====================================================
+Bits       Field   Type    Meaning
+=========  ======  ======  ====================================================
+6:3        offset  s4      window centre offset, units of 32 phi
+2:0        width   u3      window half-width, units of 32 phi
+=========  ======  ======  ====================================================
+
+A window is therefore at most 449 phi units wide and never covers more than
+two phi bins.
+
+2.4 Track Word
+--------------
+
+A track word has ``track_keep`` set and ``track_last`` clear.
+
+=========  ========  ======  ==================================================
+Bits       Field     Type    Meaning
+=========  ========  ======  ==================================================
+95:82      phi0      u14     fitted phi0, saturated to 0 to 16383
+81:70      curv      s12     fitted curvature, saturated
+69:58      z0        s12     fitted z0, saturated
+57:48      tanl      s10     fitted tan(lambda), saturated
+47:40      addr3     u8      {bin, slot} of the layer 3 hit, 0 without a hit
+39:32      addr2     u8      the same for layer 2
+31:24      addr1     u8      the same for layer 1
+23:16      addr0     u8      the same for layer 0
+15:12      mask      u4      hit mask, bit L set for a hit in layer L
+11:6       quality   u6      sum of the hit metrics divided by 16, saturated
+                             to 63 (lower is better)
+5          trunc     u1      the search of this seed was truncated
+4:0        index     u5      position of the seed within its event, modulo 32
+=========  ========  ======  ==================================================
+
+2.5 Closing Word
+----------------
+
+Every event ends with exactly one closing word, with ``track_keep`` clear and
+``track_last`` set. It follows all track words of the event.
+
+=========  ========  ======  ==================================================
+Bits       Field     Type    Meaning
+=========  ========  ======  ==================================================
+95:88      event     u8      event number modulo 256, counted from 0 after the
+                             core reset
+87:80      tracks    u8      track words of this event
+79:72      dropped   u8      stubs of this event dropped at full bins,
+                             saturated to 255
+71:6       -         -       zero
+5          trunc     u1      the event's search slot ended before every seed
+                             had finished
+4:0        -         -       zero
+=========  ========  ======  ==================================================
+
+3 Arithmetic
+============
+
+Every product is truncated toward minus infinity, which is an arithmetic right
+shift (``>>>``) of the exact product. Output fields saturate. The reference
+model computes exactly the steps below, and the RTL matches it bit for bit.
+
+3.1 Constants
+-------------
+
+The following table gives the layer radii, in radius units. Each radius is a
+multiple of 8, so the prediction products below are exact small multiples.
+
+=========  ======  ============  ============
+Layer L    R[L]    k_phi[L]      k_z[L]
+=========  ======  ============  ============
+0          24      3             6
+1          40      5             10
+2          56      7             14
+3          72      9             18
+=========  ======  ============  ============
+
+Here k_phi[L] = R[L]/8 and k_z[L] = R[L]/4. The z acceptance ``ZWIN`` is 384
+z units.
+
+3.2 Fit State
+-------------
+
+A lane holds four state variables, loaded from the seed word with sign
+extension.
+
+=========  ======  ==================  ===============================
+Variable   Type    Start value         Saturation range
+=========  ======  ==================  ===============================
+P          s16     phi0 (zero-extend)  -32768 to 32767
+C          s13     curv                -4096 to 4095
+Z          s13     z0                  -4096 to 4095
+T          s11     tanl                -1024 to 1023
+=========  ======  ==================  ===============================
+
+It also holds the hit mask M (4 bits, start 0), the four stub addresses
+(start 0) and the metric sum S (12 bits, start 0).
+
+3.3 Prediction and Window
+-------------------------
+
+For layer L and the table field (offset, width) of that layer:
+
+.. code-block:: text
+
+   pp   = P + C * k_phi[L]                       (phi prediction)
+   zp   = Z + T * k_z[L]                         (z prediction)
+   lo   = pp + 32 * offset - 32 * width
+   hi   = pp + 32 * offset + 32 * width
+   empty window      if hi < 0 or lo > 16383
+   lo_c = max(lo, 0)         hi_c = min(hi, 16383)
+   bin_lo = lo_c >> 9        bin_hi = hi_c >> 9
+
+``C * k_phi[L]`` equals ``(C * R[L]) >>> 3`` and ``T * k_z[L]`` equals
+``(T * R[L]) >>> 2`` exactly, because R[L] is a multiple of 8.
+
+3.4 Candidates
+--------------
+
+The candidates of a layer are the occupied slots of bin ``bin_lo`` in slot
+order, followed by those of bin ``bin_hi`` when it differs. An empty window
+has no candidates. For a candidate stub with fields phi and z:
+
+.. code-block:: text
+
+   dphi   = phi - pp
+   dz     = z - zp
+   accept = (lo <= phi <= hi) and (|dz| <= ZWIN)
+   metric = |dphi| + (|dz| >> 1)
+
+An accepted candidate replaces the current best of the layer when there is
+none yet or when its metric is strictly smaller, so of equal metrics the
+earlier candidate stays. The accepted dphi lies within -480 to 448, dz within
+-384 to 384 and the metric below 673.
+
+3.5 Fit Update
+--------------
+
+When a layer has a best hit, with residuals dphi and dz and metric m, the lane
+sets bit L of M, records the hit's address {bin, slot}, and updates its state
+with the gains of the row of the gain table indexed by the new M:
+
+.. code-block:: text
+
+   P = sat16(P + ((KP[M] * dphi) >>> 6))
+   C = sat13(C + ((KC[M] * dphi) >>> 8))
+   Z = sat13(Z + ((KZ[M] * dz)   >>> 6))
+   T = sat11(T + ((KT[M] * dz)   >>> 8))
+   S = min(S + m, 4095)
+
+A layer without a hit changes nothing. The gain table is a constant.
+
+==  =====  ====  ====  ====  ====
+M   bits   KP    KC    KZ    KT
+==  =====  ====  ====  ====  ====
+1   0001   32    24    32    20
+2   0010   32    26    32    21
+3   0011   21    16    21    14
+4   0100   32    28    32    22
+5   0101   21    16    21    14
+6   0110   21    18    21    15
+7   0111   16    12    16    10
+8   1000   32    30    32    23
+9   1001   21    16    21    14
+10  1010   21    18    21    15
+11  1011   16    12    16    10
+12  1100   21    20    21    16
+13  1101   16    12    16    10
+14  1110   16    14    16    11
+15  1111   13    10    13    8
+==  =====  ====  ====  ====  ====
+
+Row 0 is never used. The rows follow from the hit count n and the current
+layer L (the lowest set bit of M): KP = KZ = 32, 21, 16, 13 for n = 1 to 4,
+KC = 24, 16, 12, 10 plus 2L, and KT = 20, 14, 10, 8 plus L.
+
+3.6 Track Result
+----------------
+
+After layer 0, or after the last layer that a truncated search completed, the
+result is formed from the state.
+
+.. code-block:: text
+
+   phi0 = clamp(P, 0, 16383)      curv = clamp(C, -2048, 2047)
+   z0   = clamp(Z, -2048, 2047)   tanl = clamp(T, -512, 511)
+   quality = min(S >> 4, 63)
+
+A track word is sent only when M has at least two bits set.
+
+4 Units
+=======
+
+The following table lists the units. Each is one module in one file.
+
+====================  ========================================================
+Module                Function
+====================  ========================================================
+``lapidary_tf``       top level, port registers and unit wiring
+``stub_binner``       stub input skid buffer, four layer write queues of depth
+                      8, occupancy counters for both event buffers, drop
+                      counter
+``event_control``     buffer roles, input and search slots, admission, age
+                      deadline, truncation, event counters
+``seed_queue``        seed input skid buffer and a 32-entry FIFO with event
+                      boundaries
+``seed_dispatch``     window table read, lane assignment, seed broadcast,
+                      discard of the seeds of a closed event
+``fetch_arbiter``     round-robin grant per bank, bank address and write
+                      multiplexers, read registers beside the macros
+``search_lane``       prediction, window, read requests, residuals, best-hit
+                      loop, running fits, result (``LANES`` instances)
+``track_formatter``   result collection, track and closing words, 16-entry
+                      output FIFO, track port
+``ring_node``         ring flit handling, register map, write FIFO and status
+                      snapshot toward ``clk_core``
+``hit_memory``        wrapper of ``fakeram7_256x32`` (eight instances)
+``window_table``      wrapper of ``fakeram7_64x28``
+``clock_gate``        wrapper of the integrated clock-gate cell
+``sync_cell``         two-flop synchronizer wrapper
+``reset_sync``        reset synchronizer, asynchronous assertion and
+                      synchronous release
+====================  ========================================================
+
+4.1 Stub Binner
+---------------
+
+Each accepted stub word is split into its two halves, low half first, and each
+half whose ``stub_keep`` bit is set goes into the write queue of its layer.
+Each queue is 8 deep and writes one stub a cycle into its layer's hit memory in
+the filling buffer, at address {bin, slot} where slot is the bin's occupancy
+before the write. The occupancy counter of that bin then increments. A stub
+that finds its bin at 8 is dropped and counted, and is not written. Because
+each layer has one queue, stubs of one bin are written in arrival order, and
+two stubs of one word for one bin take consecutive slots, low half first.
+``stub_ready`` is low when a queue cannot take both halves of the next word.
+
+4.2 Event Control
+-----------------
+
+Events are numbered from 0 after the core reset. Event n uses event buffer
+n mod 2 (buffer A for even events, buffer B for odd) and the eight hit memories
+are organized as four layer banks with one memory per buffer.
+
+*Input slot.* It runs from the acceptance of an event's first stub word until
+its last stub word has been accepted and its queues are empty.
+
+*Admission.* The first stub word of event n is accepted only when both hold:
+
+- at least 160 cycles have passed since the first stub word of event n-1 was
+  accepted (for n of 1 and more), and
+- event n-2 has closed (for n of 2 and more).
+
+The occupancy counters of buffer n mod 2 are cleared when the first word of
+event n is accepted. A stall at the track port therefore reaches the stub
+port, and no word is ever dropped.
+
+*Search slot.* Only one event is searched at a time. The search slot of event
+n opens when its input slot has ended and event n-1 has closed. It ends at the
+first of:
+
+1. every seed of the event has finished: the seed event's last word has been
+   taken from the seed queue and every lane is idle;
+2. the first stub word of event n+2 waits at the stub port and 160 cycles have
+   passed since the first stub word of event n+1 (event n+2 needs this
+   buffer);
+3. the age deadline: 364 cycles after the acceptance of event n's first stub
+   word.
+
+*Truncation.* When the slot ends by 2 or 3 while a seed is still open, every
+lane still searching is stopped. Its result is formed from the layers that it
+completed (a layer is completed once its fit update is done; the layer in
+progress is discarded) and is sent as a track word with ``trunc`` set when it
+has at least two hits. Seeds of the event not yet dispatched are discarded and
+counted, and the closing word carries ``trunc``. A seed that completed all
+four layers is not truncated.
+
+*Close.* The event is closed when its closing word has been written into the
+output FIFO, after every lane result of the event.
+
+*Age deadline.* With ``track_ready`` high, after the slot ends at most
+``LANES`` results, one closing word and the words already in the output FIFO
+remain to be sent. The formatter writes one word a cycle and the port sends
+one a cycle, so with at most 8 lanes and about 12 cycles of pipeline from a
+lane to the port the last word leaves by 364 + 8 + 1 + 12 + 15 = 400 cycles in
+the worst case that the 16-entry FIFO allows, and well before in practice. The
+throughput figures are given in section 6.4.
+
+4.3 Seed Queue and Dispatch
+---------------------------
+
+Seed events are paired with stub events by order: the k-th seed event after
+the core reset belongs to stub event k. The seed queue keeps up to 32 seed
+words with their ``last`` marks, and a seed event with no seeds is kept as a
+single empty entry. ``seed_ready`` is low when the queue is full.
+
+The dispatcher serves the event in its search slot. It takes the next seed,
+reads its table entry (address cbin), and hands both to the lowest-numbered
+idle lane, at most one seed a cycle. Seeds of an event that has already closed
+are discarded as they reach the head of the queue. A ring write to the table
+and a dispatch read in the same cycle are ordered write first: the read waits
+one cycle and returns the new entry.
+
+4.4 Fetch Arbiter and Banks
+---------------------------
+
+Bank L holds layer L of both buffers. Each bank grants one lane at a time,
+round-robin among the lanes that request it, starting after the lane granted
+last. A grant holds the bank for the lane's whole window in that layer, one
+read a cycle, so a window streams without bubbles, and a new window may start
+in the cycle after the previous one's last read. Writes from the stub binner
+go to the filling buffer's memory and reads to the searched buffer's memory,
+so a single-port macro never sees both in one cycle.
+
+4.5 Search Lane
+---------------
+
+A lane visits layers 3, 2, 1 and 0. For each layer it forms the window
+(section 3.3), looks up the occupancy of the window's bins in the searched
+buffer, and requests one read for each candidate. With no candidate it moves
+on without a request. The candidates stream through the residual and compare
+pipeline, the best hit is kept by a single-cycle compare-and-replace, and
+after the last candidate the fit update of section 3.5 is applied. After
+layer 0 the lane presents its result to the formatter and becomes idle once
+the formatter has taken it.
+
+4.6 Track Formatter
+-------------------
+
+The formatter takes finished lane results round-robin, drops those with fewer
+than two hits, builds the track word and writes it into a 16-entry output
+FIFO, one word a cycle. Once the event's search slot has ended and every lane
+result of the event has been taken, it writes the closing word. Track order
+within an event is free, because the seed index identifies each track.
+Events leave in order.
+
+4.7 Ring Node
+-------------
+
+The ring node connects the block to the register ring on ``clk_ring``. Its
+flit format, register map and crossing rules are in the interface
+description. Ring writes reach ``clk_core`` through a four-entry asynchronous
+FIFO with Gray pointers, and a write that finds the FIFO full is answered
+busy. Reads never wait on ``clk_core``: status counters and the table
+read-back result are answered from ring-side copies that a request and
+acknowledge handshake refreshes continuously.
+
+5 Search Pipeline
+=================
+
+5.1 Read Timing
+---------------
+
+The following table gives the read pipeline for one candidate, counted from
+its address cycle a, in which the address is at the macro pins. Edge k ends
+cycle k.
+
+=========  ==================================================================
+Edge       Step
+=========  ==================================================================
+a-1        bank grant registered (the first read of a window only)
+a          macro registers the address from the bank multiplexer
+a+1        macro read (218 ps typical), read register beside the macro
+a+2        bank-to-lane multiplexer and wire, lane data register
+a+3        residuals, acceptance and metric registered
+a+4        compare with the current best and replace (single-cycle loop)
+=========  ==================================================================
+
+The best hit is updated five edges after the grant, within the budget of six.
+When two lanes read one bank back to back, the read register at a+1 holds
+each lane's data for exactly one cycle, and each lane takes it at a+2 by its
+own valid bit.
+
+5.2 Layer Turnaround
+--------------------
+
+The following table gives the steps from the last address cycle a of one
+layer to the first request of the next layer.
+
+=========  ==================================================================
+Edge       Step
+=========  ==================================================================
+a+4        best hit of the layer final
+a+5        gain products registered
+a+6        fit state updated and saturated
+a+7        prediction and window (lo, hi, bins) registered
+a+8        occupancy of the window's bins registered, request raised
+=========  ==================================================================
+
+The turnaround is 8 cycles. With the bank free, the grant follows at a+9 and
+the first address at a+10. A layer without candidates passes from a+7 to the
+next layer's window in 2 cycles. A seed starts with its state and table entry
+loaded by the dispatcher, forms its first window one cycle later and raises
+its first request two cycles after that.
+
+5.3 Cycle Count of a Seed
+-------------------------
+
+For a seed alone with n reads in every layer, the first address comes 4
+cycles after loading, each layer takes n + 9 cycles from its first address to
+the next layer's first address, and the result is presented 7 cycles after the
+last address of layer 0. The total is 4 + 3 x (n + 9) + (n - 1) + 7, or
+4n + 37 cycles: 53 cycles for 4 reads a layer and 101 for full windows of 16.
+
+6 Throughput and Latency
+========================
+
+6.1 Workload
+------------
+
+The throughput workload has 320 stubs an event at uniform phi, with each
+stub's layer drawn uniformly (about 2.5 stubs a bin), and 12 seeds with
+ordinary windows (about 4 reads a layer). Events arrive back to back.
+
+6.2 Lane Schedule
+-----------------
+
+All lanes start on layer 3. Because a grant covers a whole window, the lanes
+dispatched in the first cycles queue once on bank 3 and then fall into a
+pipeline across the four banks, about one window apart. With six lanes and 4
+reads a layer, lane i starts its layer 3 window at about 4i, so the first six
+seeds end by about 4 x 5 + 53 = 73 cycles and the next six, taken as lanes
+free, by about 73 + 53 + 8 = 134 cycles. The search slot is about 155 cycles
+long (from about cycle 165 of the event to cycle 320, when the event after
+next needs the buffer), so the workload needs no truncation.
+
+6.3 Full Windows
+----------------
+
+A full window reads two full bins, 16 reads a layer and 64 a seed. The banks
+give at most 4 x 155 = 620 reads in a slot, and every seed reads bank 3
+first, so the k-th full-window seed cannot finish before about 16k + 3 x (16 +
+9) + 10 cycles into the slot. About four complete, and the others are
+truncated and flagged. The measured count is given in the verification
+records.
+
+6.4 Latency
+-----------
+
+With events back to back the search slot of an event ends by about cycle 320
+after its first stub, and at most ``LANES`` results plus the closing word
+remain, so the closing word leaves by about cycle 335 while ``track_ready``
+stays high. When events are sparse the age deadline ends the slot at cycle
+364 instead. The limit is 400.
+
+7 Clocks and Resets
+===================
+
+7.1 Clocks
+----------
+
+``clk_core`` clocks every unit but the ring node's ring side. ``clk_ring``
+clocks the ring side, and the two are asynchronous. Each crossing is one of
+the following.
+
+=====================  ==================  ====================================
+Crossing               Scheme              Reason
+=====================  ==================  ====================================
+ring writes to core    asynchronous FIFO,  four entries, Gray pointers
+                       Gray pointers       synchronized in two flops
+status and read-back   request and         data held stable while the request
+to ring                acknowledge         is up, taken by the ring side after
+                       handshake           the synchronized request
+``rst_ring_n`` to      reset synchronizer  resets the FIFO's read side
+core
+=====================  ==================  ====================================
+
+Each crossing path is bounded at 941 ps with ``set_max_delay
+-ignore_clock_latency``, with a false path for hold.
+
+7.2 Resets
+----------
+
+Each reset is synchronized into its own domain, asynchronous assertion and
+synchronous release, and the logic resets synchronously from the
+synchronizer's output. Every ready and valid output is forced low by its
+domain's synchronized reset.
+
+The following table gives what each reset alone does.
+
+===============================  =====================  =====================
+Part                             ``rst_core_n`` low     ``rst_ring_n`` low
+===============================  =====================  =====================
+``stub_ready``, ``seed_ready``   held low               unaffected
+``track_valid``                  held low               unaffected
+events, queues, lanes, FIFO      cleared, numbering     unaffected
+                                 restarts at 0
+write FIFO, core side            keeps its pointer,     cleared
+                                 stops draining
+write FIFO, ring side            unaffected; writes     cleared
+                                 accepted until full,
+                                 then answered busy
+status counters                  cleared                ring copies cleared,
+                                                        refreshed after
+``ring_in_ready``,               unaffected             held low
+``ring_out_valid``
+window table contents            kept                   kept
+snapshot handshake               restarts               restarts
+===============================  =====================  =====================
+
+A write answered as accepted is always performed, because the write FIFO is
+reset only by ``rst_ring_n`` and the core drains it after its own reset ends.
+
+8 Test
+======
+
+The block has full scan with mux-D scan flops, inserted in the layout. There
+are eight chains: seven on ``clk_core``, balanced to within 5% of each other,
+and one on ``clk_ring``, so no chain mixes clocks and no lockup latch is
+needed. The flops of ``sync_cell`` and ``reset_sync`` stay out of the chains.
+``scan_en`` drives the test enable of every clock gate. Every register group
+that shares an enable is clocked through a ``clock_gate``.
+
+9 Floorplan
+===========
+
+The outline is a rectangle of aspect 1.5:1, long side east-west, sized at 52%
+utilization (cells and macros over the core). It is fixed at RTL freeze from
+the measured area. The regions follow the data flow from west to east, and
+each is sized from its units' synthesized area to at most 60% local density
+after placement.
+
+=============  ===============================================================
+Region         Contents
+=============  ===============================================================
+west strip     stub and seed input registers, layer queues, occupancy
+               counters, ring node in the south-west corner
+memory field   eight hit memories in four bank columns, buffer A flush with
+               the north edge and buffer B flush with the south edge, read
+               pins facing the middle band; bank channels of 20 um with the
+               bank multiplexers and read registers; a middle band with the
+               seed queue, dispatcher, event control and the window table,
+               the arbiter at its east end
+lane field     the lanes in two rows about the mid-line
+east strip     formatter, output FIFO, track registers
+=============  ===============================================================
+
+Signal routing uses M1 to M7. A third of the M7 tracks is reserved for the
+die's stub bus as one north-south band over the east third of the block,
+blocked to the block's routing. The power grid has M1 rails, M5 and M6 straps
+(M5 also over the macros), and an M8 and M9 mesh with the supply pins on M9.
+Static IR drop is at most 3% per rail with 1.2 mW per hit memory and 0.5 mW
+for the table.
