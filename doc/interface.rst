@@ -65,7 +65,9 @@ scan ports (shift)     40% of 5 ns         scan shift at 200 MHz
 
 A word is transferred at a rising edge of the port's clock at which valid and
 ready are both high. A sender holds valid high and the word stable until it is
-taken. A receiver may hold ready low for any time. The two input ports are
+taken. A receiver may hold ready low for any time. While an output port's valid
+is low, its data, keep and last outputs hold the last word sent, or zero
+after reset. The two input ports are
 independent, and upstream must not hold one back until the other moves.
 
 ``stub_keep`` and ``seed_keep`` mark words that carry payload, and
