@@ -1,0 +1,284 @@
+// ============================================================================
+// event_control.sv : event slots, admission, truncation and status counters
+// ============================================================================
+
+module event_control
+  import lapidary_tf_pkg::*;
+#(
+  parameter int LANES = 6
+) (
+  input  logic              clk,
+  input  logic              reset,
+  input  logic              scan_en,
+
+  // input slot
+  output logic              admit,
+  output logic              fill_buffer,
+  output logic              search_buffer,
+  input  logic              first_waiting,
+  input  logic              first_accepted,
+  input  logic              input_done,
+  input  logic [7:0]        event_dropped,
+
+  // search slot
+  output logic              search_active,
+  output logic [7:0]        search_event,
+  output logic              truncate,
+  input  logic              seeds_done,
+  input  logic [LANES-1:0]  lane_busy,
+
+  // closing word
+  output logic              close_request,
+  output logic [7:0]        close_event,
+  output logic [7:0]        close_dropped,
+  output logic              close_truncated,
+  input  logic              closed,
+
+  // counter increments
+  input  logic [1:0]        stubs_accepted_count,
+  input  logic [2:0]        stub_dropped,
+  input  logic              seed_accepted,
+  input  logic              track_sent,
+  input  logic              seed_undispatched,
+  input  logic              seed_failed,
+  input  logic              seed_truncated,
+  output logic [143:0]      status_counters
+);
+
+  localparam int COUNTERS = 9;
+
+  // --------------------------------------------------------------------------
+  // Event bookkeeping
+  // --------------------------------------------------------------------------
+
+  // unclosed counts admitted events not yet closed, filled the events whose
+  // input is done and that are not yet closed; both stay within 0 to 2.
+  logic [1:0] unclosed;
+  logic [1:0] unclosed_next;
+  logic [1:0] filled;
+  logic       admit_buffer;
+
+  assign unclosed_next = unclosed + 2'(first_accepted) - 2'(closed);
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      unclosed     <= '0;
+      filled       <= '0;
+      admit_buffer <= 1'b0;
+      fill_buffer  <= 1'b0;
+    end else begin
+      unclosed <= unclosed_next;
+      filled <= filled + 2'(input_done) - 2'(closed);
+      if (first_accepted) begin
+        admit_buffer <= ~admit_buffer;
+      end
+      if (input_done) begin
+        fill_buffer <= ~fill_buffer;
+      end
+    end
+  end
+
+  logic       event_clock;
+
+  clock_gate u_event_gate (
+    .clk         (clk),
+    .enable      (reset || closed),
+    .test_enable (scan_en),
+    .gated_clk   (event_clock)
+  );
+
+  always_ff @(posedge event_clock) begin
+    if (reset) begin
+      search_event <= '0;
+    end else begin
+      search_event <= search_event + 8'd1;
+    end
+  end
+
+  assign search_buffer = search_event[0];
+  assign close_event = search_event;
+
+  // --------------------------------------------------------------------------
+  // Admission timer
+  // --------------------------------------------------------------------------
+
+  // elapsed counts the cycles since the last first word, saturating at the
+  // event period; it starts saturated so that event 0 is admitted at once.
+  logic [7:0] elapsed;
+  logic       elapsed_clock;
+  logic       period_over;
+
+  assign period_over = elapsed == 8'(EVENT_PERIOD);
+
+  clock_gate u_elapsed_gate (
+    .clk         (clk),
+    .enable      (reset || first_accepted || !period_over),
+    .test_enable (scan_en),
+    .gated_clk   (elapsed_clock)
+  );
+
+  always_ff @(posedge elapsed_clock) begin
+    if (reset) begin
+      elapsed <= 8'(EVENT_PERIOD);
+    end else if (first_accepted) begin
+      elapsed <= 8'd1;
+    end else begin
+      elapsed <= elapsed + 8'd1;
+    end
+  end
+
+  // The admission for the next cycle is registered; an accepted first word
+  // always closes it for the following cycle.
+  logic elapsed_over_next;
+
+  assign elapsed_over_next = period_over || elapsed == 8'(EVENT_PERIOD - 1);
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      admit <= 1'b1;
+    end else begin
+      admit <= !first_accepted && elapsed_over_next && unclosed_next <= 2'd1;
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Event age and dropped counts, one per buffer
+  // --------------------------------------------------------------------------
+
+  logic [1:0][8:0] age;
+  logic [1:0][7:0] dropped;
+
+  for (genvar buffer = 0; buffer < 2; buffer++) begin : g_buffer
+    logic       age_clock;
+    logic       dropped_clock;
+    logic       start;
+    logic [8:0] age_count;
+    logic [7:0] dropped_count;
+
+    assign start = first_accepted && admit_buffer == 1'(buffer);
+
+    clock_gate u_age_gate (
+      .clk         (clk),
+      .enable      (reset || start || age_count != 9'(AGE_LIMIT)),
+      .test_enable (scan_en),
+      .gated_clk   (age_clock)
+    );
+
+    always_ff @(posedge age_clock) begin
+      if (reset) begin
+        age_count <= 9'(AGE_LIMIT);
+      end else if (start) begin
+        age_count <= 9'd1;
+      end else begin
+        age_count <= age_count + 9'd1;
+      end
+    end
+
+    clock_gate u_dropped_gate (
+      .clk         (clk),
+      .enable      (input_done && fill_buffer == 1'(buffer)),
+      .test_enable (scan_en),
+      .gated_clk   (dropped_clock)
+    );
+
+    always_ff @(posedge dropped_clock) begin
+      dropped_count <= event_dropped;
+    end
+
+    assign age[buffer] = age_count;
+    assign dropped[buffer] = dropped_count;
+  end
+
+  assign close_dropped = dropped[search_buffer];
+
+  // --------------------------------------------------------------------------
+  // Search slot
+  // --------------------------------------------------------------------------
+
+  logic slot_ended;
+  logic seeds_finished;
+  logic lanes_idle;
+  logic finished;
+  logic next_event_due;
+  logic deadline;
+  logic slot_end;
+
+  assign lanes_idle = !(|lane_busy);
+  assign finished = seeds_finished && lanes_idle;
+  assign next_event_due = first_waiting && period_over && unclosed == 2'd2;
+  assign deadline = age[search_buffer] == 9'(AGE_LIMIT);
+  assign slot_end = search_active && (finished || next_event_due || deadline);
+
+  // A lane loaded in the slot's last cycle shows busy only in the next one,
+  // so close_request waits a cycle after the slot ends before it trusts
+  // lanes_idle.
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      search_active   <= 1'b0;
+      slot_ended      <= 1'b0;
+      seeds_finished  <= 1'b0;
+      truncate        <= 1'b0;
+      close_truncated <= 1'b0;
+      close_request   <= 1'b0;
+    end else begin
+      search_active <= search_active ? !slot_end : !slot_ended && filled != 2'd0;
+      slot_ended <= slot_ended ? !closed : slot_end;
+      seeds_finished <= search_active && (seeds_finished || seeds_done);
+      truncate <= slot_end && !finished;
+      if (slot_end) begin
+        close_truncated <= !finished;
+      end
+      close_request <= slot_ended && !closed && lanes_idle;
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Status counters
+  // --------------------------------------------------------------------------
+
+  // Register map order: events, stubs, dropped, seeds, tracks, truncated
+  // events, undispatched, failed, truncated seeds.
+  logic [COUNTERS-1:0][2:0]  increment;
+  logic [COUNTERS-1:0][15:0] counter;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      increment <= '0;
+    end else begin
+      increment[0] <= 3'(closed);
+      increment[1] <= 3'(stubs_accepted_count);
+      increment[2] <= stub_dropped;
+      increment[3] <= 3'(seed_accepted);
+      increment[4] <= 3'(track_sent);
+      increment[5] <= 3'(closed && close_truncated);
+      increment[6] <= 3'(seed_undispatched);
+      increment[7] <= 3'(seed_failed);
+      increment[8] <= 3'(seed_truncated);
+    end
+  end
+
+  for (genvar index = 0; index < COUNTERS; index++) begin : g_counter
+    logic        counter_clock;
+    logic [15:0] value;
+
+    clock_gate u_counter_gate (
+      .clk         (clk),
+      .enable      (reset || increment[index] != 3'd0),
+      .test_enable (scan_en),
+      .gated_clk   (counter_clock)
+    );
+
+    always_ff @(posedge counter_clock) begin
+      if (reset) begin
+        value <= '0;
+      end else begin
+        value <= value + 16'(increment[index]);
+      end
+    end
+
+    assign counter[index] = value;
+  end
+
+  assign status_counters = counter;
+
+endmodule

@@ -1,0 +1,380 @@
+// ============================================================================
+// stub_binner.sv : stub input, layer write queues and bin occupancy
+// ============================================================================
+
+module stub_binner
+  import lapidary_tf_pkg::*;
+#(
+  parameter int LANES = 6
+) (
+  input  logic                      clk,
+  input  logic                      reset,
+  input  logic                      scan_en,
+
+  // stub port
+  input  logic                      stub_valid,
+  input  logic [63:0]               stub_data,
+  input  logic [1:0]                stub_keep,
+  input  logic                      stub_last,
+  output logic                      stub_ready,
+
+  // event control
+  input  logic                      admit,
+  input  logic                      fill_buffer,
+  input  logic                      search_buffer,
+  output logic                      first_waiting,
+  output logic                      first_accepted,
+  output logic                      input_done,
+  output logic [7:0]                event_dropped,
+  output logic [1:0]                stubs_accepted_count,
+  output logic [2:0]                stub_dropped,
+
+  // hit memory writes
+  output logic [LAYERS-1:0]         write_valid,
+  output logic [LAYERS-1:0][7:0]    write_address,
+  output logic [LAYERS-1:0][31:0]   write_data,
+
+  // occupancy lookup
+  input  logic [LANES-1:0][1:0]     lookup_layer,
+  input  logic [LANES-1:0][4:0]     lookup_bin_low,
+  input  logic [LANES-1:0][4:0]     lookup_bin_high,
+  output logic [LANES-1:0][3:0]     lookup_count_low,
+  output logic [LANES-1:0][3:0]     lookup_count_high
+);
+
+  localparam int SKID_DEPTH  = 4;
+  localparam int QUEUE_DEPTH = 8;
+
+  typedef struct packed {
+    logic        last;
+    logic [1:0]  keep;
+    logic [63:0] data;
+  } stub_word_t;
+
+  typedef struct packed {
+    logic        buffer;
+    logic [31:0] stub;
+  } queue_entry_t;
+
+  // --------------------------------------------------------------------------
+  // Port registers
+  // --------------------------------------------------------------------------
+
+  logic        port_valid;
+  logic [63:0] port_data;
+  logic [1:0]  port_keep;
+  logic        port_last;
+  logic        port_open;
+  logic        ready_register;
+  logic        push;
+
+  always_ff @(posedge clk) begin
+    port_valid <= stub_valid;
+    port_data  <= stub_data;
+    port_keep  <= stub_keep;
+    port_last  <= stub_last;
+    port_open  <= stub_ready;
+  end
+
+  assign stub_ready = ready_register & ~reset;
+  assign push = port_valid & port_open;
+
+  // --------------------------------------------------------------------------
+  // Skid buffer
+  // --------------------------------------------------------------------------
+
+  stub_word_t [SKID_DEPTH-1:0] skid_entry;
+  logic [1:0]                  skid_write_pointer;
+  logic [1:0]                  skid_read_pointer;
+  logic [2:0]                  skid_count;
+  logic [2:0]                  skid_count_next;
+  logic                        pop;
+
+  for (genvar entry = 0; entry < SKID_DEPTH; entry++) begin : g_skid
+    logic       gated_clock;
+    stub_word_t word;
+
+    clock_gate u_clock_gate (
+      .clk         (clk),
+      .enable      (push && skid_write_pointer == 2'(entry)),
+      .test_enable (scan_en),
+      .gated_clk   (gated_clock)
+    );
+
+    always_ff @(posedge gated_clock) begin
+      word <= {port_last, port_keep, port_data};
+    end
+
+    assign skid_entry[entry] = word;
+  end
+
+  assign skid_count_next = skid_count + 3'(push) - 3'(pop);
+
+  // Ready is decided a cycle ahead, so it leaves room for the word already
+  // in the port register and one more.
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      skid_write_pointer <= '0;
+      skid_read_pointer  <= '0;
+      skid_count         <= '0;
+      ready_register     <= 1'b1;
+    end else begin
+      skid_write_pointer <= skid_write_pointer + 2'(push);
+      skid_read_pointer  <= skid_read_pointer + 2'(pop);
+      skid_count         <= skid_count_next;
+      ready_register     <= skid_count_next + 3'(ready_register) < 3'(SKID_DEPTH);
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Word split and admission
+  // --------------------------------------------------------------------------
+
+  stub_word_t        head;
+  logic              head_valid;
+  logic              head_filler;
+  logic              head_first;
+  logic [31:0]       low_stub;
+  logic [31:0]       high_stub;
+  logic              word_buffer;
+  logic [LAYERS-1:0] to_low;
+  logic [LAYERS-1:0] to_high;
+  logic [LAYERS-1:0] fits;
+  logic [LAYERS-1:0][3:0] queue_count;
+  logic              expect_first;
+  logic              admit_buffer;
+
+  assign head = skid_entry[skid_read_pointer];
+  assign head_valid = skid_count != 3'd0;
+  assign head_filler = head.keep == 2'b00 && !head.last;
+  assign head_first = expect_first && !head_filler;
+  assign low_stub = head.data[31:0];
+  assign high_stub = head.data[63:32];
+  assign word_buffer = head_first ? admit_buffer : ~admit_buffer;
+
+  for (genvar layer = 0; layer < LAYERS; layer++) begin : g_split
+    assign to_low[layer] = head.keep[0] && low_stub[1:0] == 2'(layer);
+    assign to_high[layer] = head.keep[1] && high_stub[1:0] == 2'(layer);
+    assign fits[layer] = queue_count[layer] + 4'(to_low[layer]) + 4'(to_high[layer]) <= 4'(QUEUE_DEPTH);
+  end
+
+  assign pop = head_valid && (admit || !head_first) && &fits;
+  assign first_waiting = head_valid && head_first;
+  assign first_accepted = pop && head_first;
+
+  // --------------------------------------------------------------------------
+  // Event tracking
+  // --------------------------------------------------------------------------
+
+  // Stubs of the next event may queue behind the last stubs of the event in
+  // fill_buffer. They wait in the queues until that event's input is done,
+  // so every write goes to fill_buffer.
+  logic              fill_last;
+  logic              next_last;
+  logic              last_popped;
+  logic [LAYERS-1:0] drain;
+
+  assign last_popped = pop && head.last;
+  assign input_done = fill_last && !(|drain);
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      expect_first <= 1'b1;
+      admit_buffer <= 1'b0;
+      fill_last    <= 1'b0;
+      next_last    <= 1'b0;
+    end else begin
+      if (pop && !head_filler) begin
+        expect_first <= head.last;
+      end
+      if (first_accepted) begin
+        admit_buffer <= ~admit_buffer;
+      end
+      if (input_done) begin
+        fill_last <= next_last || last_popped;
+        next_last <= 1'b0;
+      end else if (last_popped && word_buffer == fill_buffer) begin
+        fill_last <= 1'b1;
+      end else if (last_popped) begin
+        next_last <= 1'b1;
+      end
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Layer queues
+  // --------------------------------------------------------------------------
+
+  queue_entry_t [LAYERS-1:0] queue_head;
+
+  for (genvar layer = 0; layer < LAYERS; layer++) begin : g_queue
+    queue_entry_t [QUEUE_DEPTH-1:0] slot_entry;
+    logic [2:0]                     write_pointer;
+    logic [2:0]                     read_pointer;
+    logic [2:0]                     high_pointer;
+    logic                           push_low;
+    logic                           push_high;
+
+    assign push_low = pop && to_low[layer];
+    assign push_high = pop && to_high[layer];
+    assign high_pointer = write_pointer + 3'(push_low);
+
+    for (genvar entry = 0; entry < QUEUE_DEPTH; entry++) begin : g_entry
+      logic         gated_clock;
+      logic         write_low;
+      logic         write_high;
+      queue_entry_t stored;
+
+      assign write_low = push_low && write_pointer == 3'(entry);
+      assign write_high = push_high && high_pointer == 3'(entry);
+
+      clock_gate u_clock_gate (
+        .clk         (clk),
+        .enable      (write_low || write_high),
+        .test_enable (scan_en),
+        .gated_clk   (gated_clock)
+      );
+
+      always_ff @(posedge gated_clock) begin
+        stored <= {word_buffer, write_low ? low_stub : high_stub};
+      end
+
+      assign slot_entry[entry] = stored;
+    end
+
+    assign queue_head[layer] = slot_entry[read_pointer];
+    assign drain[layer] = queue_count[layer] != 4'd0 && queue_head[layer].buffer == fill_buffer;
+
+    always_ff @(posedge clk) begin
+      if (reset) begin
+        write_pointer <= '0;
+        read_pointer <= '0;
+        queue_count[layer] <= '0;
+      end else begin
+        write_pointer <= write_pointer + 3'(push_low) + 3'(push_high);
+        read_pointer <= read_pointer + 3'(drain[layer]);
+        queue_count[layer] <= queue_count[layer] + 4'(push_low) + 4'(push_high) - 4'(drain[layer]);
+      end
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Occupancy counters
+  // --------------------------------------------------------------------------
+
+  logic [1:0][LAYERS-1:0][BINS-1:0][3:0] occupancy;
+  logic [LAYERS-1:0][4:0]                head_bin;
+  logic [LAYERS-1:0][3:0]                current_count;
+  logic [LAYERS-1:0]                     store;
+  logic [LAYERS-1:0]                     drop;
+
+  for (genvar layer = 0; layer < LAYERS; layer++) begin : g_lookup_fill
+    assign head_bin[layer] = queue_head[layer].stub[31:27];
+    assign current_count[layer] = occupancy[fill_buffer][layer][head_bin[layer]];
+    assign store[layer] = drain[layer] && !current_count[layer][3];
+    assign drop[layer] = drain[layer] && current_count[layer][3];
+  end
+
+  // A clear and a store never meet in one buffer: the buffer being cleared
+  // holds no queued stub, so the data input needs no clear term.
+  for (genvar buffer = 0; buffer < 2; buffer++) begin : g_buffer
+    logic clear;
+
+    assign clear = first_accepted && admit_buffer == 1'(buffer);
+
+    for (genvar layer = 0; layer < LAYERS; layer++) begin : g_layer
+      for (genvar bin = 0; bin < BINS; bin++) begin : g_bin
+        logic       gated_clock;
+        logic       count_here;
+        logic [3:0] count;
+
+        assign count_here = store[layer] && fill_buffer == 1'(buffer) && head_bin[layer] == 5'(bin);
+
+        clock_gate u_clock_gate (
+          .clk         (clk),
+          .enable      (clear || count_here),
+          .test_enable (scan_en),
+          .gated_clk   (gated_clock)
+        );
+
+        always_ff @(posedge gated_clock) begin
+          count <= count_here ? current_count[layer] + 4'd1 : 4'd0;
+        end
+
+        assign occupancy[buffer][layer][bin] = count;
+      end
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Memory writes
+  // --------------------------------------------------------------------------
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      write_valid <= '0;
+    end else begin
+      write_valid <= store;
+    end
+  end
+
+  for (genvar layer = 0; layer < LAYERS; layer++) begin : g_write
+    always_ff @(posedge clk) begin
+      write_address[layer] <= {head_bin[layer], current_count[layer][2:0]};
+      write_data[layer] <= queue_head[layer].stub;
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Drop and stub counts
+  // --------------------------------------------------------------------------
+
+  logic [2:0] drops;
+  logic [8:0] drop_sum;
+  logic       drop_clock;
+  logic [7:0] drop_count;
+
+  assign drops = 3'(drop[0]) + 3'(drop[1]) + 3'(drop[2]) + 3'(drop[3]);
+  assign drop_sum = 9'(drop_count) + 9'(drops);
+
+  clock_gate u_drop_gate (
+    .clk         (clk),
+    .enable      (reset || input_done || drops != 3'd0),
+    .test_enable (scan_en),
+    .gated_clk   (drop_clock)
+  );
+
+  always_ff @(posedge drop_clock) begin
+    if (reset || input_done) begin
+      drop_count <= '0;
+    end else begin
+      drop_count <= drop_sum[8] ? 8'd255 : drop_sum[7:0];
+    end
+  end
+
+  assign event_dropped = drop_count;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      stub_dropped <= '0;
+      stubs_accepted_count <= '0;
+    end else begin
+      stub_dropped <= drops;
+      stubs_accepted_count <= pop ? 2'(head.keep[0]) + 2'(head.keep[1]) : 2'd0;
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Occupancy lookup for the lanes
+  // --------------------------------------------------------------------------
+
+  logic [LAYERS-1:0][BINS-1:0][3:0] searched;
+
+  assign searched = occupancy[search_buffer];
+
+  for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
+    assign lookup_count_low[lane] = searched[lookup_layer[lane]][lookup_bin_low[lane]];
+    assign lookup_count_high[lane] = searched[lookup_layer[lane]][lookup_bin_high[lane]];
+  end
+
+endmodule
