@@ -574,11 +574,18 @@ status counters                  cleared                ring copies cleared,
 ``ring_in_ready``,               unaffected             held low
 ``ring_out_valid``
 window table contents            kept                   kept
-snapshot handshake               restarts               restarts
+snapshot handshake               capture held off,      restarts on both
+                                 resumes after release  sides
 ===============================  =====================  =====================
 
 A write answered as accepted is always performed, because the write FIFO is
 reset only by ``rst_ring_n`` and the core drains it after its own reset ends.
+
+A core reset holds off the snapshot capture but does not clear the
+acknowledge, so a copy in progress on the ring side never sees the held data
+change under it. The ring reset restarts both halves, and the core half stays
+in reset until it has seen the ring half enter and leave reset, so a short
+``rst_ring_n`` pulse cannot replay old FIFO entries to the core.
 
 8 Test
 ======
