@@ -1,0 +1,20 @@
+# =============================================================================
+# tools.mk : tool invocations of the synthesis and layout flow
+# =============================================================================
+
+FLOW_THREADS  ?= 8
+
+SYNTH_VERSION := $(shell gatesyn --version 2>/dev/null | head -1)
+PNR_VERSION   := $(shell laypnr -version 2>/dev/null | head -1)
+
+# Synthesis: tools/synth.tcl reads its inputs from the environment.
+# $(1) top, $(2) file list, $(3) LANES, $(4) SDC, $(5) output folder,
+# $(6) units kept as hierarchy, $(7) reset ports.
+synth_run = SYNTH_TOP='$(1)' SYNTH_SOURCES='$(2)' SYNTH_LANES='$(3)' SYNTH_SDC='$(4)' \
+	SYNTH_OUT='$(5)' SYNTH_UNITS='$(6)' SYNTH_RESETS='$(7)' SYNTH_THREADS='$(FLOW_THREADS)' \
+	gatesyn tools/synth.tcl > $(5)/synth.log 2>&1 || { tail -20 $(5)/synth.log; exit 1; }
+
+# Layout: one script a stage, with the stage's inputs in FLOW_* variables.
+# $(1) script, $(2) log.
+pnr_run = FLOW_THREADS='$(FLOW_THREADS)' laypnr -threads $(FLOW_THREADS) -no_splash -exit $(1) > $(2) 2>&1 \
+	|| { tail -20 $(2); exit 1; }
