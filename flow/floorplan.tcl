@@ -1,0 +1,290 @@
+# =============================================================================
+# floorplan.tcl : outline, macros, regions, pins and taps
+# =============================================================================
+
+source [file join [file dirname [info script]] setup.tcl]
+
+# -----------------------------------------------------------------------------
+# Measured area
+# -----------------------------------------------------------------------------
+set cell_area  0.0
+set macro_area 0.0
+foreach name {west memory lane east other} { set unit_area($name) 0.0 }
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set area [expr {[to_um [$master getWidth]] * [to_um [$master getHeight]]}]
+    if {[$master isBlock]} {
+        set macro_area [expr {$macro_area + $area}]
+        continue
+    }
+    set cell_area [expr {$cell_area + $area}]
+    set name [plain_name $inst]
+    set region other
+    foreach candidate {west memory lane east} {
+        if {[matches_any $name [set ${candidate}_units]]} { set region $candidate; break }
+    }
+    set unit_area($region) [expr {$unit_area($region) + $area}]
+}
+puts [format "floorplan: cells %.1f um2, macros %.1f um2" $cell_area $macro_area]
+
+# -----------------------------------------------------------------------------
+# Outline
+# -----------------------------------------------------------------------------
+set core_area   [expr {($cell_area + $macro_area) / $core_utilization}]
+set core_rows   [expr {round(sqrt($core_area / $core_aspect) / $row_height)}]
+set core_height [expr {$core_rows * $row_height}]
+set core_sites  [expr {round($core_area / $core_height / $site_width)}]
+set core_width  [expr {$core_sites * $site_width}]
+set die_width   [expr {$core_width + 2 * $core_margin_x}]
+set die_height  [expr {$core_height + 2 * $core_margin_y}]
+set core_x0     $core_margin_x
+set core_y0     $core_margin_y
+set core_x1     [expr {$core_x0 + $core_width}]
+set core_y1     [expr {$core_y0 + $core_height}]
+
+initialize_floorplan -die_area [list 0 0 $die_width $die_height] \
+    -core_area [list $core_x0 $core_y0 $core_x1 $core_y1] -site asap7sc7p5t
+source $platform_dir/openRoad/make_tracks.tcl
+puts [format "floorplan: core %.3f x %.3f um, die %.3f x %.3f um" $core_width $core_height $die_width $die_height]
+
+# -----------------------------------------------------------------------------
+# Macros
+# -----------------------------------------------------------------------------
+set memory_master fakeram7_256x32
+set table_master  fakeram7_64x28
+set memories {}
+set tables {}
+foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {$master eq $memory_master} { lappend memories $inst }
+    if {$master eq $table_master}  { lappend tables $inst }
+}
+if {[llength $memories] != 8 || [llength $tables] != 1} {
+    error "floorplan: expected 8 $memory_master and 1 $table_master, found [llength $memories] and [llength $tables]"
+}
+
+set memory_width  [to_um [[[lindex $memories 0] getMaster] getWidth]]
+set memory_height [to_um [[[lindex $memories 0] getMaster] getHeight]]
+if {$core_height < 2 * $memory_height + 2 * $macro_halo + 10 * $row_height} {
+    error "floorplan: core height $core_height leaves no middle band between the memory rows"
+}
+
+# The first M4 pin of a macro is its offset from the bottom edge in R0. A macro
+# is moved inward by less than one track pitch to put its pins on the tracks.
+set m4_grid [$block findTrackGrid [$tech findLayer M4]]
+set m4_y0   [to_um [lindex [$m4_grid getGridY] 0]]
+proc first_pin_y {master} {
+    set lowest {}
+    foreach mterm [$master getMTerms] {
+        if {[$mterm getSigType] in {POWER GROUND}} continue
+        foreach mpin [$mterm getMPins] {
+            foreach box [$mpin getGeometry] {
+                set y [expr {([$box yMin] + [$box yMax]) / 2.0}]
+                if {$lowest eq "" || $y < $lowest} { set lowest $y }
+            }
+        }
+    }
+    return [to_um $lowest]
+}
+proc on_track {y0 orient master direction} {
+    set height [to_um [$master getHeight]]
+    set pin [first_pin_y $master]
+    set pin_y [expr {$orient in {MX R180} ? $y0 + $height - $pin : $y0 + $pin}]
+    set pitch $::macro_track_pitch
+    set off [expr {fmod($pin_y - $::m4_y0, $pitch)}]
+    if {$off < 0} { set off [expr {$off + $pitch}] }
+    if {abs($off) < 1e-4 || abs($off - $pitch) < 1e-4} { return $y0 }
+    return [expr {$direction > 0 ? $y0 + $pitch - $off : $y0 - $off}]
+}
+proc site_x {x} {
+    set step $::site_width
+    return [expr {$::core_x0 + round(($x - $::core_x0) / $step) * $step}]
+}
+
+# West strip from its units' area, then the memory field at fixed width.
+set west_width [expr {max($region_min_width, $unit_area(west) / ($region_density * $core_height))}]
+set memory_x0  [site_x [expr {$core_x0 + $west_width}]]
+set column_x(0) [site_x [expr {$memory_x0 + $macro_halo}]]
+set column_x(1) [site_x [expr {$column_x(0) + $memory_width + $bank_channel}]]
+set column_x(2) [site_x [expr {$column_x(1) + $memory_width + $bank_pair_gap}]]
+set column_x(3) [site_x [expr {$column_x(2) + $memory_width + $bank_channel}]]
+set memory_x1  [site_x [expr {$column_x(3) + $memory_width + $macro_halo}]]
+
+# Buffer A is flush with the north edge, buffer B with the south edge, so
+# the read pins of both rows face the middle band.
+set placed 0
+foreach inst $memories {
+    if {![regexp {g_bank\[(\d+)\]\.u_hit_memory_([ab])\.} [plain_name $inst] -> bank buffer]} {
+        error "floorplan: [plain_name $inst] is no hit memory of a bank"
+    }
+    set side [expr {$bank % 2 == 0 ? "west" : "east"}]
+    set orient [set orient_${buffer}_$side]
+    set master [$inst getMaster]
+    if {$buffer eq "a"} {
+        set y [on_track [expr {$core_y1 - $memory_height}] $orient $master -1]
+    } else {
+        set y [on_track $core_y0 $orient $master 1]
+    }
+    place_macro -macro_name [$inst getName] -location [list $column_x($bank) $y] -orientation $orient -exact
+    $inst setPlacementStatus FIRM
+    incr placed
+}
+
+# The window table sits in the middle band over the gap between bank pairs.
+set table [lindex $tables 0]
+set table_master_db [$table getMaster]
+set table_width  [to_um [$table_master_db getWidth]]
+set table_height [to_um [$table_master_db getHeight]]
+set gap_center [expr {($column_x(1) + $memory_width + $column_x(2)) / 2.0}]
+set table_x [site_x [expr {$gap_center - $table_width / 2.0 + $table_offset_x}]]
+set table_y [on_track [expr {($core_y0 + $core_y1 - $table_height) / 2.0}] $table_orient $table_master_db 1]
+place_macro -macro_name [$table getName] -location [list $table_x $table_y] -orientation $table_orient -exact
+$table setPlacementStatus FIRM
+
+foreach inst [concat $memories $tables] {
+    odb::dbBox_create $inst [um $macro_halo] [um $macro_halo] [um $macro_halo] [um $macro_halo]
+}
+
+# -----------------------------------------------------------------------------
+# Regions
+# -----------------------------------------------------------------------------
+# The lane field takes what the east strip leaves.
+set east_width [expr {max($region_min_width, $unit_area(east) / ($region_density * $core_height))}]
+set east_x0    [site_x [expr {$core_x1 - $east_width}]]
+set region_box(west)   [list $core_x0   $core_y0 $memory_x0 $core_y1]
+set region_box(memory) [list $memory_x0 $core_y0 $memory_x1 $core_y1]
+set region_box(lane)   [list $memory_x1 $core_y0 $east_x0   $core_y1]
+set region_box(east)   [list $east_x0   $core_y0 $core_x1   $core_y1]
+if {$memory_x1 >= $east_x0} { error "floorplan: no room is left for the lane field" }
+
+# The placer closes a region that holds cells to every other cell, repair
+# and clock buffers included, so regions that tile the core stay empty
+# unless fences are asked for. Empty ones still mark the boxes for the
+# density report and the floorplan check.
+foreach name {west memory lane east} {
+    lassign $region_box($name) x0 y0 x1 y1
+    set region [odb::dbRegion_create $block $name]
+    odb::dbBox_create $region [um $x0] [um $y0] [um $x1] [um $y1]
+    if {$region_fences} {
+        set group [odb::dbGroup_create $region $name]
+        foreach inst [$block getInsts] {
+            if {![[$inst getMaster] isBlock] && [matches_any [plain_name $inst] [set ${name}_units]]} {
+                $group addInst $inst
+            }
+        }
+    }
+    puts [format "floorplan: region %-6s x %7.2f to %7.2f, %7.1f um2 of cells, %7.1f um2 in all" \
+        $name $x0 $x1 $unit_area($name) [expr {($x1 - $x0) * ($y1 - $y0)}]]
+}
+puts [format "floorplan: %.1f um2 of cells belong to no region" $unit_area(other)]
+
+# -----------------------------------------------------------------------------
+# Pins
+# -----------------------------------------------------------------------------
+# Buses are taken bit by bit from the low end.
+proc interface_ports {names} {
+    set ports {}
+    foreach name $names {
+        set bits {}
+        foreach bterm [$::block getBTerms] {
+            set port [$bterm getName]
+            if {$port eq $name} { lappend bits [list -1 $port] }
+            if {[regexp {^(.*)\[(\d+)\]$} $port -> base index] && $base eq $name} { lappend bits [list $index $port] }
+        }
+        if {![llength $bits]} { error "floorplan: no port $name" }
+        foreach bit [lsort -integer -index 0 $bits] { lappend ports [lindex $bit 1] }
+    }
+    return $ports
+}
+
+proc track_positions {layer axis} {
+    set grid [$::block findTrackGrid [$::tech findLayer $layer]]
+    set list [expr {$axis eq "x" ? [$grid getGridX] : [$grid getGridY]}]
+    return [lmap position $list { to_um $position }]
+}
+
+# Spreads the ports evenly between two positions on an edge, each on a track.
+proc spread_pins {ports edge from to} {
+    set count [llength $ports]
+    if {$edge in {west east}} {
+        set layer $::pin_layer_side
+        set tracks [track_positions $layer y]
+    } else {
+        set layer $::pin_layer_south
+        set tracks [track_positions $layer x]
+    }
+    set step [expr {$count > 1 ? ($to - $from) / double($count - 1) : 0}]
+    set index 0
+    foreach port $ports {
+        set want [expr {$from + $index * $step}]
+        set best [lindex $tracks 0]
+        foreach track $tracks { if {abs($track - $want) < abs($best - $want)} { set best $track } }
+        switch $edge {
+            west  { set location [list 0 $best] }
+            east  { set location [list $::die_width $best] }
+            south { set location [list $best 0] }
+        }
+        place_pin -pin_name $port -layer $layer -location $location -force_to_die_boundary
+        incr index
+    }
+}
+
+set edge_top    [expr {$die_height - $pin_corner_keepout}]
+set edge_bottom $pin_corner_keepout
+set edge_right  [expr {$die_width - $pin_corner_keepout}]
+
+set west_ports [interface_ports {stub_valid stub_data stub_keep stub_last stub_ready
+                                 seed_valid seed_data seed_keep seed_last seed_ready}]
+spread_pins $west_ports west $edge_top $edge_bottom
+
+set east_ports [interface_ports {track_valid track_data track_keep track_last track_ready}]
+spread_pins $east_ports east $edge_top $edge_bottom
+
+# The ring node sits in the south-west corner, so its ports take the west part
+# of the south edge. Scan pairs follow in chain order.
+set ring_ports [interface_ports {ring_in_valid ring_in_data ring_in_ready ring_out_valid ring_out_data ring_out_ready}]
+set ring_end   [expr {$south_ring_share * $die_width}]
+spread_pins $ring_ports south $pin_corner_keepout $ring_end
+
+set test_ports {clk_ring rst_ring_n}
+lappend test_ports scan_in\[$scan_ring_chain\] scan_out\[$scan_ring_chain\] rst_core_n $scan_enable_port
+for {set chain 0} {$chain < $scan_core_chains} {incr chain} {
+    lappend test_ports scan_in\[$chain\] scan_out\[$chain\]
+}
+set test_step [expr {($edge_right - $ring_end) / double([llength $test_ports] + 1)}]
+spread_pins $test_ports south [expr {$ring_end + $test_step}] [expr {$edge_right - $test_step}]
+
+# clk_core enters below the arbiter at the east end of the middle band, half
+# a step off the nearest spread pin.
+set clock_x [expr {$memory_x1 - $macro_halo - 1.0}]
+set slot [expr {floor(($clock_x - $ring_end - $test_step) / $test_step - 0.5)}]
+set clock_x [expr {$ring_end + $test_step + ($slot + 0.5) * $test_step}]
+spread_pins clk_core south $clock_x $clock_x
+
+# -----------------------------------------------------------------------------
+# Routing layers and the M7 reserve
+# -----------------------------------------------------------------------------
+set_routing_layers -signal $signal_layers -clock $clock_layers
+
+# A third of the M7 tracks, taken as one band at the east side of the block,
+# carries the die's stub bus. Block routing stays out of it.
+set reserve_tracks [track_positions $reserve_layer x]
+set reserve_count  [expr {int(ceil([llength $reserve_tracks] * $reserve_share))}]
+set reserve_first  [lindex $reserve_tracks end-[expr {$reserve_count - 1}]]
+set reserve_pitch  [expr {[lindex $reserve_tracks 1] - [lindex $reserve_tracks 0]}]
+set reserve_x0     [expr {$reserve_first - $reserve_pitch / 2.0}]
+odb::dbObstruction_create $block [$tech findLayer $reserve_layer] \
+    [um $reserve_x0] 0 [um $die_width] [um $die_height]
+puts [format "floorplan: %s reserve of %d of %d tracks, x %.3f to %.3f" \
+    $reserve_layer $reserve_count [llength $reserve_tracks] $reserve_x0 $die_width]
+
+# -----------------------------------------------------------------------------
+# Taps
+# -----------------------------------------------------------------------------
+# Rows end half a row beyond the halo above and below a macro. A rail that
+# touches the halo edge would meet the grid's M5 straps only at their ends.
+tapcell -distance $tap_distance -tapcell_master $tap_cell -endcap_master $tap_cell \
+    -halo_width_x $macro_halo -halo_width_y [expr {$macro_halo + $row_height / 2}]
+
+report_design_area
+save_stage floorplan

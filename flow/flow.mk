@@ -1,0 +1,84 @@
+# =============================================================================
+# flow.mk : synthesis, floorplan, power grid, scan and placement
+# =============================================================================
+# Each stage runs again only when the content of one of its inputs changes:
+# a stage's .inputs file holds a hash of them and is rewritten only then.
+
+include tools/tools.mk
+
+FLOW_BUILD    ?= build/flow
+FLOW_TOP      := lapidary_tf
+LANES         ?= 6
+RTL_FILES     ?= $(filter %_pkg.sv,$(sort $(wildcard rtl/*.sv))) $(filter-out %_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+FLOW_SDC      := constraints/lapidary_tf.func.sdc
+SYNTH_UNITS   ?= stub_binner event_control seed_queue seed_dispatch fetch_arbiter search_lane track_formatter ring_node
+RESET_PORTS   := rst_core_n rst_ring_n
+FLOW_COMMON   := flow/settings.tcl flow/setup.tcl $(FLOW_SDC)
+
+NETLIST       := $(FLOW_BUILD)/synth/$(FLOW_TOP).v
+ABS_BUILD      = $(abspath $(FLOW_BUILD))
+
+.PHONY: synth floorplan power scan place floorplan-check FORCE
+
+synth:           $(NETLIST)
+floorplan:       $(FLOW_BUILD)/floorplan.odb
+power:           $(FLOW_BUILD)/power.odb
+scan:            $(FLOW_BUILD)/scan.odb
+place:           $(FLOW_BUILD)/place.odb
+floorplan-check: $(FLOW_BUILD)/floorplan_check.log
+
+# -----------------------------------------------------------------------------
+# Content stamps
+# -----------------------------------------------------------------------------
+# $(1) stamp, $(2) files, $(3) words that count as well.
+define content_stamp
+	@mkdir -p $(dir $(1))
+	@{ sha256sum $(2); echo '$(3)'; } | sha256sum > $(1).new
+	@if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $(1); fi
+endef
+
+$(FLOW_BUILD)/synth.inputs: FORCE
+	$(call content_stamp,$@,$(RTL_FILES) tools/synth.tcl tools/tools.mk $(FLOW_SDC),$(LANES) $(SYNTH_UNITS) $(SYNTH_VERSION))
+$(FLOW_BUILD)/floorplan.inputs: $(NETLIST) FORCE
+	$(call content_stamp,$@,$(NETLIST) flow/floorplan.tcl $(FLOW_COMMON),$(PNR_VERSION))
+$(FLOW_BUILD)/power.inputs: $(FLOW_BUILD)/floorplan.odb FORCE
+	$(call content_stamp,$@,$(FLOW_BUILD)/floorplan.odb flow/power.tcl $(FLOW_COMMON),$(PNR_VERSION))
+$(FLOW_BUILD)/scan.inputs: $(FLOW_BUILD)/power.odb FORCE
+	$(call content_stamp,$@,$(FLOW_BUILD)/power.odb flow/scan_swap.tcl $(FLOW_COMMON),$(PNR_VERSION))
+$(FLOW_BUILD)/place.inputs: $(FLOW_BUILD)/scan.odb FORCE
+	$(call content_stamp,$@,$(FLOW_BUILD)/scan.odb flow/place.tcl flow/scan_stitch.tcl flow/reports.tcl $(FLOW_COMMON),$(PNR_VERSION))
+$(FLOW_BUILD)/check.inputs: $(FLOW_BUILD)/place.odb FORCE
+	$(call content_stamp,$@,$(FLOW_BUILD)/floorplan.odb $(FLOW_BUILD)/place.odb scripts/check_floorplan.tcl flow/settings.tcl signoff/lapidary_tf.limits.toml,)
+
+# -----------------------------------------------------------------------------
+# Synthesis
+# -----------------------------------------------------------------------------
+$(NETLIST): $(FLOW_BUILD)/synth.inputs
+	@mkdir -p $(@D)
+	@printf '%s\n' $(abspath $(RTL_FILES)) > $(@D)/sources.f
+	$(call synth_run,$(FLOW_TOP),$(abspath $(@D))/sources.f,$(LANES),$(abspath $(FLOW_SDC)),$(abspath $(@D)),$(SYNTH_UNITS),$(RESET_PORTS))
+	@cat $(@D)/cells_by_unit.txt
+
+# -----------------------------------------------------------------------------
+# Layout stages
+# -----------------------------------------------------------------------------
+# Every stage restarts from the database of the one before it.
+STAGE_ENV = FLOW_BUILD='$(ABS_BUILD)' FLOW_SDC='$(abspath $(FLOW_SDC))'
+
+$(FLOW_BUILD)/floorplan.odb: $(FLOW_BUILD)/floorplan.inputs
+	$(STAGE_ENV) FLOW_NETLIST='$(abspath $(NETLIST))' FLOW_DB= $(call pnr_run,flow/floorplan.tcl,$(FLOW_BUILD)/floorplan.log)
+
+$(FLOW_BUILD)/power.odb: $(FLOW_BUILD)/power.inputs
+	$(STAGE_ENV) FLOW_DB='$(ABS_BUILD)/floorplan.odb' $(call pnr_run,flow/power.tcl,$(FLOW_BUILD)/power.log)
+
+$(FLOW_BUILD)/scan.odb: $(FLOW_BUILD)/scan.inputs
+	$(STAGE_ENV) FLOW_DB='$(ABS_BUILD)/power.odb' $(call pnr_run,flow/scan_swap.tcl,$(FLOW_BUILD)/scan.log)
+
+$(FLOW_BUILD)/place.odb: $(FLOW_BUILD)/place.inputs
+	$(STAGE_ENV) FLOW_DB='$(ABS_BUILD)/scan.odb' $(call pnr_run,flow/place.tcl,$(FLOW_BUILD)/place.log)
+	@cat $(FLOW_BUILD)/reports/summary.txt
+
+$(FLOW_BUILD)/floorplan_check.log: $(FLOW_BUILD)/check.inputs
+	FLOW_BUILD='$(ABS_BUILD)' $(call pnr_run,scripts/check_floorplan.tcl,$@.new) || { cat $@.new; exit 1; }
+	@mv $@.new $@
+	@tail -1 $@

@@ -1,0 +1,99 @@
+# =============================================================================
+# reports.tcl : placed timing, density, flavours and utilization
+# =============================================================================
+# Sourced at the end of a stage, with parasitics estimated.
+
+set report_dir $build_dir/reports
+set summary [open $report_dir/summary.txt w]
+proc note {line} {
+    puts $line
+    puts $::summary $line
+}
+
+# -----------------------------------------------------------------------------
+# Timing at SS in the functional mode
+# -----------------------------------------------------------------------------
+set wns [sta::worst_slack -max]
+set tns [sta::total_negative_slack -max]
+note [format "timing: wns %.1f ps, tns %.1f ps" $wns $tns]
+report_checks -path_delay max -group_path_count 20 -digits 1 > $report_dir/setup_paths.txt
+report_checks -path_delay min -group_path_count 5 -digits 1 > $report_dir/hold_paths.txt
+report_failing_paths -format tsv -bits -file $report_dir/failing_ends.tsv
+
+# Worst slack by the units at both ends of each failing path.
+proc unit_of {pin} {
+    set name [string map {\\ {}} [get_full_name $pin]]
+    if {[regexp {^(g_lane\[\d+\]\.[^./]+)} $name -> unit]} { return $unit }
+    if {[regexp {^([^./]+)[./]} $name -> unit]} { return [regsub {\[\d+\]$} $unit {}] }
+    return "(top)"
+}
+set pairs {}
+foreach path [find_timing_paths -path_delay max -group_path_count 2000 -slack_max 0] {
+    set key "[unit_of [$path startpoint]] -> [unit_of [$path endpoint]]"
+    set slack [$path slack]
+    if {![dict exists $pairs $key]} { dict set pairs $key [list $slack 0] }
+    lassign [dict get $pairs $key] worst count
+    dict set pairs $key [list [expr {min($worst, $slack)}] [incr count]]
+}
+set ranked [lsort -real -index 1 [lmap {key value} $pairs { list $key [lindex $value 0] [lindex $value 1] }]]
+note "timing: failing ends by start and end unit (worst slack ps, ends)"
+foreach row $ranked {
+    note [format "  %-56s %8.1f %6d" [lindex $row 0] [expr {[lindex $row 1] * 1e12}] [lindex $row 2]]
+}
+
+# -----------------------------------------------------------------------------
+# Density by region
+# -----------------------------------------------------------------------------
+# Density is cell area over row area inside each region's box.
+foreach region [$block getRegions] {
+    set box [lindex [$region getBoundaries] 0]
+    set x0 [$box xMin]; set y0 [$box yMin]; set x1 [$box xMax]; set y1 [$box yMax]
+    set room 0.0
+    foreach row [$block getRows] {
+        set row_box [$row getBBox]
+        set dx [expr {min($x1, [$row_box xMax]) - max($x0, [$row_box xMin])}]
+        set dy [expr {min($y1, [$row_box yMax]) - max($y0, [$row_box yMin])}]
+        if {$dx > 0 && $dy > 0} { set room [expr {$room + [to_um $dx] * [to_um $dy]}] }
+    }
+    set used 0.0
+    foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        if {[$master isBlock]} continue
+        set cell_box [$inst getBBox]
+        set cx [expr {([$cell_box xMin] + [$cell_box xMax]) / 2}]
+        set cy [expr {([$cell_box yMin] + [$cell_box yMax]) / 2}]
+        if {$cx >= $x0 && $cx < $x1 && $cy >= $y0 && $cy < $y1} {
+            set used [expr {$used + [to_um [$master getWidth]] * [to_um [$master getHeight]]}]
+        }
+    }
+    note [format "density: %-6s %5.1f%% (%.1f of %.1f um2)" [$region getName] [expr {100 * $used / $room}] $used $room]
+}
+
+# -----------------------------------------------------------------------------
+# Flavours and utilization
+# -----------------------------------------------------------------------------
+set counted 0
+foreach flavour $flavours { set flavour_count($flavour) 0 }
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [$master getType] ne "CORE"} continue
+    if {[regexp {_ASAP7_75t_(\w+)$} [$master getName] -> flavour]} {
+        incr flavour_count($flavour)
+        incr counted
+    }
+}
+foreach flavour $flavours {
+    note [format "cells: %-2s %6d, %5.1f%%" $flavour $flavour_count($flavour) [expr {100.0 * $flavour_count($flavour) / $counted}]]
+}
+if {$flavour_count(SL) > $slvt_share_limit * $counted} { note "cells: SLVT share over [expr {100 * $slvt_share_limit}]%" }
+
+set core [$block getCoreArea]
+set core_area [expr {[to_um [$core dx]] * [to_um [$core dy]]}]
+set cell_area 0.0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set cell_area [expr {$cell_area + [to_um [$master getWidth]] * [to_um [$master getHeight]]}]
+}
+note [format "utilization: %.1f%% (%.1f um2 of cells, taps and macros over %.1f um2 of core)" \
+    [expr {100 * $cell_area / $core_area}] $cell_area $core_area]
+close $summary

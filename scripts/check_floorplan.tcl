@@ -1,0 +1,347 @@
+# =============================================================================
+# check_floorplan.tcl : floorplan and scan targets of the placed design
+# =============================================================================
+# Reads FLOW_BUILD/floorplan.odb and FLOW_BUILD/place.odb. Any error stops
+# the run with a non-zero exit, so a check that cannot run fails.
+
+set root [file dirname [file dirname [file normalize [info script]]]]
+source $root/flow/settings.tcl
+set build_dir $::env(FLOW_BUILD)
+set passed 0
+set failed 0
+
+proc expect {condition item detail} {
+    if {[uplevel 1 [list expr $condition]]} {
+        puts "PASS $item: $detail"
+        incr ::passed
+    } else {
+        puts "FAIL $item: $detail"
+        incr ::failed
+    }
+}
+
+proc load {file} {
+    if {![file exists $file]} { error "check_floorplan: $file is missing" }
+    if {[ord::db_has_tech]} { ord::clear }
+    read_db $file
+    set ::block [ord::get_db_block]
+    set ::tech  [ord::get_db_tech]
+    set ::dbu   [$::tech getDbUnitsPerMicron]
+}
+proc to_um {value} { return [expr {double($value) / $::dbu}] }
+proc plain_name {inst} { return [string map {\\ {}} [$inst getName]] }
+proc matches_any {name patterns} {
+    foreach pattern $patterns { if {[string match $pattern $name]} { return 1 } }
+    return 0
+}
+proc area_of {master} { return [expr {[to_um [$master getWidth]] * [to_um [$master getHeight]]}] }
+
+# -----------------------------------------------------------------------------
+# Outline at the floorplan
+# -----------------------------------------------------------------------------
+load $build_dir/floorplan.odb
+set core [$block getCoreArea]
+set core_width  [to_um [$core dx]]
+set core_height [to_um [$core dy]]
+set used 0.0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master getType] in {CORE_WELLTAP ENDCAP ENDCAP_PRE ENDCAP_POST}} continue
+    set used [expr {$used + [area_of $master]}]
+}
+set utilization [expr {$used / ($core_width * $core_height)}]
+expect {abs($utilization - $core_utilization) <= $utilization_tolerance} utilization \
+    [format "%.2f%% of the core at the floorplan, target %.0f%%" [expr {100 * $utilization}] [expr {100 * $core_utilization}]]
+expect {abs($core_width / $core_height - $core_aspect) <= 0.02 && $core_width > $core_height} aspect \
+    [format "core %.2f x %.2f um, %.3f:1 with the long side east-west" $core_width $core_height [expr {$core_width / $core_height}]]
+
+# -----------------------------------------------------------------------------
+# Placed design
+# -----------------------------------------------------------------------------
+load $build_dir/place.odb
+set core [$block getCoreArea]
+set die  [$block getDieArea]
+set core_x0 [to_um [$core xMin]]; set core_x1 [to_um [$core xMax]]
+set core_y0 [to_um [$core yMin]]; set core_y1 [to_um [$core yMax]]
+set die_width [to_um [$die xMax]]; set die_height [to_um [$die yMax]]
+
+foreach region [$block getRegions] {
+    set box [lindex [$region getBoundaries] 0]
+    set region_box([$region getName]) [list [to_um [$box xMin]] [to_um [$box yMin]] [to_um [$box xMax]] [to_um [$box yMax]]]
+}
+expect {[lsort [array names region_box]] eq [lsort {west memory lane east}]} regions \
+    "regions [lsort [array names region_box]]"
+expect {[lindex $region_box(west) 2] == [lindex $region_box(memory) 0] &&
+        [lindex $region_box(memory) 2] == [lindex $region_box(lane) 0] &&
+        [lindex $region_box(lane) 2] == [lindex $region_box(east) 0]} region_order \
+    "west, memory, lane and east strips follow each other from west to east"
+
+# -----------------------------------------------------------------------------
+# Macros
+# -----------------------------------------------------------------------------
+set macros {}
+foreach inst [$block getInsts] { if {[[$inst getMaster] isBlock]} { lappend macros $inst } }
+expect {[llength $macros] == 9} macro_count "[llength $macros] macros"
+
+set m4_tracks [lmap y [[$block findTrackGrid [$tech findLayer M4]] getGridY] { to_um $y }]
+foreach inst $macros {
+    set name [plain_name $inst]
+    set orient [$inst getOrient]
+    set box [$inst getBBox]
+    set x0 [to_um [$box xMin]]; set x1 [to_um [$box xMax]]
+    set y0 [to_um [$box yMin]]; set y1 [to_um [$box yMax]]
+    expect {[$inst getPlacementStatus] in {FIRM LOCKED COVER}} macro_fixed "$name is [$inst getPlacementStatus]"
+    expect {$orient in {R0 MY MX R180}} macro_orient "$name in $orient"
+    expect {$x0 >= $core_x0 && $x1 <= $core_x1 && $y0 >= $core_y0 && $y1 <= $core_y1} macro_inside "$name inside the core"
+
+    set halo [$inst getHalo]
+    expect {$halo ne "NULL" && abs([to_um [$halo xMin]] - $macro_halo) < 1e-3 && abs([to_um [$halo yMax]] - $macro_halo) < 1e-3} \
+        macro_halo "$name has a halo of $macro_halo um"
+
+    # Signal pins on the M4 tracks.
+    set off_track 0
+    foreach iterm [$inst getITerms] {
+        if {[$iterm getSigType] in {POWER GROUND}} continue
+        set pin_box [$iterm getBBox]
+        set y [to_um [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]]
+        set nearest [tcl::mathfunc::min {*}[lmap track $m4_tracks { expr {abs($track - $y)} }]]
+        if {$nearest > 1e-3} { incr off_track }
+    }
+    expect {$off_track == 0} macro_tracks "$name has $off_track signal pins off the M4 tracks"
+
+    if {[regexp {g_bank\[(\d+)\]\.u_hit_memory_([ab])\.} $name -> bank buffer]} {
+        set side [expr {$bank % 2 == 0 ? "west" : "east"}]
+        expect {$orient eq [set orient_${buffer}_$side]} bank_orient "$name in $orient faces the [expr {$side eq "west" ? "east" : "west"}] channel and the middle band"
+        if {$buffer eq "a"} {
+            expect {$core_y1 - $y1 < $macro_track_pitch} bank_edge [format "%s %.3f um below the north core edge" $name [expr {$core_y1 - $y1}]]
+        } else {
+            expect {$y0 - $core_y0 < $macro_track_pitch} bank_edge [format "%s %.3f um above the south core edge" $name [expr {$y0 - $core_y0}]]
+        }
+        set column($bank$buffer) [list $x0 $x1]
+        expect {$x0 >= [lindex $region_box(memory) 0] && $x1 <= [lindex $region_box(memory) 2]} bank_region "$name in the memory field"
+    }
+}
+foreach {west east} {0 1 2 3} {
+    foreach buffer {a b} {
+        set channel [expr {[lindex $column($east$buffer) 0] - [lindex $column($west$buffer) 1]}]
+        expect {abs($channel - $bank_channel) < 0.2} bank_channel [format "banks %s and %s of buffer %s %.2f um apart" $west $east $buffer $channel]
+    }
+}
+
+# Rows keep the halo clear around every macro.
+set intruding 0
+foreach inst $macros {
+    set box [$inst getBBox]
+    set hx0 [expr {[$box xMin] - round($macro_halo * $dbu)}]; set hx1 [expr {[$box xMax] + round($macro_halo * $dbu)}]
+    set hy0 [expr {[$box yMin] - round($macro_halo * $dbu)}]; set hy1 [expr {[$box yMax] + round($macro_halo * $dbu)}]
+    foreach row [$block getRows] {
+        set row_box [$row getBBox]
+        if {[$row_box xMin] < $hx1 && [$row_box xMax] > $hx0 && [$row_box yMin] < $hy1 && [$row_box yMax] > $hy0} { incr intruding }
+    }
+}
+expect {$intruding == 0} keepout "$intruding row pieces inside a macro halo"
+
+# -----------------------------------------------------------------------------
+# Pins
+# -----------------------------------------------------------------------------
+proc pin_place {name} {
+    set bterm [$::block findBTerm $name]
+    if {$bterm eq "NULL"} { error "check_floorplan: no port $name" }
+    set box [[lindex [$bterm getBPins] 0] getBBox]
+    set layer [[lindex [[lindex [$bterm getBPins] 0] getBoxes] 0] getTechLayer]
+    return [list [to_um [expr {([$box xMin] + [$box xMax]) / 2}]] [to_um [expr {([$box yMin] + [$box yMax]) / 2}]] [$layer getName]]
+}
+foreach bterm [$block getBTerms] {
+    set name [$bterm getName]
+    if {[$bterm getSigType] in {POWER GROUND}} continue
+    lassign [pin_place $name] x y layer
+    switch -glob $name {
+        stub_* - seed_*  { set edge west;  set ok [expr {$x < 0.1 && $layer eq $pin_layer_side}] }
+        track_*          { set edge east;  set ok [expr {$x > $die_width - 0.1 && $layer eq $pin_layer_side}] }
+        default          { set edge south; set ok [expr {$y < 0.1 && $layer eq $pin_layer_south}] }
+    }
+    if {!$ok} { lappend misplaced "$name ($x, $y, $layer)" }
+    lappend edge_pins($edge) [list $name $x $y]
+}
+expect {![info exists misplaced]} pin_sides "ports off their edge or layer: [expr {[info exists misplaced] ? $misplaced : "none"}]"
+
+# Interface order: west and east from north to south, stubs before seeds.
+foreach edge {west east} {
+    set order [lmap pin [lsort -real -decreasing -index 2 $edge_pins($edge)] { lindex $pin 0 }]
+    set stubs [lsearch -all -glob $order stub_*]
+    set seeds [lsearch -all -glob $order seed_*]
+    if {$edge eq "west"} {
+        expect {[lindex $stubs end] < [lindex $seeds 0]} pin_order "west edge holds the stub interface north of the seed interface"
+    }
+    set data [lmap name $order { if {[regexp {_data\[(\d+)\]$} $name -> bit]} { set bit } else continue }]
+    set stub_bits [lmap name $order { if {[regexp {^(stub|track)_data\[(\d+)\]$} $name -> group bit]} { set bit } else continue }]
+    expect {$stub_bits eq [lsort -integer $stub_bits]} pin_order "$edge edge data bits in order from north to south"
+}
+lassign [pin_place clk_core] clock_x
+lassign $region_box(memory) memory_x0 - memory_x1
+expect {$clock_x > ($memory_x0 + $memory_x1) / 2 && $clock_x < [lindex $region_box(lane) 0]} clock_entry \
+    [format "clk_core enters at x %.2f um, below the east end of the middle band" $clock_x]
+set ring_x [lmap name [lsearch -all -inline -glob [lmap pin $edge_pins(south) { lindex $pin 0 }] ring_*] { lindex [pin_place $name] 0 }]
+expect {[tcl::mathfunc::max {*}$ring_x] < [lindex $region_box(memory) 0] + 0.5 * ($memory_x1 - $memory_x0)} ring_corner \
+    "ring ports lie in the south-west part of the south edge"
+
+# -----------------------------------------------------------------------------
+# Routing layers and the M7 reserve
+# -----------------------------------------------------------------------------
+set limits [open $root/signoff/lapidary_tf.limits.toml r]
+set limit_text [read $limits]
+close $limits
+regexp {top_layer\s*=\s*"(\w+)"} $limit_text -> top_layer
+regexp {top_supply_layer\s*=\s*"(\w+)"} $limit_text -> top_supply_layer
+expect {[lindex [split $signal_layers -] 1] eq $top_layer} signal_layers "signals on $signal_layers, limit $top_layer"
+expect {[lindex [split $clock_layers -] 1] eq $top_layer} clock_layers "clocks on $clock_layers, limit $top_layer"
+set supply_layers {}
+foreach net {VDD VSS} {
+    foreach bpin [[$block findBTerm $net] getBPins] {
+        foreach box [$bpin getBoxes] { lappend supply_layers [[$box getTechLayer] getName] }
+    }
+}
+expect {[lsort -unique $supply_layers] eq $top_supply_layer} supply_pins "supply pins on [lsort -unique $supply_layers], limit $top_supply_layer"
+
+set reserve_layer_db [$tech findLayer $reserve_layer]
+set bands {}
+foreach obstruction [$block getObstructions] {
+    set box [$obstruction getBBox]
+    if {[$box getTechLayer] eq $reserve_layer_db} { lappend bands $box }
+}
+expect {[llength $bands] == 1} reserve_band "[llength $bands] $reserve_layer blockage"
+if {[llength $bands] == 1} {
+    set band [lindex $bands 0]
+    set band_x0 [to_um [$band xMin]]
+    set tracks [lmap x [[$block findTrackGrid $reserve_layer_db] getGridX] { to_um $x }]
+    set inside [llength [lmap x $tracks { if {$x > $band_x0} { set x } else continue }]]
+    expect {$inside >= [llength $tracks] * $reserve_share - 1 && [to_um [$band xMax]] >= $die_width
+            && [$band yMin] <= 0 && [to_um [$band yMax]] >= $die_height} reserve_tracks \
+        [format "band from x %.2f um to the east edge holds %d of %d %s tracks" $band_x0 $inside [llength $tracks] $reserve_layer]
+    expect {$band_x0 >= $memory_x1} reserve_clear [format "band clear of the memory field, which ends at x %.2f um" $memory_x1]
+    set in_band 0
+    foreach net [$block getNets] {
+        foreach swire [$net getSWires] {
+            foreach box [$swire getWires] {
+                if {[$box isVia]} {
+                    set via [$box getTechVia]
+                    if {$via eq "NULL"} { set via [$box getBlockVia] }
+                    set layers [list [[$via getBottomLayer] getName] [[$via getTopLayer] getName]]
+                    set on_layer [expr {$reserve_layer in $layers}]
+                } else {
+                    set on_layer [expr {[$box getTechLayer] eq $reserve_layer_db}]
+                }
+                if {$on_layer && [$box xMax] > [$band xMin]} { incr in_band }
+            }
+        }
+    }
+    expect {$in_band == 0} reserve_grid "$in_band supply shapes or vias on $reserve_layer inside the band"
+}
+
+# -----------------------------------------------------------------------------
+# Density and flavours after placement
+# -----------------------------------------------------------------------------
+foreach name {west memory lane east} {
+    lassign $region_box($name) x0 y0 x1 y1
+    set room 0.0
+    foreach row [$block getRows] {
+        set row_box [$row getBBox]
+        set dx [expr {min($x1, [to_um [$row_box xMax]]) - max($x0, [to_um [$row_box xMin]])}]
+        set dy [expr {min($y1, [to_um [$row_box yMax]]) - max($y0, [to_um [$row_box yMin]])}]
+        if {$dx > 0 && $dy > 0} { set room [expr {$room + $dx * $dy}] }
+    }
+    set cells 0.0
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] isBlock]} continue
+        lassign [$inst getLocation] x y
+        set x [to_um $x]; set y [to_um $y]
+        if {$x >= $x0 && $x < $x1 && $y >= $y0 && $y < $y1} { set cells [expr {$cells + [area_of [$inst getMaster]]}] }
+    }
+    expect {$cells <= $region_density * $room} density [format "%s %.1f%%, limit %.0f%%" $name [expr {100 * $cells / $room}] [expr {100 * $region_density}]]
+}
+
+set all 0
+set fast 0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [$master getType] ne "CORE"} continue
+    incr all
+    if {[string match *_ASAP7_75t_SL [$master getName]]} { incr fast }
+}
+expect {$fast <= $slvt_share_limit * $all} slvt_share [format "%.1f%% SLVT of %d cells, limit %.0f%%" [expr {100.0 * $fast / $all}] $all [expr {100 * $slvt_share_limit}]]
+
+# -----------------------------------------------------------------------------
+# Scan
+# -----------------------------------------------------------------------------
+proc clock_of {inst} {
+    set net [[$inst findITerm CLK] getNet]
+    for {set depth 0} {$depth < 32 && $net ne "NULL"} {incr depth} {
+        foreach bterm [$net getBTerms] { return [$bterm getName] }
+        set driver ""
+        foreach iterm [$net getITerms] { if {[$iterm getIoType] eq "OUTPUT"} { set driver [$iterm getInst] } }
+        if {$driver eq ""} { return "" }
+        set input [expr {[$driver findITerm CLK] ne "NULL" ? "CLK" : "A"}]
+        set net [[$driver findITerm $input] getNet]
+    }
+    return ""
+}
+
+# The next scan flop behind a net, or "end" at the chain's output port.
+# Repair may have put buffers or inverter pairs into the chain.
+proc chain_step {net out depth} {
+    if {[lsearch -exact [lmap bterm [$net getBTerms] { $bterm getName }] $out] >= 0} { return end }
+    foreach iterm [$net getITerms] {
+        if {[[$iterm getMTerm] getName] eq "SI"} { return [$iterm getInst] }
+    }
+    if {$depth >= 8} { return "" }
+    foreach iterm [$net getITerms] {
+        set cell [$iterm getInst]
+        if {[$iterm getIoType] ne "INPUT" || ![regexp {^(BUF|INV|HB)} [[$cell getMaster] getName]]} continue
+        foreach output [$cell getITerms] {
+            if {[$output getIoType] ne "OUTPUT" || [$output getNet] eq "NULL"} continue
+            set found [chain_step [$output getNet] $out [expr {$depth + 1}]]
+            if {$found ne ""} { return $found }
+        }
+    }
+    return ""
+}
+
+set scan_flops 0
+set plain_flops {}
+foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {[string match SDFH* $master]} { incr scan_flops }
+    if {[string match DFFHQN* $master]} { lappend plain_flops [plain_name $inst] }
+}
+set stray [lmap name $plain_flops { if {[matches_any $name $scan_exclude]} continue; set name }]
+expect {![llength $stray]} scan_swap "$scan_flops scan flops; plain flops outside the synchronizers: [expr {[llength $stray] ? [lrange $stray 0 4] : "none"}]"
+
+set in_chains 0
+set core_lengths {}
+for {set chain 0} {$chain <= max($scan_core_chains - 1, $scan_ring_chain)} {incr chain} {
+    set net [[$block findBTerm scan_in\[$chain\]] getNet]
+    set length 0
+    set clocks {}
+    set ended 0
+    while {$net ne "NULL" && $length <= $scan_flops} {
+        set next [chain_step $net scan_out\[$chain\] 0]
+        if {$next eq "end"} { set ended 1; break }
+        if {$next eq ""} break
+        lappend clocks [clock_of $next]
+        incr length
+        set net [[$next findITerm QN] getNet]
+    }
+    set clocks [lsort -unique $clocks]
+    set want [expr {$chain == $scan_ring_chain ? "clk_ring" : "clk_core"}]
+    expect {$ended && $clocks eq $want} scan_chain "chain $chain: $length flops on [join $clocks {, }], [expr {$ended ? "ends" : "does not end"}] at scan_out\[$chain\]"
+    incr in_chains $length
+    if {$chain != $scan_ring_chain} { lappend core_lengths $length }
+}
+expect {$in_chains == $scan_flops} scan_complete "$in_chains of $scan_flops scan flops in the chains"
+set longest [tcl::mathfunc::max {*}$core_lengths]
+set shortest [tcl::mathfunc::min {*}$core_lengths]
+expect {$longest > 0 && ($longest - $shortest) <= $scan_balance * $longest} scan_balance \
+    "core chains from $shortest to $longest flops, limit [expr {100 * $scan_balance}]%"
+
+puts "$passed passed, $failed failed"
+if {$failed} { exit 1 }
