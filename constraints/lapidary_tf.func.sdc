@@ -123,17 +123,18 @@ set_false_path -hold -from $reset_ports
 # -----------------------------------------------------------------------------
 # Crossings between clk_ring and clk_core
 # -----------------------------------------------------------------------------
-# Ring to core carries the write FIFO's Gray write pointer into its two-flop
-# synchronizer, the FIFO words that the core reads only behind that pointer,
-# and the acknowledge of the status snapshot into its synchronizer. Bound them
-# at one core period so that a pointer bit settles within a synchronizer cycle.
+# Ring to core carries the write FIFO's Gray write pointer, the snapshot
+# request and the ring side's reset state into their two-flop synchronizers,
+# and the FIFO entries, which the core loads only behind the synchronized
+# pointer. Bound them at one core period so that a pointer bit settles within
+# a synchronizer cycle.
 set_max_delay $core_period -ignore_clock_latency -from [get_clocks clk_ring] -to [get_clocks clk_core]
 # These paths are synchronized or held stable, so hold has no meaning here.
 set_false_path -hold -from [get_clocks clk_ring] -to [get_clocks clk_core]
 
-# Core to ring carries the Gray read pointer and the snapshot request into
-# their synchronizers, and the snapshot words that stay stable while the
-# request is up. The same one-period bound keeps the pointer bits in step.
+# Core to ring carries the Gray read pointer and the snapshot acknowledge
+# into their synchronizers, and the held snapshot words, which stay stable
+# until the acknowledge is seen. The same one-period bound applies.
 set_max_delay $core_period -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks clk_ring]
 # Synchronized or held stable, so no hold relation exists between the clocks.
 set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_ring]

@@ -88,14 +88,14 @@ set_false_path -hold -from $reset_ports
 # Crossings between clk_ring and clk_core
 # -----------------------------------------------------------------------------
 # No chain mixes the clocks, so the only paths between them are the write
-# FIFO, the status snapshot handshake and the reset synchronizer, which are
-# synchronized or held stable. Keep the functional one-period bound on them.
+# FIFO, the status snapshot and the reset state, which are synchronized or
+# held stable. Keep the functional one-period bound on them.
 set_max_delay $core_period -ignore_clock_latency -from [get_clocks clk_ring] -to [get_clocks clk_core]
 # Synchronized or held stable, so no hold relation exists between the clocks.
 set_false_path -hold -from [get_clocks clk_ring] -to [get_clocks clk_core]
 
 # The same structures seen from the core side: Gray read pointer, snapshot
-# request and snapshot words, bounded at one functional core period.
+# acknowledge and held snapshot words, bounded at one functional core period.
 set_max_delay $core_period -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks clk_ring]
 # Synchronized or held stable, so no hold relation exists between the clocks.
 set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_ring]
