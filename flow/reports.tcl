@@ -13,14 +13,17 @@ proc note {line} {
 # -----------------------------------------------------------------------------
 # Timing at SS in the functional mode
 # -----------------------------------------------------------------------------
-set wns [sta::worst_slack -max]
-set tns [sta::total_negative_slack -max]
-note [format "timing: wns %.1f ps, tns %.1f ps" $wns $tns]
-report_checks -path_delay max -group_path_count 20 -digits 1 > $report_dir/setup_paths.txt
-report_checks -path_delay min -group_path_count 5 -digits 1 > $report_dir/hold_paths.txt
+set wns  [sta::worst_slack -max -corner ss]
+set tns  [sta::total_negative_slack -max -corner ss]
+set hold [sta::worst_slack -min -corner ff]
+note [format "timing: setup at ss, wns %.1f ps, tns %.1f ps" $wns $tns]
+note [format "timing: hold at ff before the clock tree, worst %.1f ps" $hold]
+report_checks -path_delay max -group_path_count 20 -sort_by_slack -digits 1 > $report_dir/setup_paths.txt
+report_checks -path_delay min -group_path_count 5 -sort_by_slack -digits 1 > $report_dir/hold_paths.txt
 report_failing_paths -format tsv -bits -file $report_dir/failing_ends.tsv
 
-# Worst slack by the units at both ends of each failing path.
+# The worst ends, grouped by the units at both ends of their paths, show
+# what limits the clock whether or not it is met.
 proc unit_of {pin} {
     set name [string map {\\ {}} [get_full_name $pin]]
     if {[regexp {^(g_lane\[\d+\]\.[^./]+)} $name -> unit]} { return $unit }
@@ -28,17 +31,17 @@ proc unit_of {pin} {
     return "(top)"
 }
 set pairs {}
-foreach path [find_timing_paths -path_delay max -group_path_count 2000 -slack_max 0] {
+foreach path [find_timing_paths -path_delay max -group_path_count $report_path_count -endpoint_path_count 1 -sort_by_slack] {
     set key "[unit_of [$path startpoint]] -> [unit_of [$path endpoint]]"
-    set slack [$path slack]
+    set slack [expr {[$path slack] * 1e12}]
     if {![dict exists $pairs $key]} { dict set pairs $key [list $slack 0] }
     lassign [dict get $pairs $key] worst count
     dict set pairs $key [list [expr {min($worst, $slack)}] [incr count]]
 }
-set ranked [lsort -real -index 1 [lmap {key value} $pairs { list $key [lindex $value 0] [lindex $value 1] }]]
-note "timing: failing ends by start and end unit (worst slack ps, ends)"
-foreach row $ranked {
-    note [format "  %-56s %8.1f %6d" [lindex $row 0] [expr {[lindex $row 1] * 1e12}] [lindex $row 2]]
+set ranked [lsort -real -index 1 [lmap {key value} $pairs { list $key {*}$value }]]
+note "timing: the $report_path_count worst ends by start and end unit (worst slack ps, ends)"
+foreach row [lrange $ranked 0 $report_unit_pairs-1] {
+    note [format "  %-56s %8.1f %6d" {*}$row]
 }
 
 # -----------------------------------------------------------------------------

@@ -101,7 +101,7 @@ set cut_pitch_v8          {0.114 0.114}
 # -----------------------------------------------------------------------------
 # Synchronizer flops stay plain and out of the chains.
 set scan_swap             {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3}
-set scan_exclude          {*sync*}
+set scan_exclude          {*.u_sync_*}
 set scan_enable_port      scan_en
 set scan_core_chains      7
 set scan_ring_chain       7
@@ -113,3 +113,5 @@ set scan_balance          0.05
 set place_density         0.60
 set place_seed            1
 set setup_margin          0
+set report_path_count     1000
+set report_unit_pairs     12

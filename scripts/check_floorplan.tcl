@@ -111,7 +111,9 @@ foreach inst $macros {
 
     if {[regexp {g_bank\[(\d+)\]\.u_hit_memory_([ab])\.} $name -> bank buffer]} {
         set side [expr {$bank % 2 == 0 ? "west" : "east"}]
-        expect {$orient eq [set orient_${buffer}_$side]} bank_orient "$name in $orient faces the [expr {$side eq "west" ? "east" : "west"}] channel and the middle band"
+        set expected [set orient_${buffer}_$side]
+        expect {$orient eq $expected} bank_orient \
+            "$name in $orient, $expected puts its pins toward the [expr {$side eq "west" ? "east" : "west"}] channel and the middle band"
         if {$buffer eq "a"} {
             expect {$core_y1 - $y1 < $macro_track_pitch} bank_edge [format "%s %.3f um below the north core edge" $name [expr {$core_y1 - $y1}]]
         } else {
