@@ -26,13 +26,14 @@ strap core M6 $m6_strap
 
 # M7 straps stop short of the reserve band, so that no via stack of the
 # grid lands in it. The lane field and east strip take their supply over M6
-# from the west.
+# from the west, which is why the M6 straps are twice the platform's width.
 set reserve [lindex [$block getObstructions] 0]
 set reserve_x0 [to_um [[$reserve getBBox] xMin]]
 set m7_room [expr {$reserve_x0 - [to_um [[$block getCoreArea] xMin]] - [dict get $m7_strap offset] \
                    - 2 * [dict get $m7_strap width] - [dict get $m7_strap spacing]}]
 set m7_count [expr {int(floor($m7_room / [dict get $m7_strap pitch])) + 1}]
 strap core M7 $m7_strap -number_of_straps $m7_count
+
 strap core M8 $m8_strap
 strap core M9 $m9_strap
 

@@ -73,6 +73,35 @@ foreach region [$block getRegions] {
 }
 
 # -----------------------------------------------------------------------------
+# Static IR drop
+# -----------------------------------------------------------------------------
+# An estimate at SS from the timer's default activity, with the specification's
+# macro power. The platform gives M8 and M9 no resistance, which stops the
+# analysis, so they take the extraction rules' values here.
+foreach {layer resistance} $upper_layer_resistance {
+    set_layer_rc -layer $layer -resistance $resistance
+}
+foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {[dict exists $macro_power $master]} {
+        set_pdnsim_inst_power -inst [$inst getName] -power [dict get $macro_power $master]
+    }
+}
+foreach net {VDD VSS} {
+    analyze_power_grid -net $net -corner ss -voltage_file $report_dir/ir_$net.csv
+    set supply [expr {$net eq "VDD" ? $supply_voltage : 0.0}]
+    set worst 0.0
+    set file [open $report_dir/ir_$net.csv r]
+    gets $file
+    while {[gets $file line] >= 0} {
+        set worst [expr {max($worst, abs([lindex [split $line ,] 5] - $supply))}]
+    }
+    close $file
+    note [format "ir: %s worst drop %.1f mV, %.2f%% of %.2f V (estimate)" $net [expr {1000 * $worst}] \
+        [expr {100 * $worst / $supply_voltage}] $supply_voltage]
+}
+
+# -----------------------------------------------------------------------------
 # Flavours and utilization
 # -----------------------------------------------------------------------------
 set counted 0

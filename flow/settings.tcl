@@ -87,7 +87,7 @@ set tap_distance          25
 # -----------------------------------------------------------------------------
 set rail_width            0.018
 set m5_strap              {width 0.12  spacing 0.072 pitch 2.16  offset 1.5}
-set m6_strap              {width 0.288 spacing 0.096 pitch 4.32  offset 1.504}
+set m6_strap              {width 0.576 spacing 0.096 pitch 4.32  offset 1.504}
 set m7_strap              {width 0.544 spacing 0.256 pitch 10.8  offset 2.0}
 set m8_strap              {width 1.6   spacing 1.0   pitch 21.6  offset 4.0}
 set m9_strap              {width 1.6   spacing 1.0   pitch 21.6  offset 4.0}
@@ -95,6 +95,9 @@ set macro_m5_strap        {width 0.12  spacing 0.072 pitch 4.0   offset 2.0}
 set cut_pitch_v6          {0.078 0.078}
 set cut_pitch_v7          {0.078 0.078}
 set cut_pitch_v8          {0.114 0.114}
+set upper_layer_resistance {M8 8.4e-3 M9 8.9e-3}
+set macro_power           {fakeram7_256x32 1.2e-3 fakeram7_64x28 0.5e-3}
+set supply_voltage        0.63
 
 # -----------------------------------------------------------------------------
 # Scan
