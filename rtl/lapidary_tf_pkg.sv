@@ -15,16 +15,9 @@ package lapidary_tf_pkg;
   // Geometry
   // --------------------------------------------------------------------------
 
-  localparam int LAYERS     = 4;
-  localparam int BINS       = 32;
-  localparam int SLOTS      = 8;
-  localparam int LANE_WIDTH = 3;
-  localparam int ZWIN       = 384;
-
-  // layer radii and prediction multipliers
-  localparam int RADIUS [LAYERS] = '{24, 40, 56, 72};
-  localparam int K_PHI  [LAYERS] = '{3, 5, 7, 9};
-  localparam int K_Z    [LAYERS] = '{6, 10, 14, 18};
+  localparam int LAYERS = 4;
+  localparam int BINS   = 32;
+  localparam int ZWIN   = 384;
 
   // --------------------------------------------------------------------------
   // Fit gains
