@@ -56,9 +56,11 @@ module event_control
   logic [1:0] unclosed;
   logic [1:0] unclosed_next;
   logic [1:0] filled;
+  logic [1:0] filled_next;
   logic       admit_buffer;
 
   assign unclosed_next = unclosed + 2'(first_accepted) - 2'(closed);
+  assign filled_next = filled + 2'(input_done) - 2'(closed);
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -68,7 +70,7 @@ module event_control
       fill_buffer  <= 1'b0;
     end else begin
       unclosed <= unclosed_next;
-      filled <= filled + 2'(input_done) - 2'(closed);
+      filled <= filled_next;
       if (first_accepted) begin
         admit_buffer <= ~admit_buffer;
       end
@@ -209,9 +211,14 @@ module event_control
   assign deadline = age[search_buffer] == 9'(AGE_LIMIT);
   assign slot_end = search_active && (finished || next_event_due || deadline);
 
-  // A lane loaded in the slot's last cycle shows busy only in the next one,
-  // so close_request waits a cycle after the slot ends before it trusts
-  // lanes_idle.
+  // The next slot opens in the cycle after a close when its event is already
+  // in. A slot cut short may have loaded a lane in its last cycle, which
+  // shows busy only in the next one, so close_request then waits a cycle
+  // before it trusts lanes_idle.
+  logic slot_free_next;
+
+  assign slot_free_next = slot_ended ? closed : !search_active;
+
   always_ff @(posedge clk) begin
     if (reset) begin
       search_active   <= 1'b0;
@@ -221,14 +228,14 @@ module event_control
       close_truncated <= 1'b0;
       close_request   <= 1'b0;
     end else begin
-      search_active <= search_active ? !slot_end : !slot_ended && filled != 2'd0;
+      search_active <= search_active ? !slot_end : slot_free_next && filled_next != 2'd0;
       slot_ended <= slot_ended ? !closed : slot_end;
       seeds_finished <= search_active && (seeds_finished || seeds_done);
       truncate <= slot_end && !finished;
       if (slot_end) begin
         close_truncated <= !finished;
       end
-      close_request <= slot_ended && !closed && lanes_idle;
+      close_request <= (slot_end && finished) || (slot_ended && !closed && lanes_idle);
     end
   end
 

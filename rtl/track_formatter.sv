@@ -86,7 +86,8 @@ module track_formatter #(
   // --------------------------------------------------------------------------
 
   // The closing word goes through the same stage as the tracks, so it lands
-  // in the FIFO behind every track of its event.
+  // in the FIFO behind every track of its event. The event counts as closed
+  // once its word is in the stage, whose FIFO place was reserved by room.
   logic        start_close;
   logic        stage_valid;
   logic        stage_last;
@@ -96,9 +97,9 @@ module track_formatter #(
   logic        track_clock;
   logic [7:0]  track_count;
 
-  assign start_close = close_request && room && result_valid == '0 && !(stage_valid && stage_last);
+  assign start_close = close_request && room;
   assign closing_word = {close_event, track_count, close_dropped, 66'd0, close_truncated, 5'd0};
-  assign closed = stage_valid && stage_last;
+  assign closed = start_close;
 
   clock_gate u_stage_gate (
     .clk         (clk),
