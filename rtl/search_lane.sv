@@ -53,7 +53,8 @@ module search_lane
   // --------------------------------------------------------------------------
 
   // The steps after STEP_READ follow the last read of a layer down the read
-  // pipeline, so STEP_COMPARE is the cycle of its compare and replace.
+  // pipeline, so STEP_COMPARE is the cycle of its compare and replace. A
+  // layer without a hit goes from there straight to the next window.
   typedef enum logic [3:0] {
     STEP_IDLE,
     STEP_WINDOW,
@@ -63,7 +64,6 @@ module search_lane
     STEP_TRANSFER,
     STEP_RESIDUAL,
     STEP_COMPARE,
-    STEP_PRODUCT,
     STEP_UPDATE,
     STEP_FINISH,
     STEP_RESULT
@@ -78,7 +78,8 @@ module search_lane
   logic        has_candidates;
   logic        advance;
   logic        best_found;
-  logic        fit_enable;
+  logic        replace;
+  logic        next_layer;
 
   assign searching = step != STEP_IDLE && step != STEP_FINISH && step != STEP_RESULT;
   assign advance = grant && read_request;
@@ -101,8 +102,15 @@ module search_lane
       STEP_MACRO:    step_onward = STEP_TRANSFER;
       STEP_TRANSFER: step_onward = STEP_RESIDUAL;
       STEP_RESIDUAL: step_onward = STEP_COMPARE;
-      STEP_COMPARE:  step_onward = STEP_PRODUCT;
-      STEP_PRODUCT:  step_onward = STEP_UPDATE;
+      STEP_COMPARE: begin
+        if (best_found || replace) begin
+          step_onward = STEP_UPDATE;
+        end else if (layer == 2'd0) begin
+          step_onward = STEP_FINISH;
+        end else begin
+          step_onward = STEP_WINDOW;
+        end
+      end
       STEP_UPDATE:   step_onward = layer == 2'd0 ? STEP_FINISH : STEP_WINDOW;
       STEP_FINISH:   step_onward = STEP_RESULT;
       STEP_RESULT:   if (result_taken) step_onward = STEP_IDLE;
@@ -114,6 +122,7 @@ module search_lane
   // and no later step starts. A seed that finishes at that edge keeps trunc
   // clear.
   assign stopping = truncate && searching && step_onward != STEP_FINISH;
+  assign next_layer = step != STEP_IDLE && step_onward == STEP_WINDOW;
   assign step_next = stopping ? STEP_FINISH : step_onward;
 
   always_ff @(posedge clk) begin
@@ -128,7 +137,7 @@ module search_lane
   always_ff @(posedge clk) begin
     if (load) begin
       layer <= 2'd3;
-    end else if ((step == STEP_LOOKUP && !has_candidates) || step == STEP_UPDATE) begin
+    end else if (next_layer) begin
       layer <= layer - 2'd1;
     end
   end
@@ -191,11 +200,10 @@ module search_lane
   logic        [7:0]      best_address;
 
   assign layer_bit = 4'b0001 << layer;
-  assign fit_enable = step == STEP_UPDATE && best_found;
 
   clock_gate u_gate_fit (
     .clk         (clk),
-    .enable      (load || fit_enable),
+    .enable      (load || step == STEP_UPDATE),
     .test_enable (scan_en),
     .gated_clk   (fit_clock)
   );
@@ -224,7 +232,7 @@ module search_lane
 
     clock_gate u_gate_address (
       .clk         (clk),
-      .enable      (load || (fit_enable && layer_bit[hit_layer])),
+      .enable      (load || (step == STEP_UPDATE && layer_bit[hit_layer])),
       .test_enable (scan_en),
       .gated_clk   (address_clock)
     );
@@ -325,11 +333,11 @@ module search_lane
   logic       two_bins;
   logic       low_present;
   logic       high_present;
-  logic [2:0] low_slot_end;
-  logic [2:0] high_slot_end;
-  logic [2:0] first_slot_end;
-  logic [2:0] slot_end;
-  logic [2:0] high_end;
+  logic [2:0] low_last_slot;
+  logic [2:0] high_last_slot;
+  logic [2:0] first_last_slot;
+  logic [2:0] bin_last_slot;
+  logic [2:0] high_bin_last_slot;
   logic       high_pending;
   logic [2:0] slot_next;
 
@@ -337,9 +345,9 @@ module search_lane
   assign low_present = lookup_count_low != 4'd0;
   assign high_present = two_bins && lookup_count_high != 4'd0;
   assign has_candidates = !window_empty && (low_present || high_present);
-  assign low_slot_end = 3'(lookup_count_low - 4'd1);
-  assign high_slot_end = 3'(lookup_count_high - 4'd1);
-  assign first_slot_end = low_present ? low_slot_end : high_slot_end;
+  assign low_last_slot = 3'(lookup_count_low - 4'd1);
+  assign high_last_slot = 3'(lookup_count_high - 4'd1);
+  assign first_last_slot = low_present ? low_last_slot : high_last_slot;
   assign slot_next = read_address[2:0] + 3'd1;
 
   clock_gate u_gate_request (
@@ -353,18 +361,18 @@ module search_lane
   always_ff @(posedge request_clock) begin
     if (step == STEP_LOOKUP) begin
       read_address <= {low_present ? lookup_bin_low : lookup_bin_high, 3'd0};
-      slot_end <= first_slot_end;
-      high_end <= high_slot_end;
+      bin_last_slot <= first_last_slot;
+      high_bin_last_slot <= high_last_slot;
       high_pending <= low_present && high_present;
-      read_last <= first_slot_end == 3'd0 && !(low_present && high_present);
-    end else if (read_address[2:0] == slot_end) begin
+      read_last <= first_last_slot == 3'd0 && !(low_present && high_present);
+    end else if (read_address[2:0] == bin_last_slot) begin
       read_address <= {lookup_bin_high, 3'd0};
-      slot_end <= high_end;
+      bin_last_slot <= high_bin_last_slot;
       high_pending <= 1'b0;
-      read_last <= high_end == 3'd0;
+      read_last <= high_bin_last_slot == 3'd0;
     end else begin
       read_address[2:0] <= slot_next;
-      read_last <= slot_next == slot_end && !high_pending;
+      read_last <= slot_next == bin_last_slot && !high_pending;
     end
   end
 
@@ -460,12 +468,23 @@ module search_lane
   // Best hit
   // --------------------------------------------------------------------------
 
-  // single-cycle compare and replace, the earlier of equal metrics kept
-  logic              replace;
-  logic              best_clock;
-  logic signed [9:0] best_phi;
-  logic signed [9:0] best_z;
+  // The gain products of every candidate are formed beside the compare and
+  // kept with the best hit, so the fit update follows the last compare
+  // directly. With the gains of the table every product fits in 15 bits.
+  gain_t              layer_gain;
+  logic signed [14:0] phi_gain_product;
+  logic signed [14:0] curvature_gain_product;
+  logic signed [14:0] z_gain_product;
+  logic signed [14:0] tangent_gain_product;
+  logic               best_clock;
 
+  assign layer_gain = gain(hit_mask | layer_bit);
+  assign phi_gain_product = $signed({1'b0, layer_gain.kp}) * candidate_phi;
+  assign curvature_gain_product = $signed({1'b0, layer_gain.kc}) * candidate_phi;
+  assign z_gain_product = $signed({1'b0, layer_gain.kz}) * candidate_z;
+  assign tangent_gain_product = $signed({1'b0, layer_gain.kt}) * candidate_z;
+
+  // single-cycle compare and replace, the earlier of equal metrics kept
   assign replace = candidate_accepted && (!best_found || candidate_metric < best_metric);
 
   always_ff @(posedge clk) begin
@@ -484,38 +503,8 @@ module search_lane
   );
 
   always_ff @(posedge best_clock) begin
-    best_phi <= candidate_phi;
-    best_z <= candidate_z;
     best_metric <= candidate_metric;
     best_address <= candidate_address;
-  end
-
-  // --------------------------------------------------------------------------
-  // Gain products
-  // --------------------------------------------------------------------------
-
-  // With the gains of the table every product fits in 15 bits.
-  gain_t              layer_gain;
-  logic               product_clock;
-  logic signed [14:0] phi_gain_product;
-  logic signed [14:0] curvature_gain_product;
-  logic signed [14:0] z_gain_product;
-  logic signed [14:0] tangent_gain_product;
-
-  assign layer_gain = gain(hit_mask | layer_bit);
-  assign phi_gain_product = $signed({1'b0, layer_gain.kp}) * best_phi;
-  assign curvature_gain_product = $signed({1'b0, layer_gain.kc}) * best_phi;
-  assign z_gain_product = $signed({1'b0, layer_gain.kz}) * best_z;
-  assign tangent_gain_product = $signed({1'b0, layer_gain.kt}) * best_z;
-
-  clock_gate u_gate_product (
-    .clk         (clk),
-    .enable      (step == STEP_PRODUCT && best_found),
-    .test_enable (scan_en),
-    .gated_clk   (product_clock)
-  );
-
-  always_ff @(posedge product_clock) begin
     product_phi <= 9'(phi_gain_product >>> 6);
     product_curvature <= 7'(curvature_gain_product >>> 8);
     product_z <= 9'(z_gain_product >>> 6);
