@@ -14,9 +14,11 @@ module search_lane
   input  logic                    reset,
   input  logic                    scan_en,
 
-  // seed load and stop
+  // seed load and stop, the seed's cbin unused
   input  logic                    load,
+  /* verilator lint_off UNUSEDSIGNAL */
   input  logic [47:0]             load_seed,
+  /* verilator lint_on UNUSEDSIGNAL */
   input  logic [27:0]             load_entry,
   input  logic [4:0]              load_index,
   input  logic                    truncate,
