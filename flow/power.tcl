@@ -26,7 +26,8 @@ strap core M6 $m6_strap
 
 # M7 straps stop short of the reserve band, so that no via stack of the
 # grid lands in it. The lane field and east strip take their supply over M6
-# from the west, which is why the M6 straps are twice the platform's width.
+# from the west, which is why the M6 straps are three times the platform's
+# width.
 set reserve [lindex [$block getObstructions] 0]
 set reserve_x0 [to_um [[$reserve getBBox] xMin]]
 set m7_room [expr {$reserve_x0 - [to_um [[$block getCoreArea] xMin]] - [dict get $m7_strap offset] \
