@@ -210,3 +210,22 @@ def test_events_pair_by_order_and_index_counts_seeds():
     assert [len(event.seeds) for event in events] == [0, 2]
     assert [track & 0x1F for track in events[1].tracks] == [0, 1]
     assert events[1].closing() == (1 << 88) | (2 << 80)
+
+
+# ----------------------------------------------------------------------------
+# Committed vectors
+# ----------------------------------------------------------------------------
+
+
+def test_cases_match_generator(tmp_path):
+    import filecmp
+    import gen_cases
+
+    cases = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "tests", "cases")
+    assert gen_cases.main(["gen_cases.py", str(tmp_path)]) == 0
+    for name, _builder, _seed in gen_cases.SETS:
+        files = sorted(os.listdir(tmp_path / name))
+        assert len(files) == 7
+        _match, mismatch, errors = filecmp.cmpfiles(
+            tmp_path / name, os.path.join(cases, name), files, shallow=False)
+        assert (mismatch, errors) == ([], []), name
