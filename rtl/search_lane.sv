@@ -269,6 +269,7 @@ module search_lane
   logic signed [15:0] window_high;
   logic signed [13:0] z_prediction;
 
+  gain_t              layer_gain;
   logic        [9:0]  predicted_phi;
   logic signed [13:0] predicted_z;
   logic        [13:0] window_low_clipped;
@@ -315,7 +316,9 @@ module search_lane
 
   // A window edge outside the sector is clipped to it. Only the low ten bits
   // of pp are kept, which give dphi exactly for every accepted candidate.
+  // The gain row of the layer is read here, ahead of the products.
   always_ff @(posedge window_clock) begin
+    layer_gain <= gain(hit_mask | layer_bit);
     predicted_phi <= phi_prediction;
     predicted_z <= z_prediction;
     window_low_clipped <= window_low[15] ? 14'd0 : window_low[13:0];
@@ -429,8 +432,9 @@ module search_lane
   logic               z_inside;
   logic signed [14:0] z_difference;
   logic signed [9:0]  phi_difference;
-  logic        [9:0]  phi_magnitude;
-  logic        [9:0]  z_magnitude;
+  logic        [10:0] phi_twice;
+  logic        [10:0] predicted_phi_twice;
+  logic        [3:0][10:0] metric_twice;
   logic               candidate_accepted;
   logic signed [9:0]  candidate_phi;
   logic signed [9:0]  candidate_z;
@@ -441,8 +445,16 @@ module search_lane
   assign z_difference = 15'(stub_z) - 15'(predicted_z);
   assign z_inside = z_difference >= -15'(ZWIN) && z_difference <= 15'(ZWIN);
   assign phi_difference = stub_phi[9:0] - predicted_phi;
-  assign phi_magnitude = phi_difference[9] ? 10'(-phi_difference) : phi_difference;
-  assign z_magnitude = z_difference[9] ? 10'(-z_difference[9:0]) : z_difference[9:0];
+
+  // Twice the metric, 2|dphi| + |dz|, is summed for all four pairs of signs
+  // side by side with the differences, and the signs of dphi and dz choose
+  // one. It stays below 2048, so the low eleven bits of each term suffice.
+  assign phi_twice = {stub_phi[9:0], 1'b0};
+  assign predicted_phi_twice = {predicted_phi, 1'b0};
+  assign metric_twice[0] = phi_twice - predicted_phi_twice + stub_z[10:0] - predicted_z[10:0];
+  assign metric_twice[1] = phi_twice - predicted_phi_twice - stub_z[10:0] + predicted_z[10:0];
+  assign metric_twice[2] = predicted_phi_twice - phi_twice + stub_z[10:0] - predicted_z[10:0];
+  assign metric_twice[3] = predicted_phi_twice - phi_twice - stub_z[10:0] + predicted_z[10:0];
 
   clock_gate u_gate_residual (
     .clk         (clk),
@@ -454,7 +466,7 @@ module search_lane
   always_ff @(posedge residual_clock) begin
     candidate_phi <= phi_difference;
     candidate_z <= z_difference[9:0];
-    candidate_metric <= phi_magnitude + (z_magnitude >> 1);
+    candidate_metric <= metric_twice[{phi_difference[9], z_difference[9]}][10:1];
     candidate_address <= stub_address;
   end
 
@@ -473,14 +485,12 @@ module search_lane
   // The gain products of every candidate are formed beside the compare and
   // kept with the best hit, so the fit update follows the last compare
   // directly. With the gains of the table every product fits in 15 bits.
-  gain_t              layer_gain;
   logic signed [14:0] phi_gain_product;
   logic signed [14:0] curvature_gain_product;
   logic signed [14:0] z_gain_product;
   logic signed [14:0] tangent_gain_product;
   logic               best_clock;
 
-  assign layer_gain = gain(hit_mask | layer_bit);
   assign phi_gain_product = $signed({1'b0, layer_gain.kp}) * candidate_phi;
   assign curvature_gain_product = $signed({1'b0, layer_gain.kc}) * candidate_phi;
   assign z_gain_product = $signed({1'b0, layer_gain.kz}) * candidate_z;
