@@ -32,6 +32,8 @@ set_timing_derate -late  1.10 -cell_delay [get_lib_cells */fakeram7_*]
 # -----------------------------------------------------------------------------
 # Mode
 # -----------------------------------------------------------------------------
+# Scan shift is off in functional operation, so the scan muxes select D and
+# the clock gates follow their enables.
 set_case_analysis 0 [get_ports scan_en]
 
 # -----------------------------------------------------------------------------

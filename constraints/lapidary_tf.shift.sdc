@@ -32,6 +32,8 @@ set_timing_derate -late  1.10 -cell_delay [get_lib_cells */fakeram7_*]
 # -----------------------------------------------------------------------------
 # Mode
 # -----------------------------------------------------------------------------
+# The chains shift with scan_en held high, which selects SI at every scan
+# flop and opens every clock gate.
 set_case_analysis 1 [get_ports scan_en]
 
 # -----------------------------------------------------------------------------
