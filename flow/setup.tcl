@@ -60,7 +60,7 @@ set tech  [ord::get_db_tech]
 set dbu   [$tech getDbUnitsPerMicron]
 
 # -----------------------------------------------------------------------------
-# Helpers
+# Names and units
 # -----------------------------------------------------------------------------
 proc um {value} { return [expr {round($value * $::dbu)}] }
 proc to_um {value} { return [expr {double($value) / $::dbu}] }
