@@ -78,6 +78,9 @@ $(FLOW_BUILD)/place.odb: $(FLOW_BUILD)/place.inputs
 	$(STAGE_ENV) FLOW_DB='$(ABS_BUILD)/scan.odb' $(call pnr_run,flow/place.tcl,$(FLOW_BUILD)/place.log)
 	@cat $(FLOW_BUILD)/reports/summary.txt
 
+# Each stage writes its DEF beside its database.
+$(FLOW_BUILD)/%.def: $(FLOW_BUILD)/%.odb ;
+
 $(FLOW_BUILD)/floorplan_check.log: $(FLOW_BUILD)/check.inputs
 	FLOW_BUILD='$(ABS_BUILD)' $(call pnr_run,scripts/check_floorplan.tcl,$@.new) || { cat $@.new; exit 1; }
 	@mv $@.new $@
