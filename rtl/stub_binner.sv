@@ -173,9 +173,10 @@ module stub_binner
   logic              next_last;
   logic              last_popped;
   logic [LAYERS-1:0] drain;
+  logic [LAYERS-1:0] settled;
 
   assign last_popped = pop && head.last;
-  assign input_done = fill_last && !(|drain);
+  assign input_done = fill_last && &settled;
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -205,19 +206,36 @@ module stub_binner
   // Layer queues
   // --------------------------------------------------------------------------
 
-  queue_entry_t [LAYERS-1:0] queue_head;
+  // Each queue feeds a front register, so the occupancy update starts from
+  // a flop rather than from the queue's read multiplexer. The front counts
+  // as a ninth entry, and a stub that finds the queue empty goes straight
+  // into it, which keeps the input slot as short as without the front.
+  queue_entry_t [LAYERS-1:0] front;
 
   for (genvar layer = 0; layer < LAYERS; layer++) begin : g_queue
     queue_entry_t [QUEUE_DEPTH-1:0] slot_entry;
     logic [2:0]                     write_pointer;
     logic [2:0]                     read_pointer;
     logic [2:0]                     high_pointer;
-    logic                           push_low;
-    logic                           push_high;
+    logic                           front_valid;
+    logic                           front_free;
+    logic                           direct;
+    logic                           low_to_front;
+    logic                           high_to_front;
+    logic                           low_to_queue;
+    logic                           high_to_queue;
+    logic                           advance;
+    logic                           front_clock;
+    queue_entry_t                   front_entry;
 
-    assign push_low = pop && to_low[layer];
-    assign push_high = pop && to_high[layer];
-    assign high_pointer = write_pointer + 3'(push_low);
+    assign front_free = !front_valid || drain[layer];
+    assign direct = front_free && queue_count[layer] == 4'd0;
+    assign low_to_front = pop && to_low[layer] && direct;
+    assign high_to_front = pop && to_high[layer] && direct && !to_low[layer];
+    assign low_to_queue = pop && to_low[layer] && !direct;
+    assign high_to_queue = pop && to_high[layer] && !high_to_front;
+    assign advance = front_free && queue_count[layer] != 4'd0;
+    assign high_pointer = write_pointer + 3'(low_to_queue);
 
     for (genvar entry = 0; entry < QUEUE_DEPTH; entry++) begin : g_entry
       logic         gated_clock;
@@ -225,8 +243,8 @@ module stub_binner
       logic         write_high;
       queue_entry_t stored;
 
-      assign write_low = push_low && write_pointer == 3'(entry);
-      assign write_high = push_high && high_pointer == 3'(entry);
+      assign write_low = low_to_queue && write_pointer == 3'(entry);
+      assign write_high = high_to_queue && high_pointer == 3'(entry);
 
       clock_gate u_clock_gate (
         .clk         (clk),
@@ -242,20 +260,39 @@ module stub_binner
       assign slot_entry[entry] = stored;
     end
 
-    assign queue_head[layer] = slot_entry[read_pointer];
-    assign drain[layer] = queue_count[layer] != 4'd0 && queue_head[layer].buffer == fill_buffer;
+    assign drain[layer] = front_valid && front_entry.buffer == fill_buffer;
+    assign settled[layer] = front_valid ? front_entry.buffer != fill_buffer : queue_count[layer] == 4'd0;
+
+    clock_gate u_front_gate (
+      .clk         (clk),
+      .enable      (advance || low_to_front || high_to_front),
+      .test_enable (scan_en),
+      .gated_clk   (front_clock)
+    );
+
+    always_ff @(posedge front_clock) begin
+      if (advance) begin
+        front_entry <= slot_entry[read_pointer];
+      end else begin
+        front_entry <= {word_buffer, low_to_front ? low_stub : high_stub};
+      end
+    end
 
     always_ff @(posedge clk) begin
       if (reset) begin
         write_pointer <= '0;
         read_pointer <= '0;
         queue_count[layer] <= '0;
+        front_valid <= 1'b0;
       end else begin
-        write_pointer <= write_pointer + 3'(push_low) + 3'(push_high);
-        read_pointer <= read_pointer + 3'(drain[layer]);
-        queue_count[layer] <= queue_count[layer] + 4'(push_low) + 4'(push_high) - 4'(drain[layer]);
+        write_pointer <= write_pointer + 3'(low_to_queue) + 3'(high_to_queue);
+        read_pointer <= read_pointer + 3'(advance);
+        queue_count[layer] <= queue_count[layer] + 4'(low_to_queue) + 4'(high_to_queue) - 4'(advance);
+        front_valid <= advance || low_to_front || high_to_front || (front_valid && !drain[layer]);
       end
     end
+
+    assign front[layer] = front_entry;
   end
 
   // --------------------------------------------------------------------------
@@ -269,36 +306,40 @@ module stub_binner
   logic [LAYERS-1:0]                     drop;
 
   for (genvar layer = 0; layer < LAYERS; layer++) begin : g_lookup_fill
-    assign head_bin[layer] = queue_head[layer].stub[31:27];
+    assign head_bin[layer] = front[layer].stub[31:27];
     assign current_count[layer] = occupancy[fill_buffer][layer][head_bin[layer]];
     assign store[layer] = drain[layer] && !current_count[layer][3];
     assign drop[layer] = drain[layer] && current_count[layer][3];
   end
 
-  // A clear and a store never meet in one buffer: the buffer being cleared
-  // holds no queued stub, so the data input needs no clear term.
+  // A clear and a store never meet in one buffer, since the buffer being
+  // cleared holds no queued stub. The data input therefore needs neither
+  // the clear nor the bin, which only the gate enable decodes.
   for (genvar buffer = 0; buffer < 2; buffer++) begin : g_buffer
     logic clear;
 
     assign clear = first_accepted && admit_buffer == 1'(buffer);
 
     for (genvar layer = 0; layer < LAYERS; layer++) begin : g_layer
+      logic       storing;
+      logic [3:0] next_count;
+
+      assign storing = store[layer] && fill_buffer == 1'(buffer);
+      assign next_count = storing ? current_count[layer] + 4'd1 : 4'd0;
+
       for (genvar bin = 0; bin < BINS; bin++) begin : g_bin
         logic       gated_clock;
-        logic       count_here;
         logic [3:0] count;
-
-        assign count_here = store[layer] && fill_buffer == 1'(buffer) && head_bin[layer] == 5'(bin);
 
         clock_gate u_clock_gate (
           .clk         (clk),
-          .enable      (clear || count_here),
+          .enable      (clear || (storing && head_bin[layer] == 5'(bin))),
           .test_enable (scan_en),
           .gated_clk   (gated_clock)
         );
 
         always_ff @(posedge gated_clock) begin
-          count <= count_here ? current_count[layer] + 4'd1 : 4'd0;
+          count <= next_count;
         end
 
         assign occupancy[buffer][layer][bin] = count;
@@ -321,7 +362,7 @@ module stub_binner
   for (genvar layer = 0; layer < LAYERS; layer++) begin : g_write
     always_ff @(posedge clk) begin
       write_address[layer] <= {head_bin[layer], current_count[layer][2:0]};
-      write_data[layer] <= queue_head[layer].stub;
+      write_data[layer] <= front[layer].stub;
     end
   end
 
@@ -329,30 +370,15 @@ module stub_binner
   // Drop and stub counts
   // --------------------------------------------------------------------------
 
+  // The event's count adds the registered drops of the cycle before, which
+  // keeps the adder off the occupancy path; input_done comes at least a
+  // cycle after the event's last drain, so no drop is missed.
   logic [2:0] drops;
   logic [8:0] drop_sum;
   logic       drop_clock;
   logic [7:0] drop_count;
 
   assign drops = 3'(drop[0]) + 3'(drop[1]) + 3'(drop[2]) + 3'(drop[3]);
-  assign drop_sum = 9'(drop_count) + 9'(drops);
-
-  clock_gate u_drop_gate (
-    .clk         (clk),
-    .enable      (reset || input_done || drops != 3'd0),
-    .test_enable (scan_en),
-    .gated_clk   (drop_clock)
-  );
-
-  always_ff @(posedge drop_clock) begin
-    if (reset || input_done) begin
-      drop_count <= '0;
-    end else begin
-      drop_count <= drop_sum[8] ? 8'd255 : drop_sum[7:0];
-    end
-  end
-
-  assign event_dropped = drop_count;
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -361,6 +387,24 @@ module stub_binner
     end else begin
       stub_dropped <= drops;
       stubs_accepted_count <= pop ? 2'(head.keep[0]) + 2'(head.keep[1]) : 2'd0;
+    end
+  end
+
+  assign drop_sum = 9'(drop_count) + 9'(stub_dropped);
+  assign event_dropped = drop_sum[8] ? 8'd255 : drop_sum[7:0];
+
+  clock_gate u_drop_gate (
+    .clk         (clk),
+    .enable      (reset || input_done || stub_dropped != 3'd0),
+    .test_enable (scan_en),
+    .gated_clk   (drop_clock)
+  );
+
+  always_ff @(posedge drop_clock) begin
+    if (reset || input_done) begin
+      drop_count <= '0;
+    end else begin
+      drop_count <= event_dropped;
     end
   end
 
