@@ -63,7 +63,7 @@ module seed_queue (
   logic [4:0]             write_pointer;
   logic [4:0]             read_pointer;
   logic [5:0]             count;
-  logic [5:0]             count_next;
+  logic [5:0]             count_pushed;
   seed_word_t             head;
 
   for (genvar entry = 0; entry < DEPTH; entry++) begin : g_entry
@@ -95,8 +95,9 @@ module seed_queue (
   // --------------------------------------------------------------------------
 
   // Ready is decided a cycle ahead, so it leaves room for the word already
-  // in the port register and one more.
-  assign count_next = count + 6'(push) - 6'(pop);
+  // in the port register and one more. It counts this cycle's pop only a
+  // cycle later, which keeps the dispatcher's pop off the ready path.
+  assign count_pushed = count + 6'(push);
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -108,8 +109,8 @@ module seed_queue (
     end else begin
       write_pointer  <= write_pointer + 5'(push);
       read_pointer   <= read_pointer + 5'(pop);
-      count          <= count_next;
-      ready_register <= count_next + 6'(ready_register) < 6'(DEPTH);
+      count          <= pop ? count_pushed - 6'd1 : count_pushed;
+      ready_register <= count_pushed + 6'(ready_register) < 6'(DEPTH);
       seed_accepted  <= push && port_keep;
     end
   end
