@@ -26,6 +26,7 @@ module event_control
   output logic              truncate,
   input  logic              seeds_done,
   input  logic [LANES-1:0]  lane_busy,
+  input  logic [LANES-1:0]  result_valid,
 
   // closing word
   output logic              close_request,
@@ -199,22 +200,29 @@ module event_control
 
   logic slot_ended;
   logic seeds_finished;
-  logic lanes_idle;
+  logic searching;
   logic finished;
   logic next_event_due;
   logic deadline;
   logic slot_end;
 
-  assign lanes_idle = !(|lane_busy);
-  assign finished = seeds_finished && lanes_idle;
+  // A lane that holds its finished result is no longer searching; the slot
+  // may end without cutting it, and the formatter takes the result before
+  // it writes the closing word.
+  assign searching = |(lane_busy & ~result_valid);
+  assign finished = seeds_finished && !searching;
   assign next_event_due = first_waiting && period_over && unclosed == 2'd2;
   assign deadline = age[search_buffer] == 9'(AGE_LIMIT);
   assign slot_end = search_active && (finished || next_event_due || deadline);
 
+  // The closing word is marked truncated when the cut left seeds in the
+  // queue or a lane reported a stopped search; a lane that completes its
+  // last layer after the cut is not truncated.
+  //
   // The next slot opens in the cycle after a close when its event is already
   // in. A slot cut short may have loaded a lane in its last cycle, which
-  // shows busy only in the next one, so close_request then waits a cycle
-  // before it trusts lanes_idle.
+  // shows busy only in the next one, so close_request waits for slot_ended
+  // before it trusts searching unless the slot ended with every seed done.
   logic slot_free_next;
 
   assign slot_free_next = slot_ended ? closed : !search_active;
@@ -233,9 +241,11 @@ module event_control
       seeds_finished <= search_active && (seeds_finished || seeds_done);
       truncate <= slot_end && !finished;
       if (slot_end) begin
-        close_truncated <= !finished;
+        close_truncated <= !(seeds_finished || seeds_done);
+      end else if (seed_truncated) begin
+        close_truncated <= 1'b1;
       end
-      close_request <= (slot_end && finished) || (slot_ended && !closed && lanes_idle);
+      close_request <= (slot_end && finished) || (slot_ended && !closed && !searching);
     end
   end
 

@@ -245,6 +245,7 @@ module lapidary_tf
     .truncate             (truncate),
     .seeds_done           (seeds_done),
     .lane_busy            (lane_busy),
+    .result_valid         (result_valid),
     .close_request        (close_request),
     .close_event          (close_event),
     .close_dropped        (close_dropped),

@@ -85,9 +85,11 @@ module track_formatter #(
   // Word stage
   // --------------------------------------------------------------------------
 
-  // The closing word goes through the same stage as the tracks, so it lands
-  // in the FIFO behind every track of its event. The event counts as closed
-  // once its word is in the stage, whose FIFO place was reserved by room.
+  // close_request comes once no lane is searching, and the closing word
+  // waits for the results still held by lanes. It goes through the same
+  // stage as the tracks, so it lands in the FIFO behind every track of its
+  // event. The event counts as closed once its word is in the stage, whose
+  // FIFO place was reserved by room.
   logic        start_close;
   logic        stage_valid;
   logic        stage_last;
@@ -97,7 +99,7 @@ module track_formatter #(
   logic        track_clock;
   logic [7:0]  track_count;
 
-  assign start_close = close_request && room;
+  assign start_close = close_request && room && result_valid == '0;
   assign closing_word = {close_event, track_count, close_dropped, 66'd0, close_truncated, 5'd0};
   assign closed = start_close;
 
@@ -136,7 +138,7 @@ module track_formatter #(
   always_ff @(posedge track_clock) begin
     if (reset || start_close) begin
       track_count <= '0;
-    end else if (track_count != 8'd255) begin
+    end else begin
       track_count <= track_count + 8'd1;
     end
   end
