@@ -457,6 +457,11 @@ module lapidary_tf_tb;
     end
   end
 
+  // a silent ring or a flood of ring errors ends the run at once
+  always @(posedge clk_ring) begin
+    if (ring.timeouts > 0 || ring.errors >= 200) finish_run();
+  end
+
   always @(negedge rst_ring_n) last_ring_reset_ring = ring_edges;
   always @(posedge rst_ring_n) last_ring_reset_ring = ring_edges + 2;
 
@@ -1196,8 +1201,8 @@ module lapidary_tf_tb;
 
     fork
       begin
-        #(2_000_000);
-        fail("watchdog: the run did not end in 2 ms");
+        #(400_000);
+        fail("watchdog: the run did not end in 400 us");
         finish_run();
       end
     join_none

@@ -34,7 +34,7 @@ module ring_master (
   localparam int STATUS_REJECTED = 2;
   localparam int STATUS_LOST     = -1;
 
-  localparam int ANSWER_TIMEOUT = 4000;
+  localparam int ANSWER_TIMEOUT = 1000;
   localparam int RELEASE_TAKE   = 4;
 
   function automatic logic [47:0] flit(input logic [1:0] op, input logic [2:0] hops,
@@ -87,6 +87,7 @@ module ring_master (
   logic [47:0] out_waiting_data;
 
   int          errors;
+  int          timeouts;
   string       first_error;
   int          flits_sent;
   int          flits_received;
@@ -109,6 +110,7 @@ module ring_master (
     out_last        = '0;
     out_waiting     = 1'b0;
     errors          = 0;
+    timeouts        = 0;
     first_error     = "";
     flits_sent      = 0;
     flits_received  = 0;
@@ -321,6 +323,7 @@ module ring_master (
     cycle_at = ring_cycle;
     if (state[tag] == 0) begin
       fail($sformatf("no answer to transaction %0d after %0d ring cycles", tag, waited));
+      timeouts++;
       status = STATUS_LOST;
     end else if (state[tag] == 2) begin
       status = STATUS_LOST;
