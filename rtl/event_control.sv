@@ -54,11 +54,14 @@ module event_control
 
   // unclosed counts admitted events not yet closed, filled the events whose
   // input is done and that are not yet closed; both stay within 0 to 2.
+  // input_done marks the cycle of an event's last writes, so fill_buffer
+  // and the event's dropped count follow a cycle later.
   logic [1:0] unclosed;
   logic [1:0] unclosed_next;
   logic [1:0] filled;
   logic [1:0] filled_next;
   logic       admit_buffer;
+  logic       switching;
 
   assign unclosed_next = unclosed + 2'(first_accepted) - 2'(closed);
   assign filled_next = filled + 2'(input_done) - 2'(closed);
@@ -69,13 +72,15 @@ module event_control
       filled       <= '0;
       admit_buffer <= 1'b0;
       fill_buffer  <= 1'b0;
+      switching    <= 1'b0;
     end else begin
       unclosed <= unclosed_next;
       filled <= filled_next;
+      switching <= input_done;
       if (first_accepted) begin
         admit_buffer <= ~admit_buffer;
       end
-      if (input_done) begin
+      if (switching) begin
         fill_buffer <= ~fill_buffer;
       end
     end
@@ -105,8 +110,10 @@ module event_control
   // Admission timer
   // --------------------------------------------------------------------------
 
-  // elapsed counts the cycles since the last first word, saturating at the
-  // event period; it starts saturated so that event 0 is admitted at once.
+  // first_accepted comes a cycle after the port took the word, so elapsed
+  // restarts at 2 and counts the cycles since that transfer, saturating at
+  // the event period. It starts saturated so that event 0 is admitted at
+  // once.
   logic [7:0] elapsed;
   logic       elapsed_clock;
   logic       period_over;
@@ -124,23 +131,19 @@ module event_control
     if (reset) begin
       elapsed <= 8'(EVENT_PERIOD);
     end else if (first_accepted) begin
-      elapsed <= 8'd1;
+      elapsed <= 8'd2;
     end else begin
       elapsed <= elapsed + 8'd1;
     end
   end
 
-  // The admission for the next cycle is registered; an accepted first word
-  // always closes it for the following cycle.
-  logic elapsed_over_next;
-
-  assign elapsed_over_next = period_over || elapsed == 8'(EVENT_PERIOD - 1);
-
+  // admit in one cycle lets the port take a first word in the next, so it
+  // looks two cycles ahead of elapsed.
   always_ff @(posedge clk) begin
     if (reset) begin
       admit <= 1'b1;
     end else begin
-      admit <= !first_accepted && elapsed_over_next && unclosed_next <= 2'd1;
+      admit <= !first_accepted && elapsed >= 8'(EVENT_PERIOD - 2) && unclosed_next <= 2'd1;
     end
   end
 
@@ -171,7 +174,7 @@ module event_control
       if (reset) begin
         age_count <= 9'(AGE_LIMIT);
       end else if (start) begin
-        age_count <= 9'd1;
+        age_count <= 9'd2;
       end else begin
         age_count <= age_count + 9'd1;
       end
@@ -179,7 +182,7 @@ module event_control
 
     clock_gate u_dropped_gate (
       .clk         (clk),
-      .enable      (input_done && fill_buffer == 1'(buffer)),
+      .enable      (switching && fill_buffer == 1'(buffer)),
       .test_enable (scan_en),
       .gated_clk   (dropped_clock)
     );
@@ -217,8 +220,12 @@ module event_control
 
   // The closing word is marked truncated when the cut left seeds in the
   // queue or a lane reported a stopped search; a lane that completes its
-  // last layer after the cut is not truncated.
-  //
+  // last layer after the cut is not truncated. A stopped result taken just
+  // before the close reports in the closing cycle itself.
+  logic truncated;
+
+  assign close_truncated = truncated || seed_truncated;
+
   // The next slot opens in the cycle after a close when its event is already
   // in. A slot cut short may have loaded a lane in its last cycle, which
   // shows busy only in the next one, so close_request waits for slot_ended
@@ -229,21 +236,21 @@ module event_control
 
   always_ff @(posedge clk) begin
     if (reset) begin
-      search_active   <= 1'b0;
-      slot_ended      <= 1'b0;
-      seeds_finished  <= 1'b0;
-      truncate        <= 1'b0;
-      close_truncated <= 1'b0;
-      close_request   <= 1'b0;
+      search_active  <= 1'b0;
+      slot_ended     <= 1'b0;
+      seeds_finished <= 1'b0;
+      truncate       <= 1'b0;
+      truncated      <= 1'b0;
+      close_request  <= 1'b0;
     end else begin
       search_active <= search_active ? !slot_end : slot_free_next && filled_next != 2'd0;
       slot_ended <= slot_ended ? !closed : slot_end;
       seeds_finished <= search_active && (seeds_finished || seeds_done);
       truncate <= slot_end && !finished;
       if (slot_end) begin
-        close_truncated <= !(seeds_finished || seeds_done);
+        truncated <= !(seeds_finished || seeds_done);
       end else if (seed_truncated) begin
-        close_truncated <= 1'b1;
+        truncated <= 1'b1;
       end
       close_request <= (slot_end && finished) || (slot_ended && !closed && !searching);
     end

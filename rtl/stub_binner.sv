@@ -80,15 +80,55 @@ module stub_binner
   assign push = port_valid & port_open;
 
   // --------------------------------------------------------------------------
+  // Admission at the port
+  // --------------------------------------------------------------------------
+
+  // The first word of an event is admitted at the port itself, so ready for
+  // the next cycle must know whether the word taken now ends an event. This
+  // is the one place where port inputs (valid, keep, last) meet logic before
+  // a flop, a few gates into the ready, position and acceptance flops.
+  // first_accepted reports a first word a cycle after the port took it; the
+  // admit input is blind to the last two cycles, which the terms here cover.
+  logic port_first;
+  logic port_first_next;
+  logic transfer;
+  logic first_now;
+  logic admissible;
+
+  assign transfer = stub_valid & stub_ready;
+  assign first_now = transfer && port_first && (stub_keep != 2'b00 || stub_last);
+  assign port_first_next = transfer ? stub_last || (port_first && stub_keep == 2'b00) : port_first;
+  assign admissible = admit && !first_now && !first_accepted;
+  assign first_waiting = port_valid && !port_open && port_first && (port_keep != 2'b00 || port_last);
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      port_first     <= 1'b1;
+      first_accepted <= 1'b0;
+    end else begin
+      port_first     <= port_first_next;
+      first_accepted <= first_now;
+    end
+  end
+
+  // --------------------------------------------------------------------------
   // Skid buffer
   // --------------------------------------------------------------------------
 
+  // A word that finds the buffer empty goes from the port register straight
+  // to the split, so the buffer only fills while the queues hold the split
+  // back.
   stub_word_t [SKID_DEPTH-1:0] skid_entry;
   logic [1:0]                  skid_write_pointer;
   logic [1:0]                  skid_read_pointer;
   logic [2:0]                  skid_count;
   logic [2:0]                  skid_count_next;
+  logic                        skid_empty;
+  logic                        store_word;
   logic                        pop;
+
+  assign skid_empty = skid_count == 3'd0;
+  assign store_word = push && !(skid_empty && pop);
 
   for (genvar entry = 0; entry < SKID_DEPTH; entry++) begin : g_skid
     logic       gated_clock;
@@ -96,7 +136,7 @@ module stub_binner
 
     clock_gate u_clock_gate (
       .clk         (clk),
-      .enable      (push && skid_write_pointer == 2'(entry)),
+      .enable      (store_word && skid_write_pointer == 2'(entry)),
       .test_enable (scan_en),
       .gated_clk   (gated_clock)
     );
@@ -108,10 +148,11 @@ module stub_binner
     assign skid_entry[entry] = word;
   end
 
-  assign skid_count_next = skid_count + 3'(push) - 3'(pop);
+  assign skid_count_next = skid_count + 3'(store_word) - 3'(pop && !skid_empty);
 
   // Ready is decided a cycle ahead, so it leaves room for the word already
-  // in the port register and one more.
+  // in the port register and one more, and it holds an unadmitted first
+  // word at the port.
   always_ff @(posedge clk) begin
     if (reset) begin
       skid_write_pointer <= '0;
@@ -119,15 +160,15 @@ module stub_binner
       skid_count         <= '0;
       ready_register     <= 1'b1;
     end else begin
-      skid_write_pointer <= skid_write_pointer + 2'(push);
-      skid_read_pointer  <= skid_read_pointer + 2'(pop);
+      skid_write_pointer <= skid_write_pointer + 2'(store_word);
+      skid_read_pointer  <= skid_read_pointer + 2'(pop && !skid_empty);
       skid_count         <= skid_count_next;
-      ready_register     <= skid_count_next + 3'(ready_register) < 3'(SKID_DEPTH);
+      ready_register     <= skid_count_next + 3'(ready_register) < 3'(SKID_DEPTH) && (!port_first_next || admissible);
     end
   end
 
   // --------------------------------------------------------------------------
-  // Word split and admission
+  // Word split
   // --------------------------------------------------------------------------
 
   stub_word_t        head;
@@ -142,15 +183,16 @@ module stub_binner
   logic [LAYERS-1:0] fits;
   logic [LAYERS-1:0][3:0] queue_count;
   logic              expect_first;
-  logic              admit_buffer;
+  logic              next_buffer;
+  logic              event_start;
 
-  assign head = skid_entry[skid_read_pointer];
-  assign head_valid = skid_count != 3'd0;
+  assign head = skid_empty ? {port_last, port_keep, port_data} : skid_entry[skid_read_pointer];
+  assign head_valid = !skid_empty || push;
   assign head_filler = head.keep == 2'b00 && !head.last;
   assign head_first = expect_first && !head_filler;
   assign low_stub = head.data[31:0];
   assign high_stub = head.data[63:32];
-  assign word_buffer = head_first ? admit_buffer : ~admit_buffer;
+  assign word_buffer = head_first ? next_buffer : ~next_buffer;
 
   for (genvar layer = 0; layer < LAYERS; layer++) begin : g_split
     assign to_low[layer] = head.keep[0] && low_stub[1:0] == 2'(layer);
@@ -158,9 +200,8 @@ module stub_binner
     assign fits[layer] = queue_count[layer] + 4'(to_low[layer]) + 4'(to_high[layer]) <= 4'(QUEUE_DEPTH);
   end
 
-  assign pop = head_valid && (admit || !head_first) && &fits;
-  assign first_waiting = head_valid && head_first;
-  assign first_accepted = pop && head_first;
+  assign pop = head_valid && &fits;
+  assign event_start = pop && head_first;
 
   // --------------------------------------------------------------------------
   // Event tracking
@@ -168,30 +209,35 @@ module stub_binner
 
   // Stubs of the next event may queue behind the last stubs of the event in
   // fill_buffer. They wait in the queues until that event's input is done,
-  // so every write goes to fill_buffer.
+  // so every write goes to fill_buffer. input_done comes in the cycle of the
+  // event's last writes; fill_buffer and the state here move on a cycle
+  // later, once those writes have left the write registers.
   logic              fill_last;
   logic              next_last;
   logic              last_popped;
+  logic              switching;
   logic [LAYERS-1:0] drain;
-  logic [LAYERS-1:0] settled;
+  logic [LAYERS-1:0] layer_done;
 
   assign last_popped = pop && head.last;
-  assign input_done = fill_last && &settled;
+  assign input_done = fill_last && &layer_done && !switching;
 
   always_ff @(posedge clk) begin
     if (reset) begin
       expect_first <= 1'b1;
-      admit_buffer <= 1'b0;
+      next_buffer  <= 1'b0;
       fill_last    <= 1'b0;
       next_last    <= 1'b0;
+      switching    <= 1'b0;
     end else begin
+      switching <= input_done;
       if (pop && !head_filler) begin
         expect_first <= head.last;
       end
-      if (first_accepted) begin
-        admit_buffer <= ~admit_buffer;
+      if (event_start) begin
+        next_buffer <= ~next_buffer;
       end
-      if (input_done) begin
+      if (switching) begin
         fill_last <= next_last || last_popped;
         next_last <= 1'b0;
       end else if (last_popped && word_buffer == fill_buffer) begin
@@ -261,7 +307,7 @@ module stub_binner
     end
 
     assign drain[layer] = front_valid && front_entry.buffer == fill_buffer;
-    assign settled[layer] = front_valid ? front_entry.buffer != fill_buffer : queue_count[layer] == 4'd0;
+    assign layer_done[layer] = (front_valid || queue_count[layer] == 4'd0) && (queue_count[layer] == 4'd0 || slot_entry[read_pointer].buffer != fill_buffer);
 
     clock_gate u_front_gate (
       .clk         (clk),
@@ -318,7 +364,7 @@ module stub_binner
   for (genvar buffer = 0; buffer < 2; buffer++) begin : g_buffer
     logic clear;
 
-    assign clear = first_accepted && admit_buffer == 1'(buffer);
+    assign clear = event_start && next_buffer == 1'(buffer);
 
     for (genvar layer = 0; layer < LAYERS; layer++) begin : g_layer
       logic       storing;
@@ -371,8 +417,8 @@ module stub_binner
   // --------------------------------------------------------------------------
 
   // The event's count adds the registered drops of the cycle before, which
-  // keeps the adder off the occupancy path; input_done comes at least a
-  // cycle after the event's last drain, so no drop is missed.
+  // keeps the adder off the occupancy path. It is read in the cycle after
+  // input_done, when the drops of the last writes have arrived.
   logic [2:0] drops;
   logic [8:0] drop_sum;
   logic       drop_clock;
@@ -395,13 +441,13 @@ module stub_binner
 
   clock_gate u_drop_gate (
     .clk         (clk),
-    .enable      (reset || input_done || stub_dropped != 3'd0),
+    .enable      (reset || switching || stub_dropped != 3'd0),
     .test_enable (scan_en),
     .gated_clk   (drop_clock)
   );
 
   always_ff @(posedge drop_clock) begin
-    if (reset || input_done) begin
+    if (reset || switching) begin
       drop_count <= '0;
     end else begin
       drop_count <= event_dropped;
