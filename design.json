@@ -21,29 +21,74 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk_core", "period_ns": 0.941, "target_ns": 0.941},
-    {"port": "clk_ring", "period_ns": 10, "target_ns": 10}
+    {
+      "port": "clk_core",
+      "period_ns": 0.941,
+      "target_ns": 0.941
+    },
+    {
+      "port": "clk_ring",
+      "period_ns": 10,
+      "target_ns": 10
+    }
   ],
-  "reset": {"port": "rst_core_n", "active": "low", "sync": false},
+  "reset": {
+    "port": "rst_core_n",
+    "active": "low",
+    "sync": false
+  },
   "more_resets": [
-    {"port": "rst_ring_n", "active": "low", "sync": false}
+    {
+      "port": "rst_ring_n",
+      "active": "low",
+      "sync": false
+    }
   ],
   "bench": {
     "top": "lapidary_tf_tb",
-    "files": ["tb/lapidary_tf_tb.sv"],
+    "files": [
+      "tb/ring_master.sv",
+      "tb/lapidary_tf_tb.sv"
+    ],
     "inc": [],
-    "data": ["tests/cases"],
+    "data": [
+      "tests/cases"
+    ],
     "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload",
+      "+test=full_windows",
+      "+test=sparse",
+      "+test=heavy_light",
+      "+test=spacing",
+      "+test=bins",
+      "+test=track_stall",
+      "+test=core_reset",
+      "+test=ring_reset",
+      "+test=ring_load",
+      "+test=stalls +seed=1",
+      "+test=stalls +set=bins +seed=2"
+    ]
   },
   "spec": "doc/plan.rst",
   "model": "model/lapidary_tf_model.py",
-  "macros": ["fakeram7_256x32", "fakeram7_64x28"],
+  "macros": [
+    "fakeram7_256x32",
+    "fakeram7_64x28"
+  ],
   "platform": "asap7",
   "flow": {
     "config": "flow/settings.tcl",
-    "sdc": ["constraints/lapidary_tf.func.sdc"]
+    "sdc": [
+      "constraints/lapidary_tf.func.sdc"
+    ]
   },
-  "goal": {"figure": "bench_event_cycles", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "goal": {
+    "figure": "bench_event_cycles",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }
