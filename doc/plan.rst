@@ -30,10 +30,11 @@ Ring clock ``clk_ring``        10 ns, asynchronous to ``clk_core``
 Event period                   160 cycles, up to 320 stubs an event
 Latency                        last word of an event at most 400 cycles after
                                its first stub word
-Search lanes (``LANES``)       6 (the parameter accepts 4 to 8)
+Search lanes (``LANES``)       8 (the parameter accepts 4 to 8)
 Memories                       eight ``fakeram7_256x32``, one
                                ``fakeram7_64x28``
-Planned size                   about 51,000 cells and nine macros
+Planned size                   about 51,000 cells and nine macros; about
+                               36,000 cells synthesized at eight lanes
 =============================  ==============================================
 
 2 Data Formats
@@ -174,6 +175,13 @@ T          s11     tanl                -1024 to 1023
 
 It also holds the hit mask M (4 bits, start 0), the four stub addresses
 (start 0) and the metric sum S (12 bits, start 0).
+
+With the seed fields of section 2.2 and the acceptance bounds of section 3.4,
+the state stays within -616 to 16957 for P, -653 to 639 for C, -1004 to 1003
+for Z and -216 to 213 for T, and S stays at most 2688. The internal
+saturations and the curv, z0 and tanl clamps therefore never bind, and the
+RTL sizes its registers to these ranges; the phi0 clamp and the quality limit
+do bind.
 
 3.3 Prediction and Window
 -------------------------
@@ -347,10 +355,12 @@ first of:
    word.
 
 *Truncation.* When the slot ends by 2 or 3 while a seed is still open, every
-lane still searching is stopped. Its result is formed from the layers that it
-completed (a layer is completed once its fit update is done; the layer in
-progress is discarded) and is sent as a track word with ``trunc`` set when it
-has at least two hits. Seeds of the event not yet dispatched are discarded and
+lane still searching is stopped. The step under way in the cycle in which the
+slot ends still completes, a fit update included, and nothing starts after
+it. The lane's result is formed from the layers that it completed (a layer is
+completed once its fit update is done; the layer in progress is discarded)
+and is sent as a track word with ``trunc`` set when it has at least two hits.
+A seed stopped before it completes layer 3 gives no track. Seeds of the event not yet dispatched are discarded and
 counted, and the closing word carries ``trunc``. A seed that completed all
 four layers is not truncated.
 
@@ -453,33 +463,35 @@ own valid bit.
 5.2 Layer Turnaround
 --------------------
 
-The following table gives the steps from the last address cycle a of one
+The gain products of each accepted candidate are formed beside the compare
+and kept with the best hit, so the fit update needs no multiplier cycle of its
+own. The following table gives the steps from the last address cycle a of one
 layer to the first request of the next layer.
 
 =========  ==================================================================
 Edge       Step
 =========  ==================================================================
-a+4        best hit of the layer final
-a+5        gain products registered
-a+6        fit state updated and saturated
-a+7        prediction and window (lo, hi, bins) registered
-a+8        occupancy of the window's bins registered, request raised
+a+4        best hit of the layer final, with its gain products
+a+5        fit state updated (skipped when the layer has no hit)
+a+6        prediction and window (lo, hi, bins) registered
+a+7        occupancy of the window's bins registered, request raised
 =========  ==================================================================
 
-The turnaround is 8 cycles. With the bank free, the grant follows at a+9 and
-the first address at a+10. A layer without candidates passes from a+7 to the
-next layer's window in 2 cycles. A seed starts with its state and table entry
-loaded by the dispatcher, forms its first window one cycle later and raises
-its first request two cycles after that.
+The turnaround is 7 cycles, or 6 when the layer has no hit. With the bank
+free, the grant follows at a+8 and the first address at a+9. A layer without
+candidates passes to the next layer's window in 2 cycles. A seed starts with
+its state and table entry loaded by the dispatcher and sends its first
+address 4 cycles later.
 
 5.3 Cycle Count of a Seed
 -------------------------
 
-For a seed alone with n reads in every layer, the first address comes 4
-cycles after loading, each layer takes n + 9 cycles from its first address to
-the next layer's first address, and the result is presented 7 cycles after the
-last address of layer 0. The total is 4 + 3 x (n + 9) + (n - 1) + 7, or
-4n + 37 cycles: 53 cycles for 4 reads a layer and 101 for full windows of 16.
+For a seed alone with n reads and a hit in every layer, the first address
+comes 4 cycles after loading, each layer takes n + 8 cycles from its first
+address to the next layer's first address, and the result is presented 6
+cycles after the last address of layer 0. The total is 4 + 3 x (n + 8) +
+(n - 1) + 6, or 4n + 33 cycles: 49 cycles for 4 reads a layer and 97 for full
+windows of 16.
 
 6 Throughput and Latency
 ========================
@@ -496,22 +508,23 @@ ordinary windows (about 4 reads a layer). Events arrive back to back.
 
 All lanes start on layer 3. Because a grant covers a whole window, the lanes
 dispatched in the first cycles queue once on bank 3 and then fall into a
-pipeline across the four banks, about one window apart. With six lanes and 4
-reads a layer, lane i starts its layer 3 window at about 4i, so the first six
-seeds end by about 4 x 5 + 53 = 73 cycles and the next six, taken as lanes
-free, by about 73 + 53 + 8 = 134 cycles. The search slot is about 155 cycles
-long (from about cycle 165 of the event to cycle 320, when the event after
-next needs the buffer), so the workload needs no truncation.
+pipeline across the four banks, about one window apart. With eight lanes and
+4 reads a layer, lane i starts its layer 3 window at about 4i, so the first
+eight seeds end by about 4 x 7 + 49 = 77 cycles, and the other four, taken by
+the first lanes to free, by about 49 + 49 + 16 = 114 cycles. The search slot
+is about 155 cycles long (from about cycle 165 of the event to cycle 320, when
+the event after next needs the buffer), so the workload needs no truncation.
+With six lanes the second round of six ends at about 150 cycles, and the
+events of the workload with the most reads were truncated.
 
 6.3 Full Windows
 ----------------
 
 A full window reads two full bins, 16 reads a layer and 64 a seed. The banks
 give at most 4 x 155 = 620 reads in a slot, and every seed reads bank 3
-first, so the k-th full-window seed cannot finish before about 16k + 3 x (16 +
-9) + 10 cycles into the slot. About four complete, and the others are
-truncated and flagged. The measured count is given in the verification
-records.
+first, so the k-th full-window seed cannot finish before about 98 + 16(k - 1)
+cycles into the slot. About four complete, and the others are truncated and
+flagged. The measured count is given in the verification records.
 
 6.4 Latency
 -----------
