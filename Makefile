@@ -1,0 +1,48 @@
+# ============================================================================
+# Makefile : build, test and sign-off of the sector engine
+# ============================================================================
+
+SHELL       := /bin/bash
+.SHELLFLAGS := -eu -o pipefail -c
+.DEFAULT_GOAL := test
+
+TOP         := lapidary_tf
+CONFIG      := signoff/$(TOP).toml
+SIGNOFF_OUT := build/signoff
+
+include flow/flow.mk
+
+.PHONY: test cases check-function check-early check-floorplan \
+        check-equivalence sim signoff clean
+
+# ----------------------------------------------------------------------------
+# Test suite (continuous integration)
+# ----------------------------------------------------------------------------
+
+test:
+	scripts/run_tests.sh
+
+# ----------------------------------------------------------------------------
+# Reference model vectors
+# ----------------------------------------------------------------------------
+
+cases:
+	python3 model/gen_cases.py tests/cases
+
+# ----------------------------------------------------------------------------
+# Sign-off checks
+# ----------------------------------------------------------------------------
+
+check-function:
+	signoff run $(CONFIG) --only lock,design,bench --out $(SIGNOFF_OUT)/function
+
+check-early: $(FLOW_BUILD)/place.def
+	signoff run $(CONFIG) --early $(FLOW_BUILD)/place.def --out $(SIGNOFF_OUT)/early
+
+check-floorplan: floorplan-check
+
+signoff:
+	signoff run $(CONFIG) --out $(SIGNOFF_OUT)/full
+
+clean:
+	rm -rf build/*

@@ -1,0 +1,50 @@
+#!/usr/bin/env bash
+# ============================================================================
+# run_tests.sh : the test suite that continuous integration runs
+# ============================================================================
+
+set -uo pipefail
+cd "$(dirname "$0")/.."
+
+log_dir=build/test
+mkdir -p "$log_dir"
+passed=0
+failed=0
+failures=()
+
+step() {
+  local name=$1
+  shift
+  local start=$SECONDS
+  echo "---- $name"
+  if "$@" >"$log_dir/$name.log" 2>&1; then
+    passed=$((passed + 1))
+    echo "PASS $name ($((SECONDS - start)) s)"
+  else
+    failed=$((failed + 1))
+    failures+=("$name")
+    echo "FAIL $name ($((SECONDS - start)) s), last lines of $log_dir/$name.log:"
+    tail -n 25 "$log_dir/$name.log"
+  fi
+}
+
+# ----------------------------------------------------------------------------
+# Steps
+# ----------------------------------------------------------------------------
+
+step model       python3 -m pytest -q model
+step function    make --no-print-directory check-function
+step place       make --no-print-directory place
+step equivalence make --no-print-directory check-equivalence
+step early       make --no-print-directory check-early
+step floorplan   make --no-print-directory check-floorplan
+
+# ----------------------------------------------------------------------------
+# Summary
+# ----------------------------------------------------------------------------
+
+if ((failed > 0)); then
+  echo "failed steps: ${failures[*]}"
+fi
+echo "tests: $passed passed, $failed failed"
+((failed == 0))
