@@ -36,11 +36,12 @@ DR-02  Ten full-window seeds need  high      None within nine macros and the   `
        seed reads bank 3 first,              measured count of complete        reported, truncated tracks
        so only about four                    seeds; the rest are truncated     compared with the model's
        complete.                             and flagged.                      layer prefixes
-DR-03  Truncation came only from   high      The search slot also ends at an   ``sparse`` (isolated last
-       the event after next, so              age deadline, 364 cycles after    event, 240-cycle spacing with
-       an isolated event searched            the first stub word, derived      18 seeds, half-rate stubs),
-       for ever and tracks left              from the formatter's drain.       each holding the track
-       near cycle 425.                                                         latency to 400
+DR-03  Truncation came only from   high      The search slot also ends at an   ``sparse``, ``spacing`` and
+       the event after next, so              age deadline, 364 cycles after    ``full_windows`` (isolated
+       an isolated event searched            the first stub word, derived      last event, 240-cycle spacing
+       for ever and tracks left              from the formatter's drain.       with 18 seeds, half-rate
+       near cycle 425.                                                         stubs), each holding the track
+                                                                               latency to 400
 DR-04  A light event finished      high      One event is searched at a        ``heavy_light``, event by
        input while a heavy one               time; a slot opens only after     event against the model
        was searched, free lanes              the event before has closed.
@@ -58,13 +59,13 @@ DR-06  With ``track_ready`` low    high      The stub port admits an event's   `
        events, the output FIFO               two before it has closed, so a    closing word per event in
        filled and the 17th                   track stall reaches the inputs.   order, tracks against the
        closing word had no room.                                               model
-DR-07  A flit or word offered in   high      Ring links are valid and ready,   ``reset_core`` and
-       the first cycle after a               and every ready and valid         ``reset_ring``: each reset
+DR-07  A flit or word offered in   high      Ring links are valid and ready,   ``core_reset`` and
+       the first cycle after a               and every ready and valid         ``ring_reset``: each reset
        reset was lost, and a                 output is forced low by its       alone in mid-traffic, valid
        ready flop still high at              domain's synchronized reset.      held high through assertion
        reset took a word that the                                              and release, a transfer in
        reset then discarded.                                                   the first cycle after
-DR-08  A ring read of the table    high      Reads never wait on the core:     ``ring_table``: all 64
+DR-08  A ring read of the table    high      Reads never wait on the core:     ``ring_load``: all 64
        returned the previous                 counters from ring-side copies,   entries loaded and read back,
        value, and a write                    table read-back in two steps      core resets during the load,
        answered accepted was lost            with a valid bit, and the write   read-back compared with the

@@ -2,9 +2,9 @@
 .. plan.rst : Lapidary-TF specification and implementation plan
 .. ============================================================================
 
-====================================
+========================================
 Lapidary-TF Sector Engine: Specification
-====================================
+========================================
 
 1 Design
 ========
