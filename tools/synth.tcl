@@ -87,7 +87,7 @@ read_sdc -read_dir /opt/signoff $sdc
 # -----------------------------------------------------------------------------
 # Build
 # -----------------------------------------------------------------------------
-synthesize -effort high
+synthesize -effort high -stages $out/stages
 report_results
 report_results > $out/results.txt
 report_checks -path_count 5 > $out/paths.txt
