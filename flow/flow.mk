@@ -8,7 +8,7 @@ include tools/tools.mk
 
 FLOW_BUILD    ?= build/flow
 FLOW_TOP      := lapidary_tf
-LANES         ?= 6
+LANES         ?= 8
 RTL_FILES     ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 FLOW_SDC      := constraints/lapidary_tf.func.sdc
 SYNTH_UNITS   ?= stub_binner event_control seed_queue seed_dispatch fetch_arbiter search_lane track_formatter ring_node
