@@ -100,15 +100,32 @@ proc site_x {x} {
     set step $::site_width
     return [expr {$::core_x0 + round(($x - $::core_x0) / $step) * $step}]
 }
+proc site_floor {x} {
+    set step $::site_width
+    return [expr {$::core_x0 + floor(($x - $::core_x0) / $step + 1e-6) * $step}]
+}
 
-# West strip from its units' area, then the memory field at fixed width.
-set west_width [expr {max($region_min_width, $unit_area(west) / ($region_density * $core_height))}]
-set memory_x0  [site_x [expr {$core_x0 + $west_width}]]
-set column_x(0) [site_x [expr {$memory_x0 + $macro_halo}]]
-set column_x(1) [site_x [expr {$column_x(0) + $memory_width + $bank_channel}]]
-set column_x(2) [site_x [expr {$column_x(1) + $memory_width + $bank_pair_gap}]]
-set column_x(3) [site_x [expr {$column_x(2) + $memory_width + $bank_channel}]]
-set memory_x1  [site_x [expr {$column_x(3) + $memory_width + $macro_halo}]]
+proc track_positions {layer axis} {
+    set grid [$::block findTrackGrid [$::tech findLayer $layer]]
+    set list [expr {$axis eq "x" ? [$grid getGridX] : [$grid getGridY]}]
+    return [lmap position $list { to_um $position }]
+}
+
+# The memory field ends where the M7 reserve begins and is packed westward
+# from there: halo, bank 3, channel, bank 2, two halos back to back, bank 1,
+# channel, bank 0, halo. The west strip takes what is left.
+set reserve_tracks [track_positions $reserve_layer x]
+set reserve_count  [expr {int(ceil([llength $reserve_tracks] * $reserve_share))}]
+set reserve_pitch  [expr {[lindex $reserve_tracks 1] - [lindex $reserve_tracks 0]}]
+set reserve_x0     [expr {[lindex $reserve_tracks end-[expr {$reserve_count - 1}]] - $reserve_pitch / 2.0}]
+
+set memory_x1   [site_floor $reserve_x0]
+set column_x(3) [site_floor [expr {$memory_x1 - $macro_halo - $memory_width}]]
+set column_x(2) [site_floor [expr {$column_x(3) - $bank_channel - $memory_width}]]
+set column_x(1) [site_floor [expr {$column_x(2) - $bank_pair_gap - $memory_width}]]
+set column_x(0) [site_floor [expr {$column_x(1) - $bank_channel - $memory_width}]]
+set memory_x0   [site_floor [expr {$column_x(0) - $macro_halo}]]
+if {$memory_x0 - $core_x0 < $region_min_width} { error "floorplan: the memory field leaves no west strip" }
 
 # Buffer A is flush with the north edge, buffer B with the south edge, so
 # the read pins of both rows face the middle band.
@@ -157,6 +174,16 @@ set region_box(lane)   [list $memory_x1 $core_y0 $east_x0   $core_y1]
 set region_box(east)   [list $east_x0   $core_y0 $core_x1   $core_y1]
 if {$memory_x1 >= $east_x0} { error "floorplan: no room is left for the lane field" }
 
+# The west strip is narrower than its units need at the region density. The
+# spare rows of the memory field beside it take the rest.
+set keepout [expr {8 * ($memory_width + 2 * $macro_halo) * ($memory_height + $macro_halo)
+                   + ($table_width + 2 * $macro_halo) * ($table_height + 2 * $macro_halo)}]
+set west_room [expr {($memory_x1 - $core_x0) * ($core_y1 - $core_y0) - $keepout}]
+set west_need [expr {($unit_area(west) + $unit_area(memory)) / $region_density}]
+puts [format "floorplan: west of the reserve %.1f um2 of rows, %.1f um2 needed at %.0f%%" \
+    $west_room $west_need [expr {100 * $region_density}]]
+if {$west_need > $west_room} { error "floorplan: the west strip and memory field are too small for their units" }
+
 # The placer closes a region that holds cells to every other cell, repair
 # and clock buffers included, so regions that tile the core stay empty
 # unless fences are asked for. Empty ones still mark the boxes for the
@@ -195,12 +222,6 @@ proc interface_ports {names} {
         foreach bit [lsort -integer -index 0 $bits] { lappend ports [lindex $bit 1] }
     }
     return $ports
-}
-
-proc track_positions {layer axis} {
-    set grid [$::block findTrackGrid [$::tech findLayer $layer]]
-    set list [expr {$axis eq "x" ? [$grid getGridX] : [$grid getGridY]}]
-    return [lmap position $list { to_um $position }]
 }
 
 # Spreads the ports evenly between two positions on an edge, each on a track.
@@ -268,11 +289,6 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 
 # A third of the M7 tracks, taken as one band at the east side of the block,
 # carries the die's stub bus. Block routing stays out of it.
-set reserve_tracks [track_positions $reserve_layer x]
-set reserve_count  [expr {int(ceil([llength $reserve_tracks] * $reserve_share))}]
-set reserve_first  [lindex $reserve_tracks end-[expr {$reserve_count - 1}]]
-set reserve_pitch  [expr {[lindex $reserve_tracks 1] - [lindex $reserve_tracks 0]}]
-set reserve_x0     [expr {$reserve_first - $reserve_pitch / 2.0}]
 odb::dbObstruction_create $block [$tech findLayer $reserve_layer] \
     [um $reserve_x0] 0 [um $die_width] [um $die_height]
 puts [format "floorplan: %s reserve of %d of %d tracks, x %.3f to %.3f" \

@@ -31,10 +31,11 @@ set core_margin_y         1.08
 set row_height            0.27
 set site_width            0.054
 
-# Hit memories sit in four bank columns. A and B rows face the middle band.
+# Hit memories sit in four bank columns. A and B rows face the middle band,
+# and the two bank pairs stand back to back with only their halos between.
 set macro_halo            2.0
 set bank_channel          20.0
-set bank_pair_gap         6.48
+set bank_pair_gap         [expr {2 * $macro_halo}]
 set table_offset_x        0.0
 set macro_track_pitch     0.048
 
