@@ -25,15 +25,16 @@ strap core M5 $m5_strap
 strap core M6 $m6_strap
 
 # M7 straps stop short of the reserve band, so that no via stack of the
-# grid lands in it. The lane field and east strip take their supply over M6
-# from the west, which is why the M6 straps are three times the platform's
-# width.
+# grid lands in it. The lane field and east strip draw their supply over M6
+# from the band's west edge, so the offset puts the last M7 pair right there.
 set reserve [lindex [$block getObstructions] 0]
 set reserve_x0 [to_um [[$reserve getBBox] xMin]]
-set m7_room [expr {$reserve_x0 - [to_um [[$block getCoreArea] xMin]] - [dict get $m7_strap offset] \
-                   - 2 * [dict get $m7_strap width] - [dict get $m7_strap spacing]}]
-set m7_count [expr {int(floor($m7_room / [dict get $m7_strap pitch])) + 1}]
-strap core M7 $m7_strap -number_of_straps $m7_count
+set m7_pitch [dict get $m7_strap pitch]
+set m7_pair  [expr {2 * [dict get $m7_strap width] + [dict get $m7_strap spacing]}]
+set m7_last  [expr {$reserve_x0 - [to_um [[$block getCoreArea] xMin]] - $m7_pair - [dict get $m7_strap spacing]}]
+set m7_offset [expr {0.004 * floor(fmod($m7_last, $m7_pitch) / 0.004)}]
+set m7_count [expr {int(round(($m7_last - $m7_offset) / $m7_pitch)) + 1}]
+strap core M7 [dict replace $m7_strap offset $m7_offset] -number_of_straps $m7_count
 
 strap core M8 $m8_strap
 strap core M9 $m9_strap
