@@ -86,7 +86,7 @@ module event_control
     end
   end
 
-  logic       event_clock;
+  logic event_clock;
 
   clock_gate u_event_gate (
     .clk         (clk),

@@ -5,7 +5,7 @@
 module lapidary_tf
   import lapidary_tf_pkg::*;
 #(
-  parameter int LANES = 6
+  parameter int LANES = 8
 ) (
   input  logic        clk_core,
   input  logic        clk_ring,
