@@ -18,3 +18,11 @@ synth_run = SYNTH_TOP='$(1)' SYNTH_SOURCES='$(2)' SYNTH_LANES='$(3)' SYNTH_SDC='
 # $(1) script, $(2) log.
 pnr_run = FLOW_THREADS='$(FLOW_THREADS)' laypnr -threads $(FLOW_THREADS) -no_splash -exit $(1) > $(2) 2>&1 \
 	|| { tail -20 $(2); exit 1; }
+
+# Equivalence: tools/equiv.sh reads its inputs from the environment.
+# $(1) top, $(2) file list, $(3) LANES, $(4) netlist, $(5) synthesis stages,
+# $(6) work folder, $(7) clocks, $(8) inputs held as name=value, $(9) ports
+# taken off both sides, $(10) libraries, $(11) wall-time budget in seconds.
+equiv_run = EQUIV_TOP='$(1)' EQUIV_SOURCES='$(2)' EQUIV_LANES='$(3)' EQUIV_NETLIST='$(4)' \
+	EQUIV_STAGES='$(5)' EQUIV_WORK='$(6)' EQUIV_CLOCKS='$(7)' EQUIV_HOLD='$(8)' EQUIV_REMOVE='$(9)' \
+	EQUIV_LIBS='$(10)' EQUIV_BUDGET='$(11)' EQUIV_THREADS='$(FLOW_THREADS)' tools/equiv.sh
