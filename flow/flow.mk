@@ -18,7 +18,7 @@ FLOW_COMMON   := flow/settings.tcl flow/setup.tcl $(FLOW_SDC)
 NETLIST       := $(FLOW_BUILD)/synth/$(FLOW_TOP).v
 ABS_BUILD      = $(abspath $(FLOW_BUILD))
 
-.PHONY: synth floorplan power scan place floorplan-check FORCE
+.PHONY: synth floorplan power scan place floorplan-check check-equivalence FORCE
 
 synth:           $(NETLIST)
 floorplan:       $(FLOW_BUILD)/floorplan.odb
@@ -78,10 +78,28 @@ $(FLOW_BUILD)/place.odb: $(FLOW_BUILD)/place.inputs
 	$(STAGE_ENV) FLOW_DB='$(ABS_BUILD)/scan.odb' $(call pnr_run,flow/place.tcl,$(FLOW_BUILD)/place.log)
 	@cat $(FLOW_BUILD)/reports/summary.txt
 
-# Each stage writes its DEF beside its database.
+# Each stage writes its DEF beside its database, and placement its netlist.
 $(FLOW_BUILD)/%.def: $(FLOW_BUILD)/%.odb ;
+$(FLOW_BUILD)/place.v: $(FLOW_BUILD)/place.odb ;
 
 $(FLOW_BUILD)/floorplan_check.log: $(FLOW_BUILD)/check.inputs
 	FLOW_BUILD='$(ABS_BUILD)' $(call pnr_run,scripts/check_floorplan.tcl,$@.new) || { cat $@.new; exit 1; }
 	@mv $@.new $@
 	@tail -1 $@
+
+# -----------------------------------------------------------------------------
+# Equivalence
+# -----------------------------------------------------------------------------
+# The placed netlist, scan flops included, against the RTL. Scan is compared
+# in functional mode: scan_en is held low and scan_out, which the RTL ties
+# low, leaves both sides.
+LIB_DIR       := $(FLOW_HOME)/platforms/asap7/lib/NLDM
+LIBRARIES     := $(foreach flavour,LVT RVT SLVT,$(addprefix $(LIB_DIR)/asap7sc7p5t_, \
+                   SEQ_$(flavour)_SS_nldm_220123.lib INVBUF_$(flavour)_SS_nldm_220122.lib.gz \
+                   SIMPLE_$(flavour)_SS_nldm_211120.lib.gz AO_$(flavour)_SS_nldm_211120.lib.gz \
+                   OA_$(flavour)_SS_nldm_211120.lib.gz)) \
+                 $(LIB_DIR)/fakeram7_256x32.lib $(LIB_DIR)/fakeram7_64x28.lib
+EQUIV_BUDGET  ?= 600
+
+check-equivalence: $(FLOW_BUILD)/place.v
+	$(call equiv_run,$(FLOW_TOP),$(ABS_BUILD)/synth/sources.f,$(LANES),$(ABS_BUILD)/place.v,$(ABS_BUILD)/synth/stages,$(ABS_BUILD)/equiv,clk_core clk_ring,scan_en=0,scan_out,$(LIBRARIES),$(EQUIV_BUDGET))

@@ -22,6 +22,8 @@ check_placement
 estimate_parasitics -placement
 
 save_stage place
+# Taps have no function, so the netlist leaves them out.
+write_verilog -remove_cells [list $tap_cell] $build_dir/place.v
 
 # -----------------------------------------------------------------------------
 # Reports
