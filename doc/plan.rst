@@ -320,7 +320,9 @@ before the write. The occupancy counter of that bin then increments. A stub
 that finds its bin at 8 is dropped and counted, and is not written. Because
 each layer has one queue, stubs of one bin are written in arrival order, and
 two stubs of one word for one bin take consecutive slots, low half first.
-``stub_ready`` is low when a queue cannot take both halves of the next word.
+The stub port feeds a four-entry skid buffer, and ``stub_ready`` is low when
+the skid buffer cannot take the next word. A word with both keep bits and
+last clear is taken and ignored, and never starts an event.
 
 4.2 Event Control
 -----------------
@@ -338,16 +340,23 @@ its last stub word has been accepted and its queues are empty.
   accepted (for n of 1 and more), and
 - event n-2 has closed (for n of 2 and more).
 
-The occupancy counters of buffer n mod 2 are cleared when the first word of
-event n is accepted. A stall at the track port therefore reaches the stub
-port, and no word is ever dropped.
+Admission is applied at the port itself, so that a first word is never
+taken early into the skid buffer. ``stub_ready`` for the next cycle is
+therefore decided from the valid, keep and last bits of the word taken in
+this cycle. This is the one place where an input feeds logic before its first
+flop. It is a few gates, well inside the 471 ps that the 470 ps budget
+leaves before uncertainty and derating.
+The 160-cycle and 364-cycle timers count from the port transfer of the first
+word. The occupancy counters of buffer n mod 2 are cleared when the first
+word of event n is taken from the skid buffer. A stall at the track port
+therefore reaches the stub port, and no word is ever dropped.
 
 *Search slot.* Only one event is searched at a time. The search slot of event
 n opens when its input slot has ended and event n-1 has closed. It ends at the
 first of:
 
 1. every seed of the event has finished: the seed event's last word has been
-   taken from the seed queue and every lane is idle;
+   taken from the seed queue and no lane is still searching;
 2. the first stub word of event n+2 waits at the stub port and 160 cycles have
    passed since the first stub word of event n+1 (event n+2 needs this
    buffer);
@@ -360,12 +369,15 @@ slot ends still completes, a fit update included, and nothing starts after
 it. The lane's result is formed from the layers that it completed (a layer is
 completed once its fit update is done; the layer in progress is discarded)
 and is sent as a track word with ``trunc`` set when it has at least two hits.
-A seed stopped before it completes layer 3 gives no track. Seeds of the event not yet dispatched are discarded and
-counted, and the closing word carries ``trunc``. A seed that completed all
-four layers is not truncated.
+A seed stopped before it completes layer 3 gives no track. Seeds of the
+event not yet dispatched are discarded and counted. A seed that completed all
+four layers is not truncated. The closing word carries ``trunc`` when seeds
+were left undispatched at the cut or a lane result came back truncated.
 
-*Close.* The event is closed when its closing word has been written into the
-output FIFO, after every lane result of the event.
+*Close.* The event is closed when its closing word enters the formatter's
+output stage, after every lane result of the event. At most 17 words of
+closed events are then still inside the block: 16 in the output FIFO and one
+in the stage.
 
 *Age deadline.* With ``track_ready`` high, after the slot ends at most
 ``LANES`` results, one closing word and the words already in the output FIFO
