@@ -18,7 +18,7 @@ FLOW_COMMON   := flow/settings.tcl flow/setup.tcl $(FLOW_SDC)
 NETLIST       := $(FLOW_BUILD)/synth/$(FLOW_TOP).v
 ABS_BUILD      = $(abspath $(FLOW_BUILD))
 
-.PHONY: synth floorplan power scan place floorplan-check check-equivalence FORCE
+.PHONY: synth floorplan power scan place floorplan-check check-equivalence picture FORCE
 
 synth:           $(NETLIST)
 floorplan:       $(FLOW_BUILD)/floorplan.odb
@@ -103,3 +103,12 @@ EQUIV_BUDGET  ?= 600
 
 check-equivalence: $(FLOW_BUILD)/place.v
 	$(call equiv_run,$(FLOW_TOP),$(ABS_BUILD)/synth/sources.f,$(LANES),$(ABS_BUILD)/place.v,$(ABS_BUILD)/synth/stages,$(ABS_BUILD)/equiv,clk_core clk_ring,scan_en=0,scan_out,$(LIBRARIES),$(EQUIV_BUDGET))
+
+# -----------------------------------------------------------------------------
+# Picture
+# -----------------------------------------------------------------------------
+picture: $(FLOW_BUILD)/place.def
+	QT_QPA_PLATFORM=offscreen FLOW_BUILD='$(ABS_BUILD)' openroad -no_splash -threads $(FLOW_THREADS) -exit \
+		scripts/layout_picture.tcl > $(FLOW_BUILD)/picture.log 2>&1 || { tail -20 $(FLOW_BUILD)/picture.log; exit 1; }
+	python3 scripts/palette_png.py $(FLOW_BUILD)/layout.ppm doc/layout.png
+	@ls -l doc/layout.png
