@@ -34,7 +34,7 @@ cases:
 # ----------------------------------------------------------------------------
 
 check-function:
-	signoff run $(CONFIG) --only lock,design,bench --out $(SIGNOFF_OUT)/function
+	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/function
 
 check-early: $(FLOW_BUILD)/place.def
 	signoff run $(CONFIG) --early $(FLOW_BUILD)/place.def --out $(SIGNOFF_OUT)/early
