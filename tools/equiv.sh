@@ -42,8 +42,8 @@ cp -rl "$EQUIV_STAGES" "$work/in/stages" 2>/dev/null || cp -r "$EQUIV_STAGES" "$
 # -----------------------------------------------------------------------------
 # Job
 # -----------------------------------------------------------------------------
-# The RTL's reference holds an x (a case without a default in the ring
-# snapshot), so golden_x is dont_care. Two asynchronous clocks need
+# The reference holds an x (a branch of the ring snapshot that its mux never
+# selects), so golden_x is dont_care. Two asynchronous clocks need
 # control_rule off, which leaves glitches and crossings unchecked.
 quoted() { local list=""; for word in "$@"; do list+="${list:+, }'$word'"; done; echo "$list"; }
 held=""
