@@ -66,3 +66,28 @@ Utilization                52.0% at the floorplan,         52%
 IR drop, VDD and VSS       1.74%, 1.77% (estimate)         3%
 Equivalence                proved, 22 s                    budget 600 s
 =========================  ==============================  ==================
+
+3 Test Time
+===========
+
+Continuous integration runs ``make test`` on a clean checkout. The following
+table gives the time of each flow step at 8 threads from an empty build
+folder, on commit 11066d9, with each target run on its own.
+
+=====================  ========
+Step                   Time (s)
+=====================  ========
+synthesis              39.6
+floorplan              2.1
+power grid             2.3
+scan swap              2.3
+placement              27.8
+check-equivalence      21.6
+check-early            195.0
+check-floorplan        1.4
+total                  292
+=====================  ========
+
+The whole of ``make test`` on commit 5ac0b8d took 7 min 1 s, with the bench
+(162 s) and the early sign-off (162 s) as its longest steps. Placement of
+38,000 cells takes under half a minute, so nothing in the flow needs cutting.
