@@ -34,15 +34,15 @@ cases:
 # ----------------------------------------------------------------------------
 
 check-function:
-	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/function
+	signoff run $(CONFIG) -j $(FLOW_THREADS) --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/function
 
 check-early: $(FLOW_BUILD)/place.def
-	signoff run $(CONFIG) --early $(FLOW_BUILD)/place.def --out $(SIGNOFF_OUT)/early
+	signoff run $(CONFIG) -j $(FLOW_THREADS) --early $(FLOW_BUILD)/place.def --out $(SIGNOFF_OUT)/early
 
 check-floorplan: floorplan-check
 
 signoff:
-	signoff run $(CONFIG) --out $(SIGNOFF_OUT)/full
+	signoff run $(CONFIG) -j $(FLOW_THREADS) --out $(SIGNOFF_OUT)/full
 
 clean:
-	rm -rf build/*
+	rm -rf $(FLOW_BUILD) $(SIGNOFF_OUT) build/test

@@ -33,8 +33,8 @@ Latency                        last word of an event at most 400 cycles after
 Search lanes (``LANES``)       8 (the parameter accepts 4 to 8)
 Memories                       eight ``fakeram7_256x32``, one
                                ``fakeram7_64x28``
-Planned size                   about 51,000 cells and nine macros; about
-                               36,000 cells synthesized at eight lanes
+Planned size                   about 51,000 cells and nine macros; 36,787
+                               cells synthesized at eight lanes
 =============================  ==============================================
 
 2 Data Formats
