@@ -26,3 +26,7 @@ pnr_run = FLOW_THREADS='$(FLOW_THREADS)' laypnr -threads $(FLOW_THREADS) -no_spl
 equiv_run = EQUIV_TOP='$(1)' EQUIV_SOURCES='$(2)' EQUIV_LANES='$(3)' EQUIV_NETLIST='$(4)' \
 	EQUIV_STAGES='$(5)' EQUIV_WORK='$(6)' EQUIV_CLOCKS='$(7)' EQUIV_HOLD='$(8)' EQUIV_REMOVE='$(9)' \
 	EQUIV_LIBS='$(10)' EQUIV_BUDGET='$(11)' EQUIV_THREADS='$(FLOW_THREADS)' tools/equiv.sh
+
+# Simulation: every bench run under the four-state simulator.
+# $(1) file list, $(2) run list, $(3) log folder, $(4) clk_core period in ns.
+sim_run = tools/simulate.sh $(1) $(2) $(3) $(4)
