@@ -12,7 +12,7 @@ SIGNOFF_OUT := build/signoff
 
 include flow/flow.mk
 
-.PHONY: test cases check-function check-early check-floorplan \
+.PHONY: test cases sim check-function check-early check-floorplan \
         check-equivalence sim signoff clean
 
 # ----------------------------------------------------------------------------
@@ -30,6 +30,18 @@ cases:
 	python3 model/gen_cases.py tests/cases
 
 # ----------------------------------------------------------------------------
+# Testbench under the four-state simulator
+# ----------------------------------------------------------------------------
+
+SIM_BUILD := build/sim
+
+sim:
+	mkdir -p $(SIM_BUILD)
+	scripts/bench_runs.py files > $(SIM_BUILD)/files.f
+	scripts/bench_runs.py runs > $(SIM_BUILD)/runs.txt
+	$(call sim_run,$(SIM_BUILD)/files.f,$(SIM_BUILD)/runs.txt,$(SIM_BUILD),0.941)
+
+# ----------------------------------------------------------------------------
 # Sign-off checks
 # ----------------------------------------------------------------------------
 
@@ -45,4 +57,4 @@ signoff:
 	signoff run $(CONFIG) -j $(FLOW_THREADS) --out $(SIGNOFF_OUT)/full
 
 clean:
-	rm -rf $(FLOW_BUILD) $(SIGNOFF_OUT) build/test
+	rm -rf $(FLOW_BUILD) $(SIGNOFF_OUT) $(SIM_BUILD) build/test

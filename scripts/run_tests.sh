@@ -33,6 +33,7 @@ step() {
 # ----------------------------------------------------------------------------
 
 step model       python3 -m pytest -q model
+step simulator   make --no-print-directory sim
 step function    make --no-print-directory check-function
 step place       make --no-print-directory place
 step equivalence make --no-print-directory check-equivalence
