@@ -385,6 +385,11 @@ module lapidary_tf_tb;
   int    counter_last [9];
   int    counter_checks;
 
+  // counter bounds at the last core reset, which the ring copies must hold
+  // until the reset ends
+  int    held_low  [4];
+  int    held_high [4];
+
   task automatic clear_core_state();
     events_admitted  = 0;
     stubs_accepted   = 0;
@@ -448,6 +453,14 @@ module lapidary_tf_tb;
   // A core reset restarts the set from event 0 with the drivers' valid kept.
   always @(negedge rst_core_n) begin
     if (judge_core) begin
+      held_low[0]  = hist_closing[(ring_edges - RING_STALE + HISTORY) % HISTORY];
+      held_low[1]  = hist_stubs[(ring_edges - RING_STALE + HISTORY) % HISTORY];
+      held_low[2]  = hist_seeds[(ring_edges - RING_STALE + HISTORY) % HISTORY];
+      held_low[3]  = hist_tracks[(ring_edges - RING_STALE + HISTORY) % HISTORY];
+      held_high[0] = events_admitted;
+      held_high[1] = stubs_accepted;
+      held_high[2] = seeds_accepted;
+      held_high[3] = track_words + OUTPUT_WORDS;
       clear_core_state();
       traffic_start        = cycle;
       core_resets++;
@@ -556,8 +569,9 @@ module lapidary_tf_tb;
         fail($sformatf("event %0d: truncated closing word %h, expected %h", e, data, expected));
       $display("event %0d truncated at cycle %0d: %0d complete tracks, %0d truncated tracks, %0d tracks missing, %0d seeds",
                e, cycle, event_full, event_partial, missing, n_seeds[e]);
-      if (no_trunc && (event_partial > 0 || missing > 0))
-        fail($sformatf("event %0d: %0d seeds truncated in a run that needs none", e, event_partial + missing));
+      if (no_trunc)
+        fail($sformatf("event %0d: closing word with trunc, %0d seeds truncated, in a run that needs none",
+                       e, event_partial + missing));
 
       // the slot may only end by the event after next or by the age deadline
       limit = t_first[e] + AGE_LIMIT;
@@ -957,6 +971,9 @@ module lapidary_tf_tb;
         fail($sformatf("UNDISPATCHED + TRUNC_SEEDS = %0d, truncated events allow %0d to %0d", expected, low, high));
       if (int'(value[8][15:0]) < trunc_tracks)
         fail($sformatf("TRUNC_SEEDS %0d below %0d truncated tracks", value[8][15:0], trunc_tracks));
+      // a closing word carries trunc only after a seed was stopped or discarded
+      if (expected < trunc_events)
+        fail($sformatf("UNDISPATCHED + TRUNC_SEEDS = %0d for %0d truncated events", expected, trunc_events));
       low  = failed_untrunc;
       high = failed_untrunc + seeds_in_trunc - tracks_in_trunc;
       if (int'(value[7][15:0]) < low || int'(value[7][15:0]) > high)
@@ -1054,19 +1071,17 @@ module lapidary_tf_tb;
   endtask
 
   task automatic run_core_reset();
-    logic [31:0] value;
-    int          status;
-    bit          ok;
+    int status;
 
-    // mid-event with both inputs offering, the ring used while the core is held
+    // mid-event with both inputs offering, the ring used while the core is
+    // held; the counters read then are those from before the reset
     wait_event(3);
     while (!(stub_offer && seed_offer)) @(posedge clk_core);
     fork
-      core_reset(300);
+      core_reset(400);
       begin
-        repeat (2) @(posedge clk_ring);
-        ring.read(EVENTS_REG, value, ok);
-        if (!ok) fail("ring read during the core reset not answered");
+        repeat (10) @(posedge clk_ring);
+        check_held_counters();
         ring.write(TABLE_BASE, {4'd0, table_mem[0]}, status);
         if (status != 0) fail($sformatf("table write during the core reset answered %0d", status));
         if (rst_core_n !== 1'b0) fail("ring transactions outlasted the core reset");
@@ -1078,6 +1093,22 @@ module lapidary_tf_tb;
     while (!(s_track_valid === 1'b1 && stub_offer && seed_offer)) @(posedge clk_core);
     track_hold = 3;
     core_reset(5);
+  endtask
+
+  // The core reset holds off the snapshot, so the ring copies keep the
+  // counts from before it while the counters themselves are cleared.
+  task automatic check_held_counters();
+    logic [31:0] value;
+    bit          ok;
+    int          index [4] = '{0, 1, 3, 4};
+    for (int i = 0; i < 4; i++) begin
+      ring.read(EVENTS_REG + 11'(index[i]), value, ok);
+      if (!ok) fail("ring read during the core reset not answered");
+      else if (int'(value[15:0]) < held_low[i] || int'(value[15:0]) > held_high[i])
+        fail($sformatf("counter %h read %0d during the core reset, %0d to %0d before it",
+                       EVENTS_REG + 11'(index[i]), value[15:0], held_low[i], held_high[i]));
+    end
+    if (held_low[1] == 0) fail("core reset before any stub was counted");
   endtask
 
   task automatic ring_busy_reset(input int cycles);
@@ -1096,6 +1127,53 @@ module lapidary_tf_tb;
     ring_busy_reset(3);
     ring.read_back(17, value);
     if (value !== table_mem[17]) fail($sformatf("table entry 17 reads back %h after the ring reset", value));
+  endtask
+
+  // With the core in reset the write FIFO fills: four writes accepted, the
+  // rest busy, and the accepted ones performed once the reset ends. The fill
+  // starts at the given count of accepted writes modulo four, so that over
+  // the four phases every entry is once the first and once the last written.
+  task automatic fill_write_fifo(input int phase, inout logic [27:0] table_now [64]);
+    int          tag    [6];
+    int          status [6];
+    int          entry  [6];
+    logic [27:0] data   [6];
+    logic [31:0] value;
+    int          pad;
+
+    pad = 63 - phase;
+    while (ring.writes_accepted % 4 != phase)
+      ring.write_retry(TABLE_BASE + 11'(pad), {4'd0, table_now[pad]});
+
+    // the core drains the last accepted write first
+    repeat (4) @(posedge clk_ring);
+    fork
+      core_reset(400);
+      begin
+        repeat (3) @(posedge clk_ring);
+        for (int i = 0; i < 6; i++) begin
+          entry[i] = 6 * phase + i;
+          data[i]  = 28'($urandom);
+          tag[i]   = ring.post(ring.flit(2'd1, 3'd0, TABLE_BASE + 11'(entry[i]), {4'($urandom), data[i]}));
+        end
+        for (int i = 0; i < 6; i++) ring.collect(tag[i], status[i], value);
+        if (rst_core_n !== 1'b0) fail("write FIFO fill outlasted the core reset");
+      end
+    join
+
+    for (int i = 0; i < 6; i++) begin
+      if (status[i] == 0) table_now[entry[i]] = data[i];
+      if (status[i] != (i < 4 ? 0 : 1))
+        fail($sformatf("write %0d of six into the held write FIFO from phase %0d answered %0d",
+                       i, phase, status[i]));
+    end
+    for (int i = 0; i < 6; i++) begin
+      logic [27:0] read;
+      ring.read_back(entry[i], read);
+      if (read !== table_now[entry[i]])
+        fail($sformatf("table entry %0d reads back %h after a write FIFO fill from phase %0d, expected %h",
+                       entry[i], read, phase, table_now[entry[i]]));
+    end
   endtask
 
   // Writes answered busy while the core is in reset are not performed, the
@@ -1136,6 +1214,8 @@ module lapidary_tf_tb;
     if (busy == 0) fail("no write answered busy while the core was in reset");
     check_entries(64, expected);
 
+    for (int phase = 0; phase < 4; phase++) fill_write_fifo(phase, expected);
+
     // full load with two core resets during it
     fork
       ring.load_table(table_mem, 1'b1);
@@ -1172,12 +1252,39 @@ module lapidary_tf_tb;
     admitted_before = events_admitted;
     closed_before   = mon_event;
     progress_grace  = 5000;
-    track_hold      = 5000;
+    track_hold      = 1_000_000;
     repeat (5000) @(posedge clk_core);
-    $display("track_ready low for 5000 cycles: %0d events closed before, %0d admitted during it",
-             closed_before, events_admitted - admitted_before);
+    check_stalled_counters();
+    $display("track_ready low for %0d cycles: %0d events closed before, %0d admitted during it",
+             track_low_cycles, closed_before, events_admitted - admitted_before);
     if (events_admitted >= n_events)
       fail("every event admitted while the track port was stalled");
+    track_hold = 0;
+  endtask
+
+  // Long into the stall nothing crosses a port, so the counters of port
+  // transfers equal the bench's counts exactly.
+  task automatic check_stalled_counters();
+    logic [31:0] value [5];
+    bit          ok;
+    int          index [5] = '{0, 1, 3, 4, 5};
+    for (int i = 0; i < 5; i++) begin
+      ring.read(EVENTS_REG + 11'(index[i]), value[i], ok);
+      if (!ok) fail($sformatf("counter %h not answered", EVENTS_REG + 11'(index[i])));
+    end
+    $display("counters in the stall: events %0d stubs %0d seeds %0d tracks %0d trunc_events %0d",
+             value[0][15:0], value[1][15:0], value[2][15:0], value[3][15:0], value[4][15:0]);
+    if (int'(value[0][15:0]) < closing_words || int'(value[0][15:0]) > events_admitted)
+      fail($sformatf("EVENTS %0d in the stall, %0d closing words sent and %0d events admitted",
+                     value[0][15:0], closing_words, events_admitted));
+    if (int'(value[1][15:0]) != stubs_accepted)
+      fail($sformatf("STUBS %0d in the stall, %0d stubs taken", value[1][15:0], stubs_accepted));
+    if (int'(value[2][15:0]) != seeds_accepted)
+      fail($sformatf("SEEDS %0d in the stall, %0d seeds taken", value[2][15:0], seeds_accepted));
+    if (int'(value[3][15:0]) != track_words)
+      fail($sformatf("TRACKS %0d in the stall, %0d track words sent", value[3][15:0], track_words));
+    if (int'(value[4][15:0]) > int'(value[0][15:0]))
+      fail($sformatf("TRUNC_EVENTS %0d above EVENTS %0d", value[4][15:0], value[0][15:0]));
   endtask
 
   // --------------------------------------------------------------------------

@@ -93,6 +93,7 @@ module ring_master (
   int          flits_received;
   int          busy_answers;
   int          last_select;
+  int          writes_accepted;   // since the ring reset
 
   initial begin
     ring_in_valid   = 1'b0;
@@ -116,6 +117,7 @@ module ring_master (
     flits_received  = 0;
     busy_answers    = 0;
     last_select     = -1;
+    writes_accepted = 0;
   end
 
   task automatic fail(input string message);
@@ -136,14 +138,16 @@ module ring_master (
     sampled_out_data  = ring_out_data;
   end
 
-  // Flits taken before the reset lose their answers, the offered flit stays.
+  // Flits taken before the reset lose their answers, the offered flit stays
+  // and the write FIFO starts again from its first entry.
   always @(negedge rst_ring_n) begin
     foreach (taken[i]) begin
       if (taken[i].tag >= 0) state[taken[i].tag] = 2;
     end
     taken.delete();
-    out_waiting = 1'b0;
-    out_last    = '0;
+    out_waiting     = 1'b0;
+    out_last        = '0;
+    writes_accepted = 0;
   end
 
   // --------------------------------------------------------------------------
@@ -180,6 +184,7 @@ module ring_master (
           if (got[31:0] !== STATUS_ACCEPTED && got[31:0] !== STATUS_BUSY)
             fail($sformatf("write of %h answered with status %h", addr, got[31:0]));
           if (got[31:0] === STATUS_BUSY) busy_answers++;
+          if (got[31:0] === STATUS_ACCEPTED) writes_accepted++;
         end else if (got[31:0] !== STATUS_REJECTED) begin
           fail($sformatf("write of read-only %h answered with status %h, expected 2", addr, got[31:0]));
         end
