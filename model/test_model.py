@@ -213,6 +213,33 @@ def test_events_pair_by_order_and_index_counts_seeds():
 
 
 # ----------------------------------------------------------------------------
+# Lane events
+# ----------------------------------------------------------------------------
+
+
+def test_lane_events_reach_every_lane():
+    import random
+    import gen_cases
+
+    table = [0] * 64
+    events = gen_cases.lane_events(random.Random(gen_cases.LANE_SEED), table)
+    results = run([word for stubs, _ in events for word in stubs],
+                  [word for _, seeds in events for word in seeds], table)
+    for lane in range(gen_cases.LANE_COUNT):
+        runs = [event.seeds[lane] for event in results[gen_cases.LANE_LEAD:]]
+        assert {result.final.M for result in runs} == set(range(16)), lane
+
+        windows = [result.windows[layer] for result in runs for layer in range(4)]
+        assert any(window.empty and window.hi < 0 for window in windows)
+        assert any(window.empty and window.lo > 16383 for window in windows)
+        assert any(not window.empty and window.lo < 0 for window in windows)
+        assert any(not window.empty and window.hi > 16383 for window in windows)
+        assert any(result.final.P < 0 for result in runs)
+        assert any(result.final.P > 16383 for result in runs)
+        assert any(result.final.S >> 4 > 63 for result in runs)
+
+
+# ----------------------------------------------------------------------------
 # Committed vectors
 # ----------------------------------------------------------------------------
 
