@@ -11,6 +11,7 @@ CONFIG      := signoff/$(TOP).toml
 SIGNOFF_OUT := build/signoff
 
 include flow/flow.mk
+include scripts/checks.mk
 
 .PHONY: test cases sim check-function check-early check-floorplan \
         check-equivalence sim signoff clean

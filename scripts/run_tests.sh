@@ -39,6 +39,9 @@ step place       make --no-print-directory place
 step equivalence make --no-print-directory check-equivalence
 step early       make --no-print-directory check-early
 step floorplan   make --no-print-directory check-floorplan
+step scan        make --no-print-directory check-scan
+step four_state  make --no-print-directory check-four-state
+step targets     make --no-print-directory check-targets
 
 # ----------------------------------------------------------------------------
 # Summary

@@ -28,7 +28,8 @@ off**. What is closed and what is open:
 | Placement at 941 ps, SS, scan flops and clock gates in | WNS +29.9 ps, no failing path |
 | Placed netlist against the RTL | proved equal |
 | Early sign-off (constraints, taps) on the placed DEF | SIGNOFF PARTIAL, no failure |
-| Scan chains | flops swapped and stitched in the layout; the shift simulation is not written |
+| Scan chains | flops swapped and stitched in the layout, shift simulated through all eight chains on the placed netlist |
+| Four-state reset simulation, RTL and synthesized netlist | no control output unknown after reset |
 | Clock tree, routing, GDS, DRC, LVS, extracted timing, power, IR drop | open |
 | Full `signoff run` | not run |
 
