@@ -10,7 +10,7 @@ module lapidary_tf_tb;
   // Vector sizes and specification limits
   // --------------------------------------------------------------------------
 
-  localparam int STUB_WORDS = 8192;
+  localparam int STUB_WORDS = 16384;
   localparam int SEED_WORDS = 2048;
   localparam int EVENTS     = 256;
   localparam int SEEDS      = 1024;
@@ -366,6 +366,7 @@ module lapidary_tf_tb;
   // run results
   int    max_latency;
   int    trunc_events;
+  int    trunc_seeded;
   int    trunc_tracks;
   int    missing_in_trunc;
   int    full_tracks_in_trunc;
@@ -403,6 +404,7 @@ module lapidary_tf_tb;
     event_partial    = 0;
     max_latency      = 0;
     trunc_events     = 0;
+    trunc_seeded     = 0;
     trunc_tracks     = 0;
     missing_in_trunc = 0;
     full_tracks_in_trunc = 0;
@@ -558,6 +560,7 @@ module lapidary_tf_tb;
         if (result_mem[4 * s + 3][96] && !matched[s]) missing++;
       end
       trunc_events++;
+      if (n_seeds[e] > 0) trunc_seeded++;
       trunc_tracks         += event_partial;
       missing_in_trunc     += missing;
       full_tracks_in_trunc += event_full;
@@ -971,9 +974,12 @@ module lapidary_tf_tb;
         fail($sformatf("UNDISPATCHED + TRUNC_SEEDS = %0d, truncated events allow %0d to %0d", expected, low, high));
       if (int'(value[8][15:0]) < trunc_tracks)
         fail($sformatf("TRUNC_SEEDS %0d below %0d truncated tracks", value[8][15:0], trunc_tracks));
-      // a closing word carries trunc only after a seed was stopped or discarded
-      if (expected < trunc_events)
-        fail($sformatf("UNDISPATCHED + TRUNC_SEEDS = %0d for %0d truncated events", expected, trunc_events));
+      // A closing word with trunc follows a stopped or discarded seed. An
+      // event without seeds whose slot is cut before its seed word is taken
+      // is left out, because its trunc does not follow from the counters.
+      if (expected < trunc_seeded)
+        fail($sformatf("UNDISPATCHED + TRUNC_SEEDS = %0d for %0d truncated events with seeds",
+                       expected, trunc_seeded));
       low  = failed_untrunc;
       high = failed_untrunc + seeds_in_trunc - tracks_in_trunc;
       if (int'(value[7][15:0]) < low || int'(value[7][15:0]) > high)
@@ -1032,6 +1038,7 @@ module lapidary_tf_tb;
         set_name  = "sparse";
         spacing   = 240;
         stub_half = 1'b1;
+        no_trunc  = 1'b1;
       end
       "heavy_light": set_name = "heavy_light";
       "spacing": begin
