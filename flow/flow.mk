@@ -1,5 +1,5 @@
 # =============================================================================
-# flow.mk : synthesis, floorplan, power grid, scan and placement
+# flow.mk : synthesis and layout stages, hand-off views
 # =============================================================================
 # Each stage runs again only when the content of one of its inputs changes:
 # a stage's .inputs file holds a hash of them and is rewritten only then.
@@ -16,15 +16,22 @@ RESET_PORTS   := rst_core_n rst_ring_n
 FLOW_COMMON   := flow/settings.tcl flow/setup.tcl $(FLOW_SDC)
 
 NETLIST       := $(FLOW_BUILD)/synth/$(FLOW_TOP).v
+HANDOFF       := $(FLOW_BUILD)/handoff
+PYTHON_EXE    ?= python3
 ABS_BUILD      = $(abspath $(FLOW_BUILD))
 
-.PHONY: synth floorplan power scan place floorplan-check check-equivalence picture FORCE
+.PHONY: synth floorplan power scan place cts route eco gds handoff floorplan-check check-equivalence picture FORCE
 
 synth:           $(NETLIST)
 floorplan:       $(FLOW_BUILD)/floorplan.odb
 power:           $(FLOW_BUILD)/power.odb
 scan:            $(FLOW_BUILD)/scan.odb
 place:           $(FLOW_BUILD)/place.odb
+cts:             $(FLOW_BUILD)/cts.odb
+route:           $(FLOW_BUILD)/route.odb
+eco:             $(FLOW_BUILD)/final.odb
+gds:             $(FLOW_BUILD)/final.gds
+handoff:         $(HANDOFF)/$(FLOW_TOP).lef
 floorplan-check: $(FLOW_BUILD)/floorplan_check.log
 
 # -----------------------------------------------------------------------------
@@ -47,6 +54,16 @@ $(FLOW_BUILD)/scan.inputs: $(FLOW_BUILD)/power.odb FORCE
 	$(call content_stamp,$@,$(FLOW_BUILD)/power.odb flow/scan_swap.tcl $(FLOW_COMMON),$(PNR_VERSION))
 $(FLOW_BUILD)/place.inputs: $(FLOW_BUILD)/scan.odb FORCE
 	$(call content_stamp,$@,$(FLOW_BUILD)/scan.odb flow/place.tcl flow/scan_stitch.tcl flow/reports.tcl $(FLOW_COMMON),$(PNR_VERSION))
+$(FLOW_BUILD)/cts.inputs: $(FLOW_BUILD)/place.odb FORCE
+	$(call content_stamp,$@,$(FLOW_BUILD)/place.odb $(FLOW_BUILD)/scan_chains.txt flow/cts.tcl flow/reports.tcl $(FLOW_COMMON),$(PNR_VERSION))
+$(FLOW_BUILD)/route.inputs: $(FLOW_BUILD)/cts.odb FORCE
+	$(call content_stamp,$@,$(FLOW_BUILD)/cts.odb flow/route.tcl flow/reports.tcl $(FLOW_COMMON),$(PNR_VERSION))
+$(FLOW_BUILD)/eco.inputs: $(FLOW_BUILD)/route.odb FORCE
+	$(call content_stamp,$@,$(FLOW_BUILD)/route.odb flow/eco.tcl flow/reports.tcl $(FLOW_COMMON),$(PNR_VERSION))
+$(FLOW_BUILD)/gds.inputs: $(FLOW_BUILD)/final.odb FORCE
+	$(call content_stamp,$@,$(FLOW_BUILD)/final.def flow/gds.py,)
+$(FLOW_BUILD)/handoff.inputs: $(FLOW_BUILD)/final.odb FORCE
+	$(call content_stamp,$@,$(FLOW_BUILD)/final.odb $(FLOW_BUILD)/final.spef flow/handoff.tcl flow/views.tcl $(FLOW_COMMON),$(PNR_VERSION))
 $(FLOW_BUILD)/check.inputs: $(FLOW_BUILD)/place.odb FORCE
 	$(call content_stamp,$@,$(FLOW_BUILD)/floorplan.odb $(FLOW_BUILD)/place.odb scripts/check_floorplan.tcl flow/settings.tcl signoff/lapidary_tf.limits.toml,)
 
@@ -78,9 +95,48 @@ $(FLOW_BUILD)/place.odb: $(FLOW_BUILD)/place.inputs
 	$(STAGE_ENV) FLOW_DB='$(ABS_BUILD)/scan.odb' $(call pnr_run,flow/place.tcl,$(FLOW_BUILD)/place.log)
 	@cat $(FLOW_BUILD)/reports/summary.txt
 
-# Each stage writes its DEF beside its database, and placement its netlist.
+$(FLOW_BUILD)/cts.odb: $(FLOW_BUILD)/cts.inputs
+	$(STAGE_ENV) FLOW_DB='$(ABS_BUILD)/place.odb' $(call pnr_run,flow/cts.tcl,$(FLOW_BUILD)/cts.log)
+	@cat $(FLOW_BUILD)/reports/cts/summary.txt
+
+$(FLOW_BUILD)/route.odb: $(FLOW_BUILD)/route.inputs
+	$(STAGE_ENV) FLOW_DB='$(ABS_BUILD)/cts.odb' $(call pnr_run,flow/route.tcl,$(FLOW_BUILD)/route.log)
+	@cat $(FLOW_BUILD)/reports/route/steps.txt $(FLOW_BUILD)/reports/route/summary.txt
+
+# The last repair writes final.odb, whether or not the routed block needed one.
+$(FLOW_BUILD)/final.odb: $(FLOW_BUILD)/eco.inputs
+	$(STAGE_ENV) FLOW_DB='$(ABS_BUILD)/route.odb' $(call pnr_run,flow/eco.tcl,$(FLOW_BUILD)/eco.log)
+	@cat $(FLOW_BUILD)/reports/final/steps.txt $(FLOW_BUILD)/reports/final/summary.txt
+
+# Each stage writes its DEF beside its database, placement and the last
+# stage their netlists, and the last its parasitics.
 $(FLOW_BUILD)/%.def: $(FLOW_BUILD)/%.odb ;
 $(FLOW_BUILD)/place.v: $(FLOW_BUILD)/place.odb ;
+$(FLOW_BUILD)/final.v $(FLOW_BUILD)/final.spef: $(FLOW_BUILD)/final.odb ;
+
+# -----------------------------------------------------------------------------
+# GDS
+# -----------------------------------------------------------------------------
+# KLayout merges the routed DEF with the kit's cell layouts.
+$(FLOW_BUILD)/final.gds: $(FLOW_BUILD)/gds.inputs
+	$(PYTHON_EXE) flow/gds.py $(FLOW_TOP) $(FLOW_BUILD)/final.def $(@:.gds=.new.gds) > $(FLOW_BUILD)/gds.log 2>&1 \
+		|| { tail -20 $(FLOW_BUILD)/gds.log; exit 1; }
+	@mv $(@:.gds=.new.gds) $@
+	@tail -1 $(FLOW_BUILD)/gds.log
+
+# -----------------------------------------------------------------------------
+# Hand-off views
+# -----------------------------------------------------------------------------
+# Netlist, parasitics, constraints, abstract and pin order come from one
+# session, and each corner's timing view from a session that loads that
+# corner alone.
+$(HANDOFF)/$(FLOW_TOP).lef: $(FLOW_BUILD)/handoff.inputs
+	$(STAGE_ENV) FLOW_DB='$(ABS_BUILD)/final.odb' $(call pnr_run,flow/handoff.tcl,$(FLOW_BUILD)/handoff.log)
+	for corner in ss ff; do \
+		FLOW_BUILD='$(ABS_BUILD)' FLOW_SDC='$(ABS_BUILD)/handoff/views.sdc' FLOW_CORNERS=$$corner \
+		FLOW_DB='$(ABS_BUILD)/final.odb' $(call pnr_run,flow/views.tcl,$(FLOW_BUILD)/views_$$corner.log); \
+	done
+	@ls $(HANDOFF)
 
 $(FLOW_BUILD)/floorplan_check.log: $(FLOW_BUILD)/check.inputs
 	FLOW_BUILD='$(ABS_BUILD)' $(call pnr_run,scripts/check_floorplan.tcl,$@.new) || { cat $@.new; exit 1; }

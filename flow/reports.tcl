@@ -1,9 +1,11 @@
 # =============================================================================
 # reports.tcl : placed timing, density, flavours and utilization
 # =============================================================================
-# Sourced at the end of a stage, with parasitics estimated.
+# Sourced at the end of a stage, with parasitics estimated or extracted.
+# Stages after placement set report_dir to a folder of their own.
 
-set report_dir $build_dir/reports
+if {![info exists report_dir]} { set report_dir $build_dir/reports }
+file mkdir $report_dir
 set summary [open $report_dir/summary.txt w]
 proc note {line} {
     puts $line
@@ -17,10 +19,50 @@ set wns  [sta::worst_slack -max -corner ss]
 set tns  [sta::total_negative_slack -max -corner ss]
 set hold [sta::worst_slack -min -corner ff]
 note [format "timing: setup at ss, wns %.1f ps, tns %.1f ps" $wns $tns]
-note [format "timing: hold at ff before the clock tree, worst %.1f ps" $hold]
+set tree [expr {[info exists ::clock_tree_built] && $::clock_tree_built}]
+note [format "timing: hold at ff%s, worst %.1f ps" [expr {$tree ? "" : " before the clock tree"}] $hold]
 report_checks -path_delay max -group_path_count 20 -sort_by_slack -digits 1 > $report_dir/setup_paths.txt
 report_checks -path_delay min -group_path_count 5 -sort_by_slack -digits 1 > $report_dir/hold_paths.txt
 report_failing_paths -format tsv -bits -file $report_dir/failing_ends.tsv
+
+# -----------------------------------------------------------------------------
+# Clocks
+# -----------------------------------------------------------------------------
+# Register clock pins by their rise arrival at each corner, midway between
+# early and late, as sign-off measures them; macros and clock gates are left
+# out. Port registers are those that a port's path starts or ends at.
+proc pin_arrival {pin corner} {
+    with_output_to_variable text [list report_arrival -scene $corner -digits 3 $pin]
+    if {![regexp {\^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} { return "" }
+    return [expr {($early + $late) / 2}]
+}
+if {$tree} {
+    set port_registers {}
+    foreach pin [get_fanout -from [all_inputs -no_clocks] -endpoints_only -flat] { dict set port_registers [get_full_name [get_cells -of_objects $pin]] 1 }
+    foreach pin [get_fanin -to [all_outputs] -startpoints_only -flat] { dict set port_registers [get_full_name [get_cells -of_objects $pin]] 1 }
+    foreach clock {clk_core clk_ring} {
+        foreach corner {ss ff} {
+            set times {}
+            set port_times {}
+            foreach pin [all_registers -clock $clock -rise_clock $clock -clock_pins -edge_triggered] {
+                set cell [get_cells -of_objects $pin]
+                if {[get_property $cell is_macro] || [string match ICG* [get_property $cell ref_name]]} continue
+                set time [pin_arrival $pin $corner]
+                if {$time eq ""} continue
+                lappend times $time
+                if {[dict exists $port_registers [get_full_name $cell]]} { lappend port_times $time }
+            }
+            set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+            set port_off [tcl::mathfunc::max 0 {*}[lmap time $port_times { expr {abs($time - $mean)} }]]
+            note [format "clocks: %-8s at %s, %5d registers from %.1f to %.1f ps, mean %.1f ps, port registers within %.1f ps" \
+                $clock $corner [llength $times] [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times] $mean $port_off]
+        }
+    }
+    foreach corner {ss ff} {
+        report_clock_skew -scenes $corner -digits 1 > $report_dir/clock_skew_$corner.txt
+        report_clock_latency -scenes $corner -digits 1 > $report_dir/clock_latency_$corner.txt
+    }
+}
 
 # The worst ends, grouped by the units at both ends of their paths, show
 # what limits the clock whether or not it is met.
@@ -47,7 +89,8 @@ foreach row [lrange $ranked 0 $report_unit_pairs-1] {
 # -----------------------------------------------------------------------------
 # Density by region
 # -----------------------------------------------------------------------------
-# Density is cell area over row area inside each region's box.
+# Density is cell area over row area inside each region's box, fillers
+# left out.
 foreach region [$block getRegions] {
     set box [lindex [$region getBoundaries] 0]
     set x0 [$box xMin]; set y0 [$box yMin]; set x1 [$box xMax]; set y1 [$box yMax]
@@ -61,7 +104,7 @@ foreach region [$block getRegions] {
     set used 0.0
     foreach inst [$block getInsts] {
         set master [$inst getMaster]
-        if {[$master isBlock]} continue
+        if {[$master isBlock] || [$master getType] eq "CORE_SPACER"} continue
         set cell_box [$inst getBBox]
         set cx [expr {([$cell_box xMin] + [$cell_box xMax]) / 2}]
         set cy [expr {([$cell_box yMin] + [$cell_box yMax]) / 2}]
@@ -124,6 +167,7 @@ set core_area [expr {[to_um [$core dx]] * [to_um [$core dy]]}]
 set cell_area 0.0
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
+    if {[$master getType] eq "CORE_SPACER"} continue
     set cell_area [expr {$cell_area + [to_um [$master getWidth]] * [to_um [$master getHeight]]}]
 }
 note [format "utilization: %.1f%% (%.1f um2 of cells, taps and macros over %.1f um2 of core)" \

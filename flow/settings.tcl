@@ -119,3 +119,35 @@ set place_seed            1
 set setup_margin          0
 set report_path_count     1000
 set report_unit_pairs     12
+
+# -----------------------------------------------------------------------------
+# Clock tree
+# -----------------------------------------------------------------------------
+# Clock wires are estimated as M5, the middle of the clock layers.
+set clock_wire_layer      M5
+set clock_buffers         {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set clock_root_buffer     BUFx16f_ASAP7_75t_L
+set clock_max_skew        30
+set clock_max_slew        60
+set clock_tap_buffer      BUFx4_ASAP7_75t_L
+set clock_tap_candidates  8
+set cts_setup_margin      10
+set hold_margin           10
+
+# -----------------------------------------------------------------------------
+# Global and detailed routing
+# -----------------------------------------------------------------------------
+# Global routing stops here unless setup at its estimate is better than
+# route_wns_stop, since extraction has been seen to gain back 20 to 45 ps.
+set route_adjustment      0.25
+set route_setup_margin    5
+set route_wns_stop        -20
+set fill_cells            {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
+set extraction_rules      $platform_dir/rcx_patterns.rules
+
+# -----------------------------------------------------------------------------
+# ECO and hand-off
+# -----------------------------------------------------------------------------
+# The routed block is repaired only where its own extraction misses these.
+set eco_setup_margin      0
+set eco_hold_margin       2

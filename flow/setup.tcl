@@ -18,10 +18,13 @@ file mkdir $build_dir/reports
 # Corners
 # -----------------------------------------------------------------------------
 # SS times setup and FF times hold. The macros have a typical view only,
-# which serves both corners.
+# which serves both corners. A timing view is written with its own corner
+# alone loaded (FLOW_CORNERS).
 set library_dir $platform_dir/lib/NLDM
-define_corners ss ff
-foreach corner {ss ff} tag {SS FF} {
+set corners [expr {[info exists ::env(FLOW_CORNERS)] && $::env(FLOW_CORNERS) ne "" ? $::env(FLOW_CORNERS) : {ss ff}}]
+define_corners {*}$corners
+foreach corner $corners {
+    set tag [string toupper $corner]
     foreach flavour {LVT RVT SLVT} {
         foreach group [list SEQ_${flavour}_${tag}_nldm_220123.lib INVBUF_${flavour}_${tag}_nldm_220122.lib.gz \
                             SIMPLE_${flavour}_${tag}_nldm_211120.lib.gz AO_${flavour}_${tag}_nldm_211120.lib.gz \
@@ -54,6 +57,13 @@ if {[info exists ::env(FLOW_DB)] && $::env(FLOW_DB) ne ""} {
 read_sdc $sdc_file
 source $platform_dir/setRC.tcl
 set_dont_use $barred_cells
+
+# Behind the tree the clocks are propagated, and scan_en is left free so that
+# the shift paths are timed too (see cts.tcl).
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+    set_propagated_clock [all_clocks]
+    unset_case_analysis [get_ports $scan_enable_port]
+}
 
 set block [ord::get_db_block]
 set tech  [ord::get_db_tech]
