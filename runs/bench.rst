@@ -1,0 +1,278 @@
+.. ============================================================================
+.. bench.rst : testbench runs, figures and mutant results
+.. ============================================================================
+
+==============
+Bench Record
+==============
+
+1 Testbench
+===========
+
+The top-level testbench drives the stub and seed ports from vector sets that
+the reference model writes, and its ring master drives the register ring.
+Every event's tracks are compared as a set with the model's results and its
+closing word bit for bit. An event closed with trunc may instead carry, for
+each seed, the model's result after the layers that the seed completed. The
+bench also holds the port rules (hold, reset, admission spacing, latency),
+reads the status counters on the ring during traffic and at the end, and
+stops on a watchdog.
+
+The sign-off command builds the bench in Verilator and runs it once for each
+entry of the design description. Commits 940eb52 to 1527944 changed only the
+flow, so the design, bench and vectors of every run below are those of
+940eb52. The following table lists the runs and what each adds to the common
+checks, with the wall time of each in the sign-off run on 1527944.
+
+==================  =========================  ==============================================  ========
+Run                 Set and pacing             Checks beyond the common ones                   Time (s)
+==================  =========================  ==============================================  ========
+workload            workload, back to back     no truncated seed and no closing word with      0.41
+                                               trunc; the three FIGURE lines
+full_windows        full_windows, back to      tracks of truncated events against the          0.25
+                    back                       model's layer prefixes
+sparse              sparse, 240-cycle          events without stubs or seeds, latency, no      0.21
+                    spacing, half-rate stubs   closing word with trunc
+heavy_light         heavy_light, back to back  events close in order behind a heavy one        0.24
+spacing             heavy_light, 240-cycle     age deadline cuts the heavy events              0.24
+                    spacing, half-rate stubs
+bins                bins, back to back         drops, ties, edges, every lane through every    0.68
+                                               hit mask and window case, single-word
+                                               events, full layer queues, counters past
+                                               bit 14
+track_stall         workload, track_ready low  admission held by the closed-event rule,        0.43
+                    for 5,000 cycles           port counters exact in the stall
+core_reset          mixed, back to back        two core resets in traffic, counters held       0.23
+                                               during the reset, transfer in the first
+                                               cycle after
+ring_reset          mixed, 160-cycle spacing   two ring resets in traffic, read-back after     0.30
+ring_load           mixed, 160-cycle spacing,  writes through core resets, write FIFO          1.66
+                    half-rate stubs            filled from each pointer phase, select order
+stalls, seed 1      mixed, random stalls on    table rewrites during traffic                   0.56
+                    every port and the ring
+stalls, set bins,   bins, the same stalls      as bins, under stalls                           1.70
+seed 2
+==================  =========================  ==============================================  ========
+
+All twelve runs passed, in 6.9 s together against the limit of 40 s. The same
+runs also passed in the four-state simulator. Coverage reached 99.5% of the
+lines (610 of 613) and 99.2% of the branches (243 of 245).
+
+2 Figures
+=========
+
+The following table gives the figures that the workload run prints.
+
+================================  =========  ========  =======
+Figure                            Value      Limit     Commit
+================================  =========  ========  =======
+``event_cycles``                  160        160       940eb52
+``track_latency_cycles``          306        400       940eb52
+``workload_truncated_seeds``      0          0         940eb52
+================================  =========  ========  =======
+
+The largest latency of the other runs was 378 cycles (spacing), 375
+(full_windows), 373 (bins) and 148 (sparse).
+
+The full-window set sends ten seeds an event, each reading 16 stubs a layer.
+The following table gives, for each event of the full_windows run on
+940eb52, how its slot ended and how many seeds completed. A truncated seed
+sends a track with trunc set when its completed layers hold two hits.
+
+=====  ====================  ========  =========  ===========  ==========
+Event  Slot ended by         Complete  Truncated  with track   no track
+=====  ====================  ========  =========  ===========  ==========
+0      event 2 waiting       4         6          3            3
+1      event 3 waiting       5         5          3            2
+2      event 4 waiting       5         5          3            2
+3      event 5 waiting       5         5          3            2
+4      age deadline          7         3          3            0
+5      age deadline          5         5          2            3
+All                          31        29         17           12
+=====  ====================  ========  =========  ===========  ==========
+
+TRUNC_SEEDS read 29 and UNDISPATCHED 0, so every truncated seed was stopped
+in a lane. Events 4 and 5 have no event after next and run to the age
+deadline.
+
+3 Mutants
+=========
+
+3.1 Results
+-----------
+
+The mutant check was run for the default draw and for draws 1, 2 and 3. The
+following table gives each draw before the bench changes (commit 0734c49)
+and after them (940eb52). The bars are 85% of the 30 mutants over all
+modules and 70% of the 20 in control logic.
+
+=======  ==================  ==================  ==================  ==================
+Draw     All, before         Control, before     All, after          Control, after
+=======  ==================  ==================  ==================  ==================
+default  27 of 30 (90.0%)    19 of 20 (95%)      28 of 30 (93.3%)    20 of 20 (100%)
+1        25 of 30 (83.3%),   16 of 20 (80%)      28 of 30 (93.3%)    19 of 20 (95%)
+         failed
+2        27 of 30 (90.0%)    18 of 20 (90%)      29 of 30 (96.7%)    19 of 20 (95%)
+3        28 of 30 (93.3%)    19 of 20 (95%)      29 of 30 (96.7%)    19 of 20 (95%)
+=======  ==================  ==================  ==================  ==================
+
+A draw took 173 to 223 s at six threads.
+
+3.2 Survivors Answered
+----------------------
+
+Every lane is idle when a search slot opens, so seeds 0 to 7 of an event are
+loaded into lanes 0 to 7. The bins set now rotates sixteen recipes over
+sixteen events, so every lane sees every hit mask, two-bin windows with
+either bin empty, ties within and across bins, full bins, zero-width
+windows, windows empty and clipped at both sector edges, phi0 clamped at
+both ends and a saturated quality. An empty bin of a two-bin window holds
+stale stubs from the event two before, which filled the same buffer, and
+those stubs would change the track if the lane read them. The following
+table gives each survivor that a new test now catches.
+
+=======  ======  ===========================================  ==========================================  ===========
+Draw     Number  Change                                       New test                                    Caught by
+=======  ======  ===========================================  ==========================================  ===========
+default  26      lane 7 two-hit check blind to mask 0011      lane events, mask 0011 in lane 7            bins
+default  106     lane 4 reads the empty second bin            lane events, one bin empty with stale       bins
+                                                              stubs, in every lane
+1        2       lane 4 misses a window above phi 16383       lane events, high-edge recipe               bins
+1        5       snapshot captured during a core reset        counters read during the reset must hold    core_reset
+                                                              the counts from before it
+1        6       write FIFO full too early in some            FIFO filled through a core reset from       ring_load
+                 pointer phases                               each pointer phase, exactly four accepted
+1        92      next event admitted one cycle after a        single-word events followed at once by      bins
+                 single-word event                            the next event
+1        94, 95  slot never ends by completion                no closing word with trunc in the           heavy_light
+                                                              workload and sparse runs, and a stopped
+                                                              or discarded seed for every truncated
+                                                              event with seeds
+2        16      DROPPED bit 14 stuck at 0                    sixty flood events, 17,633 drops            bins
+2        19      layer 1 queue ignores the low half when      each layer queue taken to seven behind an   bins
+                 checking room                                event that still drains
+2        94      empty seed event never taken                 sparse run allows no truncation             sparse
+3        2       lane 2 seen waiting for bank 3 outside       lane events                                 bins
+                 its reads
+=======  ======  ===========================================  ==========================================  ===========
+
+3.3 Survivors Left
+------------------
+
+The following survivors remain. None changes an output that a test at the
+specified clocks can see.
+
+*Default draw, survivor 9.* The test enable of the TRUNC_SEEDS counter's
+clock gate is inverted, so the gate is open in every cycle. The counter then
+loads its own value plus an increment of zero, which is the value it holds.
+This is a power-saving enable and has no functional effect.
+
+*Default draw, survivor 10.* Writes to write FIFO slot 2 also clock slot 3.
+The core's head register copies the oldest entry within about three core
+cycles of seeing it, while the ring side needs two more ring cycles before
+slot 2 is free and written. Slot 3 is therefore always copied before it is
+overwritten. The FIFO fill from every pointer phase does not catch it at
+941 ps. The same fill caught it with ``clk_core`` at 8 ns and 12 ns, where
+the head register is too slow, and passed on the unchanged design at 5, 8
+and 12 ns. A core clock below the ring's is outside the specification, so no
+run uses it.
+
+*Draw 1, survivors 17 and 101.* ``expecting`` of lanes 0 and 4 is always
+set. The lane then also takes its own reads that arrive after a truncation
+stop. Those candidates never reach a fit update or a result, and the next
+window clears the best hit before any of them could.
+
+*Draw 1, survivor 18.* Lane 3 takes a bank's read register without its valid
+bit. Within one event the register holds a stub that is also a real
+candidate of the window, so the duplicate ties and changes nothing. A wrong
+track needs lane 3 to be the last reader of a bank in one event and its first
+reader in the next, with the old stub inside its new window. No set builds
+that case yet.
+
+*Draw 2, survivor 8.* The ring copy of the status snapshot is clocked in
+every ring cycle instead of after each acknowledge. The held data changes
+only at a capture, so the copy shows the same values one or two ring cycles
+earlier. The handshake only matters for a copy taken while the held data
+changes, which a zero-delay simulation does not show.
+
+*Draw 2, survivor 91.* Lane 2 treats every window as two bins, so a
+single-bin window is read twice. The second reads tie with the first, so the
+track is unchanged and only the lane's time grows. The bench does not check
+the cycle count of a lane.
+
+*Draw 3, survivor 14.* The first stage of the synchronizer that carries
+``rst_ring_n`` to the core is not set by the reset, so the core side leaves
+the ring reset one core cycle earlier. The core half of the ring node then
+still waits until it has seen the ring half leave reset, and no port shows
+the difference.
+
+*Draw 3, survivor 102.* Bit 8 of the odd buffer's age counter is inverted at
+the adder input. The count then alternates between two sequences, but equals
+364 in the same cycle as the correct one and stops there, so the age
+deadline is unchanged.
+
+4 Gate-Level Simulation
+=======================
+
+The gate-level check ran on 1527944 and took 244 s at six threads. It runs
+the bench on the synthesized netlist (eight lanes, SHA-256 a4d6f8954c11...)
+and on the final netlist, which it writes from the layout's final DEF
+(13b4042e4685...), each from three random starts and from all ones. The
+following table gives the result.
+
+==================  =====  ==========  ==========  ===============
+Netlist             Runs   Passed      Time (s)    Longest run (s)
+==================  =====  ==========  ==========  ===============
+synthesized         48     48          76.3        5.9
+final               48     48          252.1       17.4
+==================  =====  ==========  ==========  ===============
+
+All 24 items passed, with ``scan_en`` held low, and every start of the
+workload run printed the same three figures as the RTL.
+
+5 Findings
+==========
+
+5.1 STUBS Behind the Port in the Track Stall Run
+------------------------------------------------
+
+On commit 297b225 the track_stall run in the four-state simulator read STUBS
+as 1600 at cycles 3068, 3216 and 3939, while the bench had seen 1608 stubs
+taken at the port. The fault lay in the design of that commit. The stub
+binner counts a word's stubs when it leaves the stub skid buffer, not when
+the port takes it, and that design took an event's first words into the
+skid buffer before the event was admitted. During the stall the skid buffer
+held the first four words of event 5, eight stubs, for 5,000 cycles, with
+admission low and ``stub_ready`` low. The simulator was not the cause:
+Verilator read the same 1600 at cycles 2313 and 2430, where the bench's
+bounds still allowed it, and its random polls did not read STUBS again until
+after the stall.
+
+Commit 7ca2eb9 holds an event's first word at the port until admission, so
+the skid buffer now fills only while a layer queue is full, for a few cycles.
+STUBS still counts at the skid buffer's output, and reads a few stubs behind
+the port in those cycles. The track_stall run now reads STUBS, SEEDS, TRACKS,
+EVENTS and TRUNC_EVENTS at the end of the stall and requires the port counts
+exactly. On 940eb52 it read 1600 stubs, 80 seeds and 31 tracks, each equal
+to the bench's count.
+
+5.2 Trunc on an Event Without Seeds
+-----------------------------------
+
+The specification sets a closing word's trunc only when a seed was left
+undispatched or stopped. Under the stalls of the stalls run on the bins set,
+the flood events, which have no seeds, take longer than their 364-cycle age
+deadline to enter. Their slot then opens past the deadline and ends at once,
+and the design closes them with trunc set, 59 of the 60 flood events on
+940eb52. The bench accepts this, because it cannot tell from the port when
+an empty seed event's marker has reached the dispatcher. The design is
+unchanged.
+
+6 Unchecked
+===========
+
+No run checks the cycle count of a single lane, so a mutant that only slows
+a lane, such as draw 2's survivor 91, is left. No run uses a core clock
+slower than the ring's. The upper bits of the EVENTS, SEEDS, TRACKS,
+TRUNC_EVENTS, UNDISPATCHED, FAILED and TRUNC_SEEDS counters are never
+reached, since a set holds at most 256 events and 1,024 seeds.
