@@ -163,8 +163,8 @@ check-equivalence: $(FLOW_BUILD)/place.v
 # -----------------------------------------------------------------------------
 # Picture
 # -----------------------------------------------------------------------------
-picture: $(FLOW_BUILD)/place.def
+picture: $(FLOW_BUILD)/final.def
 	QT_QPA_PLATFORM=offscreen FLOW_BUILD='$(ABS_BUILD)' openroad -no_splash -threads $(FLOW_THREADS) -exit \
-		scripts/layout_picture.tcl > $(FLOW_BUILD)/picture.log 2>&1 || { tail -20 $(FLOW_BUILD)/picture.log; exit 1; }
+		flow/picture.tcl > $(FLOW_BUILD)/picture.log 2>&1 || { tail -20 $(FLOW_BUILD)/picture.log; exit 1; }
 	python3 scripts/palette_png.py $(FLOW_BUILD)/layout.ppm doc/layout.png
 	@ls -l doc/layout.png

@@ -15,6 +15,8 @@ file mkdir $handoff_dir
 # Netlist, parasitics and constraints
 # -----------------------------------------------------------------------------
 write_verilog -remove_cells [concat $tap_cell $fill_cells] $handoff_dir/$design_top.v
+# The chains as the clock tree stage ordered them, beside the netlist.
+file copy -force $build_dir/scan_order.txt $handoff_dir/scan_chains.txt
 file copy -force $build_dir/final.spef $handoff_dir/$design_top.spef
 write_sdc -digits 3 $handoff_dir/$design_top.sdc
 
