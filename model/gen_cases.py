@@ -509,6 +509,7 @@ def bins_set(rng):
     events += lane_events(lanes, table)
     events += single_word_events(lanes, table)
     events += queue_chain_events(lanes, table)
+    events += read_register_events(lanes, table)
     events += counter_flood_events(lanes, 60)
     return table, events
 
@@ -944,6 +945,30 @@ def queue_chain_events(rng, table):
             pairs.extend(pairs_of(run_stubs))
         words = [stub_word(low, high, 0, rng) for low, high in pairs]
         events.append((close_event(words), pack_seeds(seeds)))
+    return events
+
+
+def read_register_events(rng, table):
+    """The bank 3 read register handed from one event to the next."""
+    # In each pair of events only the seed of lane i has layer 3 stubs in its
+    # window. The first event's last bank 3 read is that lane's stub, which
+    # stays in the bank's read register, and the second event's window holds
+    # a worse stub at the same place. A lane that took the register without
+    # its valid bit would find the first stub again.
+    events = []
+    for lane in range(LANE_COUNT):
+        seeds = [Seed((4 * number + 2) * BIN_SIZE + 256 + rng.randint(-40, 40), 0,
+                      rng.randint(-100, 100), rng.randint(-20, 20), 32)
+                 for number in range(LANE_COUNT)]
+        placed = [[stub for stub in guided_stubs(rng, seed, table[32], 1.0) if stub.layer != 3]
+                  for seed in seeds]
+        window = predict(FitState.from_seed(seeds[lane]), 3, *window_field(table[32], 3))
+        good = Stub(window.pp + rng.randint(-4, 4), window.zp + rng.randint(-10, 10), 0, 3)
+        worse = Stub(window.pp + rng.choice((-1, 1)) * rng.randint(40, 60),
+                     window.zp + rng.choice((-1, 1)) * rng.randint(200, 300), 0, 3)
+        for first_stub in (good, worse):
+            stubs = [first_stub] + [stub for stubs in placed for stub in stubs]
+            events.append((pack_stubs(stubs, rng), pack_seeds(seeds)))
     return events
 
 
