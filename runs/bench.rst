@@ -19,42 +19,41 @@ reads the status counters on the ring during traffic and at the end, and
 stops on a watchdog.
 
 The sign-off command builds the bench in Verilator and runs it once for each
-entry of the design description. Commits 940eb52 to 1527944 changed only the
-flow, so the design, bench and vectors of every run below are those of
-940eb52. The following table lists the runs and what each adds to the common
-checks, with the wall time of each in the sign-off run on 1527944.
+entry of the design description. Every run below was made on commit
+e7e3dc8. The following table lists the runs and what each adds to the
+common checks, with the wall time of each in the sign-off run.
 
 ==================  =========================  ==============================================  ========
 Run                 Set and pacing             Checks beyond the common ones                   Time (s)
 ==================  =========================  ==============================================  ========
-workload            workload, back to back     no truncated seed and no closing word with      0.41
+workload            workload, back to back     no truncated seed and no closing word with      0.34
                                                trunc; the three FIGURE lines
-full_windows        full_windows, back to      tracks of truncated events against the          0.25
+full_windows        full_windows, back to      tracks of truncated events against the          0.23
                     back                       model's layer prefixes
-sparse              sparse, 240-cycle          events without stubs or seeds, latency, no      0.21
+sparse              sparse, 240-cycle          events without stubs or seeds, latency, no      0.29
                     spacing, half-rate stubs   closing word with trunc
-heavy_light         heavy_light, back to back  events close in order behind a heavy one        0.24
-spacing             heavy_light, 240-cycle     age deadline cuts the heavy events              0.24
+heavy_light         heavy_light, back to back  events close in order behind a heavy one        0.17
+spacing             heavy_light, 240-cycle     age deadline cuts the heavy events              0.25
                     spacing, half-rate stubs
-bins                bins, back to back         drops, ties, edges, every lane through every    0.68
+bins                bins, back to back         drops, ties, edges, every lane through every    0.82
                                                hit mask and window case, single-word
-                                               events, full layer queues, counters past
-                                               bit 14
-track_stall         workload, track_ready low  admission held by the closed-event rule,        0.43
+                                               events, full layer queues, read register
+                                               handed between events, counters past bit 14
+track_stall         workload, track_ready low  admission held by the closed-event rule,        0.57
                     for 5,000 cycles           port counters exact in the stall
-core_reset          mixed, back to back        two core resets in traffic, counters held       0.23
+core_reset          mixed, back to back        two core resets in traffic, counters held       0.41
                                                during the reset, transfer in the first
                                                cycle after
-ring_reset          mixed, 160-cycle spacing   two ring resets in traffic, read-back after     0.30
-ring_load           mixed, 160-cycle spacing,  writes through core resets, write FIFO          1.66
+ring_reset          mixed, 160-cycle spacing   two ring resets in traffic, read-back after     0.27
+ring_load           mixed, 160-cycle spacing,  writes through core resets, write FIFO          1.51
                     half-rate stubs            filled from each pointer phase, select order
-stalls, seed 1      mixed, random stalls on    table rewrites during traffic                   0.56
+stalls, seed 1      mixed, random stalls on    table rewrites during traffic                   0.36
                     every port and the ring
-stalls, set bins,   bins, the same stalls      as bins, under stalls                           1.70
+stalls, set bins,   bins, the same stalls      as bins, under stalls                           1.55
 seed 2
 ==================  =========================  ==============================================  ========
 
-All twelve runs passed, in 6.9 s together against the limit of 40 s. The same
+All twelve runs passed, in 6.8 s together against the limit of 40 s. The same
 runs also passed in the four-state simulator. Coverage reached 99.5% of the
 lines (610 of 613) and 99.2% of the branches (243 of 245).
 
@@ -66,9 +65,9 @@ The following table gives the figures that the workload run prints.
 ================================  =========  ========  =======
 Figure                            Value      Limit     Commit
 ================================  =========  ========  =======
-``event_cycles``                  160        160       940eb52
-``track_latency_cycles``          306        400       940eb52
-``workload_truncated_seeds``      0          0         940eb52
+``event_cycles``                  160        160       e7e3dc8
+``track_latency_cycles``          306        400       e7e3dc8
+``workload_truncated_seeds``      0          0         e7e3dc8
 ================================  =========  ========  =======
 
 The largest latency of the other runs was 378 cycles (spacing), 375
@@ -76,7 +75,7 @@ The largest latency of the other runs was 378 cycles (spacing), 375
 
 The full-window set sends ten seeds an event, each reading 16 stubs a layer.
 The following table gives, for each event of the full_windows run on
-940eb52, how its slot ended and how many seeds completed. A truncated seed
+e7e3dc8, how its slot ended and how many seeds completed. A truncated seed
 sends a track with trunc set when its completed layers hold two hits.
 
 =====  ====================  ========  =========  ===========  ==========
@@ -103,20 +102,20 @@ deadline.
 
 The mutant check was run for the default draw and for draws 1, 2 and 3. The
 following table gives each draw before the bench changes (commit 0734c49)
-and after them (940eb52). The bars are 85% of the 30 mutants over all
+and after them (e7e3dc8). The bars are 85% of the 30 mutants over all
 modules and 70% of the 20 in control logic.
 
 =======  ==================  ==================  ==================  ==================
 Draw     All, before         Control, before     All, after          Control, after
 =======  ==================  ==================  ==================  ==================
 default  27 of 30 (90.0%)    19 of 20 (95%)      28 of 30 (93.3%)    20 of 20 (100%)
-1        25 of 30 (83.3%),   16 of 20 (80%)      28 of 30 (93.3%)    19 of 20 (95%)
+1        25 of 30 (83.3%),   16 of 20 (80%)      29 of 30 (96.7%)    19 of 20 (95%)
          failed
 2        27 of 30 (90.0%)    18 of 20 (90%)      29 of 30 (96.7%)    19 of 20 (95%)
 3        28 of 30 (93.3%)    19 of 20 (95%)      29 of 30 (96.7%)    19 of 20 (95%)
 =======  ==================  ==================  ==================  ==================
 
-A draw took 173 to 223 s at six threads.
+A draw took 192 to 229 s at six threads.
 
 3.2 Survivors Answered
 ----------------------
@@ -148,6 +147,8 @@ default  106     lane 4 reads the empty second bin            lane events, one b
                                                               workload and sparse runs, and a stopped
                                                               or discarded seed for every truncated
                                                               event with seeds
+1        18      lane 3 takes a bank's read register          pairs of events that hand the bank 3 read   bins
+                 without its valid bit                        register from lane i to its next window
 2        16      DROPPED bit 14 stuck at 0                    sixty flood events, 17,633 drops            bins
 2        19      layer 1 queue ignores the low half when      each layer queue taken to seven behind an   bins
                  checking room                                event that still drains
@@ -159,8 +160,8 @@ default  106     lane 4 reads the empty second bin            lane events, one b
 3.3 Survivors Left
 ------------------
 
-The following survivors remain. None changes an output that a test at the
-specified clocks can see.
+The following survivors remain. At the specified clocks none changes the
+content of an output word, and survivors 91 and 14 change only timing.
 
 *Default draw, survivor 9.* The test enable of the TRUNC_SEEDS counter's
 clock gate is inverted, so the gate is open in every cycle. The counter then
@@ -181,13 +182,6 @@ run uses it.
 set. The lane then also takes its own reads that arrive after a truncation
 stop. Those candidates never reach a fit update or a result, and the next
 window clears the best hit before any of them could.
-
-*Draw 1, survivor 18.* Lane 3 takes a bank's read register without its valid
-bit. Within one event the register holds a stub that is also a real
-candidate of the window, so the duplicate ties and changes nothing. A wrong
-track needs lane 3 to be the last reader of a bank in one event and its first
-reader in the next, with the old stub inside its new window. No set builds
-that case yet.
 
 *Draw 2, survivor 8.* The ring copy of the status snapshot is clocked in
 every ring cycle instead of after each acknowledge. The held data changes
@@ -214,7 +208,7 @@ deadline is unchanged.
 4 Gate-Level Simulation
 =======================
 
-The gate-level check ran on 1527944 and took 244 s at six threads. It runs
+The gate-level check ran on e7e3dc8 and took 268 s at six threads. It runs
 the bench on the synthesized netlist (eight lanes, SHA-256 a4d6f8954c11...)
 and on the final netlist, which it writes from the layout's final DEF
 (13b4042e4685...), each from three random starts and from all ones. The
@@ -223,8 +217,8 @@ following table gives the result.
 ==================  =====  ==========  ==========  ===============
 Netlist             Runs   Passed      Time (s)    Longest run (s)
 ==================  =====  ==========  ==========  ===============
-synthesized         48     48          76.3        5.9
-final               48     48          252.1       17.4
+synthesized         48     48          81.5        5.4
+final               48     48          258.4       16.4
 ==================  =====  ==========  ==========  ===============
 
 All 24 items passed, with ``scan_en`` held low, and every start of the
@@ -253,7 +247,7 @@ the skid buffer now fills only while a layer queue is full, for a few cycles.
 STUBS still counts at the skid buffer's output, and reads a few stubs behind
 the port in those cycles. The track_stall run now reads STUBS, SEEDS, TRACKS,
 EVENTS and TRUNC_EVENTS at the end of the stall and requires the port counts
-exactly. On 940eb52 it read 1600 stubs, 80 seeds and 31 tracks, each equal
+exactly. On e7e3dc8 it read 1600 stubs, 80 seeds and 31 tracks, each equal
 to the bench's count.
 
 5.2 Trunc on an Event Without Seeds
@@ -263,8 +257,8 @@ The specification sets a closing word's trunc only when a seed was left
 undispatched or stopped. Under the stalls of the stalls run on the bins set,
 the flood events, which have no seeds, take longer than their 364-cycle age
 deadline to enter. Their slot then opens past the deadline and ends at once,
-and the design closes them with trunc set, 59 of the 60 flood events on
-940eb52. The bench accepts this, because it cannot tell from the port when
+and the design closes them with trunc set, 57 of the 60 flood events on
+e7e3dc8. The bench accepts this, because it cannot tell from the port when
 an empty seed event's marker has reached the dispatcher. The design is
 unchanged.
 
