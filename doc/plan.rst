@@ -372,7 +372,11 @@ and is sent as a track word with ``trunc`` set when it has at least two hits.
 A seed stopped before it completes layer 3 gives no track. Seeds of the
 event not yet dispatched are discarded and counted. A seed that completed all
 four layers is not truncated. The closing word carries ``trunc`` when seeds
-were left undispatched at the cut or a lane result came back truncated.
+were left undispatched at the cut or a lane result came back truncated. The
+dispatcher cannot tell an empty seed event from a late one until its word
+reaches the head of the queue, so an event whose seed event had not been taken
+by the cut is marked truncated too, even when that seed event turns out to be
+empty.
 
 *Close.* The event is closed when its closing word enters the formatter's
 output stage, after every lane result of the event. At most 17 words of
