@@ -88,7 +88,7 @@ set tap_distance          25
 # -----------------------------------------------------------------------------
 set rail_width            0.018
 set m5_strap              {width 0.12  spacing 0.072 pitch 2.16  offset 1.5}
-set m6_strap              {width 0.864 spacing 0.096 pitch 4.32  offset 1.504}
+set m6_strap              {width 0.608 spacing 0.096 pitch 3.24  offset 1.504}
 set m7_strap              {width 0.544 spacing 0.256 pitch 10.8}
 set m8_strap              {width 1.6   spacing 1.0   pitch 5.4   offset 1.0}
 set m9_strap              {width 1.6   spacing 1.0   pitch 21.6  offset 4.0}
