@@ -14,7 +14,7 @@ include flow/flow.mk
 include scripts/checks.mk
 
 .PHONY: test cases sim check-function check-early check-floorplan \
-        check-equivalence sim signoff clean
+        check-equivalence sim signoff signoff-record clean
 
 # ----------------------------------------------------------------------------
 # Test suite (continuous integration)
@@ -54,8 +54,22 @@ check-early: $(FLOW_BUILD)/place.def
 
 check-floorplan: floorplan-check
 
-signoff:
-	signoff run $(CONFIG) -j $(FLOW_THREADS) --out $(SIGNOFF_OUT)/full
+# The whole sign-off: the layout through GDS and the hand-off views, the
+# sign-off command, then the project's own checks on the final layout. Every
+# step runs even when one before it fails, and any failure fails the target.
+signoff: gds handoff
+	status=0; \
+	signoff run $(CONFIG) -j $(FLOW_THREADS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/full || status=1; \
+	$(MAKE) --no-print-directory check-floorplan || status=1; \
+	$(MAKE) --no-print-directory check-targets TARGETS_DB=$(FLOW_BUILD)/final.odb \
+	  TARGETS_SPEF=$(FLOW_BUILD)/final.spef || status=1; \
+	$(MAKE) --no-print-directory check-scan SCAN_NETLIST=$(HANDOFF)/$(TOP).v || status=1; \
+	$(MAKE) --no-print-directory check-four-state || status=1; \
+	exit $$status
+
+# The same, writing the run's main figures to runs/signoff.csv.
+signoff-record: SIGNOFF_FLAGS = --record
+signoff-record: signoff
 
 clean:
 	rm -rf $(FLOW_BUILD) $(SIGNOFF_OUT) $(SIM_BUILD) build/test
