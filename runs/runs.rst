@@ -9,19 +9,25 @@ Flow Runs
 1 Runs
 ======
 
-The flow of Lapidary-TF runs from synthesis through placement, with the scan
-flops swapped in and stitched. Runs 1 and 2 are the synthesis and placement of
-one run on commit beb7d85. Runs 3 to 5 were made from a clean export of the
-named commit. Every run used 8 threads, and each changed a setting or confirmed
-one. A record of each gives the report lines, the cause and fix and the figures
-before and after.
+The flow of Lapidary-TF runs from synthesis through placement, the clock
+trees, routing and a last repair to the merged GDS and the hand-off views.
+Runs 1 and 2 are the synthesis and placement of one run on commit beb7d85.
+Runs 3 to 5 were made from a clean export of the named commit, and runs 6 to
+12 in the working tree at the named commit. Every run used 8 threads, and
+each changed a setting or confirmed one. A record of each gives the report
+lines, the cause and fix and the figures before and after.
 
 The following table lists the runs. Setup is at SS in the functional mode with
-5% OCV, 28 ps of setup uncertainty, ideal clocks and placement parasitics. Hold
-is at FF before the clock tree, which is not built yet, and no run was routed,
-so no run has a DRC count. Overflow is that of the last global placement. Area
-counts cells, taps and macros after placement, and for the synthesis run cells
-and macros by the synthesis estimate.
+5% OCV and 28 ps of setup uncertainty. Up to run 5 the clocks are ideal, the
+wires are placement estimates and hold is at FF before the clock tree. From
+run 6 on the clocks are propagated, runs 6 and 7 use placement estimates, and
+runs 8 to 12 extracted wires, the sign-off's own in runs 9, 10 and 12. Overflow
+is that of the last global placement up to run 5, and from run 8 on the
+gcell edges that the global route leaves over its cut capacity, all within
+the real one. DRC counts the router's markers, and for run 10 the deck's
+markers that stock blocks do not have. Area counts cells, taps and macros in
+the core, without fillers, and for the synthesis run cells and macros by the
+synthesis estimate.
 
 ===  ======================  =======  ==========  ========  ========  ========  ========  =====  ================
 Run  Record                  Commit   Stage       WNS (ps)  TNS (ps)  Hold      Overflow  DRC    Area (um2)
@@ -32,39 +38,55 @@ Run  Record                  Commit   Stage       WNS (ps)  TNS (ps)  Hold      
 3    `eight_lanes`_          ba2fdc3  placement   +38.4     0.0       -10.2     0.0983    --     9,988.3 (57.9%)
 4    `m7_reserve`_           5bea916  placement   +29.9     0.0       -11.8     0.0989    --     9,975.1 (57.9%)
 5    `supply_grid`_          11066d9  placement   +29.9     0.0       -11.8     0.0989    --     9,975.1 (57.9%)
+6    `clock_tree`_           b747c2a  clock tree  +26.6     0.0       +10.0     --        --     10,720.4 (62.2%)
+7    `clock_tree`_           b747c2a  clock tree  +23.4     0.0       +10.0     --        --     10,346.6 (60.0%)
+8    `routing`_              b747c2a  routed      +36.0     0.0       +9.9      117       0      10,404.8 (60.4%)
+9    `routing`_              b747c2a  sign-off    +43.2     0.0       +9.4      117       0      10,404.8 (60.4%)
+                                      timing
+10   `first_signoff`_        b747c2a  sign-off    +43.2     0.0       +9.4      117       46     10,404.8 (60.4%)
+11   `first_signoff`_        69a5ec8  routed      +40.3     0.0       +8.3      82        0      10,401.4 (60.3%)
+12   `first_signoff`_        69a5ec8  sign-off    +46.2     0.0       +9.1      82        0      10,401.4 (60.3%)
 ===  ======================  =======  ==========  ========  ========  ========  ========  =====  ================
 
 The synthesis figures of run 1 are the synthesis tool's own estimate, with
-ideal clocks and wires by fan-out, before any repair.
+ideal clocks and wires by fan-out, before any repair. Run 6 had the scan
+chains in their placement order, and its setup is that at the end of repair.
+The areas of runs 6 and 7 are the legalizer's count.
 
 .. _six_lane_synthesis: six_lane_synthesis.rst
 .. _six_lane_placement: six_lane_placement.rst
 .. _eight_lanes: eight_lanes.rst
 .. _m7_reserve: m7_reserve.rst
 .. _supply_grid: supply_grid.rst
+.. _clock_tree: clock_tree.rst
+.. _routing: routing.rst
+.. _first_signoff: first_signoff.rst
 
 2 State
 =======
 
-At run 5 the placed block meets the floorplan check (108 of 108 items), holds
-every region under 60% density, keeps SLVT at 4.7% of the cells and estimates
-the static IR drop at 1.77%. The placed netlist is proved equal to the RTL and
-the early sign-off ends as SIGNOFF PARTIAL. The following table gives the
-figures of run 5 against their limits.
+At run 12 the routed block passes the whole sign-off (SIGNOFF PASS, 28
+checks). The placed block still meets the floorplan check (108 of 108 items)
+and holds every region under 60% density. The following table gives the
+figures of run 12 against their limits.
 
 =========================  ==============================  ==================
-Figure                     Run 5                           Limit
+Figure                     Run 12                          Limit
 =========================  ==============================  ==================
-WNS at SS (func)           +29.9 ps                        -47 ps (5% of 941)
-Density west               54.2%                           60%
-Density memory             56.9%                           60%
-Density lane               56.7%                           60%
-Density east               53.3%                           60%
-SLVT share                 4.7% of 38,237 cells            25%
+Setup, worst mode and      +46.2 ps (func, SS)             0
+corner
+Hold, worst mode and       +9.1 ps (FF)                    0
+corner
+Router markers, DRC rules  0, 0                            0
+Clock skew                 24.9 ps                         --
+Port registers off the     8.9 ps                          5% of the period
+mean arrival                                               or 30 ps
+IR drop                    1.35% (sign-off),               3%
+                           2.29% (flow estimate)
+SLVT share                 5.2% of 41,378 cells            25%
 Utilization                52.0% at the floorplan,         52%
-                           57.9% placed
-IR drop, VDD and VSS       1.74%, 1.77% (estimate)         3%
-Equivalence                proved, 22 s                    budget 600 s
+                           60.3% routed
+Power                      44.79 mW                        --
 =========================  ==============================  ==================
 
 3 Test Time
