@@ -81,5 +81,8 @@ missing = [name for name in empty if name not in macros]
 if missing:
     sys.exit(f"gds.py: no layout for {', '.join(missing)}")
 
-output.write(gds_file)
+# No time stamps, so that the same DEF gives the same file.
+save = db.SaveLayoutOptions()
+save.gds2_write_timestamps = False
+output.write(gds_file, save)
 print(f"gds.py: {gds_file}, {output.cells()} cells, {vias} vias, empty: {', '.join(empty) or 'none'}")

@@ -113,3 +113,21 @@ total                  292
 The whole of ``make test`` on commit 5ac0b8d took 7 min 1 s, with the bench
 (162 s) and the early sign-off (162 s) as its longest steps. Placement of
 38,000 cells takes under half a minute, so nothing in the flow needs cutting.
+
+The stages after placement are not part of ``make test``. The following table
+gives their time at 8 threads from the placed block, on commit 69a5ec8, each
+target run on its own. Placement itself took 28.4 s on the same commit.
+
+=====================  ========
+Step                   Time (s)
+=====================  ========
+clock tree             41.4
+routing                42.9
+final repair           15.1
+GDS                    19.8
+hand-off views         21.1
+total                  140.3
+=====================  ========
+
+The whole sign-off takes about 21 min at 8 cores, most of it in the deck,
+the mutants and the RTL comparison.
