@@ -14,7 +14,7 @@ M7 and clocks M4 to M7. M1 holds the cells' pins and rails, and is reached
 only to enter a pin. The M7 reserve is an obstruction in the database, so no
 wire enters the band, and the supply stays on M8 and M9 over the whole block.
 Every layer's capacity is cut by 25% for global routing, as on the platform.
-The route ran at 8 threads in 1 min 50 s, extraction and reports included.
+The stage takes about 43 s at 8 threads, extraction and reports included.
 
 2 Global Route
 ==============

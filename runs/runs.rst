@@ -129,5 +129,6 @@ hand-off views         21.1
 total                  140.3
 =====================  ========
 
-The whole sign-off takes about 21 min at 8 cores, most of it in the deck,
-the mutants and the RTL comparison.
+The whole sign-off takes about 21 min at 8 cores. Its longest checks, the RTL
+comparison, the mutants, gate simulation and the deck, take 18 to 21 min
+each and run side by side.
