@@ -30,11 +30,16 @@ puts [format "floorplan: cells %.1f um2, macros %.1f um2" $cell_area $macro_area
 # -----------------------------------------------------------------------------
 # Outline
 # -----------------------------------------------------------------------------
-set core_area   [expr {($cell_area + $macro_area) / $core_utilization}]
-set core_rows   [expr {round(sqrt($core_area / $core_aspect) / $row_height)}]
+# The outline is fixed since RTL freeze. A netlist whose area no longer fits
+# it at the planned utilization stops here, since the outline may then change
+# only as a decision of its own.
 set core_height [expr {$core_rows * $row_height}]
-set core_sites  [expr {round($core_area / $core_height / $site_width)}]
 set core_width  [expr {$core_sites * $site_width}]
+set utilization [expr {($cell_area + $macro_area) / ($core_width * $core_height)}]
+if {abs($utilization - $core_utilization) > $utilization_tolerance} {
+    error [format "floorplan: the netlist fills %.1f%% of the fixed core, planned %.0f%%" \
+        [expr {100 * $utilization}] [expr {100 * $core_utilization}]]
+}
 set die_width   [expr {$core_width + 2 * $core_margin_x}]
 set die_height  [expr {$core_height + 2 * $core_margin_y}]
 set core_x0     $core_margin_x

@@ -24,6 +24,12 @@ set core_utilization      0.52
 set core_aspect           1.5
 set utilization_tolerance 0.01
 
+# Outline fixed at RTL freeze from the measured area: 8,962.5 um2 of cells
+# and macros at 52% gives 17,237 um2, or 397 rows of 0.27 um by 2,978 sites
+# of 0.054 um (160.812 x 107.190 um, aspect 1.50).
+set core_rows             397
+set core_sites            2978
+
 # The margins are whole rows and whole M1 pitches, so rails and tracks stay
 # aligned with the die corner.
 set core_margin_x         1.08
