@@ -650,9 +650,41 @@ lane field     the lanes in two rows about the mid-line
 east strip     formatter, output FIFO, track registers
 =============  ===============================================================
 
-Signal routing uses M1 to M7. A third of the M7 tracks is reserved for the
+Signal wires use M2 to M7, and M1 carries the cells' pins and rails and is
+entered only to reach a pin. A third of the M7 tracks is reserved for the
 die's stub bus as one north-south band over the east third of the block,
 blocked to the block's routing. The power grid has M1 rails, M5 and M6 straps
 (M5 also over the macros), and an M8 and M9 mesh with the supply pins on M9.
 Static IR drop is at most 3% per rail with 1.2 mW per hit memory and 0.5 mW
 for the table.
+
+9.1 Outline at RTL Freeze
+-------------------------
+
+The RTL is frozen at the commit that set eight lanes (7d80d92). The first
+pass through routing and the full sign-off called for no RTL change. The
+outline is fixed from the synthesized area of that RTL: 6,065.7 um2 of cells
+and 2,896.7 um2 of macros at 52% utilization. The following table gives the
+frozen outline.
+
+==================  ======================  ===========
+Item                Size (um)               Area (um2)
+==================  ======================  ===========
+core                160.812 x 107.190       17,237.4
+die                 162.972 x 109.350       17,821.0
+core margin         1.08 on every side      -
+rows and sites      397 rows, 2,978 sites   -
+==================  ======================  ===========
+
+The core has aspect 1.50 with the long side east-west. The M7 reserve runs
+from x = 108.592 um to the east edge, 849 of the 2,546 M7 tracks, and the
+memory field ends at x = 108.54 um. Later RTL changes need a reason from a
+report, a review finding or a failing test.
+
+9.2 Timing Levels
+-----------------
+
+The block is one flat level with no hardened block inside, so timing across
+a hierarchy has nothing to judge. Sign-off times the flat routed layout with
+its own extraction, and the hand-off Liberty views at SS and FF are written
+from it for the top.
