@@ -6,52 +6,68 @@ hit memories, searches a window around each seed's prediction in four layers
 with eight search lanes, keeps the smallest-residual stub of each layer while
 it refits the track, and sends one 96-bit track word for every seed with at
 least two inner hits. The block is one flat level on ASAP7 at 941 ps
-(1.0625 GHz), with nine SRAM macros, to be delivered as a hard macro.
+(1.0625 GHz) with nine SRAM macros, delivered as a hard macro.
 
-![Placed layout: memory field with eight hit memories and the table, lanes to the east under the reserved M7 band](doc/layout.png)
+![Routed layout: memory field with eight hit memories and the table, lanes to the east under the reserved M7 band](doc/layout.png)
 
-The picture shows the placed block of run 5 in `runs/runs.rst`. The shaded
+The picture shows the routed block of sign-off run 12 in `runs/runs.rst`. The
 band over the east third is the M7 reserve for the die's stub bus.
 
 ## Status
 
-The RTL, its testbench and the reference model are complete, and the block
-is synthesized and placed at the real clock. The clock tree, routing, GDS and
-the full sign-off run have not been made yet, so **the block is not signed
-off**. What is closed and what is open:
+The routed block passed the whole sign-off, **SIGNOFF PASS** with 28 checks
+passed and none failed, in run 12 on commit 69a5ec8 (`runs/first_signoff.rst`).
+The RTL is frozen and the outline fixed (`doc/plan.rst`, section 9.1).
 
 | Item | State |
 |---|---|
-| RTL, every unit and macro at full size, `LANES` = 8 | closed |
+| RTL, every unit and macro at full size, `LANES` = 8 | frozen |
 | Testbench, twelve runs, against the reference model | passes in Verilator and in the four-state simulator |
-| Sign-off `lock`, `design`, `bench`, `coverage`, `mutants` | pass |
-| Placement at 941 ps, SS, scan flops and clock gates in | WNS +29.9 ps, no failing path |
-| Placed netlist against the RTL | proved equal |
-| Early sign-off (constraints, taps) on the placed DEF | SIGNOFF PARTIAL, no failure |
-| Scan chains | flops swapped and stitched in the layout, shift simulated through all eight chains on the placed netlist |
+| Sign-off, both modes (func and shift), SS, TT and FF | SIGNOFF PASS (run 12) |
+| Scan shift through all eight chains, hand-off netlist | passes (`runs/scan.rst`) |
 | Four-state reset simulation, RTL and synthesized netlist | no control output unknown after reset |
-| Clock tree, routing, GDS, DRC, LVS, extracted timing, power, IR drop | open |
-| Full `signoff run` | not run |
+| Floorplan and layout target checks | pass |
+| Hand-off views: GDS, LEF, Liberty at SS and FF, netlist, SPEF, SDC, pin order | built by `make handoff` and `make gds` |
+
+Known limits, each written up in its record:
+
+- The sign-off's DRC deck checks 38 of the die's 187 windows in one run; two
+  draws (76 windows) have been checked.
+- Hold at FF is +9.1 ps, thin against the few picoseconds that a block can
+  lose at the top level.
+- Timing and power of the SRAM macros rest on their typical-only views with
+  10% derates, so those figures are estimates. The macros have no GDS in the
+  kit and are black boxes in the merged GDS.
+- Mutants: the default draw catches 28 of 30 and 20 of 20 in control logic,
+  and three more draws catch 29 of 30 each. The survivors change no output
+  word at the specified clocks, or only a lane's timing, which no run checks
+  cycle by cycle; the testbench record (`runs/bench.rst`) gives each one.
+- The locked size limit (`cells = 102000`) is twice the specification's
+  planned 51,000 cells; `signoff/pending` lists it.
 
 ## Targets and measured results
 
-The figures below come from one run of `make test` on a clean checkout of
-commit d5eca59, which matched flow runs 3 to 5 of `runs/runs.rst`. Figures
-before routing are estimates by the placer.
+The following figures come from sign-off run 12 (commit 69a5ec8) unless the
+row names another run. Figures that involve the SRAM macros are estimates.
 
-| Target | Limit | Measured | Run (commit) |
-|---|---|---|---|
-| Clock `clk_core` at SS, 5% OCV, 28 ps uncertainty | 941 ps | placed WNS +29.9 ps, TNS 0 | `make test` (d5eca59) |
-| Event period at the stub port | 160 cycles | 160 | `make test`, bench `workload` (d5eca59) |
-| Track latency from the first stub word | 400 cycles | 306 | `make test`, bench `workload` (d5eca59) |
-| Truncated seeds in the workload | 0 | 0 | `make test`, bench `workload` (d5eca59) |
-| Size | about 51,000 cells | 36,787 cells at eight lanes | `make test` (d5eca59) |
-| Utilization at the floorplan | 52% | 52.0% (57.9% placed) | `make test` (d5eca59) |
-| Aspect, long side east-west | 1.5:1 | 1.50:1 | `make test` (d5eca59) |
-| Region density after placement | 60% | 54.2 to 56.9% | `make test` (d5eca59) |
-| SLVT share of cells | 25% | 4.7% | `make test` (d5eca59) |
-| Static IR drop per rail | 3% | 1.77% (placer estimate) | `make test` (d5eca59) |
-| Hold at FF | 0 ps | -11.8 ps before the clock tree | `make test` (d5eca59) |
+| Target | Limit | Measured |
+|---|---|---|
+| Setup at SS, func, 941 ps, 5% OCV, 28 ps uncertainty | 0 ps | +46.2 ps, TNS 0 |
+| Setup at SS, shift, 5 ns | 0 ps | +719.6 ps |
+| Hold, every mode and corner, 8 ps uncertainty | 0 ps | +9.1 ps (FF) |
+| Event period at the stub port | 160 cycles | 160 |
+| Track latency from the first stub word | 400 cycles | 306 |
+| Truncated seeds in the workload | 0 | 0 |
+| Size | about 51,000 cells | 36,778 synthesized cells at eight lanes |
+| Utilization | 52% at the floorplan | 52.0% (60.3% routed) |
+| Outline, long side east-west | 1.5:1 | 162.972 x 109.350 um die, core 1.50:1 |
+| SLVT share of cells | 25% | 5.2% |
+| Static IR drop per rail | 3% | 1.35% |
+| Power, workload at 941 ps | - | 44.79 mW (37.04 mW in the macros) |
+| Clock skew, insertion delay | - | 24.9 ps, 211.8 ps |
+| Port registers off the mean clock arrival | 5% of the period or 30 ps | 8.9 ps |
+| Router and DRC markers | 0 | 0 and 0 |
+| Region density after placement | 60% | 54.2 to 56.9% (flow run 5) |
 
 The size is below the plan's 51,000 cells because a lane synthesized to about
 1,900 cells where the plan had 5,500. Eight lanes, the largest count that the
@@ -67,20 +83,26 @@ The test suite that continuous integration runs:
 It runs the reference model's tests, the bench under the four-state
 simulator, the function checks of sign-off (lock, design, bench, coverage and
 mutants), synthesis and placement, the equivalence proof of the placed
-netlist, the early sign-off on the placed DEF and the floorplan check, and
-closes with a count of passed and failed steps. On commit d5eca59 it took
-7 min 41 s at eight threads and passed 7 of 7 steps.
+netlist, the early sign-off on the placed DEF, the floorplan check, the scan
+shift simulation, the four-state reset simulation and the layout target
+check, and closes with a count of passed and failed steps.
 
-Other targets: `make synth`, `make floorplan`, `make place` (each stage
-reruns only when the content of its inputs changes), `make sim`, `make cases`
-(regenerates the vectors in `tests/cases/` from the model), `make picture`,
-`make signoff` (the full sign-off run, which needs a routed layout).
+The whole sign-off, from a clean checkout to GDS and the hand-off views,
+then the sign-off command and the project's own checks on the final layout:
+
+    make signoff
+
+Other targets: `make synth`, `floorplan`, `place`, `cts`, `route`, `eco`,
+`gds`, `handoff` (each stage reruns only when the content of its inputs
+changes), `make sim`, `make cases` (regenerates the vectors in `tests/cases/`
+from the model), `make picture`, `make signoff-record`.
 
 Tools needed: the machine's `signoff` command, which is the project's
-sign-off; Python 3.11 with pytest; Verilator 5; OpenROAD for the layout
-picture; the ASAP7 platform of OpenROAD-flow-scripts in `$FLOW_HOME`; and the
-team's synthesis, layout, simulation and equivalence tools, whose versions and
-steps are listed in `tools/README.rst`.
+sign-off; Python 3.11 with pytest; Verilator 5; KLayout's Python module for
+the GDS merge; OpenROAD for the layout picture; the ASAP7 platform of
+OpenROAD-flow-scripts in `$FLOW_HOME`; and the team's synthesis, layout,
+simulation and equivalence tools, whose versions and steps are listed in
+`tools/README.rst`.
 
 ## Repository
 
@@ -90,10 +112,10 @@ steps are listed in `tools/README.rst`.
 | `rtl/` | SystemVerilog, one module per file |
 | `tb/` | testbench, ring master, macro and clock-gate simulation models |
 | `model/` | Python reference model, vector generator and its tests |
-| `tests/cases/` | vectors written by the generator |
+| `tests/` | vectors written by the generator, scan shift and four-state benches |
 | `constraints/` | functional and scan shift SDC |
 | `flow/` | layout scripts by stage and their settings |
 | `tools/` | tool invocations, synthesis script and tool notes |
-| `scripts/` | test suite, floorplan check, bench lists, layout picture |
-| `signoff/` | sign-off configuration and the specification's locked limits |
-| `runs/` | run table and run records |
+| `scripts/` | test suite and the project's own checks |
+| `signoff/` | sign-off configuration, the specification's locked limits, open items |
+| `runs/` | run table, run records and the recorded sign-off figures |
