@@ -58,7 +58,7 @@ row names another run. Figures that involve the SRAM macros are estimates.
 | Event period at the stub port | 160 cycles | 160 |
 | Track latency from the first stub word | 400 cycles | 306 |
 | Truncated seeds in the workload | 0 | 0 |
-| Size | about 51,000 cells | 36,778 synthesized cells at eight lanes |
+| Size | about 51,000 cells | 36,787 cells synthesized at eight lanes (flow run 5) |
 | Utilization | 52% at the floorplan | 52.0% (60.3% routed) |
 | Outline, long side east-west | 1.5:1 | 162.972 x 109.350 um die, core 1.50:1 |
 | SLVT share of cells | 25% | 5.2% |
