@@ -12,8 +12,8 @@ Flow Runs
 The flow of Lapidary-TF runs from synthesis through placement, the clock
 trees, routing and a last repair to the merged GDS and the hand-off views.
 Runs 1 and 2 are the synthesis and placement of one run on commit beb7d85.
-Runs 3 to 5 were made from a clean export of the named commit, and runs 6 to
-12 in the working tree at the named commit. Every run used 8 threads, and
+Runs 3 to 5 and 13 were made from a clean checkout of the named commit, and
+runs 6 to 12 in the working tree at the named commit. Every run used 8 threads, and
 each changed a setting or confirmed one. A record of each gives the report
 lines, the cause and fix and the figures before and after.
 
@@ -46,6 +46,7 @@ Run  Record                  Commit   Stage       WNS (ps)  TNS (ps)  Hold      
 10   `first_signoff`_        b747c2a  sign-off    +43.2     0.0       +9.4      117       46     10,404.8 (60.4%)
 11   `first_signoff`_        69a5ec8  routed      +40.3     0.0       +8.3      82        0      10,401.4 (60.3%)
 12   `first_signoff`_        69a5ec8  sign-off    +46.2     0.0       +9.1      82        0      10,401.4 (60.3%)
+13   `clean_signoff`_        824abf2  sign-off    +46.2     0.0       +9.1      82        0      10,401.4 (60.3%)
 ===  ======================  =======  ==========  ========  ========  ========  ========  =====  ================
 
 The synthesis figures of run 1 are the synthesis tool's own estimate, with
@@ -61,6 +62,7 @@ The areas of runs 6 and 7 are the legalizer's count.
 .. _clock_tree: clock_tree.rst
 .. _routing: routing.rst
 .. _first_signoff: first_signoff.rst
+.. _clean_signoff: clean_signoff.rst
 
 2 State
 =======

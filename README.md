@@ -17,6 +17,10 @@ band over the east third is the M7 reserve for the die's stub bus.
 
 The routed block passed the whole sign-off, **SIGNOFF PASS** with 28 checks
 passed and none failed, in run 12 on commit 69a5ec8 (`runs/first_signoff.rst`).
+`make signoff` from a clean checkout of commit 824abf2 rebuilt it to GDS and
+passed again with the same figures and the record check (run 13,
+`runs/clean_signoff.rst`), and the project's own checks passed on that
+layout.
 The RTL is frozen and the outline fixed (`doc/plan.rst`, section 9.1).
 
 | Item | State |
