@@ -128,8 +128,8 @@ $(FLOW_BUILD)/final.gds: $(FLOW_BUILD)/gds.inputs
 # Hand-off views
 # -----------------------------------------------------------------------------
 # Netlist, parasitics, constraints, abstract and pin order come from one
-# session, and each corner's timing view from a session that loads that
-# corner alone.
+# run of the layout tool, and each corner's timing view from a run that loads
+# that corner alone.
 $(HANDOFF)/$(FLOW_TOP).lef: $(FLOW_BUILD)/handoff.inputs
 	$(STAGE_ENV) FLOW_DB='$(ABS_BUILD)/final.odb' $(call pnr_run,flow/handoff.tcl,$(FLOW_BUILD)/handoff.log)
 	for corner in ss ff; do \

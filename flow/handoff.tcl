@@ -33,7 +33,7 @@ close $target
 # -----------------------------------------------------------------------------
 # Abstract
 # -----------------------------------------------------------------------------
-# The M7 reserve is the die's, so its obstruction leaves this session's copy
+# The M7 reserve is the die's, so its obstruction leaves the loaded copy
 # before the abstract is written, and the band stays open in the LEF.
 set band_x0 ""
 foreach obstruction [$block getObstructions] {

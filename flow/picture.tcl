@@ -15,7 +15,7 @@ read_lef $platform_dir/lef/fakeram7_64x28.lef
 read_def $build_dir/final.def
 
 # The supply straps and their M9 pins would cover the whole block, so they
-# leave this session's copy. The renderer takes a single display option
+# leave the loaded copy. The renderer takes a single display option
 # without a window, which hides the cells' M1 shapes.
 set block [ord::get_db_block]
 foreach name {VDD VSS} {
