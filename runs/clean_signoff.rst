@@ -33,3 +33,21 @@ Every figure that the record check holds equals that of run 12: setup
 layout of the fixed outline is therefore the one that run 12 signed off.
 The drc check read 38 windows with the default draw, as run 12 did, so it
 adds no coverage of the die beyond that draw.
+
+3 More DRC Draws
+================
+
+The deck checks 38 of the die's 187 windows of 10 um in one run, drawn by a
+seed. Two more draws ran on the layout of run 13 with ``--only drc`` and
+seeds 3 and 4, and both passed:
+
+.. code-block:: text
+
+   PASS  drc          3 of 3 items passed, 871 s
+           note: 60754 markers lie in 15 rules that stock blocks break too, and are not judged
+   PASS  drc          3 of 3 items passed, 873 s
+           note: 60598 markers lie in 14 rules that stock blocks break too, and are not judged
+
+With the default draw and seed 2 of run 12, four draws of 38 windows have
+passed. The draws may overlap, and which windows each covered was not read
+out, so the share of the die that the deck has seen is not known.

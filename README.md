@@ -35,8 +35,9 @@ The RTL is frozen and the outline fixed (`doc/plan.rst`, section 9.1).
 
 Known limits, each written up in its record:
 
-- The sign-off's DRC deck checks 38 of the die's 187 windows in one run; two
-  draws (76 windows) have been checked.
+- The sign-off's DRC deck checks 38 of the die's 187 windows in one run.
+  Four draws have passed; they may overlap, so the share of the die checked
+  is not known.
 - Hold at FF is +9.1 ps, thin against the few picoseconds that a block can
   lose at the top level.
 - Timing and power of the SRAM macros rest on their typical-only views with
