@@ -338,7 +338,16 @@ its last stub word has been accepted and its queues are empty.
 
 - at least 160 cycles have passed since the first stub word of event n-1 was
   accepted (for n of 1 and more), and
-- event n-2 has closed (for n of 2 and more).
+- event n-2 has closed, or event n-2 is in its search slot or has ended it and
+  the output FIFO holds at most 16 - (``LANES`` + 1) words (for n of 2 and
+  more).
+
+In the second case the acceptance of event n's first word ends event n-2's
+search slot, and the room left in the output FIFO takes every word that
+event n-2 still has to write: at most one result from each lane and its
+closing word. A heavy event therefore costs its truncated seeds and never
+the event period, and a stall at the track port still reaches the stub port
+because the room runs out.
 
 Admission is applied at the port itself, so that a first word is never
 taken early into the skid buffer. ``stub_ready`` for the next cycle is
@@ -348,8 +357,11 @@ flop. It is a few gates, well inside the 471 ps that the 470 ps budget
 leaves before uncertainty and derating.
 The 160-cycle and 364-cycle timers count from the port transfer of the first
 word. The occupancy counters of buffer n mod 2 are cleared when the first
-word of event n is taken from the skid buffer. A stall at the track port
-therefore reaches the stub port, and no word is ever dropped.
+word of event n is taken from the skid buffer, and its stubs are written into
+the memories once event n-1's input slot has ended. Both happen after the
+lanes of event n-2 have taken their last read data that can still count (see
+*Truncation*), so no word is ever dropped and no lane reads a stub of the
+wrong event.
 
 *Search slot.* Only one event is searched at a time. The search slot of event
 n opens when its input slot has ended and event n-1 has closed. It ends at the
@@ -357,9 +369,8 @@ first of:
 
 1. every seed of the event has finished: the seed event's last word has been
    taken from the seed queue and no lane is still searching;
-2. the first stub word of event n+2 waits at the stub port and 160 cycles have
-   passed since the first stub word of event n+1 (event n+2 needs this
-   buffer);
+2. the stub port takes the first stub word of event n+2, which needs this
+   buffer (the slot ends in the next cycle);
 3. the age deadline: 364 cycles after the acceptance of event n's first stub
    word.
 
@@ -369,19 +380,35 @@ slot ends still completes, a fit update included, and nothing starts after
 it. The lane's result is formed from the layers that it completed (a layer is
 completed once its fit update is done; the layer in progress is discarded)
 and is sent as a track word with ``trunc`` set when it has at least two hits.
-A seed stopped before it completes layer 3 gives no track. Seeds of the
-event not yet dispatched are discarded and counted. A seed that completed all
-four layers is not truncated. The closing word carries ``trunc`` when seeds
-were left undispatched at the cut or a lane result came back truncated. The
-dispatcher cannot tell an empty seed event from a late one until its word
-reaches the head of the queue, so an event whose seed event had not been taken
-by the cut is marked truncated too, even when that seed event turns out to be
-empty.
+A fit update in that cycle uses read data that left the memory at least four
+cycles before, so the reuse of the buffer by event n+2 can never reach a
+result. A seed stopped before it completes layer 3 gives no track. Seeds of
+the event not yet dispatched are discarded and counted. A seed that completed
+all four layers is not truncated. The closing word carries ``trunc`` when
+seeds were left undispatched at the cut or a lane result came back
+truncated. The dispatcher cannot tell an empty seed event from a late one
+until its word reaches the head of the queue, so an event whose seed event
+had not been taken by the cut is marked truncated too, even when that seed
+event turns out to be empty.
+
+Each track word carries its own ``trunc`` bit, and the closing word's
+``trunc`` bit says that at least one seed of the event was stopped or
+discarded. A receiver can therefore tell a complete track from a partial one
+within a truncated event.
+
+*Late seeds.* The slot never waits for seeds that have not arrived. Seed
+words of an event that has already closed, up to and including its
+``seed_last`` word, are discarded as they reach the head of the seed queue and
+counted as undispatched, and the next seed event then pairs with the next
+stub event. A seed list longer than the 32-entry queue is no exception: its
+remaining words are taken and discarded after the close.
 
 *Close.* The event is closed when its closing word enters the formatter's
-output stage, after every lane result of the event. At most 17 words of
-closed events are then still inside the block: 16 in the output FIFO and one
-in the stage.
+output stage, after every lane result of the event. The closing word's
+dropped count is taken when the search slot ends, because event n+2 may
+finish its input into the same buffer before event n has closed. At most 17
+words of event n and earlier are inside the block when event n+2 is admitted:
+the output FIFO and stage, and the words still to come from the lanes.
 
 *Age deadline.* With ``track_ready`` high, after the slot ends at most
 ``LANES`` results, one closing word and the words already in the output FIFO
@@ -579,10 +606,21 @@ Each crossing path is bounded at 941 ps with ``set_max_delay
 7.2 Resets
 ----------
 
-Each reset is synchronized into its own domain, asynchronous assertion and
-synchronous release, and the logic resets synchronously from the
-synchronizer's output. Every ready and valid output is forced low by its
-domain's synchronized reset.
+Each reset is synchronized into its own domain by four flops. The first two
+are set asynchronously by the reset input and released in two clock edges.
+The other two have no asynchronous set and follow them, so both edges of the
+reset reach the logic at clock edges and are timed like any other path. The
+last flop resets the logic synchronously, gates every ready and valid output
+of its domain, stops the draining of the write FIFO and holds off the table
+access. A reset therefore acts two clock edges after its input falls and ends
+four edges after it rises. Words or flits taken in the two edges before it
+acts are lost with the rest of the state.
+
+Had the logic been reset straight from the second flop, its assertion would
+arrive at no particular point of the clock cycle. The write FIFO's read
+pointer could then see it a cycle later than the table's write enable, so
+that an accepted write was popped and never performed, and the ready outputs
+would fall in the middle of a cycle.
 
 The following table gives what each reset alone does.
 

@@ -15,7 +15,6 @@ module event_control
   output logic              admit,
   output logic              fill_buffer,
   output logic              search_buffer,
-  input  logic              first_waiting,
   input  logic              first_accepted,
   input  logic              input_done,
   input  logic [7:0]        event_dropped,
@@ -34,6 +33,7 @@ module event_control
   output logic [7:0]        close_dropped,
   output logic              close_truncated,
   input  logic              closed,
+  input  logic              event_room,
 
   // counter increments
   input  logic [1:0]        stubs_accepted_count,
@@ -138,12 +138,20 @@ module event_control
   end
 
   // admit in one cycle lets the port take a first word in the next, so it
-  // looks two cycles ahead of elapsed.
+  // looks two cycles ahead of elapsed. With two events unclosed, the older
+  // one must be in its search slot or past it, and its first word then cuts
+  // that slot; event_room guarantees the output FIFO takes the rest of it.
+  logic search_active_next;
+  logic slot_ended_next;
+  logic reuse_allowed;
+
+  assign reuse_allowed = unclosed_next == 2'd2 && (search_active_next || slot_ended_next) && event_room;
+
   always_ff @(posedge clk) begin
     if (reset) begin
       admit <= 1'b1;
     end else begin
-      admit <= !first_accepted && elapsed >= 8'(EVENT_PERIOD - 2) && unclosed_next <= 2'd1;
+      admit <= !first_accepted && elapsed >= 8'(EVENT_PERIOD - 2) && (unclosed_next <= 2'd1 || reuse_allowed);
     end
   end
 
@@ -195,8 +203,6 @@ module event_control
     assign dropped[buffer] = dropped_count;
   end
 
-  assign close_dropped = dropped[search_buffer];
-
   // --------------------------------------------------------------------------
   // Search slot
   // --------------------------------------------------------------------------
@@ -205,7 +211,7 @@ module event_control
   logic seeds_finished;
   logic searching;
   logic finished;
-  logic next_event_due;
+  logic buffer_needed;
   logic deadline;
   logic slot_end;
 
@@ -214,9 +220,9 @@ module event_control
   // it writes the closing word.
   assign searching = |(lane_busy & ~result_valid);
   assign finished = seeds_finished && !searching;
-  assign next_event_due = first_waiting && period_over && unclosed == 2'd2;
+  assign buffer_needed = first_accepted && unclosed == 2'd2;
   assign deadline = age[search_buffer] == 9'(AGE_LIMIT);
-  assign slot_end = search_active && (finished || next_event_due || deadline);
+  assign slot_end = search_active && (finished || buffer_needed || deadline);
 
   // The closing word is marked truncated when the cut left seeds in the
   // queue or a lane reported a stopped search; a lane that completes its
@@ -226,6 +232,25 @@ module event_control
 
   assign close_truncated = truncated || seed_truncated;
 
+  // The event after next may finish its input into this buffer before the
+  // close, so the closing word's count is held from the end of the slot. A
+  // slot that ends at its deadline as it opens meets the count's own load.
+  logic       close_clock;
+  logic [7:0] search_dropped;
+
+  assign search_dropped = switching && fill_buffer == search_buffer ? event_dropped : dropped[search_buffer];
+
+  clock_gate u_close_gate (
+    .clk         (clk),
+    .enable      (slot_end),
+    .test_enable (scan_en),
+    .gated_clk   (close_clock)
+  );
+
+  always_ff @(posedge close_clock) begin
+    close_dropped <= search_dropped;
+  end
+
   // The next slot opens in the cycle after a close when its event is already
   // in. A slot cut short may have loaded a lane in its last cycle, which
   // shows busy only in the next one, so close_request waits for slot_ended
@@ -233,6 +258,8 @@ module event_control
   logic slot_free_next;
 
   assign slot_free_next = slot_ended ? closed : !search_active;
+  assign search_active_next = search_active ? !slot_end : slot_free_next && filled_next != 2'd0;
+  assign slot_ended_next = slot_ended ? !closed : slot_end;
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -243,8 +270,8 @@ module event_control
       truncated      <= 1'b0;
       close_request  <= 1'b0;
     end else begin
-      search_active <= search_active ? !slot_end : slot_free_next && filled_next != 2'd0;
-      slot_ended <= slot_ended ? !closed : slot_end;
+      search_active <= search_active_next;
+      slot_ended <= slot_ended_next;
       seeds_finished <= search_active && (seeds_finished || seeds_done);
       truncate <= slot_end && !finished;
       if (slot_end) begin

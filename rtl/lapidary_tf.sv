@@ -85,7 +85,6 @@ module lapidary_tf
   logic                          admit;
   logic                          fill_buffer;
   logic                          search_buffer;
-  logic                          first_waiting;
   logic                          first_accepted;
   logic                          input_done;
   logic [7:0]                    event_dropped;
@@ -98,6 +97,7 @@ module lapidary_tf
   logic [7:0]                    close_dropped;
   logic                          close_truncated;
   logic                          closed;
+  logic                          event_room;
 
   // counter increments
   logic [1:0]                    stubs_accepted_count;
@@ -190,7 +190,6 @@ module lapidary_tf
     .admit                (admit),
     .fill_buffer          (fill_buffer),
     .search_buffer        (search_buffer),
-    .first_waiting        (first_waiting),
     .first_accepted       (first_accepted),
     .input_done           (input_done),
     .event_dropped        (event_dropped),
@@ -236,7 +235,6 @@ module lapidary_tf
     .admit                (admit),
     .fill_buffer          (fill_buffer),
     .search_buffer        (search_buffer),
-    .first_waiting        (first_waiting),
     .first_accepted       (first_accepted),
     .input_done           (input_done),
     .event_dropped        (event_dropped),
@@ -251,6 +249,7 @@ module lapidary_tf
     .close_dropped        (close_dropped),
     .close_truncated      (close_truncated),
     .closed               (closed),
+    .event_room           (event_room),
     .stubs_accepted_count (stubs_accepted_count),
     .stub_dropped         (stub_dropped),
     .seed_accepted        (seed_accepted),
@@ -419,6 +418,7 @@ module lapidary_tf
     .close_dropped    (close_dropped),
     .close_truncated  (close_truncated),
     .closed           (closed),
+    .event_room       (event_room),
     .track_sent       (track_sent),
     .seed_failed      (seed_failed),
     .seed_truncated   (seed_truncated),

@@ -22,7 +22,6 @@ module stub_binner
   input  logic                      admit,
   input  logic                      fill_buffer,
   input  logic                      search_buffer,
-  output logic                      first_waiting,
   output logic                      first_accepted,
   output logic                      input_done,
   output logic [7:0]                event_dropped,
@@ -99,7 +98,6 @@ module stub_binner
   assign first_now = transfer && port_first && (stub_keep != 2'b00 || stub_last);
   assign port_first_next = transfer ? stub_last || (port_first && stub_keep == 2'b00) : port_first;
   assign admissible = admit && !first_now && !first_accepted;
-  assign first_waiting = port_valid && !port_open && port_first && (port_keep != 2'b00 || port_last);
 
   always_ff @(posedge clk) begin
     if (reset) begin

@@ -22,6 +22,7 @@ module track_formatter #(
   input  logic [7:0]              close_dropped,
   input  logic                    close_truncated,
   output logic                    closed,
+  output logic                    event_room,
 
   // counter pulses
   output logic                    track_sent,
@@ -176,6 +177,11 @@ module track_formatter #(
   assign head = entry_word[read_pointer];
   assign room = 5'(count) + 5'(stage_valid) < 5'(DEPTH);
 
+  // Room to admit the event after next while the searched one is still
+  // open: a result from each lane, the closing word, and five results of
+  // seeds that the lanes can still take before the cut reaches them.
+  localparam int ADMIT_WORDS = LANES + 6;
+
   always_ff @(posedge clk) begin
     if (reset) begin
       write_pointer <= '0;
@@ -185,6 +191,14 @@ module track_formatter #(
       write_pointer <= write_pointer + 4'(stage_valid);
       read_pointer  <= read_pointer + 4'(load);
       count         <= count + 5'(stage_valid) - 5'(load);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      event_room <= 1'b1;
+    end else begin
+      event_room <= 6'(count) + 6'(stage_valid) + 6'(ADMIT_WORDS) <= 6'(DEPTH);
     end
   end
 
