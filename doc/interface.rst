@@ -81,6 +81,13 @@ Seed event k after the core reset belongs to stub event k. The seed index of
 a track is the position of its seed within the seed event, counting every
 word with ``seed_keep`` set from 0, modulo 32.
 
+The ports carry no event number, so the pairing rests on upstream. After a
+core reset, upstream must drop the rest of any event that it had begun to
+send on either port and start both streams at the first word of one and the
+same event, which becomes event 0. A stream that resumed in the middle of an
+event would pair every later stub event with the wrong seeds, and the block
+cannot detect it.
+
 3 Ordering and Outcomes
 =======================
 
@@ -115,13 +122,15 @@ is read                                      carries its entry number
 =====================
 
 No port completes a transfer while the logic behind it is in reset. The ready
-and valid outputs of a domain are low from the asynchronous assertion of its
-reset until its synchronizer releases, two clock edges after the reset input
-rises. From the next cycle the ports work as after power-up: a stub word or
-seed word offered in the first cycle after release is accepted as the first
-word of event 0, and a flit offered on the ring in the first cycle after
-release is taken. A reset of one domain alone leaves the other domain's ports
-working.
+and valid outputs of a domain are low from the second clock edge after its
+reset input falls until its synchronizer releases, four clock edges after the
+reset input rises. A word or flit taken at the first or second edge after the
+reset input falls is lost with the rest of the state, because the reset acts
+at the second. From the cycle after release the ports work as after power-up:
+a stub word or seed word offered in the first cycle after release is
+accepted as the first word of event 0, and a flit offered on the ring in the
+first cycle after release is taken. A reset of one domain alone leaves the
+other domain's ports working.
 
 5 Ring
 ======

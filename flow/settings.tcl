@@ -111,7 +111,7 @@ set supply_voltage        0.63
 # -----------------------------------------------------------------------------
 # Synchronizer flops stay plain and out of the chains.
 set scan_swap             {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3}
-set scan_exclude          {*.u_sync_*}
+set scan_exclude          {*.u_sync_* u_reset_sync_*}
 set scan_enable_port      scan_en
 set scan_core_chains      7
 set scan_ring_chain       7

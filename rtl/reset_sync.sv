@@ -1,5 +1,5 @@
 // ============================================================================
-// reset_sync.sv : reset synchronizer, asynchronous assertion
+// reset_sync.sv : reset synchronizer with a synchronous output
 // ============================================================================
 
 module reset_sync (
@@ -10,6 +10,8 @@ module reset_sync (
 
   logic stage1;
   logic stage2;
+  logic stage3;
+  logic stage4;
 
   always_ff @(posedge clk or negedge reset_in_n) begin
     if (!reset_in_n) begin
@@ -21,6 +23,14 @@ module reset_sync (
     end
   end
 
-  assign reset_out = stage2;
+  // stage2 rises at no particular point of the cycle. Two more flops without
+  // an asynchronous set make the assertion synchronous too, so every reset,
+  // port gate and FIFO enable behind reset_out sees it at the same edge.
+  always_ff @(posedge clk) begin
+    stage3 <= stage2;
+    stage4 <= stage3;
+  end
+
+  assign reset_out = stage4;
 
 endmodule
