@@ -65,6 +65,7 @@ signoff: gds handoff
 	  TARGETS_SPEF=$(FLOW_BUILD)/final.spef || status=1; \
 	$(MAKE) --no-print-directory check-scan SCAN_NETLIST=$(HANDOFF)/$(TOP).v || status=1; \
 	$(MAKE) --no-print-directory check-four-state || status=1; \
+	$(MAKE) --no-print-directory check-resets RESET_NETLIST=$(HANDOFF)/$(TOP).v || status=1; \
 	exit $$status
 
 # The same, writing the run's main figures to runs/signoff.csv.

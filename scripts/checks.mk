@@ -1,5 +1,5 @@
 # =============================================================================
-# checks.mk : scan shift, four-state reset and layout target checks
+# checks.mk : scan, reset and layout target checks
 # =============================================================================
 
 CHECK_BUILD        ?= build/checks
@@ -15,11 +15,12 @@ SCAN_NETLIST       ?= build/flow/place.v
 SCAN_STITCHED      ?= $(dir $(SCAN_NETLIST))scan_chains.txt
 SCAN_PATTERN_BITS  ?= 256
 FOUR_STATE_NETLIST ?= build/flow/synth/lapidary_tf.v
+RESET_NETLIST      ?= build/flow/synth/lapidary_tf.v
 TARGETS_DB         ?= build/flow/place.odb
 TARGETS_ROUTED     ?= $(if $(filter place.odb,$(notdir $(TARGETS_DB))),0,1)
 TARGETS_SPEF       ?=
 
-.PHONY: check-scan check-four-state check-targets check-cells
+.PHONY: check-scan check-four-state check-resets check-targets check-cells
 
 # -----------------------------------------------------------------------------
 # Cell models
@@ -53,6 +54,14 @@ check-four-state: check-cells
 	python3 scripts/four_state_result.py $(CHECK_BUILD)/four_state/rtl.log \
 		$(CHECK_BUILD)/four_state/netlist.log || status=$$?; \
 	exit $${status:-0}
+
+# -----------------------------------------------------------------------------
+# Reset synchronizers
+# -----------------------------------------------------------------------------
+# Every flop with an asynchronous set or clear must feed only its own reset
+# synchronizer, so that the logic sees both reset edges at a clock edge.
+check-resets:
+	tools/check_resets.sh $(RESET_NETLIST) $(CHECK_BUILD)/resets
 
 # -----------------------------------------------------------------------------
 # Layout targets

@@ -41,6 +41,7 @@ step early       make --no-print-directory check-early
 step floorplan   make --no-print-directory check-floorplan
 step scan        make --no-print-directory check-scan
 step four_state  make --no-print-directory check-four-state
+step resets      make --no-print-directory check-resets
 step targets     make --no-print-directory check-targets
 
 # ----------------------------------------------------------------------------
