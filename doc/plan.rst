@@ -719,6 +719,11 @@ from x = 108.592 um to the east edge, 849 of the 2,546 M7 tracks, and the
 memory field ends at x = 108.54 um. Later RTL changes need a reason from a
 report, a review finding or a failing test.
 
+The second review (Design Review, section 3) changed the
+admission of events (event control, track formatter and stub binner, commit
+28ada52) and the reset synchronizers (commit 082bb82). The outline stayed as
+frozen.
+
 9.2 Timing Levels
 -----------------
 
