@@ -35,7 +35,9 @@ module ring_master (
   localparam int STATUS_LOST     = -1;
 
   localparam int ANSWER_TIMEOUT = 1000;
-  localparam int RELEASE_TAKE   = 4;
+  localparam int RELEASE_TAKE   = 1;    // edge after release that takes a held flit
+  localparam int RESET_ACTS     = 2;
+  localparam int RESET_RELEASE  = 4;
 
   function automatic logic [47:0] flit(input logic [1:0] op, input logic [2:0] hops,
                                        input logic [10:0] addr, input logic [31:0] data);
@@ -72,6 +74,8 @@ module ring_master (
 
   int          ring_cycle;
   int          edges_high;
+  int          low_edges;
+  int          lost_flits;
   int          release_cycle;
   bit          release_pending;
   int          in_gap_pct;
@@ -103,6 +107,8 @@ module ring_master (
     next_tag        = 0;
     ring_cycle      = 0;
     edges_high      = 0;
+    low_edges       = 0;
+    lost_flits      = 0;
     release_pending = 1'b0;
     in_gap_pct      = 0;
     out_stall_pct   = 0;
@@ -138,9 +144,9 @@ module ring_master (
     sampled_out_data  = ring_out_data;
   end
 
-  // Flits taken before the reset lose their answers, the offered flit stays
-  // and the write FIFO starts again from its first entry.
-  always @(negedge rst_ring_n) begin
+  // Where the reset acts, flits taken and not yet answered lose their
+  // answers and the write FIFO starts again from its first entry.
+  task automatic reset_acts();
     foreach (taken[i]) begin
       if (taken[i].tag >= 0) state[taken[i].tag] = 2;
     end
@@ -148,7 +154,7 @@ module ring_master (
     out_waiting     = 1'b0;
     out_last        = '0;
     writes_accepted = 0;
-  end
+  endtask
 
   // --------------------------------------------------------------------------
   // Answer checks
@@ -217,9 +223,20 @@ module ring_master (
 
   always @(posedge clk_ring) begin
     bit window;
+    bit lost;
 
     ring_cycle++;
-    window = !rst_ring_n || edges_high < 2;
+
+    // reset synchronizer edges
+    if (!rst_ring_n) begin
+      low_edges++;
+      edges_high = 0;
+    end else begin
+      low_edges = 0;
+      if (edges_high <= RESET_RELEASE) edges_high++;
+    end
+    lost   = !rst_ring_n && low_edges <= RESET_ACTS;
+    window = rst_ring_n ? edges_high <= RESET_RELEASE : !lost;
 
     if (judge) begin
       if (window) begin
@@ -235,12 +252,17 @@ module ring_master (
         if (sampled_out_valid === 1'b0 && sampled_out_data !== out_last)
           fail($sformatf("ring_out_data %h while idle, last flit sent %h", sampled_out_data, out_last));
 
-        // flit taken
+        // flit taken; one taken before the reset acts is lost and offered
+        // again after release
         if (ring_in_valid && sampled_in_ready === 1'b1) begin
-          if (offer.flit[47:46] != OP_IDLE) taken.push_back(offer);
-          offering = 1'b0;
-          flits_sent++;
-          release_pending = 1'b0;
+          if (lost) begin
+            lost_flits++;
+          end else begin
+            if (offer.flit[47:46] != OP_IDLE) taken.push_back(offer);
+            offering = 1'b0;
+            flits_sent++;
+            release_pending = 1'b0;
+          end
         end
 
         // flit received
@@ -251,25 +273,19 @@ module ring_master (
         out_waiting      = sampled_out_valid === 1'b1 && !ring_out_ready;
         out_waiting_data = sampled_out_data;
 
-        if (release_pending && ring_cycle > release_cycle + RELEASE_TAKE) begin
-          fail($sformatf("flit offered through the ring reset not taken %0d cycles after release",
+        if (release_pending && ring_cycle >= release_cycle + RELEASE_TAKE) begin
+          fail($sformatf("flit offered through the ring reset not taken at edge %0d after release",
                          RELEASE_TAKE));
           release_pending = 1'b0;
         end
       end
     end
 
-    // synchronizer release, two edges after the reset input rises
-    if (!rst_ring_n) begin
-      edges_high = 0;
-    end else if (edges_high < 2) begin
-      edges_high++;
-      if (edges_high == 2) begin
-        release_cycle   = ring_cycle;
-        release_pending = offering;
-      end
-    end else begin
-      edges_high = 2;
+    // reset acting and released
+    if (!rst_ring_n && low_edges == RESET_ACTS) reset_acts();
+    if (rst_ring_n && edges_high == RESET_RELEASE) begin
+      release_cycle   = ring_cycle;
+      release_pending = offering;
     end
 
     // next flit
