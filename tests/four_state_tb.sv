@@ -11,8 +11,8 @@ module four_state_tb;
 
   logic        clk_core = 1'b0;
   logic        clk_ring = 1'b0;
-  logic        rst_core_n = 1'b0;
-  logic        rst_ring_n = 1'b0;
+  logic        rst_core_n = 1'b1;
+  logic        rst_ring_n = 1'b1;
 
   logic        stub_valid = 1'b0;
   logic [63:0] stub_data = '0;
@@ -73,13 +73,45 @@ module four_state_tb;
   // Output checks
   // --------------------------------------------------------------------------
 
-  // Each domain's outputs are watched from the second edge after its first
-  // reset assertion to the end, at every falling edge of its clock.
+  // A reset acts at the second edge after its input falls and releases at
+  // the fourth after it rises. Ready and valid outputs must be low from each
+  // reset's acting edge to its release, checked at every falling edge of the
+  // domain's clock. The logic behind them is reset at the edge after the
+  // acting one, so the outputs are watched for unknown bits from there on.
+  localparam int RESET_ACTS    = 2;
+  localparam int RESET_RELEASE = 4;
+
   bit core_watched = 1'b0;
   bit ring_watched = 1'b0;
+  int core_low_edges = 0;
+  int core_high_edges = RESET_RELEASE;
+  int ring_low_edges = 0;
+  int ring_high_edges = RESET_RELEASE;
   int core_samples = 0;
   int ring_samples = 0;
   int unknown = 0;
+
+  always @(posedge clk_core) begin
+    if (!rst_core_n) begin
+      core_low_edges++;
+      core_high_edges = 0;
+      if (core_low_edges == RESET_ACTS + 1) core_watched = 1'b1;
+    end else begin
+      core_low_edges = 0;
+      if (core_high_edges < RESET_RELEASE) core_high_edges++;
+    end
+  end
+
+  always @(posedge clk_ring) begin
+    if (!rst_ring_n) begin
+      ring_low_edges++;
+      ring_high_edges = 0;
+      if (ring_low_edges == RESET_ACTS + 1) ring_watched = 1'b1;
+    end else begin
+      ring_low_edges = 0;
+      if (ring_high_edges < RESET_RELEASE) ring_high_edges++;
+    end
+  end
 
   always @(negedge clk_core) begin
     if (core_watched) begin
@@ -89,9 +121,11 @@ module four_state_tb;
         $error("four-state: core outputs stub_ready %b seed_ready %b track_valid %b track_keep %b track_last %b",
                stub_ready, seed_ready, track_valid, track_keep, track_last);
       end
-      if (!rst_core_n && {stub_ready, seed_ready, track_valid} !== 3'b000)
-        $error("four-state: core ready or valid high in reset");
     end
+    if ((rst_core_n ? core_high_edges < RESET_RELEASE : core_low_edges >= RESET_ACTS)
+        && {stub_ready, seed_ready, track_valid} !== 3'b000)
+      $error("four-state: core ready or valid not low in reset, %0d edges after the fall, %0d after the rise",
+             core_low_edges, core_high_edges);
   end
 
   always @(negedge clk_ring) begin
@@ -101,19 +135,11 @@ module four_state_tb;
         unknown++;
         $error("four-state: ring outputs ring_in_ready %b ring_out_valid %b", ring_in_ready, ring_out_valid);
       end
-      if (!rst_ring_n && {ring_in_ready, ring_out_valid} !== 2'b00)
-        $error("four-state: ring ready or valid high in reset");
     end
-  end
-
-  initial begin
-    repeat (2) @(posedge clk_core);
-    core_watched = 1'b1;
-  end
-
-  initial begin
-    repeat (2) @(posedge clk_ring);
-    ring_watched = 1'b1;
+    if ((rst_ring_n ? ring_high_edges < RESET_RELEASE : ring_low_edges >= RESET_ACTS)
+        && {ring_in_ready, ring_out_valid} !== 2'b00)
+      $error("four-state: ring ready or valid not low in reset, %0d edges after the fall, %0d after the rise",
+             ring_low_edges, ring_high_edges);
   end
 
   // --------------------------------------------------------------------------
@@ -182,9 +208,21 @@ module four_state_tb;
   // Sequence
   // --------------------------------------------------------------------------
 
-  // Resets move a quarter period after a rising edge of their clock.
+  // Resets move a quarter period after a rising edge of their clock. Both
+  // inputs start high, so that the first assertion is an edge that the
+  // synchronizers' set flops see.
   initial begin
     // both resets from power-up
+    fork
+      begin
+        @(posedge clk_core);
+        #(CORE_PERIOD / 4.0) rst_core_n = 1'b0;
+      end
+      begin
+        @(posedge clk_ring);
+        #(RING_PERIOD / 4.0) rst_ring_n = 1'b0;
+      end
+    join
     repeat (4) @(posedge clk_ring);
     #(RING_PERIOD / 4.0) rst_ring_n = 1'b1;
     repeat (2) @(posedge clk_ring);
