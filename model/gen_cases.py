@@ -193,6 +193,12 @@ def heavy_light_set(rng):
     table = ordinary_table(rng)
     events = [ordinary_event(rng, 320, 16) if number % 2 == 0
               else ordinary_event(rng, 100, 4) for number in range(8)]
+
+    # Seed lists longer than the 32-entry seed queue, each followed by a light
+    # event that must still pair with its own seeds. The second list outlasts
+    # any search slot, so some of its words reach the queue after the close.
+    for seeds in (40, 72):
+        events += [ordinary_event(rng, 320, seeds), ordinary_event(rng, 100, 4)]
     return table, events
 
 
