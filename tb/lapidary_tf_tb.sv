@@ -18,12 +18,20 @@ module lapidary_tf_tb;
   localparam int EVENT_PERIOD  = 160;
   localparam int AGE_LIMIT     = 364;
   localparam int LATENCY_LIMIT = 400;
-  localparam int RELEASE_TAKE  = 4;
+  localparam int RELEASE_TAKE  = 1;    // edge after release that takes a held word
   localparam int PROGRESS_WAIT = 6000;
+
+  // reset synchronizer edges
+  localparam int RESET_ACTS    = 2;
+  localparam int RESET_RELEASE = 4;
 
   // Words of closed events that may still wait inside the block: the 16-entry
   // output FIFO, the port register and one word of slack.
   localparam int OUTPUT_WORDS = 18;
+
+  // Words of event n and earlier still inside the block when event n + 2 is
+  // admitted.
+  localparam int ADMIT_WORDS = 17;
 
   // A ring read may return a snapshot this many ring cycles old.
   localparam int RING_STALE = 24;
@@ -298,6 +306,9 @@ module lapidary_tf_tb;
   bit    rewrite_table;
   int    readbacks;
   int    poll_gap;
+  bit    exact_period;       // back to back, admission at exactly 160 cycles
+  int    hold_event;         // seed event held until its stub event has closed
+  bit    seed_pace;          // seed event k waits for the middle of stub event k - 1
 
   // --------------------------------------------------------------------------
   // Core-side bookkeeping
@@ -306,9 +317,13 @@ module lapidary_tf_tb;
   bit    traffic_on;
   int    traffic_start;
   int    core_edges_high;
+  int    core_low_edges;
   int    core_reset_edges;
   int    core_resets;
+  bit    core_reset_pending;
   int    core_release_cycle;
+  int    lost_stub_words;
+  int    lost_seed_words;
   int    last_progress;
   int    progress_grace;
 
@@ -326,6 +341,8 @@ module lapidary_tf_tb;
   int    seed_event;
   int    seed_gap;
   bit    seed_release_pending;
+  bit    hold_released;
+  int    hold_first_taken;
 
   // track port
   int    track_hold;
@@ -361,7 +378,9 @@ module lapidary_tf_tb;
   int    event_tracks;
   int    event_full;
   int    event_partial;
+  int    event_flagged;
   bit    matched      [SEEDS];
+  int    t_closed     [EVENTS];
 
   // run results
   int    max_latency;
@@ -373,6 +392,10 @@ module lapidary_tf_tb;
   int    seeds_in_trunc;
   int    failed_untrunc;
   int    tracks_in_trunc;
+  int    exact_admissions;
+  int    longest_period;
+  int    most_unsent;
+  int    closed_before_seeds;
 
   // ring-side history of the mirrors
   int    ring_edges;
@@ -391,7 +414,7 @@ module lapidary_tf_tb;
   int    held_low  [4];
   int    held_high [4];
 
-  task automatic clear_core_state();
+  task automatic clear_monitor();
     events_admitted  = 0;
     stubs_accepted   = 0;
     seeds_accepted   = 0;
@@ -402,6 +425,7 @@ module lapidary_tf_tb;
     event_tracks     = 0;
     event_full       = 0;
     event_partial    = 0;
+    event_flagged    = 0;
     max_latency      = 0;
     trunc_events     = 0;
     trunc_seeded     = 0;
@@ -411,22 +435,42 @@ module lapidary_tf_tb;
     seeds_in_trunc   = 0;
     failed_untrunc   = 0;
     tracks_in_trunc  = 0;
+    exact_admissions = 0;
+    longest_period   = 0;
+    most_unsent      = 0;
+    closed_before_seeds = 0;
     track_waiting    = 1'b0;
     track_last_word  = '0;
-    stub_next        = 0;
-    stub_event       = 0;
-    seed_next        = 0;
-    seed_event       = 0;
     foreach (matched[i]) matched[i] = 1'b0;
-    foreach (t_offer_first[i]) t_offer_first[i] = -1;
     foreach (counter_last[i]) counter_last[i] = 0;
+  endtask
+
+  // Both streams start again at the first word of event 0 of the set, with
+  // an offered word kept offered.
+  task automatic restart_streams();
+    stub_next            = 0;
+    stub_event           = 0;
+    seed_next            = 0;
+    seed_event           = 0;
+    stub_gap             = 0;
+    seed_gap             = 0;
+    stub_release_pending = 1'b0;
+    seed_release_pending = 1'b0;
+    hold_released        = 1'b0;
+    hold_first_taken     = -1;
+    foreach (t_offer_first[i]) t_offer_first[i] = -1;
+    if (stub_offer) t_offer_first[0] = cycle + 1;
   endtask
 
   initial begin
     traffic_on           = 1'b0;
     core_edges_high      = 0;
+    core_low_edges       = 0;
     core_reset_edges     = 0;
     core_resets          = 0;
+    core_reset_pending   = 1'b0;
+    lost_stub_words      = 0;
+    lost_seed_words      = 0;
     stub_offer           = 1'b0;
     seed_offer           = 1'b0;
     stub_gap             = 0;
@@ -449,28 +493,36 @@ module lapidary_tf_tb;
       hist_seeds[i]   = 0;
       hist_tracks[i]  = 0;
     end
-    clear_core_state();
+    clear_monitor();
+    restart_streams();
   end
 
-  // A core reset restarts the set from event 0 with the drivers' valid kept.
+  // Upstream drops the events under way as the reset input falls and offers
+  // the first word of event 0 on both ports from the next edge. The monitor
+  // is cleared only where the reset acts, because the track port still sends
+  // words of the old events at the two edges before.
   always @(negedge rst_core_n) begin
     if (judge_core) begin
-      held_low[0]  = hist_closing[(ring_edges - RING_STALE + HISTORY) % HISTORY];
-      held_low[1]  = hist_stubs[(ring_edges - RING_STALE + HISTORY) % HISTORY];
-      held_low[2]  = hist_seeds[(ring_edges - RING_STALE + HISTORY) % HISTORY];
-      held_low[3]  = hist_tracks[(ring_edges - RING_STALE + HISTORY) % HISTORY];
-      held_high[0] = events_admitted;
-      held_high[1] = stubs_accepted;
-      held_high[2] = seeds_accepted;
-      held_high[3] = track_words + OUTPUT_WORDS;
-      clear_core_state();
+      restart_streams();
       traffic_start        = cycle;
-      core_resets++;
+      core_reset_pending   = 1'b1;
       last_core_reset_ring = ring_edges;
-      stub_release_pending = 1'b0;
-      seed_release_pending = 1'b0;
     end
   end
+
+  task automatic core_reset_acts();
+    held_low[0]  = hist_closing[(ring_edges - RING_STALE + HISTORY) % HISTORY];
+    held_low[1]  = hist_stubs[(ring_edges - RING_STALE + HISTORY) % HISTORY];
+    held_low[2]  = hist_seeds[(ring_edges - RING_STALE + HISTORY) % HISTORY];
+    held_low[3]  = hist_tracks[(ring_edges - RING_STALE + HISTORY) % HISTORY];
+    held_high[0] = events_admitted;
+    held_high[1] = stubs_accepted;
+    held_high[2] = seeds_accepted;
+    held_high[3] = track_words + OUTPUT_WORDS;
+    clear_monitor();
+    core_resets++;
+    core_reset_pending = 1'b0;
+  endtask
 
   // a silent ring or a flood of ring errors ends the run at once
   always @(posedge clk_ring) begin
@@ -478,7 +530,7 @@ module lapidary_tf_tb;
   end
 
   always @(negedge rst_ring_n) last_ring_reset_ring = ring_edges;
-  always @(posedge rst_ring_n) last_ring_reset_ring = ring_edges + 2;
+  always @(posedge rst_ring_n) last_ring_reset_ring = ring_edges + RESET_RELEASE;
 
   // --------------------------------------------------------------------------
   // Port sampling
@@ -515,6 +567,7 @@ module lapidary_tf_tb;
 
     track_words++;
     event_tracks++;
+    if (data[5]) event_flagged++;
     for (int i = int'(data[4:0]); i < n_seeds[e] && found < 0; i += 32) begin
       s = seed_base[e] + i;
       if (matched[s]) continue;
@@ -533,6 +586,9 @@ module lapidary_tf_tb;
         fail($sformatf("event %0d: track %h names seed %0d of %0d", e, data, data[4:0], n_seeds[e]));
       else if (matched[s])
         fail($sformatf("event %0d: second track %h for seed %0d", e, data, data[4:0]));
+      else if (flag_only(s, data, line))
+        fail($sformatf("event %0d seed %0d: track %h is the result after %0d layers with trunc %b",
+                       e, data[4:0], data, line + 1, data[5]));
       else
         fail($sformatf("event %0d seed %0d: track %h, model full result %h (emit %b)",
                        e, data[4:0], data, result_mem[4 * s + 3][95:0], result_mem[4 * s + 3][96]));
@@ -543,6 +599,19 @@ module lapidary_tf_tb;
     else event_partial++;
   endtask
 
+  // A word that differs from one of the seed's results in the trunc bit
+  // alone: a complete result flagged, or a partial one not.
+  function automatic bit flag_only(input int s, input logic [95:0] data, output int line);
+    logic [96:0] result;
+    line = -1;
+    for (int j = 3; j >= 1; j--) begin
+      result = result_mem[4 * s + j];
+      if (line < 0 && result[96] && result[95:6] === data[95:6] && result[4:0] === data[4:0])
+        line = j;
+    end
+    return line >= 0;
+  endfunction
+
   task automatic take_closing(input int e, input logic [95:0] data);
     logic [95:0] expected;
     int          missing;
@@ -552,6 +621,14 @@ module lapidary_tf_tb;
 
     closing_words++;
     expected   = closing_mem[e];
+    t_closed[e] = cycle;
+    if (seed_event <= e) closed_before_seeds++;
+
+    // seeds held back until after the close: nothing to search
+    if (e == hold_event) begin
+      if (!data[5]) fail($sformatf("event %0d closed without trunc, its seeds held back", e));
+      if (event_tracks != 0) fail($sformatf("event %0d sent %0d tracks, its seeds held back", e, event_tracks));
+    end
 
     if (data[5]) begin
       // truncated: tracks counted as received, dropped as the model gives
@@ -572,7 +649,7 @@ module lapidary_tf_tb;
         fail($sformatf("event %0d: truncated closing word %h, expected %h", e, data, expected));
       $display("event %0d truncated at cycle %0d: %0d complete tracks, %0d truncated tracks, %0d tracks missing, %0d seeds",
                e, cycle, event_full, event_partial, missing, n_seeds[e]);
-      if (no_trunc)
+      if (no_trunc && e != hold_event)
         fail($sformatf("event %0d: closing word with trunc, %0d seeds truncated, in a run that needs none",
                        e, event_partial + missing));
 
@@ -588,8 +665,9 @@ module lapidary_tf_tb;
                        e, cycle, cycle - t_first[e]));
     end else begin
       failed_untrunc += failed_seeds[e];
-      if (event_partial > 0)
-        fail($sformatf("event %0d: %0d truncated tracks before a closing word without trunc", e, event_partial));
+      if (event_partial > 0 || event_flagged > 0)
+        fail($sformatf("event %0d: %0d tracks with trunc before a closing word without trunc",
+                       e, event_flagged > event_partial ? event_flagged : event_partial));
       if (event_tracks != n_tracks[e] || data !== expected) begin
         fail($sformatf("event %0d: closing word %h after %0d tracks, expected %h after %0d",
                        e, data, event_tracks, expected, n_tracks[e]));
@@ -608,15 +686,20 @@ module lapidary_tf_tb;
         fail($sformatf("event %0d: closing word %0d cycles after its first stub word", e, latency));
     end
 
-    // a closed event left at most the output buffer's words behind
-    if (e + 2 < events_admitted && words_sent - words_at_admit[e + 2] > OUTPUT_WORDS)
-      fail($sformatf("event %0d admitted with %0d words of event %0d and earlier still unsent",
-                     e + 2, words_sent - words_at_admit[e + 2], e));
+    // words of this event and earlier still unsent when event e + 2 was
+    // admitted
+    if (e + 2 < events_admitted) begin
+      if (words_sent - words_at_admit[e + 2] > most_unsent) most_unsent = words_sent - words_at_admit[e + 2];
+      if (words_sent - words_at_admit[e + 2] > ADMIT_WORDS)
+        fail($sformatf("event %0d admitted with %0d words of event %0d and earlier still unsent, at most %0d",
+                       e + 2, words_sent - words_at_admit[e + 2], e, ADMIT_WORDS));
+    end
 
     for (int s = seed_base[e]; s < seed_base[e + 1]; s++) matched[s] = 1'b0;
     event_tracks  = 0;
     event_full    = 0;
     event_partial = 0;
+    event_flagged = 0;
     mon_event++;
     last_progress = cycle;
   endtask
@@ -634,19 +717,51 @@ module lapidary_tf_tb;
     else fail($sformatf("track word %h with keep %b and last %b", data, keep, last));
   endtask
 
+  // First word of event n. Back to back, with the word offered in time and
+  // track_ready high since event n - 2 was admitted, the admission comes
+  // exactly one period after event n - 1, whether event n - 2 truncates or
+  // not.
+  task automatic check_admission(input int n);
+    int period;
+    int due;
+    if (n == 0) return;
+    period = cycle - t_first[n - 1];
+    due    = t_first[n - 1] + EVENT_PERIOD;
+    if (period < EVENT_PERIOD)
+      fail($sformatf("event %0d admitted %0d cycles after event %0d (cycles %0d and %0d), at least %0d required",
+                     n, period, n - 1, t_first[n - 1], cycle, EVENT_PERIOD));
+    if (period == EVENT_PERIOD) exact_admissions++;
+    if (period > longest_period) longest_period = period;
+    if (exact_period && period > EVENT_PERIOD && t_offer_first[n] >= 0 && t_offer_first[n] <= due
+        && track_low_cycles == low_at_first[n >= 2 ? n - 2 : n - 1])
+      fail($sformatf("event %0d admitted %0d cycles after event %0d, offered from cycle %0d and track_ready high, exactly %0d required",
+                     n, period, n - 1, t_offer_first[n], EVENT_PERIOD));
+  endtask
+
   // --------------------------------------------------------------------------
   // Core port process
   // --------------------------------------------------------------------------
 
   always @(posedge clk_core) begin
     bit          window;
+    bit          lost;
     logic [66:0] stub_word;
     logic [49:0] seed_word;
     logic [97:0] track_word;
 
     cycle++;
-    window     = !rst_core_n || core_edges_high < 2;
     track_word = {s_track_keep, s_track_last, s_track_data};
+
+    // reset synchronizer edges
+    if (!rst_core_n) begin
+      core_low_edges++;
+      core_edges_high = 0;
+    end else begin
+      core_low_edges = 0;
+      if (core_edges_high <= RESET_RELEASE) core_edges_high++;
+    end
+    lost   = !rst_core_n && core_low_edges <= RESET_ACTS;
+    window = rst_core_n ? core_edges_high <= RESET_RELEASE : !lost;
 
     if (judge_core) begin
       if (window) begin
@@ -670,63 +785,71 @@ module lapidary_tf_tb;
         track_waiting      = s_track_valid === 1'b1 && !track_ready;
         track_waiting_word = track_word;
 
-        // stub word taken
-        if (stub_valid && s_stub_ready === 1'b1) begin
-          stub_word = stub_mem[stub_next];
-          if (stub_next == stub_base[stub_event]) begin
-            if (stub_event > 0 && cycle - t_first[stub_event - 1] < EVENT_PERIOD)
-              fail($sformatf("event %0d admitted %0d cycles after event %0d (cycles %0d and %0d), at least %0d required",
-                             stub_event, cycle - t_first[stub_event - 1], stub_event - 1,
-                             t_first[stub_event - 1], cycle, EVENT_PERIOD));
-            t_first[stub_event]        = cycle;
-            low_at_first[stub_event]   = track_low_cycles;
-            words_at_admit[stub_event] = words_sent;
-            events_admitted++;
+        if (lost) begin
+          // Taken before the reset acts and lost with the state. The counts
+          // only widen the bounds of the counters read during the reset.
+          if (stub_valid && s_stub_ready === 1'b1) begin
+            stubs_accepted += int'(stub_keep[0]) + int'(stub_keep[1]);
+            lost_stub_words++;
           end
-          stubs_accepted += int'(stub_word[64]) + int'(stub_word[65]);
-          if (stub_word[66]) stub_event++;
-          stub_next++;
-          stub_offer           = 1'b0;
-          stub_release_pending = 1'b0;
-          if (stub_half) stub_gap = 1;
-        end else if (stub_valid && stub_next != stub_base[stub_event]) begin
-          stub_stall_cycles++;
-        end
+          if (seed_valid && s_seed_ready === 1'b1) begin
+            seeds_accepted += int'(seed_keep);
+            lost_seed_words++;
+          end
+        end else begin
+          // stub word taken
+          if (stub_valid && s_stub_ready === 1'b1) begin
+            stub_word = stub_mem[stub_next];
+            if (stub_next == stub_base[stub_event]) begin
+              check_admission(stub_event);
+              t_first[stub_event]        = cycle;
+              low_at_first[stub_event]   = track_low_cycles;
+              words_at_admit[stub_event] = words_sent;
+              events_admitted++;
+            end
+            stubs_accepted += int'(stub_word[64]) + int'(stub_word[65]);
+            if (stub_word[66]) stub_event++;
+            stub_next++;
+            stub_offer           = 1'b0;
+            stub_release_pending = 1'b0;
+            if (stub_half) stub_gap = 1;
+          end else if (stub_valid && stub_next != stub_base[stub_event]) begin
+            stub_stall_cycles++;
+          end
 
-        // seed word taken
-        if (seed_valid && s_seed_ready === 1'b1) begin
-          seed_word = seed_mem[seed_next];
-          seeds_accepted += int'(seed_word[48]);
-          if (seed_word[49]) seed_event++;
-          seed_next++;
-          seed_offer           = 1'b0;
-          seed_release_pending = 1'b0;
-        end
+          // seed word taken
+          if (seed_valid && s_seed_ready === 1'b1) begin
+            seed_word = seed_mem[seed_next];
+            if (seed_event == hold_event && hold_first_taken < 0) hold_first_taken = cycle;
+            seeds_accepted += int'(seed_word[48]);
+            if (seed_word[49]) seed_event++;
+            seed_next++;
+            seed_offer           = 1'b0;
+            seed_release_pending = 1'b0;
+          end
 
-        // first words after a core reset
-        if ((stub_release_pending || seed_release_pending) && cycle > core_release_cycle + RELEASE_TAKE) begin
-          fail($sformatf("%s word offered through the core reset not taken %0d cycles after release",
-                         stub_release_pending ? "stub" : "seed", RELEASE_TAKE));
-          stub_release_pending = 1'b0;
-          seed_release_pending = 1'b0;
+          // first words after a core reset
+          if ((stub_release_pending || seed_release_pending) && cycle >= core_release_cycle + RELEASE_TAKE) begin
+            fail($sformatf("%s word offered through the core reset not taken at edge %0d after release",
+                           stub_release_pending ? "stub" : "seed", RELEASE_TAKE));
+            stub_release_pending = 1'b0;
+            seed_release_pending = 1'b0;
+          end
         end
       end
     end
+    if (core_reset_pending && core_low_edges == RESET_ACTS) core_reset_acts();
 
-    // reset synchronizer release, two edges after the input rises
+    // judging from power-up, and the release
     if (!rst_core_n) begin
-      core_edges_high = 0;
       core_reset_edges++;
-      if (core_reset_edges >= 2) judge_core = 1'b1;
-    end else if (core_edges_high < 2) begin
-      core_edges_high++;
-      if (core_edges_high == 2 && core_resets > 0) begin
-        core_release_cycle   = cycle;
-        stub_release_pending = stub_offer;
-        seed_release_pending = seed_offer;
-        last_progress        = cycle;
-        last_core_release_ring = ring_edges;
-      end
+      if (core_reset_edges > RESET_ACTS) judge_core = 1'b1;
+    end else if (core_edges_high == RESET_RELEASE && core_resets > 0) begin
+      core_release_cycle     = cycle;
+      stub_release_pending   = stub_offer;
+      seed_release_pending   = seed_offer;
+      last_progress          = cycle;
+      last_core_release_ring = ring_edges;
     end
 
     // stub driver
@@ -746,11 +869,25 @@ module lapidary_tf_tb;
     if (stub_offer) {stub_last, stub_keep, stub_data} <= stub_mem[stub_next];
     else {stub_last, stub_keep, stub_data} <= 67'({$urandom, $urandom, $urandom});
 
+    // held seed event, let go once its stub event must have closed
+    if (hold_event >= 0 && !hold_released && events_admitted > hold_event
+        && cycle >= t_first[hold_event] + LATENCY_LIMIT) begin
+      hold_released = 1'b1;
+      if (mon_event <= hold_event)
+        fail($sformatf("event %0d not closed %0d cycles after its first stub word, its seeds held back",
+                       hold_event, cycle - t_first[hold_event]));
+    end
+
     // seed driver
     if (!seed_offer && traffic_on && seed_next < n_seed_words) begin
       if (seed_gap > 0) begin
         seed_gap--;
       end else if (seed_next == seed_word_base[seed_event] && cycle < traffic_start + spacing * seed_event) begin
+        seed_gap = 0;
+      end else if (seed_next == seed_word_base[seed_event] && seed_event == hold_event && !hold_released) begin
+        seed_gap = 0;
+      end else if (seed_next == seed_word_base[seed_event] && seed_pace && seed_event > 0
+                   && stub_next < (stub_base[seed_event - 1] + stub_base[seed_event]) / 2) begin
         seed_gap = 0;
       end else if (seed_stall_pct > 0 && $urandom_range(99) < seed_stall_pct) begin
         seed_gap = $urandom_range(1, 12);
@@ -787,6 +924,10 @@ module lapidary_tf_tb;
   task automatic core_reset(input int cycles);
     @(posedge clk_core);
     #(period_ns * 0.25);
+    core_pulse(cycles);
+  endtask
+
+  task automatic core_pulse(input int cycles);
     rst_core_n = 1'b0;
     repeat (cycles) @(posedge clk_core);
     #(period_ns * 0.25);
@@ -840,7 +981,7 @@ module lapidary_tf_tb;
 
     settled = answered - RING_STALE - 8;
     if (settled <= last_core_reset_ring || settled <= last_core_release_ring
-        || settled <= last_ring_reset_ring || !rst_core_n || core_edges_high < 2) begin
+        || settled <= last_ring_reset_ring || !rst_core_n || core_edges_high <= RESET_RELEASE) begin
       counter_last[index] = 0;
       return;
     end
@@ -954,9 +1095,19 @@ module lapidary_tf_tb;
     if (value[5][15:0] !== 16'(trunc_events))
       fail($sformatf("TRUNC_EVENTS %0d, %0d closing words with trunc", value[5][15:0], trunc_events));
 
-    if (no_trunc && (value[6][15:0] !== 16'd0 || value[8][15:0] !== 16'd0))
-      fail($sformatf("%0d seeds stopped and %0d discarded in a run that needs none",
-                     value[8][15:0], value[6][15:0]));
+    // Where no search may be cut, the only discarded seeds are those of the
+    // held event, which are counted whole and never fail.
+    if (no_trunc) begin
+      expected = hold_event >= 0 ? n_seeds[hold_event] : 0;
+      if (value[6][15:0] !== 16'(expected) || value[8][15:0] !== 16'd0)
+        fail($sformatf("%0d seeds stopped and %0d discarded in a run that allows %0d discarded and none stopped",
+                       value[8][15:0], value[6][15:0], expected));
+      if (value[7][15:0] !== 16'(failed_untrunc))
+        fail($sformatf("FAILED %0d, expected %0d", value[7][15:0], failed_untrunc));
+      expected = int'(summary_mem[SUM_TRACKS]) - (hold_event >= 0 ? n_tracks[hold_event] : 0);
+      if (value[4][15:0] !== 16'(expected))
+        fail($sformatf("TRACKS %0d, expected %0d", value[4][15:0], expected));
+    end
     if (trunc_events == 0) begin
       if (value[4][15:0] !== 16'(summary_mem[SUM_TRACKS]))
         fail($sformatf("TRACKS %0d, expected %0d", value[4][15:0], summary_mem[SUM_TRACKS]));
@@ -1027,20 +1178,31 @@ module lapidary_tf_tb;
     rewrite_table   = 1'b0;
     readbacks       = 4;
     poll_gap        = 40;
+    exact_period    = 1'b0;
+    hold_event      = -1;
+    seed_pace       = 1'b0;
     case (test_name)
       "workload": begin
         set_name     = "workload";
         no_trunc     = 1'b1;
         show_figures = 1'b1;
+        exact_period = 1'b1;
       end
-      "full_windows": set_name = "full_windows";
+      "full_windows": begin
+        set_name     = "full_windows";
+        exact_period = 1'b1;
+      end
       "sparse": begin
-        set_name  = "sparse";
-        spacing   = 240;
-        stub_half = 1'b1;
-        no_trunc  = 1'b1;
+        set_name   = "sparse";
+        spacing    = 240;
+        stub_half  = 1'b1;
+        no_trunc   = 1'b1;
+        hold_event = 9;
       end
-      "heavy_light": set_name = "heavy_light";
+      "heavy_light": begin
+        set_name     = "heavy_light";
+        exact_period = 1'b1;
+      end
       "spacing": begin
         set_name  = "heavy_light";
         spacing   = 240;
@@ -1048,7 +1210,10 @@ module lapidary_tf_tb;
       end
       "bins":        set_name = "bins";
       "track_stall": set_name = "workload";
-      "core_reset":  set_name = "mixed";
+      "core_reset": begin
+        set_name  = "mixed";
+        seed_pace = 1'b1;
+      end
       "ring_reset": begin
         set_name = "mixed";
         spacing  = EVENT_PERIOD;
@@ -1077,15 +1242,42 @@ module lapidary_tf_tb;
     void'($value$plusargs("set=%s", set_name));
   endtask
 
+  // A quarter period after an edge, where the stub port is inside an event
+  // whose seed words have all been taken and the seed port offers a word of
+  // the next event.
+  task automatic wait_split(input int first);
+    int waited = 0;
+    do begin
+      @(posedge clk_core);
+      #(period_ns * 0.25);
+      waited++;
+    end while (!(stub_offer && seed_offer && stub_event >= first && seed_event == stub_event + 1
+                 && stub_next > stub_base[stub_event] && stub_next < stub_base[stub_event + 1] - 2)
+               && waited < 20000);
+    if (waited >= 20000) begin
+      fail("no point with the stub port inside an event and the seed port past it");
+      finish_run();
+    end
+    $display("core reset at cycle %0d: stub word %0d of %0d in event %0d, seed word %0d of event %0d offered",
+             cycle, stub_next - stub_base[stub_event], stub_base[stub_event + 1] - stub_base[stub_event],
+             stub_event, seed_next - seed_word_base[seed_event], seed_event);
+  endtask
+
+  // Upstream restarts both streams at event 0 of the set as the reset input
+  // falls, and the tracks from then on are checked against the model. Had
+  // the seed stream resumed where it stood, stub event 0 would be searched
+  // with the seeds of the event after the interrupted one: its first track
+  // word would miss the model's results for event 0, or its closing word
+  // would carry the wrong track count, and every later event would follow.
   task automatic run_core_reset();
     int status;
 
-    // mid-event with both inputs offering, the ring used while the core is
-    // held; the counters read then are those from before the reset
-    wait_event(3);
-    while (!(stub_offer && seed_offer)) @(posedge clk_core);
+    // stub port inside an event, seed port past it, both offering through
+    // the reset; the ring used while the core is held, where the counters
+    // read are those from before the reset
+    wait_split(3);
     fork
-      core_reset(400);
+      core_pulse(400);
       begin
         repeat (10) @(posedge clk_ring);
         check_held_counters();
@@ -1097,7 +1289,8 @@ module lapidary_tf_tb;
 
     // again with a track word waiting at the port
     wait_event(6);
-    while (!(s_track_valid === 1'b1 && stub_offer && seed_offer)) @(posedge clk_core);
+    while (!(s_track_valid === 1'b1 && stub_offer) && mon_event < n_events) @(posedge clk_core);
+    if (mon_event >= n_events) fail("no track word at the port for the second core reset");
     track_hold = 3;
     core_reset(5);
   endtask
@@ -1353,8 +1546,24 @@ module lapidary_tf_tb;
              n_events, track_words, trunc_events, full_tracks_in_trunc, trunc_tracks, seeds_in_trunc);
     $display("largest latency %0d cycles, stub port stalled %0d cycles within events, %0d core resets",
              max_latency, stub_stall_cycles, core_resets);
-    $display("ring: %0d flits sent, %0d received, %0d busy answers, %0d counter reads checked in traffic",
-             ring.flits_sent, ring.flits_received, ring.busy_answers, counter_checks);
+    $display("ring: %0d flits sent, %0d received, %0d busy answers, %0d lost to a ring reset, %0d counter reads checked in traffic",
+             ring.flits_sent, ring.flits_received, ring.busy_answers, ring.lost_flits, counter_checks);
+    if (n_events > 1)
+      $display("event period: mean %0.2f cycles, %0d of %0d admissions at exactly %0d, longest %0d; at most %0d words unsent at the admission of the event after next",
+               real'(t_first[n_events - 1] - t_first[0]) / real'(n_events - 1), exact_admissions,
+               n_events - 1, EVENT_PERIOD, longest_period, most_unsent);
+    if (closed_before_seeds > 0)
+      $display("%0d events closed before their last seed word was taken", closed_before_seeds);
+    if (core_resets > 0)
+      $display("core resets: %0d stub words and %0d seed words taken before the reset acted, lost",
+               lost_stub_words, lost_seed_words);
+    if (hold_event >= 0) begin
+      $display("event %0d: seeds held back, closed at cycle %0d, %0d cycles after its first stub word; first seed word taken at cycle %0d",
+               hold_event, t_closed[hold_event], t_closed[hold_event] - t_first[hold_event], hold_first_taken);
+      if (hold_first_taken <= t_closed[hold_event])
+        fail($sformatf("a seed word of event %0d was taken at cycle %0d, before its close at %0d",
+                       hold_event, hold_first_taken, t_closed[hold_event]));
+    end
 
     if (show_figures) begin
       mean = real'(t_first[n_events - 1] - t_first[0]) / real'(n_events - 1);
