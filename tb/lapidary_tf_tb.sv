@@ -624,7 +624,7 @@ module lapidary_tf_tb;
     t_closed[e] = cycle;
     if (seed_event <= e) closed_before_seeds++;
 
-    // seeds held back until after the close: nothing to search
+    // held seed event, closed with nothing searched
     if (e == hold_event) begin
       if (!data[5]) fail($sformatf("event %0d closed without trunc, its seeds held back", e));
       if (event_tracks != 0) fail($sformatf("event %0d sent %0d tracks, its seeds held back", e, event_tracks));
@@ -1560,7 +1560,9 @@ module lapidary_tf_tb;
     if (hold_event >= 0) begin
       $display("event %0d: seeds held back, closed at cycle %0d, %0d cycles after its first stub word; first seed word taken at cycle %0d",
                hold_event, t_closed[hold_event], t_closed[hold_event] - t_first[hold_event], hold_first_taken);
-      if (hold_first_taken <= t_closed[hold_event])
+      if (hold_first_taken < 0)
+        fail($sformatf("no seed word of event %0d taken", hold_event));
+      else if (hold_first_taken <= t_closed[hold_event])
         fail($sformatf("a seed word of event %0d was taken at cycle %0d, before its close at %0d",
                        hold_event, hold_first_taken, t_closed[hold_event]));
     end
