@@ -33,6 +33,12 @@ module lapidary_tf_tb;
   // admitted.
   localparam int ADMIT_WORDS = 17;
 
+  // The late event is offered so that the event after it falls due this many
+  // cycles after the age deadline of the event before it. That event has then
+  // ended its search slot by the deadline but not yet closed, and the event
+  // due must still be taken on time.
+  localparam int LATE_MARGIN = 3;
+
   // A ring read may return a snapshot this many ring cycles old.
   localparam int RING_STALE = 24;
   localparam int HISTORY    = 64;
@@ -309,6 +315,7 @@ module lapidary_tf_tb;
   bit    exact_period;       // back to back, admission at exactly 160 cycles
   int    hold_event;         // seed event held until its stub event has closed
   bit    seed_pace;          // seed event k waits for the middle of stub event k - 1
+  int    late_event;         // stub event offered late, see the stub driver
 
   // --------------------------------------------------------------------------
   // Core-side bookkeeping
@@ -647,8 +654,8 @@ module lapidary_tf_tb;
       expected[5]     = 1'b1;
       if (data !== expected)
         fail($sformatf("event %0d: truncated closing word %h, expected %h", e, data, expected));
-      $display("event %0d truncated at cycle %0d: %0d complete tracks, %0d truncated tracks, %0d tracks missing, %0d seeds",
-               e, cycle, event_full, event_partial, missing, n_seeds[e]);
+      $display("event %0d truncated at cycle %0d (%0d after its first stub word): %0d complete tracks, %0d truncated tracks, %0d tracks missing, %0d seeds",
+               e, cycle, cycle - t_first[e], event_full, event_partial, missing, n_seeds[e]);
       if (no_trunc && e != hold_event)
         fail($sformatf("event %0d: closing word with trunc, %0d seeds truncated, in a run that needs none",
                        e, event_partial + missing));
@@ -857,6 +864,9 @@ module lapidary_tf_tb;
       if (stub_gap > 0) begin
         stub_gap--;
       end else if (stub_next == stub_base[stub_event] && cycle < traffic_start + spacing * stub_event) begin
+        stub_gap = 0;
+      end else if (stub_next == stub_base[stub_event] && stub_event == late_event && stub_event > 0
+                   && cycle + 1 < t_first[stub_event - 1] + AGE_LIMIT + LATE_MARGIN - EVENT_PERIOD) begin
         stub_gap = 0;
       end else if (stub_stall_pct > 0 && $urandom_range(99) < stub_stall_pct) begin
         stub_gap = $urandom_range(1, 12);
@@ -1181,6 +1191,7 @@ module lapidary_tf_tb;
     exact_period    = 1'b0;
     hold_event      = -1;
     seed_pace       = 1'b0;
+    late_event      = -1;
     case (test_name)
       "workload": begin
         set_name     = "workload";
@@ -1202,6 +1213,7 @@ module lapidary_tf_tb;
       "heavy_light": begin
         set_name     = "heavy_light";
         exact_period = 1'b1;
+        late_event   = 9;
       end
       "spacing": begin
         set_name  = "heavy_light";
