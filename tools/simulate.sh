@@ -9,6 +9,7 @@ file_list=$1
 run_list=$2
 log_folder=$3
 period_ns=$4
+threads=${SIM_THREADS:-2}
 mkdir -p "$log_folder"
 
 passed=0
@@ -16,7 +17,8 @@ failed=0
 while read -r run; do
   name=$(echo "$run" | tr -d '+' | tr ' ' ',')
   log="$log_folder/$name.log"
-  poppy sim -f "$file_list" --top lapidary_tf_tb --seed 1 $run "+period_ns=$period_ns" >"$log" 2>&1
+  poppy sim -f "$file_list" --top lapidary_tf_tb --seed 1 --threads "$threads" --build-threads "$threads" \
+    $run "+period_ns=$period_ns" >"$log" 2>&1
   status=$?
   if [ $status -eq 0 ] && [ "$(grep -E 'BENCH (PASS|FAIL)' "$log" | tail -1)" = "BENCH PASS" ] \
      && ! grep -q "BENCH FAIL" "$log"; then
