@@ -82,3 +82,66 @@ DR-10  Depth-4 layer queues        medium    The layer queues are 8 deep.      `
        about 4% of events, so the                                              ``bins`` (same-layer bursts)
        event period exceeded 160.
 =====  ==========================  ========  ================================  ===============================
+
+3 Second Review
+===============
+
+A second review read the specification against the requirements, again
+without running anything, and worked six cases through it. Five held for the
+plan. Each was then given a directed test or check and run on the design as
+it stood. The following table lists them as for the first review.
+
+=====  ==========================  ========  ================================  ===============================
+Id     Failing case                Severity  Fix                               Covered by
+=====  ==========================  ========  ================================  ===============================
+SR-01  Back-to-back events that    high      The first word of event n+2 is    ``full_windows``: every event
+       truncate. Event n closed              taken once 160 cycles have        admitted exactly 160 cycles
+       only after the cut that               passed, its acceptance ends       after the one before and at
+       event n+2's first word                event n's slot, and the output    most 17 older words unsent;
+       triggered, at least                   FIFO must have room for the       ``heavy_light``: an event due
+       ``LANES`` + 1 cycles                  rest of event n. The closing      just after the event two
+       later, so every such                  word's dropped count is held      before ended its slot, taken
+       event took 171 cycles                 from the end of the slot.         on time
+       (measured), not 160, and
+       the loss was never
+       recovered.
+SR-02  A core reset in             medium    The interface description now     ``core_reset``: reset with the
+       mid-traffic with the seed             requires upstream to drop         stub port in the middle of an
+       port an event ahead left              partial events and restart both   event and its seeds all sent,
+       the streams paired with               streams at the first word of      tracks after release compared
+       the wrong events for ever.            one event after a core reset.     with the model
+       The ports carry no event              The block cannot detect a
+       number, and the plan gave             mismatch.
+       no restart rule.
+SR-03  The reset synchronizer's    high      Two flops without asynchronous    ``make check-resets`` on the
+       second flop asserted                  set follow each synchronizer,     synthesized and hand-off
+       asynchronously into the               and the last one resets the       netlists (fails 3 of 6 flops
+       logic, so the write FIFO's            logic and gates the ports, so     on the previous netlist);
+       read pointer and the table            both reset edges are timed.       port timing of each reset in
+       write enable could see it             The reset acts two edges after    ``core_reset``,
+       in different cycles and               its input falls.                  ``ring_reset``, ``ring_load``
+       lose an accepted write.                                                 and the four-state test
+SR-05  Seeds of an event that      medium    Already in the specification:     ``sparse``: one seed event
+       arrive after its slot has             seeds of a closed event are       held back past its event's
+       ended could be searched               discarded through their           close, discarded and counted;
+       with the next event and               ``seed_last`` and counted, and    ``heavy_light`` and
+       shift every later                     the slot never waits for seeds.   ``spacing``: events of 40 and
+       pairing.                              The rule is now stated as such.   72 seeds; later events
+                                                                               compared with the model
+SR-06  A truncation flag only on   medium    Already in the specification:     every run: each track compared
+       the event's last word                 every track word carries its      with the model in all 96 bits,
+       could mark a complete                 own flag, and every event ends    its own flag included, and no
+       track and miss the partial            with a separate closing word      flagged track before a
+       one.                                  whose flag says that a seed was   closing word without the flag
+                                             stopped or discarded.
+=====  ==========================  ========  ================================  ===============================
+
+The fourth case did not hold. It argued that the M7 reserve, with no supply
+via stacks over the east third, leaves the lane field and east strip fed over
+M6 alone from the band's west edge, and that the drop along those straps
+would break the 3% limit. The M6 straps stand 3.24 um apart, so the current
+spreads over many of them, and the sign-off's static analysis of the routed
+block of run 13 (Flow Runs, section 1) at the workload's power put the
+largest drop east of the band's edge at
+2.93 mV (0.42%), against 9.42 mV (1.35%) at the window table in the memory
+field. The grid was left as it is.
