@@ -141,7 +141,7 @@ via stacks over the east third, leaves the lane field and east strip fed over
 M6 alone from the band's west edge, and that the drop along those straps
 would break the 3% limit. The M6 straps stand 3.24 um apart, so the current
 spreads over many of them, and the sign-off's static analysis of the routed
-block of run 13 (Flow Runs, section 1) at the workload's power put the
-largest drop east of the band's edge at
-2.93 mV (0.42%), against 9.42 mV (1.35%) at the window table in the memory
-field. The grid was left as it is.
+block of run 15 (Flow Runs, section 1) at the workload's power put the
+largest drop east of the band's edge at 2.73 mV (0.39%), against 9.43 mV
+(1.35%) at the window table in the memory field. The grid was left as it
+is.

@@ -13,49 +13,65 @@ The top-level testbench drives the stub and seed ports from vector sets that
 the reference model writes, and its ring master drives the register ring.
 Every event's tracks are compared as a set with the model's results and its
 closing word bit for bit. An event closed with trunc may instead carry, for
-each seed, the model's result after the layers that the seed completed. The
-bench also holds the port rules (hold, reset, admission spacing, latency),
+each seed, the model's result after the layers that the seed completed, and
+each track is matched in all 96 bits, its own trunc bit included. The bench
+also holds the port rules (hold, reset timing, admission spacing, latency),
 reads the status counters on the ring during traffic and at the end, and
 stops on a watchdog.
 
+Each reset is judged by the timing of the interface description, section 4.
+Ready and valid must be low from the second clock edge after the reset input
+falls until the fourth edge after it rises, and a word or flit held through
+the reset must be taken at the first edge after release. Words taken at the
+first two edges after the fall are lost with the state and are offered
+again. In every run with back-to-back events, the first word of each event
+must be taken exactly 160 cycles after the one before whenever it was
+offered by then and ``track_ready`` stayed high, and at most 17 words of
+older events may be unsent when an event is admitted.
+
 The sign-off command builds the bench in Verilator and runs it once for each
 entry of the design description. Every run below was made on commit
-e7e3dc8. The following table lists the runs and what each adds to the
+c1a7bac. The following table lists the runs and what each adds to the
 common checks, with the wall time of each in the sign-off run.
 
 ==================  =========================  ==============================================  ========
 Run                 Set and pacing             Checks beyond the common ones                   Time (s)
 ==================  =========================  ==============================================  ========
-workload            workload, back to back     no truncated seed and no closing word with      0.34
+workload            workload, back to back     no truncated seed and no closing word with      0.22
                                                trunc; the three FIGURE lines
 full_windows        full_windows, back to      tracks of truncated events against the          0.23
-                    back                       model's layer prefixes
-sparse              sparse, 240-cycle          events without stubs or seeds, latency, no      0.29
-                    spacing, half-rate stubs   closing word with trunc
-heavy_light         heavy_light, back to back  events close in order behind a heavy one        0.17
-spacing             heavy_light, 240-cycle     age deadline cuts the heavy events              0.25
-                    spacing, half-rate stubs
-bins                bins, back to back         drops, ties, edges, every lane through every    0.82
+                    back                       model's layer prefixes; every event admitted
+                                               160 cycles after the one before
+sparse              sparse, 240-cycle          events without stubs or seeds, latency; the     0.19
+                    spacing, half-rate stubs   seed event of event 9 held back until after
+                                               its close, discarded and counted
+heavy_light         heavy_light, back to back  events close in order behind a heavy one;       0.16
+                                               events of 40 and 72 seeds; event 10 due just
+                                               after event 8's deadline, taken on time
+spacing             heavy_light, 240-cycle     age deadline cuts the heavy events, the 72      0.24
+                    spacing, half-rate stubs   seeds outlast their slot
+bins                bins, back to back         drops, ties, edges, every lane through every    0.54
                                                hit mask and window case, single-word
                                                events, full layer queues, read register
                                                handed between events, counters past bit 14
-track_stall         workload, track_ready low  admission held by the closed-event rule,        0.57
-                    for 5,000 cycles           port counters exact in the stall
-core_reset          mixed, back to back        two core resets in traffic, counters held       0.41
-                                               during the reset, transfer in the first
-                                               cycle after
-ring_reset          mixed, 160-cycle spacing   two ring resets in traffic, read-back after     0.27
-ring_load           mixed, 160-cycle spacing,  writes through core resets, write FIFO          1.51
+track_stall         workload, track_ready low  admission held by the output room, port         0.33
+                    for 5,000 cycles           counters exact in the stall
+core_reset          mixed, back to back,       two core resets in traffic, the first with      0.24
+                    seeds paced one event      the stub port in the middle of event 3 and its
+                    ahead                      seeds all sent; counters held during the
+                                               reset, transfer in the first cycle after
+ring_reset          mixed, 160-cycle spacing   two ring resets in traffic, read-back after     0.21
+ring_load           mixed, 160-cycle spacing,  writes through core resets, write FIFO          1.26
                     half-rate stubs            filled from each pointer phase, select order
-stalls, seed 1      mixed, random stalls on    table rewrites during traffic                   0.36
+stalls, seed 1      mixed, random stalls on    table rewrites during traffic                   0.30
                     every port and the ring
-stalls, set bins,   bins, the same stalls      as bins, under stalls                           1.55
+stalls, set bins,   bins, the same stalls      as bins, under stalls                           1.17
 seed 2
 ==================  =========================  ==============================================  ========
 
-All twelve runs passed, in 6.8 s together against the limit of 40 s. The same
-runs also passed in the four-state simulator. Coverage reached 99.5% of the
-lines (610 of 613) and 99.2% of the branches (243 of 245).
+All twelve runs passed, in 5.1 s together against the limit of 40 s. The same
+runs also passed in the four-state simulator. Coverage reached 99.8% of the
+lines (625 of 626) and 99.6% of the branches (248 of 249).
 
 2 Figures
 =========
@@ -65,34 +81,37 @@ The following table gives the figures that the workload run prints.
 ================================  =========  ========  =======
 Figure                            Value      Limit     Commit
 ================================  =========  ========  =======
-``event_cycles``                  160        160       e7e3dc8
-``track_latency_cycles``          306        400       e7e3dc8
-``workload_truncated_seeds``      0          0         e7e3dc8
+``event_cycles``                  160        160       c1a7bac
+``track_latency_cycles``          306        400       c1a7bac
+``workload_truncated_seeds``      0          0         c1a7bac
 ================================  =========  ========  =======
 
-The largest latency of the other runs was 378 cycles (spacing), 375
-(full_windows), 373 (bins) and 148 (sparse).
+The largest latency of the other runs was 378 cycles (heavy_light and
+spacing), 376 (full_windows) and 369 (sparse), in the four-state simulator.
 
 The full-window set sends ten seeds an event, each reading 16 stubs a layer.
 The following table gives, for each event of the full_windows run on
-e7e3dc8, how its slot ended and how many seeds completed. A truncated seed
+c1a7bac, how its slot ended and how many seeds completed. A truncated seed
 sends a track with trunc set when its completed layers hold two hits.
 
 =====  ====================  ========  =========  ===========  ==========
 Event  Slot ended by         Complete  Truncated  with track   no track
 =====  ====================  ========  =========  ===========  ==========
-0      event 2 waiting       4         6          3            3
-1      event 3 waiting       5         5          3            2
-2      event 4 waiting       5         5          3            2
-3      event 5 waiting       5         5          3            2
+0      event 2 taken         4         6          3            3
+1      event 3 taken         4         6          3            3
+2      event 4 taken         4         6          3            3
+3      event 5 taken         4         6          3            3
 4      age deadline          7         3          3            0
-5      age deadline          5         5          2            3
-All                          31        29         17           12
+5      age deadline          4         6          3            3
+All                          27        33         18           15
 =====  ====================  ========  =========  ===========  ==========
 
-TRUNC_SEEDS read 29 and UNDISPATCHED 0, so every truncated seed was stopped
-in a lane. Events 4 and 5 have no event after next and run to the age
-deadline.
+TRUNC_SEEDS read 33 and UNDISPATCHED 0, so every truncated seed was stopped
+in a lane. Events 0 to 3 closed 333 cycles after their first stub word, and
+every event was admitted exactly 160 cycles after the one before. Before the
+admission rule changed (commit d088cd0) the same run closed events 0 to 3
+171 cycles apart, with 4 or 5 complete seeds each, because each event
+waited for the close of the event two before.
 
 3 Mutants
 =========
@@ -101,21 +120,32 @@ deadline.
 -----------
 
 The mutant check was run for the default draw and for draws 1, 2 and 3. The
-following table gives each draw before the bench changes (commit 0734c49)
-and after them (e7e3dc8). The bars are 85% of the 30 mutants over all
+following table gives each draw before the first bench changes (commit
+0734c49), after them (e7e3dc8), and on the revised RTL and bench (default
+and draw 1 on c1a7bac, draws 2 and 3 on 97aa3d8, whose bench lacks only the
+late event of heavy_light). The bars are 85% of the 30 mutants over all
 modules and 70% of the 20 in control logic.
 
-=======  ==================  ==================  ==================  ==================
-Draw     All, before         Control, before     All, after          Control, after
-=======  ==================  ==================  ==================  ==================
-default  27 of 30 (90.0%)    19 of 20 (95%)      28 of 30 (93.3%)    20 of 20 (100%)
-1        25 of 30 (83.3%),   16 of 20 (80%)      29 of 30 (96.7%)    19 of 20 (95%)
+=======  ==================  ==================  ==================  ==================  ==================
+Draw     All, before         Control, before     All, e7e3dc8        Control, e7e3dc8    Revised (all, control)
+=======  ==================  ==================  ==================  ==================  ==================
+default  27 of 30 (90.0%)    19 of 20 (95%)      28 of 30 (93.3%)    20 of 20 (100%)     28 of 30, 20 of 20
+1        25 of 30 (83.3%),   16 of 20 (80%)      29 of 30 (96.7%)    19 of 20 (95%)      29 of 30, 19 of 20
          failed
-2        27 of 30 (90.0%)    18 of 20 (90%)      29 of 30 (96.7%)    19 of 20 (95%)
-3        28 of 30 (93.3%)    19 of 20 (95%)      29 of 30 (96.7%)    19 of 20 (95%)
-=======  ==================  ==================  ==================  ==================
+2        27 of 30 (90.0%)    18 of 20 (90%)      29 of 30 (96.7%)    19 of 20 (95%)      29 of 30, 19 of 20
+3        28 of 30 (93.3%)    19 of 20 (95%)      29 of 30 (96.7%)    19 of 20 (95%)      30 of 30, 19 of 20
+=======  ==================  ==================  ==================  ==================  ==================
 
-A draw took 192 to 229 s at six threads.
+A draw took 192 to 229 s at six threads before the revision, and 195 to
+219 s after it at four.
+
+On the revised RTL, draw 1 first left mutant 26, which admits an event only
+once the event two before has closed rather than once its slot has ended.
+No run had an event fall due while the event two before sat between its
+deadline and its close. The heavy_light run now offers event 10 three cycles
+after event 8's age deadline and requires it to be taken on time, which
+catches mutant 26. The survivors left on the revised RTL are those of
+section 3.3, renumbered where the draw moved.
 
 3.2 Survivors Answered
 ----------------------
@@ -160,8 +190,11 @@ default  106     lane 4 reads the empty second bin            lane events, one b
 3.3 Survivors Left
 ------------------
 
-The following survivors remain. At the specified clocks none changes the
-content of an output word, and survivors 91 and 14 change only timing.
+The following survivors remain on the revised RTL. At the specified clocks
+none changes the content of an output word, and survivor 91 changes only
+timing. Draw 3's survivor 14 of e7e3dc8, in the first stage of the
+synchronizer that carries ``rst_ring_n`` to the core, is no longer drawn
+after the synchronizer gained its two synchronous stages.
 
 *Default draw, survivor 9.* The test enable of the TRUNC_SEEDS counter's
 clock gate is inverted, so the gate is open in every cycle. The counter then
@@ -194,13 +227,7 @@ single-bin window is read twice. The second reads tie with the first, so the
 track is unchanged and only the lane's time grows. The bench does not check
 the cycle count of a lane.
 
-*Draw 3, survivor 14.* The first stage of the synchronizer that carries
-``rst_ring_n`` to the core is not set by the reset, so the core side leaves
-the ring reset one core cycle earlier. The core half of the ring node then
-still waits until it has seen the ring half leave reset, and no port shows
-the difference.
-
-*Draw 3, survivor 102.* Bit 8 of the odd buffer's age counter is inverted at
+*Draw 3, survivor 102 (101 on the revised RTL).* Bit 8 of the odd buffer's age counter is inverted at
 the adder input. The count then alternates between two sequences, but equals
 364 in the same cycle as the correct one and stops there, so the age
 deadline is unchanged.
@@ -208,21 +235,12 @@ deadline is unchanged.
 4 Gate-Level Simulation
 =======================
 
-The gate-level check ran on e7e3dc8 and took 268 s at six threads. It runs
-the bench on the synthesized netlist (eight lanes, SHA-256 a4d6f8954c11...)
-and on the final netlist, which it writes from the layout's final DEF
-(13b4042e4685...), each from three random starts and from all ones. The
-following table gives the result.
-
-==================  =====  ==========  ==========  ===============
-Netlist             Runs   Passed      Time (s)    Longest run (s)
-==================  =====  ==========  ==========  ===============
-synthesized         48     48          81.5        5.4
-final               48     48          258.4       16.4
-==================  =====  ==========  ==========  ===============
-
-All 24 items passed, with ``scan_en`` held low, and every start of the
-workload run printed the same three figures as the RTL.
+The gate-level check of run 15 (Flow Runs, commit 348bf2f) ran the bench on
+the synthesized netlist of the revised RTL and on the final netlist that it
+writes from the layout's final DEF, each from three random starts and from
+all ones, with ``scan_en`` held low. All 24 items passed. On commit e7e3dc8,
+before the revision, the same check had passed 48 of 48 runs on each
+netlist, in 81.5 s (synthesized) and 258.4 s (final) at six threads.
 
 5 Findings
 ==========

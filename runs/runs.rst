@@ -12,8 +12,8 @@ Flow Runs
 The flow of Lapidary-TF runs from synthesis through placement, the clock
 trees, routing and a last repair to the merged GDS and the hand-off views.
 Runs 1 and 2 are the synthesis and placement of one run on commit beb7d85.
-Runs 3 to 5 and 13 were made from a clean checkout of the named commit, and
-runs 6 to 12 in the working tree at the named commit. Every run used 8 threads, and
+Runs 3 to 5, 13 and 15 were made from a clean checkout of the named commit,
+and runs 6 to 12 and 14 in the working tree at the named commit. Every run used 8 threads, and
 each changed a setting or confirmed one. A record of each gives the report
 lines, the cause and fix and the figures before and after.
 
@@ -21,7 +21,7 @@ The following table lists the runs. Setup is at SS in the functional mode with
 5% OCV and 28 ps of setup uncertainty. Up to run 5 the clocks are ideal, the
 wires are placement estimates and hold is at FF before the clock tree. From
 run 6 on the clocks are propagated, runs 6 and 7 use placement estimates, and
-runs 8 to 12 extracted wires, the sign-off's own in runs 9, 10 and 12. Overflow
+runs 8 to 15 extracted wires, the sign-off's own in runs 9, 10 and 12 to 15. Overflow
 is that of the last global placement up to run 5, and from run 8 on the
 gcell edges that the global route leaves over its cut capacity, all within
 the real one. DRC counts the router's markers, and for run 10 the deck's
@@ -47,6 +47,9 @@ Run  Record                  Commit   Stage       WNS (ps)  TNS (ps)  Hold      
 11   `first_signoff`_        69a5ec8  routed      +40.3     0.0       +8.3      82        0      10,401.4 (60.3%)
 12   `first_signoff`_        69a5ec8  sign-off    +46.2     0.0       +9.1      82        0      10,401.4 (60.3%)
 13   `clean_signoff`_        824abf2  sign-off    +46.2     0.0       +9.1      82        0      10,401.4 (60.3%)
+14   `second_review`_        082bb82  sign-off    +46.8     0.0       +9.0      54        0      10,449.4 (60.6%)
+                                      layout
+15   `second_review`_        348bf2f  sign-off    +46.8     0.0       +9.0      54        0      10,449.4 (60.6%)
 ===  ======================  =======  ==========  ========  ========  ========  ========  =====  ================
 
 The synthesis figures of run 1 are the synthesis tool's own estimate, with
@@ -63,32 +66,32 @@ The areas of runs 6 and 7 are the legalizer's count.
 .. _routing: routing.rst
 .. _first_signoff: first_signoff.rst
 .. _clean_signoff: clean_signoff.rst
+.. _second_review: second_review.rst
 
 2 State
 =======
 
-At run 12 the routed block passes the whole sign-off (SIGNOFF PASS, 28
-checks). The placed block still meets the floorplan check (108 of 108 items)
-and holds every region under 60% density. The following table gives the
-figures of run 12 against their limits.
+At run 15 the routed block of the revised RTL passes the whole sign-off
+(SIGNOFF PASS, 28 checks) from a clean checkout, and the project's own
+checks pass on it. The following table gives the figures of run 15 against
+their limits.
 
 =========================  ==============================  ==================
-Figure                     Run 12                          Limit
+Figure                     Run 15                          Limit
 =========================  ==============================  ==================
-Setup, worst mode and      +46.2 ps (func, SS)             0
+Setup, worst mode and      +46.8 ps (func, SS)             0
 corner
-Hold, worst mode and       +9.1 ps (FF)                    0
+Hold, worst mode and       +9.0 ps (FF)                    0
 corner
 Router markers, DRC rules  0, 0                            0
-Clock skew                 24.9 ps                         --
-Port registers off the     8.9 ps                          5% of the period
+Clock skew                 28.4 ps                         --
+Port registers off the     9.4 ps                          5% of the period
 mean arrival                                               or 30 ps
-IR drop                    1.35% (sign-off),               3%
-                           2.29% (flow estimate)
-SLVT share                 5.2% of 41,378 cells            25%
+IR drop                    1.35% (sign-off)                3%
+SLVT share                 3.4% of 41,608 cells            25%
 Utilization                52.0% at the floorplan,         52%
-                           60.3% routed
-Power                      44.79 mW                        --
+                           60.6% routed
+Power                      44.84 mW                        --
 =========================  ==============================  ==================
 
 3 Test Time

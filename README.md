@@ -10,26 +10,28 @@ least two inner hits. The block is one flat level on ASAP7 at 941 ps
 
 ![Routed layout: memory field with eight hit memories and the table, lanes to the east under the reserved M7 band](doc/layout.png)
 
-The picture shows the routed block of sign-off run 12 in `runs/runs.rst`. The
+The picture shows the routed block of sign-off run 15 in `runs/runs.rst`. The
 band over the east third is the M7 reserve for the die's stub bus.
 
 ## Status
 
 The routed block passed the whole sign-off, **SIGNOFF PASS** with 28 checks
-passed and none failed, in run 12 on commit 69a5ec8 (`runs/first_signoff.rst`).
-`make signoff` from a clean checkout of commit 824abf2 rebuilt it to GDS and
-passed again with the same figures and the record check (run 13,
-`runs/clean_signoff.rst`), and the project's own checks passed on that
-layout.
-The RTL is frozen and the outline fixed (`doc/plan.rst`, section 9.1).
+passed and none failed, in run 15: `make signoff-record` from a clean
+checkout of commit 348bf2f, which rebuilt it to GDS and the hand-off views,
+and the project's own checks passed on that layout
+(`runs/second_review.rst`). Run 15 follows a second review of the
+specification, whose fixes changed the admission of events and the reset
+synchronizers after the RTL freeze. The outline stayed as fixed
+(`doc/plan.rst`, section 9.1).
 
 | Item | State |
 |---|---|
-| RTL, every unit and macro at full size, `LANES` = 8 | frozen |
+| RTL, every unit and macro at full size, `LANES` = 8 | frozen, revised by the second review |
 | Testbench, twelve runs, against the reference model | passes in Verilator and in the four-state simulator |
-| Sign-off, both modes (func and shift), SS, TT and FF | SIGNOFF PASS (run 12) |
+| Sign-off, both modes (func and shift), SS, TT and FF | SIGNOFF PASS (run 15) |
 | Scan shift through all eight chains, hand-off netlist | passes (`runs/scan.rst`) |
 | Four-state reset simulation, RTL and synthesized netlist | no control output unknown after reset |
+| Reset synchronizer check, synthesized and hand-off netlists | passes |
 | Floorplan and layout target checks | pass |
 | Hand-off views: GDS, LEF, Liberty at SS and FF, netlist, SPEF, SDC, pin order | built by `make handoff` and `make gds` |
 
@@ -38,13 +40,13 @@ Known limits, each written up in its record:
 - The sign-off's DRC deck checks 38 of the die's 187 windows in one run.
   Four draws have passed; they may overlap, so the share of the die checked
   is not known.
-- Hold at FF is +9.1 ps, thin against the few picoseconds that a block can
+- Hold at FF is +9.0 ps, thin against the few picoseconds that a block can
   lose at the top level.
 - Timing and power of the SRAM macros rest on their typical-only views with
   10% derates, so those figures are estimates. The macros have no GDS in the
   kit and are black boxes in the merged GDS.
 - Mutants: the default draw catches 28 of 30 and 20 of 20 in control logic,
-  and three more draws catch 29 of 30 each. The survivors change no output
+  and three more draws catch 29, 29 and 30 of 30. The survivors change no output
   word at the specified clocks, or only a lane's timing, which no run checks
   cycle by cycle; the testbench record (`runs/bench.rst`) gives each one.
 - The locked size limit (`cells = 102000`) is twice the specification's
@@ -52,27 +54,27 @@ Known limits, each written up in its record:
 
 ## Targets and measured results
 
-The following figures come from sign-off run 12 (commit 69a5ec8) unless the
+The following figures come from sign-off run 15 (commit 348bf2f) unless the
 row names another run. Figures that involve the SRAM macros are estimates.
 
 | Target | Limit | Measured |
 |---|---|---|
-| Setup at SS, func, 941 ps, 5% OCV, 28 ps uncertainty | 0 ps | +46.2 ps, TNS 0 |
-| Setup at SS, shift, 5 ns | 0 ps | +719.6 ps |
-| Hold, every mode and corner, 8 ps uncertainty | 0 ps | +9.1 ps (FF) |
-| Event period at the stub port | 160 cycles | 160 |
+| Setup at SS, func, 941 ps, 5% OCV, 28 ps uncertainty | 0 ps | +46.8 ps, TNS 0 |
+| Setup at SS, shift, 5 ns | 0 ps | +710.9 ps |
+| Hold, every mode and corner, 8 ps uncertainty | 0 ps | +9.0 ps (FF) |
+| Event period at the stub port | 160 cycles | 160, also in back-to-back events that truncate |
 | Track latency from the first stub word | 400 cycles | 306 |
 | Truncated seeds in the workload | 0 | 0 |
-| Size | about 51,000 cells | 36,787 cells synthesized at eight lanes (flow run 5) |
-| Utilization | 52% at the floorplan | 52.0% (60.3% routed) |
+| Size | about 51,000 cells | 36,588 cells synthesized at eight lanes |
+| Utilization | 52% at the floorplan | 52.0% (60.6% routed) |
 | Outline, long side east-west | 1.5:1 | 162.972 x 109.350 um die, core 1.50:1 |
-| SLVT share of cells | 25% | 5.2% |
+| SLVT share of cells | 25% | 3.4% |
 | Static IR drop per rail | 3% | 1.35% |
-| Power, workload at 941 ps | - | 44.79 mW (37.04 mW in the macros) |
-| Clock skew, insertion delay | - | 24.9 ps, 211.8 ps |
-| Port registers off the mean clock arrival | 5% of the period or 30 ps | 8.9 ps |
+| Power, workload at 941 ps | - | 44.84 mW (37.04 mW in the macros) |
+| Clock skew, insertion delay | - | 28.4 ps, 203.4 ps |
+| Port registers off the mean clock arrival | 5% of the period or 30 ps | 9.4 ps |
 | Router and DRC markers | 0 | 0 and 0 |
-| Region density after placement | 60% | 54.2 to 56.9% (flow run 5) |
+| Region density, placement limit | 60% | 57.1 to 59.5% routed |
 
 The size is below the plan's 51,000 cells because a lane synthesized to about
 1,900 cells where the plan had 5,500. Eight lanes, the largest count that the
@@ -89,8 +91,9 @@ It runs the reference model's tests, the bench under the four-state
 simulator, the function checks of sign-off (lock, design, bench, coverage and
 mutants), synthesis and placement, the equivalence proof of the placed
 netlist, the early sign-off on the placed DEF, the floorplan check, the scan
-shift simulation, the four-state reset simulation and the layout target
-check, and closes with a count of passed and failed steps.
+shift simulation, the four-state reset simulation, the reset synchronizer
+check and the layout target check, and closes with a count of passed and
+failed steps.
 
 The whole sign-off, from a clean checkout to GDS and the hand-off views,
 then the sign-off command and the project's own checks on the final layout:
