@@ -339,15 +339,18 @@ its last stub word has been accepted and its queues are empty.
 - at least 160 cycles have passed since the first stub word of event n-1 was
   accepted (for n of 1 and more), and
 - event n-2 has closed, or event n-2 is in its search slot or has ended it and
-  the output FIFO holds at most 16 - (``LANES`` + 1) words (for n of 2 and
-  more).
+  the output FIFO and its input stage hold at most 16 - (``LANES`` + 6)
+  words, two at eight lanes (for n of 2 and more).
 
 In the second case the acceptance of event n's first word ends event n-2's
 search slot, and the room left in the output FIFO takes every word that
-event n-2 still has to write: at most one result from each lane and its
-closing word. A heavy event therefore costs its truncated seeds and never
-the event period, and a stall at the track port still reaches the stub port
-because the room runs out.
+event n-2 can still write: one result from each lane, its closing word, and
+the results of up to five more seeds. The room is sampled three cycles ahead
+of the port, and the cut reaches the lanes two cycles after it, so in those
+five cycles the dispatcher can load up to five lanes freed by results that
+the FIFO has already taken. A heavy event therefore costs its truncated
+seeds and never the event period, and a stall at the track port still
+reaches the stub port because the room runs out.
 
 Admission is applied at the port itself, so that a first word is never
 taken early into the skid buffer. ``stub_ready`` for the next cycle is
