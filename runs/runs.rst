@@ -116,7 +116,10 @@ total                  292
 =====================  ========
 
 The whole of ``make test`` on commit 5ac0b8d took 7 min 1 s, with the bench
-(162 s) and the early sign-off (162 s) as its longest steps. Placement of
+(162 s) and the early sign-off (162 s) as its longest steps. On commit
+03c4ab4, with the reset check as an eleventh step, the continuous
+integration script took 6 min 26 s on a clean clone with an empty home
+folder, and passed all eleven steps. Placement of
 38,000 cells takes under half a minute, so nothing in the flow needs cutting.
 
 The stages after placement are not part of ``make test``. The following table
