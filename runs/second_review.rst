@@ -72,6 +72,17 @@ the hand-off views, and gave the same layout figures as run 14. It took
 The record check is not applicable in a run that writes the figures. It
 compared them in run 13.
 
+Run 16 was ``make signoff`` on a clean checkout of commit 7132916, with an
+empty build folder and 8 threads. It took 27 min 24 s, gave SIGNOFF PASS
+with 28 checks and the same figures as run 15 (setup +46.758 ps, hold +8.997 ps, 44.836 mW), and the project's own
+checks passed on it. Its clone had no locked copy of the limits beside it,
+so the lock check was not applicable there; it passed in run 15.
+
+The deck's draws of windows other than the default (``--only drc --seed``
+with its own output folder, 4 threads each) all passed: seeds 2, 3 and 4 on
+the layout of run 15, and seeds 5 to 16 on that of run 16, which has the
+same figures.
+
 3 Before and After
 ==================
 
@@ -125,5 +136,7 @@ rest on the estimated macro power of the specification.
 
 The new admission rule was checked in RTL simulation and in the gate-level
 runs of the sign-off, which cover the same runs. The mutant draws 2 and 3
-ran on commit 97aa3d8 (Bench Record, section 3.1). The deck again read the
-default draw of 38 windows.
+ran on commit 97aa3d8 (Bench Record, section 3.1). Each run of the deck reads
+38 of the die's 187 windows. Sixteen draws have passed (section 2), but
+draws overlap and no run reads the whole die, so some windows may never
+have been checked.

@@ -19,7 +19,8 @@ The routed block passed the whole sign-off, **SIGNOFF PASS** with 28 checks
 passed and none failed, in run 15: `make signoff-record` from a clean
 checkout of commit 348bf2f, which rebuilt it to GDS and the hand-off views,
 and the project's own checks passed on that layout
-(`runs/second_review.rst`). Run 15 follows a second review of the
+(`runs/second_review.rst`). Run 16, `make signoff` from a clean checkout of
+commit 7132916, passed again with the same figures. Run 15 follows a second review of the
 specification, whose fixes changed the admission of events and the reset
 synchronizers after the RTL freeze. The outline stayed as fixed
 (`doc/plan.rst`, section 9.1).
@@ -38,8 +39,8 @@ synchronizers after the RTL freeze. The outline stayed as fixed
 Known limits, each written up in its record:
 
 - The sign-off's DRC deck checks 38 of the die's 187 windows in one run.
-  Four draws have passed; they may overlap, so the share of the die checked
-  is not known.
+  Sixteen draws passed on the layout of runs 15 and 16; they overlap, so
+  some windows may never have been checked.
 - Hold at FF is +9.0 ps, thin against the few picoseconds that a block can
   lose at the top level.
 - Timing and power of the SRAM macros rest on their typical-only views with
