@@ -1,6 +1,6 @@
 kind = "block"
 kit = "asap7"
-cells = 102000
+cells = 74000
 
 [limits]
 ir_drop_pct = 3
@@ -84,3 +84,7 @@ max = 400
 [[goal]]
 figure = "bench_workload_truncated_seeds"
 max = 0
+
+[[goal]]
+figure = "die_area_um2"
+max = 17821
