@@ -33,8 +33,8 @@ Latency                        last word of an event at most 400 cycles after
 Search lanes (``LANES``)       8 (the parameter accepts 4 to 8)
 Memories                       eight ``fakeram7_256x32``, one
                                ``fakeram7_64x28``
-Planned size                   about 51,000 cells and nine macros; 36,787
-                               cells synthesized at eight lanes
+Planned size                   about 37,000 cells and nine macros at eight
+                               lanes (section 4.8)
 =============================  ==============================================
 
 2 Data Formats
@@ -480,6 +480,19 @@ busy. Reads never wait on ``clk_core``: status counters and the table
 read-back result are answered from ring-side copies that a request and
 acknowledge handshake refreshes continuously.
 
+4.8 Size
+--------
+
+The first estimate of the units came to about 53,000 cells, and the planned
+size was set at about 51,000 cells with six lanes. Trial synthesis gave a lane
+with its full function about 1,900 cells where the estimate had 5,500, so
+``LANES`` was set to 8, the largest count that the requirements accept. The
+block synthesized to 36,787 cells at the first eight-lane synthesis, and to
+36,588 cells in sign-off run 16. The planned size is therefore about 37,000
+cells from RTL freeze on. The sign-off's cell limit is 74,000, a ceiling at
+twice the planned size, because synthesis settings alone move the count by
+about half. The design is neither padded nor cut to reach a count.
+
 5 Search Pipeline
 =================
 
@@ -566,11 +579,32 @@ events of the workload with the most reads were truncated.
 6.3 Full Windows
 ----------------
 
-A full window reads two full bins, 16 reads a layer and 64 a seed. The banks
-give at most 4 x 155 = 620 reads in a slot, and every seed reads bank 3
-first, so the k-th full-window seed cannot finish before about 98 + 16(k - 1)
-cycles into the slot. About four complete, and the others are truncated and
-flagged. The measured count is given in the verification records.
+A full window reads two full bins, 16 reads a layer and 64 a seed. Ten such
+seeds need 640 reads, which the four banks give in one event period of 160
+cycles, so ten full-window seeds an event is the banks' read bound. The layer
+order bounds the count further, whatever the schedule.
+
+Layer L is read from bank L alone, and a seed's window in a layer is formed
+from the fit of the layers before it, so the four windows of a seed follow
+one another. Bank 3 gives one read a cycle, so the layer 3 window of the k-th
+seed ends no earlier than 16k cycles after the first read of the slot, and
+its last read of layer 0 comes at least 48 cycles after that. The first read
+comes 4 cycles after the seed is loaded, and the best hit of a read is final
+4 cycles after its address (section 5.1). Even with no turnaround between
+layers, the k-th seed is therefore complete no earlier than 16k + 55 cycles
+into the slot. At one event every 160 cycles, only one event is searched at a
+time, so a slot is at most 160 cycles long, and about 155 in practice
+(section 6.2). No schedule of these memories in this layer order completes
+more than six full-window seeds an event (16 x 6 + 55 = 151, while
+16 x 7 + 55 = 167).
+
+With the turnaround of section 5.2 a full-window seed takes 97 cycles alone
+(section 5.3), and the k-th ends no earlier than 16(k - 1) + 97 cycles into
+the slot. Four therefore complete in a slot of 155 cycles when events come
+back to back, and the others are truncated and flagged. When the age
+deadline ends the slot instead, the slot is longer and more complete. The
+full_windows run of the testbench measures both cases. This is a limit of the
+specified memories and layer order, and the design does not change for it.
 
 6.4 Latency
 -----------
