@@ -768,3 +768,33 @@ The block is one flat level with no hardened block inside, so timing across
 a hierarchy has nothing to judge. Sign-off times the flat routed layout with
 its own extraction, and the hand-off Liberty views at SS and FF are written
 from it for the top.
+
+10 Engineering Changes
+======================
+
+Release 1.0 fixes the RTL, the constraints and the flow scripts at the
+release commit, tagged ``v1.0``, so that ``make signoff`` rebuilds the
+released database from a clean checkout. A later change to the released
+block is made as an engineering change order (ECO) in a folder of its own
+under ``eco/``, and every file of the released design stays as it is. The
+following table lists what an ECO folder holds.
+
+======================  ======================================================
+File                    Content
+======================  ======================================================
+patch                   RTL, testbench or constraint changes against the
+                        release commit, which ``make`` applies to a copy of
+                        the sources in the ECO's build folder
+layout script           the change made on the released routed database, as
+                        the last repair stage does, with new or resized cells
+                        and only their nets routed again
+sign-off configuration  the locked limits of the released block, a
+                        ``[frozen]`` table that starts from the released
+                        database and names the changed instances, and the
+                        ECO's own targets
+record                  the cause, the change and the figures before and after
+======================  ======================================================
+
+An ECO is signed off from a clean checkout in the same way as the released
+block. The released database is built first, and the ECO's script then runs
+on a copy of it.
