@@ -12,4 +12,4 @@ describes in section 10. The released design's own files are never edited for
 an engineering change, so that ``make signoff`` on the release commit keeps
 rebuilding the released database.
 
-No engineering change has been made since the release.
+No engineering change has been made.
