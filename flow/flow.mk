@@ -163,8 +163,17 @@ check-equivalence: $(FLOW_BUILD)/place.v
 # -----------------------------------------------------------------------------
 # Picture
 # -----------------------------------------------------------------------------
-picture: $(FLOW_BUILD)/final.def
-	QT_QPA_PLATFORM=offscreen FLOW_BUILD='$(ABS_BUILD)' openroad -no_splash -threads $(FLOW_THREADS) -exit \
-		flow/picture.tcl > $(FLOW_BUILD)/picture.log 2>&1 || { tail -20 $(FLOW_BUILD)/picture.log; exit 1; }
-	python3 scripts/palette_png.py $(FLOW_BUILD)/layout.ppm doc/layout.png
+# OpenROAD reads the routed DEF and lists its regions, macros, cells and pins,
+# and KLayout's Python module draws them. PICTURE_BUILD takes the list and log
+# out of the layout's folder, and PICTURE_DEF names another routed DEF.
+PICTURE_BUILD ?= $(FLOW_BUILD)
+PICTURE_DEF   ?= $(FLOW_BUILD)/final.def
+
+picture: $(PICTURE_DEF)
+	@mkdir -p $(PICTURE_BUILD)
+	PICTURE_DEF='$(abspath $(PICTURE_DEF))' PICTURE_SHAPES='$(abspath $(PICTURE_BUILD))/picture_shapes.txt' \
+		openroad -no_splash -threads $(FLOW_THREADS) -exit flow/picture.tcl > $(PICTURE_BUILD)/picture.log 2>&1 \
+		|| { tail -20 $(PICTURE_BUILD)/picture.log; exit 1; }
+	@tail -1 $(PICTURE_BUILD)/picture.log
+	$(PYTHON_EXE) scripts/layout_picture.py $(PICTURE_BUILD)/picture_shapes.txt doc/layout.png
 	@ls -l doc/layout.png

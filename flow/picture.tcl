@@ -1,32 +1,90 @@
 # =============================================================================
-# picture.tcl : picture of the routed layout
+# picture.tcl : floorplan shapes of the routed layout for the picture
 # =============================================================================
 
-set platform_dir $::env(FLOW_HOME)/platforms/asap7
-set build_dir    $::env(FLOW_BUILD)
-set width        800
+source [file join [file dirname [info script]] settings.tcl]
+
+set def_file   $::env(PICTURE_DEF)
+set shape_file $::env(PICTURE_SHAPES)
 
 read_lef $platform_dir/lef/asap7_tech_1x_201209.lef
-foreach flavour {L R SL} {
+foreach flavour $flavours {
     read_lef $platform_dir/lef/asap7sc7p5t_28_${flavour}_1x_220121a.lef
 }
 read_lef $platform_dir/lef/fakeram7_256x32.lef
 read_lef $platform_dir/lef/fakeram7_64x28.lef
-read_def $build_dir/final.def
+read_def $def_file
 
-# The supply straps and their M9 pins would cover the whole block, so they
-# leave the loaded copy. The renderer takes a single display option
-# without a window, which hides the cells' M1 shapes.
 set block [ord::get_db_block]
-foreach name {VDD VSS} {
-    set net [$block findNet $name]
-    foreach wire [$net getSWires] { odb::dbSWire_destroy $wire }
-    foreach bterm [$net getBTerms] {
-        foreach pin [$bterm getBPins] { odb::dbBPin_destroy $pin }
+set dbu   [[ord::get_db_tech] getDbUnitsPerMicron]
+
+proc box_um {box} {
+    set scale [expr {double($::dbu)}]
+    return [format "%.3f %.3f %.3f %.3f" [expr {[$box xMin] / $scale}] [expr {[$box yMin] / $scale}] \
+                [expr {[$box xMax] / $scale}] [expr {[$box yMax] / $scale}]]
+}
+
+set out [open $shape_file w]
+puts $out "die [box_um [$block getDieArea]]"
+
+# -----------------------------------------------------------------------------
+# Regions and the M7 reserve
+# -----------------------------------------------------------------------------
+foreach region [$block getRegions] {
+    foreach box [$region getBoundaries] {
+        puts $out "region [$region getName] [box_um $box]"
     }
 }
 
-# Below about 800 pixels across the cells are no longer drawn. A PPM is
-# written, since the PNG that the renderer writes holds too many colours to
-# stay small.
-save_image -width $width -display_option {Layers/M1 false} $build_dir/layout.ppm
+set reserve_count 0
+foreach obstruction [$block getObstructions] {
+    set box [$obstruction getBBox]
+    if {[[$box getTechLayer] getName] eq $reserve_layer} {
+        puts $out "reserve $reserve_layer [box_um $box]"
+        incr reserve_count
+    }
+}
+if {$reserve_count == 0} { error "picture.tcl: no $reserve_layer obstruction in $def_file" }
+
+# -----------------------------------------------------------------------------
+# Macros and cells
+# -----------------------------------------------------------------------------
+# Fill and tap cells are left out. Every other cell is tagged with the
+# region whose units hold it and with its unit, or with "other" for clock,
+# repair and hold buffers.
+set cell_count 0
+set macro_count 0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set name [string map {\\ {}} [$inst getName]]
+    if {[$master isBlock]} {
+        puts $out "macro $name [$master getName] [box_um [$inst getBBox]]"
+        incr macro_count
+        continue
+    }
+    if {[$master getType] in {CORE_SPACER CORE_WELLTAP ENDCAP}} continue
+    set tag "other -"
+    foreach region {west memory lane east} {
+        foreach pattern [set ${region}_units] {
+            if {[string match $pattern $name]} { set tag "$region [lindex [split $name .] 0]"; break }
+        }
+        if {$tag ne "other -"} break
+    }
+    puts $out "cell $tag [box_um [$inst getBBox]]"
+    incr cell_count
+}
+
+# -----------------------------------------------------------------------------
+# Pins
+# -----------------------------------------------------------------------------
+set pin_count 0
+foreach bterm [$block getBTerms] {
+    if {[[$bterm getNet] getSigType] in {POWER GROUND}} continue
+    foreach bpin [$bterm getBPins] {
+        puts $out "pin [$bterm getName] [box_um [$bpin getBBox]]"
+        incr pin_count
+    }
+}
+close $out
+
+puts "picture: $macro_count macros, $cell_count cells, $pin_count pins from $def_file"
