@@ -69,3 +69,17 @@ check-resets:
 # TARGETS_SPEF may name one file a corner with %CORNER% in its path.
 check-targets:
 	tools/check_targets.sh $(TARGETS_DB) $(TARGETS_ROUTED) $(CHECK_BUILD)/targets $(TARGETS_SPEF)
+
+# -----------------------------------------------------------------------------
+# Hand-off views
+# -----------------------------------------------------------------------------
+# Each corner's Liberty view is timed in a top of its own and compared port by
+# port with the routed block, and the abstract with the pin order and the
+# routed block.
+VIEWS_HANDOFF      ?= build/flow/handoff
+VIEWS_DB           ?= build/flow/final.odb
+VIEWS_CORNERS      ?= ss ff
+
+.PHONY: check-views
+check-views:
+	tools/check_views.sh $(VIEWS_HANDOFF) $(VIEWS_DB) $(CHECK_BUILD)/views $(VIEWS_CORNERS)
