@@ -113,7 +113,7 @@ close $source
 set origin_text [expr {[llength $origin] ? $origin : "none, so 0 0"}]
 if {![llength $origin]} { set origin {0 0} }
 expect {![llength $unparsed] && $state eq "top" && $macro ne ""} lef_read \
-    "[dict size $lef_pins] pins in MACRO $macro, [llength $unparsed] lines not understood[expr {[llength $unparsed] ? ", first at line [lindex $unparsed 0]" : ""}]"
+    "[dict size $lef_pins] pins in MACRO $macro, unread lines: [llength $unparsed][expr {[llength $unparsed] ? ", first at line [lindex $unparsed 0]" : ""}]"
 
 # -----------------------------------------------------------------------------
 # Outline
@@ -214,7 +214,7 @@ if {[regexp {^edge\s+port\s+layer\s+x_um\s+y_um$} [lindex $lines 0]]} {
     set unread [list [lindex $lines 0]]
 }
 expect {[llength $order] > 0 && ![llength $unread]} order_read \
-    "[llength $order] pins in the order file, [llength $unread] lines not understood[expr {[llength $unread] ? ", such as [lindex $unread 0]" : ""}]"
+    "[llength $order] pins in the order file, unread lines: [llength $unread][expr {[llength $unread] ? ", such as [lindex $unread 0]" : ""}]"
 
 set signal_pins [lsort [dict keys [dict filter $lef_pins script {name pin} { expr {[dict get $pin use] ni {POWER GROUND}} }]]]
 set listed [lsort [lmap entry $order { lindex $entry 1 }]]
