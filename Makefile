@@ -55,7 +55,8 @@ check-early: $(FLOW_BUILD)/place.def
 check-floorplan: floorplan-check
 
 # The whole sign-off: the layout through GDS and the hand-off views, the
-# sign-off command, then the project's own checks on the final layout. Every
+# sign-off command, then the project's own checks on the final layout and
+# its views. Every
 # step runs even when one before it fails, and any failure fails the target.
 signoff: gds handoff
 	status=0; \
@@ -66,6 +67,7 @@ signoff: gds handoff
 	$(MAKE) --no-print-directory check-scan SCAN_NETLIST=$(HANDOFF)/$(TOP).v || status=1; \
 	$(MAKE) --no-print-directory check-four-state || status=1; \
 	$(MAKE) --no-print-directory check-resets RESET_NETLIST=$(HANDOFF)/$(TOP).v || status=1; \
+	$(MAKE) --no-print-directory check-views VIEWS_HANDOFF=$(HANDOFF) VIEWS_DB=$(FLOW_BUILD)/final.odb || status=1; \
 	exit $$status
 
 # The same, writing the run's main figures to runs/signoff.csv.

@@ -27,6 +27,11 @@ set target [open $handoff_dir/views.sdc w]
 foreach line [split [read $source] \n] {
     if {![string match set_driving_cell* $line]} { puts $target $line }
 }
+# The reset inputs leave the views. Their only bound is a set_max_delay that
+# ignores clock latency, which a view can hold only as a setup arc shortened
+# by the synchronizer's clock arrival, so the top would see up to 179 ps more
+# room than the block has. The integration notes give the wire delay instead.
+puts $target "set_false_path -from \[get_ports {rst_core_n rst_ring_n}\]"
 close $source
 close $target
 

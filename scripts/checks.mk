@@ -1,5 +1,5 @@
 # =============================================================================
-# checks.mk : scan, reset and layout target checks
+# checks.mk : scan, reset, layout target and view checks
 # =============================================================================
 
 CHECK_BUILD        ?= build/checks
