@@ -1,0 +1,462 @@
+.. ============================================================================
+.. integration.rst : Lapidary-TF hard macro views and integration notes
+.. ============================================================================
+
+=======================================
+Lapidary-TF Sector Engine: Integration
+=======================================
+
+1 Design
+========
+
+Lapidary-TF is the road-search track finder of one phi sector of the Level-1
+track trigger, and the die carries eight copies of it, one for each sector.
+The block ``lapidary_tf`` is one flat level on ASAP7 with about 37,000 cells
+and nine SRAM macros, eight ``fakeram7_256x32`` hit memories and one
+``fakeram7_64x28`` window table. ``clk_core`` runs at 941 ps (1.0625 GHz) at
+SS, 0.63 V and 100 C, and the register ring's ``clk_ring`` at 10 ns,
+asynchronous to it.
+
+The block is delivered as a hard macro with a GDS, an abstract LEF, Liberty
+views at SS and FF, a netlist, parasitics, constraints, the pin order and the
+scan order (section 9). The function of each port, the transfers and the
+register map are given in the interface description and are not repeated
+here. Sign-off run 17, a full ``make signoff`` of the main branch against
+the locked limits of release 1.0, passed its layout, timing, power and supply
+checks, and every figure taken from it says so. Other figures come from the
+layout settings or from the run that their sentence names.
+
+2 Outline and Pins
+==================
+
+2.1 Outline
+-----------
+
+The outline is fixed since RTL freeze (the specification, section 9.1). The
+origin is the south-west corner, and the edges named in this section are
+those of orientation R0. The following table gives the outline.
+
+==================  ======================  ===========
+Item                Size (um)               Area (um2)
+==================  ======================  ===========
+die                 162.972 x 109.350       17,821.0
+core                160.812 x 107.190       17,237.4
+core margin         1.08 on every side      -
+rows                397 of 0.27 um          -
+sites               2,978 of 0.054 um       -
+==================  ======================  ===========
+
+2.2 Pin Order
+-------------
+
+Every signal pin is a rectangle of 0.024 by 0.084 um on the die edge, centred
+on a routing track. The sides carry their pins on M4 and the south edge on
+M5. The north edge has no pin. The following table gives the pins of each
+edge in order, with the centre of the first and the last bit along the edge,
+west and east from north to south and south from west to east. Buses run from
+bit 0 at the first position to their top bit at the last.
+
+======  ==================================  =====  =====================
+Edge    Ports                               Layer  Position (um)
+======  ==================================  =====  =====================
+west    ``stub_valid``                      M4     y 105.372
+west    ``stub_data[63:0]``                 M4     y 104.508 to 51.276
+west    ``stub_keep[1:0]``                  M4     y 50.460 to 49.596
+west    ``stub_last``, ``stub_ready``       M4     y 48.780 to 47.916
+west    ``seed_valid``                      M4     y 47.052
+west    ``seed_data[47:0]``                 M4     y 46.236 to 6.540
+west    ``seed_keep``, ``seed_last``,       M4     y 5.676 to 3.996
+        ``seed_ready``
+east    ``track_valid``                     M4     y 105.372
+east    ``track_data[95:0]``                M4     y 104.316 to 7.068
+east    ``track_keep``, ``track_last``,     M4     y 6.060 to 3.996
+        ``track_ready``
+south   ``ring_in_valid``                   M5     x 3.996
+south   ``ring_in_data[47:0]``              M5     x 4.476 to 25.788
+south   ``ring_in_ready``,                  M5     x 26.220 to 26.652
+        ``ring_out_valid``
+south   ``ring_out_data[47:0]``             M5     x 27.132 to 48.444
+south   ``ring_out_ready``                  M5     x 48.876
+south   ``clk_ring``, ``rst_ring_n``,       M5     x 54.156 to 69.852
+        ``scan_in[7]``, ``scan_out[7]``
+south   ``rst_core_n``, ``scan_en``         M5     x 75.084 to 80.364
+south   ``scan_in[0]``, ``scan_out[0]``,    M5     x 85.596 to 101.292
+        ``scan_in[1]``, ``scan_out[1]``
+south   ``clk_core``                        M5     x 103.932
+south   ``scan_in[2]`` to ``scan_out[6]``,  M5     x 106.572 to 153.708
+        in pairs by chain
+======  ==================================  =====  =====================
+
+The west edge holds 121 pins, the east edge 100 and the south edge 121. Pins
+of the sides stand about 0.84 um apart, those of the ring buses about
+0.45 um, and the single pins of the south edge east of the ring about 5.2 um.
+The pin order file of run 17 lists every bit with its edge, layer and centre.
+
+2.3 Spacing between Copies
+--------------------------
+
+The abstract of run 17 obstructs 80 to 91% of the outline on each of M1 to
+M6 and on M8, and about 65% of M7 west of the reserve. The top should
+therefore cross the block only in the M7 reserve (section 3) and on M9
+between the supply pins (section 4). The following table gives, for each
+edge, the pins and the block's shapes nearest to it in that abstract.
+
+======  ==========  ========================================================
+Edge    Pins        Nearest shapes of the block
+======  ==========  ========================================================
+north   none        M3 at 0.103 um, M2 to M7 within 0.26 um, M8 at 1.27 um,
+                    M9 supply pins at 1.071 um
+south   121 on M5   M5 pins at the edge, M2 to M4, M6 and M7 within 0.15 um,
+                    M8 at 1.28 um, M9 supply pins at 1.071 um
+west    121 on M4   M4 pins at the edge, M2 and M3 within 0.036 um, M5 to M7
+                    within 1.09 um, M8 and M9 at 4.28 um
+east    100 on M4   M4 pins at the edge, M2 and M3 within 0.054 um, M5 and
+                    M6 within 1.24 um, M8 and M9 at 3.292 um
+======  ==========  ========================================================
+
+Cell rows, wells and implants stay 1.08 um inside every edge. Apart from the
+pins, and an M4 strip 0.084 um deep along the west pin column, the block's
+shapes keep at least 0.031 um from every edge. That is more than the minimum
+spacing of M2 to M7 (18 to 46 nm), and M8 and M9 stay over 1 um inside. A
+neighbour may therefore abut the north edge with no space between the
+outlines.
+
+The three pin edges need a routing channel. A wire arrives at a pin on the
+pin's layer, and where its far end does not lie straight across it must turn
+once in the channel. In the worst case every wire of an edge runs along the
+edge, so the channel holds one track of the crossing direction for each pin.
+On a 48 nm layer (M5 beside the sides, M4 below the south edge) that is
+121 x 0.048 = 5.81 um at the west and south edges and 100 x 0.048 = 4.80 um
+at the east edge. A neighbour whose pins face the block's pins at the same
+positions needs no channel, only the M4 spacing of 24 nm from the pins.
+
+Copies stacked in one column therefore need only the south channel between
+them, since each copy's north edge faces the next copy's south channel. In a
+column the M7 reserves and the M9 supply pins of all copies line up, so the
+die's stub bus and the top's M9 straps run straight through. Copies placed
+side by side keep their M9 pins on one 21.6 um grid only where their x
+positions differ by a multiple of 21.6 um.
+
+3 M7 Reserve
+============
+
+A third of the M7 tracks is left to the die's stub bus as one north-south
+band over the east third of the block (the specification, section 9). The
+band runs from x = 108.592 um to the east edge and over the full height,
+54.380 um wide. The floorplan counts the M7 track grid, 2,546 vertical tracks
+at the 0.064 um pitch of the ASAP7 technology LEF with the first at
+x = 0.016 um, and reserves the last third, rounded up, for the band. The
+band therefore holds 849 tracks, x = 108.624 to 162.896 um, and the block
+keeps 1,697.
+
+The block never routes in the band, and the layout target check of run 17
+found no signal wire on M7 inside it. The floorplan places an M7 obstruction
+over the band, and the power grid ends its M7 straps one strap spacing west of it
+(the Supply Grid record, section 3). The hand-off removes that obstruction
+before it writes the abstract, and stops with an error if any M7 shape of
+the LEF reaches east of x = 108.592 um. In run 17 it reported the band clear,
+and the nearest M7 obstruction of the LEF ends at x = 108.512 um. The view
+check of the same run found no M7 pin shape in the band either.
+
+The LEF obstructs 80% of M6 and 89% of M8 within the band, so the bus is
+best kept on M7 over the whole height, entering and leaving the band at the
+north and south edges. The band lies over the lane field and the east
+strip, whose supply comes over M6 under the band.
+
+4 Supply
+========
+
+The top connects VDD and VSS to the block only at the M9 supply pins. The
+block has no supply ring. The following table gives the upper grid as the
+LEF and the routed DEF of run 17 draw it. Widths, spacings and pitches are
+in um, the pitch and the strap count are those of one rail, and k counts the
+straps of a rail from 0.
+
+=====  ==========  =====  =======  =====  ======  ===========================
+Layer  Direction   Width  Spacing  Pitch  Straps  Centres (um)
+=====  ==========  =====  =======  =====  ======  ===========================
+M9     vertical    1.6    1.0      21.6   8       VSS x = 5.08 + 21.6k,
+                                                  VDD x = 7.68 + 21.6k,
+                                                  from y 1.071 to 108.279
+M8     horizontal  1.6    1.0      5.4    20      VSS y = 2.08 + 5.4k,
+                                                  VDD y = 4.68 + 5.4k,
+                                                  from x 4.28 to 159.68
+=====  ==========  =====  =======  =====  ======  ===========================
+
+Only the M9 straps are pins. The M8 mesh lies inside the outline and is
+obstructed in the LEF. Below it the grid has M7 straps west of the reserve,
+M6 and M5 straps and the M1 and M2 rails (the Supply Grid record, section 1).
+
+The top can meet the pins with M9 straps of its own on the same positions,
+which a column of copies shares, or from above through V9. Between the pin
+pairs M9 is free over 17.4 um of every 21.6 um.
+
+The sign-off's static drop of the block at the workload is analysed at
+0.70 V with ideal supplies at all eight pin shapes of each rail, and with the
+specification's macro power (1.2 mW for each hit memory and 0.5 mW for the
+table). In run 17 it was 9.43 mV (1.35%) on VSS and 9.15 mV (1.31%) on VDD,
+both at the window table, and runs 15 and 16 gave the same. The drop of the
+top's grid up to the M9 pins adds to the block's own, and the two levels
+share the limit of 3% per rail. The top may therefore lose at most 1.65%
+(11.6 mV) on VSS and 1.69% (11.9 mV) on VDD up to the pins of each copy. The
+block's figure holds only while every one of its M9 pin shapes is fed, so the
+top must connect all sixteen.
+
+5 Clocks
+========
+
+5.1 Clock Trees
+---------------
+
+Both clocks enter on M5 pins of the south edge, ``clk_core`` at
+x = 103.932 um below the east end of the memory field's middle band and
+``clk_ring`` at x = 54.156 um just east of the ring ports. Each pin feeds a
+tree of its own inside the block, and the SRAM clock pins hang on the
+``clk_core`` tree beside the registers. The following table gives
+the trees of run 17 at SS and FF from the Hold Paths and Clocks record,
+section 5. Each arrival is taken midway between its early and late rise, and
+skew is the spread over the registers.
+
+================================  ===========  ===========  ===========  ===========
+Figure                            clk_core SS  clk_core FF  clk_ring SS  clk_ring FF
+================================  ===========  ===========  ===========  ===========
+registers                         10,074       10,074       496          496
+mean insertion delay (ps)         203.4        121.6        107.3        65.9
+range at the registers (ps)       189.3-217.7  110.5-133.6  94.7-114.7   56.6-72.3
+skew (ps)                         28.4         23.0         20.0         15.7
+SRAM clock pins, mean (ps)        213.3        124.7        -            -
+port registers off the mean (ps)  9.5          4.7          12.5         9.1
+================================  ===========  ===========  ===========  ===========
+
+The block's trees are complete, and the top balances only to the clock pins.
+Every port budget counts from the mean clock arrival at the block's
+registers, so the top's clock must reach a copy's ``clk_core`` pin earlier
+than the top's own registers on the stub, seed and track paths by the mean
+insertion delay, and likewise for ``clk_ring`` on the ring. That delay falls
+from 203.4 ps at SS to 121.6 ps at FF, so the balance must hold at both
+corners. The Liberty views carry it as the clock pins' minimum and maximum
+clock tree paths, which a tree builder of the top can take as the pins'
+insertion delay.
+
+5.2 Port Budgets and Hold at the Pins
+-------------------------------------
+
+The setup budgets of every port are those of the interface description,
+section 1, counted from the mean clock arrival at the registers. In the
+functional constraints that point is the clock pin of the block register
+nearest the mean at every corner, and the minimum delay of every input and
+output is 0 from it. The following table gives the worst hold slack of each
+interface at FF in run 17, from the Hold Paths and Clocks record, section 4.
+The 8 ps hold uncertainty is inside every figure.
+
+=========  ===============  ================
+Interface  Inputs (ps)      Outputs (ps)
+=========  ===============  ================
+stub       +14.8            +53.5
+seed       +12.6            +79.2
+track      +15.0            +41.6
+ring       +9.5             +46.8
+scan       +14.5            +46.6
+=========  ===============  ================
+
+An input may therefore change at FF as early as its slack before that mean
+arrival, and no earlier, so the minimum input delay that the top delivers,
+counted from the mean arrival, must not fall below the negative of the
+input slack. Each output stays valid after the mean arrival and its 8 ps
+uncertainty for at least its output slack, which is the most hold that a
+receiving register of the top may ask. Between two copies on the ring the
+sender's 46.8 ps and the receiver's 9.5 ps leave about 56 ps, so the top's
+``clk_ring`` may reach the receiving copy up to that much later than the
+sending one at FF. The sign-off's timer takes the reference
+register's early arrival for an output's hold check. A timer that takes its
+late arrival less the reconvergence credit read 15.1 ps less on the worst
+track output, so a top timed that way sees lower output figures.
+
+6 Resets and the Register Ring
+==============================
+
+6.1 Resets
+----------
+
+``rst_core_n`` and ``rst_ring_n`` are asynchronous and active low, and each
+enters a four-flop synchronizer of its own domain. A reset acts two clock
+edges after its input falls and ends four edges after it rises, and the
+ready and valid outputs of its domain are low in between (the interface
+description, section 4). The constraints bound each reset wire to its
+synchronizer at 941 ps and time no hold on it, so the top may assert and
+release either reset at any time. The following table gives what a reset of
+one domain alone does, as the specification gives it in section 7.2.
+
+==========================  ================================  ================================
+Part                        ``rst_core_n`` alone              ``rst_ring_n`` alone
+==========================  ================================  ================================
+stub, seed and track ports  held, then work as after          keep working
+                            power-up
+events, queues and lanes    cleared, event numbering          keep working
+                            restarts at 0
+ring ports                  keep working                      held
+ring writes                 accepted until the write FIFO is  write FIFO cleared
+                            full, performed after release
+status counters             cleared                           ring-side copies cleared, then
+                                                              refreshed
+window table                kept                              kept
+==========================  ================================  ================================
+
+The ports carry no event number, so the pairing of stub and seed events rests
+on upstream. After a core reset, upstream must drop the rest of any event
+that it had begun to send on either port and start both streams at the first
+word of one and the same event, which becomes event 0 (the interface
+description, section 2). The block cannot detect a stream that resumes in
+the middle of an event.
+
+6.2 Window Table
+----------------
+
+The window table is an SRAM macro with no reset, so its 64 entries are
+unknown after power-up and must be written over the ring before the first
+seed event. Each entry is written as ``TABLE[n]`` at addresses 0x000 to
+0x03F, and a write answered busy (status 1) must be sent again. Accepted
+writes are performed in ``clk_core`` in the order accepted, also when they
+were accepted while the core was in reset. An entry is read back by writing
+its number to ``RB_SELECT`` (0x040), reading ``RB_STATUS`` (0x042) until its
+valid bit is set and its entry number matches, and then reading ``RB_DATA``
+(0x041). The flit format, the hop count and the register map are given in
+the interface description, section 5. Both resets keep the table, so it is
+loaded once after power-up.
+
+7 Scan
+======
+
+The block has full scan with mux-D scan flops in eight chains. Chain k runs
+from ``scan_in[k]`` to ``scan_out[k]``, and every pin of the chains is on the
+south edge (section 2.2). The following table gives the chains of run 17, as
+its scan order file lists them, and whether each ``scan_out`` returns the
+bits as shifted in or inverted, as the scan check of run 17 traced the
+hand-off netlist.
+
+=====  ============  =====  ============
+Chain  Clock         Flops  ``scan_out``
+=====  ============  =====  ============
+0      ``clk_core``  1436   true
+1      ``clk_core``  1437   inverted
+2      ``clk_core``  1436   true
+3      ``clk_core``  1437   inverted
+4      ``clk_core``  1436   true
+5      ``clk_core``  1437   inverted
+6      ``clk_core``  1437   inverted
+7      ``clk_ring``  484    true
+=====  ============  =====  ============
+
+The chains hold 10,540 flops, and the shift simulation of run 17 returned
+every bit of every chain as expected. The synchronizer flops stay out of the
+chains, and no chain mixes clocks, so no lockup latch is needed (the Scan
+Chains record, section 2). ``scan_en`` high selects the scan input of every scan
+flop and opens every clock gate. It must be held low in functional
+operation, and every functional view assumes it low.
+
+The tester shifts both clocks at 200 MHz. The shift constraints give every
+port 40% of the 5 ns period, counted from the mean clock arrival at the
+registers, and time the same 5% derates and uncertainties as the functional
+mode. The scan order file lists one flop a line, with its chain and its
+instance name in the hand-off netlist, from ``scan_in`` to ``scan_out``.
+Capture has not been simulated and no test patterns have been generated, so
+the fault coverage is unknown.
+
+8 Power
+=======
+
+The sign-off's power of run 17 on the workload, in the functional mode at
+941 ps and TT, was 44.84 mW, the same as in runs 15 and 16. Eight copies
+therefore draw about 359 mW. The following table gives the parts.
+
+======================  ==========
+Part                    Power (mW)
+======================  ==========
+SRAM macros             37.04
+clock network           3.22
+sequential cells        2.26
+combinational cells     2.32
+total                   44.84
+======================  ==========
+
+Leakage is 1.24 mW of the total. The macros take 83% of the power, and their
+figure rests on their typical-only Liberty views and the specification's
+macro power, so the total is an estimate. The static drop of section 4 rests
+on the same macro power and is an estimate as well. The activity comes from a
+simulation without cell delays, so glitch power is left out.
+
+9 Hand-off Views
+================
+
+``make gds`` and ``make handoff`` build the views from the final layout, and
+``make signoff`` runs both before the sign-off. The GDS is written to
+``build/flow/final.gds`` and every other view to ``build/flow/handoff/``. The
+following table gives each view, the script that writes it and what it
+describes.
+
+=======================  ====================  ==================================
+File                     Written by            Describes
+=======================  ====================  ==================================
+``final.gds``            ``flow/gds.py``       the layout, the routed DEF merged
+                                               with the kit's cell layouts
+``lapidary_tf.lef``      ``flow/handoff.tcl``  outline, signal pins, M9 supply
+                                               pins and obstructions, the M7
+                                               reserve left open
+``lapidary_tf_ss.lib``   ``flow/views.tcl``    functional mode at SS, 0.63 V,
+                                               100 C
+``lapidary_tf_ff.lib``   ``flow/views.tcl``    functional mode at FF, 0.77 V,
+                                               0 C
+``lapidary_tf.v``        ``flow/handoff.tcl``  the routed netlist with its scan
+                                               flops, clock trees and repair
+                                               buffers, without taps and
+                                               fillers
+``lapidary_tf.spef``     ``flow/handoff.tcl``  the layout tool's extraction of
+                                               the routed block, one set for
+                                               both corners
+``lapidary_tf.sdc``      ``flow/handoff.tcl``  functional mode, propagated
+                                               clocks, port budgets and
+                                               exceptions
+``views.sdc``            ``flow/handoff.tcl``  the same without the driving
+                                               cells
+``lapidary_tf.pins``     ``flow/handoff.tcl``  every signal pin with its edge,
+                                               layer and centre
+``scan_chains.txt``      ``flow/handoff.tcl``  the scan order (section 7)
+=======================  ====================  ==================================
+
+Each Liberty view is written from the routed block with its own corner alone
+loaded, propagated clocks, the parasitics above and ``views.sdc``. The
+driving cells of the constraints are left out, because their delay at SS
+would enter every input arc of a view, so the input slew is an index of the
+tables that the top's own driver selects. Each clock pin carries the tree's
+insertion delay as minimum and maximum clock tree paths. The reset inputs
+have setup arcs only, and ``scan_en`` has none. The clock-to-output arcs
+carry no derate, while the setup and hold arcs already include the block's
+5%, so the top derates the output arcs as it does its own cells.
+
+``make check-views`` times each Liberty view against the routed block port by
+port and compares the abstract with the block and the pin order (the
+Hand-off View Checks record). On the views of run 17 every data port agreed
+within 0.7 ps, and the abstract and the pin order agreed exactly. The reset
+ports did not. The constraints bound each reset wire at 941 ps without clock
+latency, and the views write that bound as a setup arc at the clock pin,
+which takes off the clock arrival at the synchronizer. The views therefore
+give the top more room on ``rst_core_n`` and ``rst_ring_n`` than the block
+has, by 179.06 and 77.03 ps at SS and by 109.53 and 47.33 ps at FF, and the
+top must take that much off the reset arcs when it times its reset wires.
+
+The views leave out the following, and the top must cover each one itself.
+
+- The SRAM macros have no layout in the kit and are empty cells of the
+  merged GDS, so the top must merge their layouts when they exist. The
+  sign-off's LVS traced the GDS's metal and vias to the cells' pins and took
+  the macros as their LEF pins, and no device was extracted.
+- The views describe the functional mode only. The shift mode is timed in
+  the sign-off with the shift constraints, and no view describes it.
+- No view is written at TT, although the sign-off times it.
+- The exceptions between ``clk_core`` and ``clk_ring`` lie inside the block
+  and are not in the Liberty views.
+- The macros' timing rests on their typical-only views with 10% derates at
+  both corners, so every arc through a macro is an estimate.
+- The block was extracted with the M7 reserve empty, so the parasitics and
+  the views hold no coupling to the stub bus or to other wires of the top
+  over the block.
