@@ -157,9 +157,22 @@ run 17                             3 passed, 2 failed  3 passed, 2 failed  6 pas
 reset bound as a false path        4 passed, 0 failed  4 passed, 0 failed  6 passed
 =================================  ==================  ==================  =========
 
-Whether the views drop the reset bound, or keep it with the offset stated for
-the top, is open. Until one is chosen, ``make check-views`` fails on run 17's
-views.
+The views now drop the reset bound. The hand-off step adds
+``set_false_path -from`` the two reset ports to ``views.sdc``, so neither
+Liberty view carries a reset arc, and the integration notes give the delay
+from each reset pin to its synchronizers instead, with the flops' setup time:
+7.8 ps for ``rst_core_n`` and 16.6 ps for ``rst_ring_n`` at SS (941 ps less
+the block's slack above). With the views of run 17 written again by the changed hand-off
+step in ``build/flow/handoff``, ``make check-views`` printed:
+
+.. code-block:: text
+
+   PASS setup_ff: 337 ports compared, 0 outside 2.0 ps, the others within -0.46 ps (scan_out[0])
+   NOTE untimed_setup_ff: 5 ports timed on neither side: clk_core clk_ring rst_core_n rst_ring_n scan_en
+   PASS hold_ff: 337 ports compared, 0 outside 2.0 ps, the others within -0.24 ps (scan_out[0])
+   check_liberty_ff: 4 passed, 0 failed
+   check_lef: 6 passed, 0 failed
+   views: 3 passed, 0 failed
 
 5 Broken Copies
 ===============
