@@ -99,7 +99,7 @@ The abstract of run 17 obstructs 80 to 91% of the outline on each of M1 to
 M6 and on M8, and about 65% of M7 west of the reserve. The top should
 therefore cross the block only in the M7 reserve (section 3) and on M9
 between the supply pins (section 4). The following table gives, for each
-edge, the pins and the block's shapes nearest to it in that abstract.
+edge, the pins and the shapes of the block nearest to it in that abstract.
 
 ======  ==========  ========================================================
 Edge    Pins        Nearest shapes of the block
@@ -115,11 +115,11 @@ east    100 on M4   M4 pins at the edge, M2 and M3 within 0.054 um, M5 and
 ======  ==========  ========================================================
 
 Cell rows, wells and implants stay 1.08 um inside every edge. Apart from the
-pins, and an M4 strip 0.084 um deep along the west pin column, the block's
-shapes keep at least 0.031 um from every edge. That is more than the minimum
-spacing of M2 to M7 (18 to 46 nm), and M8 and M9 stay over 1 um inside. A
-neighbour may therefore abut the north edge with no space between the
-outlines.
+pins, and an M4 strip 0.084 um deep along the west pin column, the shapes of
+the block keep at least 0.031 um from every edge. That is more than the
+minimum spacing of M2 to M7 (18 to 46 nm), and M8 and M9 stay over 1 um
+inside. A neighbour may therefore abut the north edge with no space between
+the outlines.
 
 The three pin edges need a routing channel. A wire arrives at a pin on the
 pin's layer, and where its far end does not lie straight across it must turn
@@ -127,14 +127,14 @@ once in the channel. In the worst case every wire of an edge runs along the
 edge, so the channel holds one track of the crossing direction for each pin.
 On a 48 nm layer (M5 beside the sides, M4 below the south edge) that is
 121 x 0.048 = 5.81 um at the west and south edges and 100 x 0.048 = 4.80 um
-at the east edge. A neighbour whose pins face the block's pins at the same
+at the east edge. A neighbour whose pins face those of the block at the same
 positions needs no channel, only the M4 spacing of 24 nm from the pins.
 
 Copies stacked in one column therefore need only the south channel between
-them, since each copy's north edge faces the next copy's south channel. In a
-column the M7 reserves and the M9 supply pins of all copies line up, so the
-die's stub bus and the top's M9 straps run straight through. Copies placed
-side by side keep their M9 pins on one 21.6 um grid only where their x
+them, since the north edge of each copy faces the south channel of the next.
+In a column the M7 reserves and the M9 supply pins of all copies line up, so
+the die's stub bus and the M9 straps of the top run straight through. Copies
+placed side by side keep their M9 pins on one 21.6 um grid only where their x
 positions differ by a multiple of 21.6 um.
 
 3 M7 Reserve
@@ -151,12 +151,12 @@ keeps 1,697.
 
 The block never routes in the band, and the layout target check of run 17
 found no signal wire on M7 inside it. The floorplan places an M7 obstruction
-over the band, and the power grid ends its M7 straps one strap spacing west of it
-(the Supply Grid record, section 3). The hand-off removes that obstruction
-before it writes the abstract, and stops with an error if any M7 shape of
-the LEF reaches east of x = 108.592 um. In run 17 it reported the band clear,
-and the nearest M7 obstruction of the LEF ends at x = 108.512 um. The view
-check of the same run found no M7 pin shape in the band either.
+over the band, and the power grid ends its M7 straps one strap spacing west of
+it (the Supply Grid record, section 3). The hand-off removes that obstruction
+before it writes the abstract, and stops with an error if any M7 obstruction
+of the LEF reaches east of x = 108.592 um. In run 17 it reported the band
+clear, and the nearest M7 obstruction of the LEF ends at x = 108.512 um. The
+view check of the same run found no M7 pin shape in the band either.
 
 The LEF obstructs 80% of M6 and 89% of M8 within the band, so the bus is
 best kept on M7 over the whole height, entering and leaving the band at the
@@ -196,11 +196,11 @@ The sign-off's static drop of the block at the workload is analysed at
 specification's macro power (1.2 mW for each hit memory and 0.5 mW for the
 table). In run 17 it was 9.43 mV (1.35%) on VSS and 9.15 mV (1.31%) on VDD,
 both at the window table, and runs 15 and 16 gave the same. The drop of the
-top's grid up to the M9 pins adds to the block's own, and the two levels
+grid of the top up to the M9 pins adds to that of the block, and the two levels
 share the limit of 3% per rail. The top may therefore lose at most 1.65%
 (11.6 mV) on VSS and 1.69% (11.9 mV) on VDD up to the pins of each copy. The
-block's figure holds only while every one of its M9 pin shapes is fed, so the
-top must connect all sixteen.
+figure of the block holds only while every one of its M9 pin shapes is fed,
+so the top must connect all sixteen.
 
 5 Clocks
 ========
@@ -212,10 +212,10 @@ Both clocks enter on M5 pins of the south edge, ``clk_core`` at
 x = 103.932 um below the east end of the memory field's middle band and
 ``clk_ring`` at x = 54.156 um just east of the ring ports. Each pin feeds a
 tree of its own inside the block, and the SRAM clock pins hang on the
-``clk_core`` tree beside the registers. The following table gives
-the trees of run 17 at SS and FF from the Hold Paths and Clocks record,
-section 5. Each arrival is taken midway between its early and late rise, and
-skew is the spread over the registers.
+``clk_core`` tree beside the registers. The following table gives the trees
+of run 17 at SS and FF from the Hold Paths and Clocks record, section 5. Each
+arrival is taken midway between its early and late rise, and skew is the
+spread over the registers.
 
 ================================  ===========  ===========  ===========  ===========
 Figure                            clk_core SS  clk_core FF  clk_ring SS  clk_ring FF
@@ -228,15 +228,15 @@ SRAM clock pins, mean (ps)        213.3        124.7        -            -
 port registers off the mean (ps)  9.5          4.7          12.5         9.1
 ================================  ===========  ===========  ===========  ===========
 
-The block's trees are complete, and the top balances only to the clock pins.
-Every port budget counts from the mean clock arrival at the block's
-registers, so the top's clock must reach a copy's ``clk_core`` pin earlier
-than the top's own registers on the stub, seed and track paths by the mean
-insertion delay, and likewise for ``clk_ring`` on the ring. That delay falls
-from 203.4 ps at SS to 121.6 ps at FF, so the balance must hold at both
-corners. The Liberty views carry it as the clock pins' minimum and maximum
-clock tree paths, which a tree builder of the top can take as the pins'
-insertion delay.
+The trees inside the block are complete, and the top balances only to the
+clock pins. Every port budget counts from the mean clock arrival at the
+registers of the block, so the clock of the top must reach the ``clk_core``
+pin of a copy earlier than the registers of the top on the stub, seed and
+track paths by the mean insertion delay, and likewise for ``clk_ring`` on the
+ring. That delay falls from 203.4 ps at SS to 121.6 ps at FF, so the balance
+must hold at both corners. The Liberty views carry it as the clock pins'
+minimum and maximum clock tree paths, which a tree builder of the top can take
+as the pins' insertion delay.
 
 5.2 Port Budgets and Hold at the Pins
 -------------------------------------
@@ -261,16 +261,16 @@ scan       +14.5            +46.6
 
 An input may therefore change at FF as early as its slack before that mean
 arrival, and no earlier, so the minimum input delay that the top delivers,
-counted from the mean arrival, must not fall below the negative of the
-input slack. Each output stays valid after the mean arrival and its 8 ps
+counted from the mean arrival, must not fall below the negative of the input
+slack. Each output stays valid after the mean arrival and its 8 ps
 uncertainty for at least its output slack, which is the most hold that a
 receiving register of the top may ask. Between two copies on the ring the
 sender's 46.8 ps and the receiver's 9.5 ps leave about 56 ps, so the top's
 ``clk_ring`` may reach the receiving copy up to that much later than the
-sending one at FF. The sign-off's timer takes the reference
-register's early arrival for an output's hold check. A timer that takes its
-late arrival less the reconvergence credit read 15.1 ps less on the worst
-track output, so a top timed that way sees lower output figures.
+sending one at FF. The sign-off's timer takes the early arrival of the
+reference register for an output's hold check. A timer that takes its late
+arrival less the reconvergence credit read 15.1 ps less on the worst track
+output, so a top timed that way sees lower output figures.
 
 6 Resets and the Register Ring
 ==============================
@@ -430,8 +430,9 @@ would enter every input arc of a view, so the input slew is an index of the
 tables that the top's own driver selects. Each clock pin carries the tree's
 insertion delay as minimum and maximum clock tree paths. The reset inputs
 have setup arcs only, and ``scan_en`` has none. The clock-to-output arcs
-carry no derate, while the setup and hold arcs already include the block's
-5%, so the top derates the output arcs as it does its own cells.
+carry no derate, while the setup and hold arcs already include the 5%
+derate of the block, so the top derates the output arcs as it does its own
+cells.
 
 ``make check-views`` times each Liberty view against the routed block port by
 port and compares the abstract with the block and the pin order (the
@@ -455,8 +456,10 @@ The views leave out the following, and the top must cover each one itself.
 - No view is written at TT, although the sign-off times it.
 - The exceptions between ``clk_core`` and ``clk_ring`` lie inside the block
   and are not in the Liberty views.
-- The macros' timing rests on their typical-only views with 10% derates at
-  both corners, so every arc through a macro is an estimate.
+- Inside the block the macros are timed on their typical-only views with
+  10% derates at both corners, so the paths through a macro are estimates.
+  Every port is registered at the block edge, so no arc of the views passes
+  a macro.
 - The block was extracted with the M7 reserve empty, so the parasitics and
   the views hold no coupling to the stub bus or to other wires of the top
   over the block.
