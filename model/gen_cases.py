@@ -206,7 +206,92 @@ def sparse_set(rng):
     table = ordinary_table(rng)
     sizes = [(24, 6), (0, 5), (40, 0), (0, 0), (12, 18), (40, 18),
              (3, 1), (33, 9), (1, 0), (40, 12), (17, 4), (40, 10)]
-    return table, [ordinary_event(rng, stubs, seeds) for stubs, seeds in sizes]
+    events = [ordinary_event(rng, stubs, seeds) for stubs, seeds in sizes]
+
+    pairs = []
+    for lane in range(LANE_COUNT):
+        pairs.append((len(events), len(events) + 1))
+        events += [timed_event(rng, table, lane, False), timed_event(rng, table, lane, True)]
+    return table, events, pairs
+
+
+# ----------------------------------------------------------------------------
+# Timing pairs
+# ----------------------------------------------------------------------------
+
+# A seed's cycle count depends only on its reads a layer, so a seed that
+# reads four stubs of one bin in every layer and one that reads two stubs in
+# each of two bins must send their tracks equally late. Each pair puts both
+# into one lane, behind seeds that find no candidate.
+
+TIMED_READS = 4
+
+
+def timed_layer(rng, window, layer, two_bins):
+    if window.empty or (window.bin_lo != window.bin_hi) != two_bins:
+        raise Retry
+    bins = (window.bin_lo, window.bin_hi) if two_bins else (window.bin_lo,)
+    spans = [bin_range(bin_number, window) for bin_number in bins]
+    share = TIMED_READS // len(bins)
+    hit_span = rng.randrange(len(bins))
+    stubs = []
+    for number, span in enumerate(spans):
+        count = share
+        if number == hit_span:
+            phi = nearest(window.pp + rng.randint(-8, 8), *span)
+            stubs.append(stub_at(window, layer, phi, rng.randint(-40, 40)))
+            count -= 1
+        stubs += [rejected_by_z(rng, window, layer, *span) for _ in range(count)]
+    return stubs
+
+
+def timed_seed(rng, table, two_bins):
+    for _ in range(LANE_TRIES):
+        bin_number = rng.randint(4, 27)
+        if two_bins:
+            phi0 = bin_number * BIN_SIZE + rng.randint(-24, 24)
+        else:
+            phi0 = bin_number * BIN_SIZE + BIN_SIZE // 2 + rng.randint(-40, 40)
+        curv = rng.randint(-3, 3)
+        seed = Seed(phi0, curv, rng.randint(-200, 200), rng.randint(-30, 30), (curv + 512) >> 4)
+        state = FitState.from_seed(seed)
+        stubs = []
+        memory = HitMemory()
+        try:
+            for layer in SEARCH_ORDER:
+                window = predict(state, layer, *window_field(table[seed.cbin], layer))
+                placed = timed_layer(rng, window, layer, two_bins)
+                for stub in placed:
+                    memory.write(stub)
+                stubs.extend(placed)
+                best, _reads = best_hit(window, memory, layer)
+                if best is None:
+                    raise Retry
+                state = fit_update(state, layer, best)
+        except Retry:
+            continue
+        return seed, stubs
+    raise RuntimeError("no timed seed")
+
+
+def timed_event(rng, table, lane, two_bins):
+    seed, stubs = timed_seed(rng, table, two_bins)
+    memory = HitMemory()
+    for stub in stubs:
+        memory.write(stub)
+    idle = []
+    while len(idle) < lane:
+        other = random_seed(rng)
+        result = search(other, table[other.cbin], memory)
+        if not any(result.reads):
+            idle.append(other)
+
+    # same-layer stubs share a word, layer 3 first, as in every pair
+    stubs.sort(key=lambda stub: -stub.layer)
+    result = run(pack_stubs(stubs), pack_seeds(idle + [seed]), table)[0]
+    if [len(result.tracks), result.seeds[-1].reads] != [1, [TIMED_READS] * LAYERS]:
+        raise RuntimeError("timed event does not read as planned")
+    return pack_stubs(stubs), pack_seeds(idle + [seed])
 
 
 # ----------------------------------------------------------------------------
@@ -1026,7 +1111,7 @@ def write_hex(path, digits, values):
             handle.write(f"{value:0{digits}x}\n")
 
 
-def write_set(folder, name, table, events):
+def write_set(folder, name, table, events, pairs=()):
     stub_words = [word for stubs, _ in events for word in stubs]
     seed_words = [word for _, seeds in events for word in seeds]
     results = run(stub_words, seed_words, table)
@@ -1053,7 +1138,9 @@ def write_set(folder, name, table, events):
                 emit, word = result.word_after(layers_done)
                 lines.append((int(emit) << 96) | word)
     write_hex(os.path.join(path, "results.hex"), 25, lines)
-    write_hex(os.path.join(path, "summary.hex"), 8, summary.figures())
+    # the timing pairs follow the summary, their count first
+    timing = [len(pairs)] + [(first << 16) | second for first, second in pairs]
+    write_hex(os.path.join(path, "summary.hex"), 8, summary.figures() + timing)
 
     print(f"{name:<13} events {summary.events:3d}  stubs {summary.stubs:5d}  "
           f"seeds {summary.seeds:4d}  tracks {summary.tracks:4d}  "
@@ -1075,8 +1162,7 @@ def main(argv):
         print("usage: gen_cases.py OUTPUT_FOLDER", file=sys.stderr)
         return 2
     for name, builder, seed in SETS:
-        table, events = builder(random.Random(seed))
-        write_set(argv[1], name, table, events)
+        write_set(argv[1], name, *builder(random.Random(seed)))
     return 0
 
 

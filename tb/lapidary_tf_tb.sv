@@ -67,6 +67,8 @@ module lapidary_tf_tb;
   localparam int SUM_TRACKS     = 6;
   localparam int SUM_FAILED     = 7;
   localparam int SUM_FULL       = 8;
+  localparam int SUM_PAIRS      = 9;     // timing pairs follow, one a line
+  localparam int PAIR_LIMIT     = 32;
 
   // --------------------------------------------------------------------------
   // Clocks, resets and ports
@@ -122,9 +124,13 @@ module lapidary_tf_tb;
     end
   end
 
+  // The ring period may change between ring phases of a run. A new value
+  // takes effect from the next half period.
+  real         ring_period_ns = 10.0;
+
   initial begin
     #1.7;
-    forever #5.0 clk_ring = ~clk_ring;
+    forever #(ring_period_ns * 0.5) clk_ring = ~clk_ring;
   end
 
   lapidary_tf dut (
@@ -212,7 +218,7 @@ module lapidary_tf_tb;
   logic [95:0] closing_mem [EVENTS];
   logic [96:0] result_mem  [4 * SEEDS];
   logic [27:0] table_mem   [64];
-  logic [31:0] summary_mem [9];
+  logic [31:0] summary_mem [SUM_PAIRS + 1 + PAIR_LIMIT];
 
   int n_events;
   int n_stub_words;
@@ -223,6 +229,9 @@ module lapidary_tf_tb;
   int seed_word_base[EVENTS + 1];
   int seed_base     [EVENTS + 1];
   int failed_seeds  [EVENTS];
+  int n_pairs;
+  int pair_first    [PAIR_LIMIT];
+  int pair_second   [PAIR_LIMIT];
 
   task automatic load_vectors(input string set);
     string folder;
@@ -291,6 +300,20 @@ module lapidary_tf_tb;
     end
     if (halves != int'(summary_mem[SUM_STUBS]))
       fail($sformatf("vectors: %0d stubs with keep, summary %0d", halves, summary_mem[SUM_STUBS]));
+
+    // timing pairs, each of two events with one track
+    n_pairs = int'(summary_mem[SUM_PAIRS]);
+    if (summary_mem[SUM_PAIRS] === 32'hffff_ffff || n_pairs > PAIR_LIMIT) begin
+      fail("vectors: no readable count of timing pairs");
+      n_pairs = 0;
+    end
+    for (int i = 0; i < n_pairs; i++) begin
+      pair_first[i]  = int'(summary_mem[SUM_PAIRS + 1 + i][31:16]);
+      pair_second[i] = int'(summary_mem[SUM_PAIRS + 1 + i][15:0]);
+      if (summary_mem[SUM_PAIRS + 1 + i] === 32'hffff_ffff || pair_first[i] >= n_events
+          || pair_second[i] >= n_events || n_tracks[pair_first[i]] != 1 || n_tracks[pair_second[i]] != 1)
+        fail($sformatf("vectors: timing pair %0d unreadable or not of two events with one track each", i));
+    end
     if (errors > 0) finish_run();
   endtask
 
@@ -309,6 +332,7 @@ module lapidary_tf_tb;
   int    track_stall_pct;
   bit    no_trunc;
   bit    show_figures;
+  bit    timed_pairs;        // the set's timing pairs are checked
   bit    rewrite_table;
   int    readbacks;
   int    poll_gap;
@@ -388,6 +412,8 @@ module lapidary_tf_tb;
   int    event_flagged;
   bit    matched      [SEEDS];
   int    t_closed     [EVENTS];
+  int    t_track      [EVENTS];
+  int    low_at_track [EVENTS];
 
   // run results
   int    max_latency;
@@ -572,6 +598,10 @@ module lapidary_tf_tb;
     int          s;
     logic [96:0] result;
 
+    if (event_tracks == 0) begin
+      t_track[e]      = cycle;
+      low_at_track[e] = track_low_cycles;
+    end
     track_words++;
     event_tracks++;
     if (data[5]) event_flagged++;
@@ -946,10 +976,10 @@ module lapidary_tf_tb;
 
   task automatic ring_reset(input int cycles);
     @(posedge clk_ring);
-    #2.5;
+    #(ring_period_ns * 0.25);
     rst_ring_n = 1'b0;
     repeat (cycles) @(posedge clk_ring);
-    #2.5;
+    #(ring_period_ns * 0.25);
     rst_ring_n = 1'b1;
   endtask
 
@@ -958,7 +988,7 @@ module lapidary_tf_tb;
     rst_ring_n = 1'b0;
     repeat (4) @(posedge clk_ring);
     judge_ring = 1'b1;
-    #2.5;
+    #(ring_period_ns * 0.25);
     rst_ring_n = 1'b1;
     @(posedge clk_core);
     #(period_ns * 0.25);
@@ -1185,6 +1215,7 @@ module lapidary_tf_tb;
     track_stall_pct = 0;
     no_trunc        = 1'b0;
     show_figures    = 1'b0;
+    timed_pairs     = 1'b0;
     rewrite_table   = 1'b0;
     readbacks       = 4;
     poll_gap        = 40;
@@ -1204,11 +1235,12 @@ module lapidary_tf_tb;
         exact_period = 1'b1;
       end
       "sparse": begin
-        set_name   = "sparse";
-        spacing    = 240;
-        stub_half  = 1'b1;
-        no_trunc   = 1'b1;
-        hold_event = 9;
+        set_name    = "sparse";
+        spacing     = 240;
+        stub_half   = 1'b1;
+        no_trunc    = 1'b1;
+        hold_event  = 9;
+        timed_pairs = 1'b1;
       end
       "heavy_light": begin
         set_name     = "heavy_light";
@@ -1357,12 +1389,20 @@ module lapidary_tf_tb;
     while (ring.writes_accepted % 4 != phase)
       ring.write_retry(TABLE_BASE + 11'(pad), {4'd0, table_now[pad]});
 
-    // the core drains the last accepted write first
-    repeat (4) @(posedge clk_ring);
+    // The core drains the last accepted write first, and the writes start
+    // once the reset acts. Each wait counts cycles of both clocks, so that it
+    // holds at any ring period.
+    fork
+      repeat (4) @(posedge clk_ring);
+      repeat (24) @(posedge clk_core);
+    join
     fork
       core_reset(400);
       begin
-        repeat (3) @(posedge clk_ring);
+        fork
+          repeat (3) @(posedge clk_ring);
+          repeat (6) @(posedge clk_core);
+        join
         for (int i = 0; i < 6; i++) begin
           entry[i] = 6 * phase + i;
           data[i]  = 28'($urandom);
@@ -1454,6 +1494,63 @@ module lapidary_tf_tb;
     void'(ring.post(ring.flit(2'd1, 3'd2, TABLE_BASE + 11'd33, ~{4'd0, table_mem[33]})));
     void'(ring.post(ring.flit(2'd3, 3'd0, TABLE_BASE + 11'd34, ~{4'd0, table_mem[34]})));
     check_entries(64, table_mem);
+
+    run_ring_ratios();
+  endtask
+
+  // The crossing must hold at any ratio of the two clocks. With the ring
+  // clock near the core clock or faster, the ring side can write three more
+  // entries before the core's head register has copied the oldest one, which
+  // never happens at 10 ns.
+  real ring_ratio_ns [2] = '{1.13, 0.61};
+
+  task automatic run_ring_ratios();
+    logic [27:0] table_now [64];
+
+    foreach (ring_ratio_ns[r]) begin
+      @(posedge clk_ring);
+      ring_period_ns = ring_ratio_ns[r];
+      repeat (8) @(posedge clk_ring);
+      $display("ring clock at %0.3f ns for the write FIFO fills and a table load", ring_period_ns);
+      table_now = table_mem;
+      for (int phase = 0; phase < 4; phase++) fill_write_fifo(phase, table_now);
+      ring.load_table(table_mem, 1'b1);
+      check_entries(64, table_mem);
+    end
+
+    @(posedge clk_ring);
+    ring_period_ns = 10.0;
+    repeat (8) @(posedge clk_ring);
+  endtask
+
+  // The specification gives a seed's cycle count from its reads a layer
+  // alone, and both events of a pair are offered alike into an idle block,
+  // so their tracks must leave equally late after the first stub word. The
+  // seed under test sits in the same lane in both, reading one bin in the
+  // first event and two in the second.
+  task automatic check_pairs();
+    int first;
+    int second;
+    int delay [2];
+    if (n_pairs == 0) fail($sformatf("set %s has no timing pairs", set_name));
+    if (core_resets > 0) fail("timing pairs in a run with a core reset");
+    for (int i = 0; i < n_pairs; i++) begin
+      first  = pair_first[i];
+      second = pair_second[i];
+      if (first >= events_admitted || second >= events_admitted || mon_event <= second) begin
+        fail($sformatf("timing pair %0d: event %0d or %0d never closed", i, first, second));
+        continue;
+      end
+      delay[0] = t_track[first] - t_first[first];
+      delay[1] = t_track[second] - t_first[second];
+      $display("timing pair %0d, lane %0d: tracks of events %0d and %0d %0d and %0d cycles after the first stub word",
+               i, n_seeds[first] - 1, first, second, delay[0], delay[1]);
+      if (low_at_track[first] != low_at_first[first] || low_at_track[second] != low_at_first[second])
+        fail($sformatf("timing pair %0d: track_ready low during the pair", i));
+      else if (delay[0] != delay[1])
+        fail($sformatf("lane %0d sent the track of event %0d %0d cycles after its first stub word and that of event %0d after %0d, with four reads a layer in both",
+                       n_seeds[first] - 1, first, delay[0], second, delay[1]));
+    end
   endtask
 
   task automatic run_track_stall();
@@ -1578,6 +1675,8 @@ module lapidary_tf_tb;
         fail($sformatf("a seed word of event %0d was taken at cycle %0d, before its close at %0d",
                        hold_event, hold_first_taken, t_closed[hold_event]));
     end
+
+    if (timed_pairs) check_pairs();
 
     if (show_figures) begin
       mean = real'(t_first[n_events - 1] - t_first[0]) / real'(n_events - 1);
