@@ -283,9 +283,14 @@ enters a four-flop synchronizer of its own domain. A reset acts two clock
 edges after its input falls and ends four edges after it rises, and the
 ready and valid outputs of its domain are low in between (the interface
 description, section 4). The constraints bound each reset wire to its
-synchronizer at 941 ps and time no hold on it, so the top may assert and
-release either reset at any time. The following table gives what a reset of
-one domain alone does, as the specification gives it in section 7.2.
+synchronizers at 941 ps without clock latency and time no hold on it, so the
+top may assert and release either reset at any time. The wire inside the
+block, with the setup time of the synchronizer flops, takes 7.8 ps from
+``rst_core_n`` and 16.6 ps from ``rst_ring_n`` at SS (the Hand-off View
+Checks record, section 4), and the top bounds its own reset wires at 941 ps
+less these. The timing views carry no reset arc (section 9). The following
+table gives what a reset of one domain alone does, as the specification gives
+it in section 7.2.
 
 ==========================  ================================  ================================
 Part                        ``rst_core_n`` alone              ``rst_ring_n`` alone
@@ -417,33 +422,34 @@ File                     Written by            Describes
                                                clocks, port budgets and
                                                exceptions
 ``views.sdc``            ``flow/handoff.tcl``  the same without the driving
-                                               cells
+                                               cells, with the resets as
+                                               false paths
 ``lapidary_tf.pins``     ``flow/handoff.tcl``  every signal pin with its edge,
                                                layer and centre
 ``scan_chains.txt``      ``flow/handoff.tcl``  the scan order (section 7)
 =======================  ====================  ==================================
 
 Each Liberty view is written from the routed block with its own corner alone
-loaded, propagated clocks, the parasitics above and ``views.sdc``. The
-driving cells of the constraints are left out, because their delay at SS
-would enter every input arc of a view, so the input slew is an index of the
-tables that the top's own driver selects. Each clock pin carries the tree's
-insertion delay as minimum and maximum clock tree paths. The reset inputs
-have setup arcs only, and ``scan_en`` has none. The clock-to-output arcs
-carry no derate, while the setup and hold arcs already include the 5%
-derate of the block, so the top derates the output arcs as it does its own
-cells.
+loaded, propagated clocks, the parasitics above and ``views.sdc``. The driving
+cells of the constraints are left out, because their delay at SS would enter
+every input arc of a view, so the input slew is an index of the tables that
+the top's own driver selects. Each clock pin carries the tree's insertion
+delay as minimum and maximum clock tree paths. The reset inputs and
+``scan_en`` have no arcs. ``views.sdc`` makes the resets false paths, because
+their bound ignores clock latency and a view could hold it only as a setup arc
+shortened by the clock arrival at the synchronizer, and section 6.1 gives
+their delay instead. The clock-to-output arcs carry no derate, while the setup
+and hold arcs already include the 5% derate of the block, so the top derates
+the output arcs as it does its own cells.
 
-``make check-views`` times each Liberty view against the routed block port by
-port and compares the abstract with the block and the pin order (the
-Hand-off View Checks record). On the views of run 17 every data port agreed
-within 0.7 ps, and the abstract and the pin order agreed exactly. The reset
-ports did not. The constraints bound each reset wire at 941 ps without clock
-latency, and the views write that bound as a setup arc at the clock pin,
-which takes off the clock arrival at the synchronizer. The views therefore
-give the top more room on ``rst_core_n`` and ``rst_ring_n`` than the block
-has, by 179.06 and 77.03 ps at SS and by 109.53 and 47.33 ps at FF, and the
-top must take that much off the reset arcs when it times its reset wires.
+``make check-views``, which ``make signoff`` runs after the sign-off, times
+each Liberty view against the routed block port by port and compares the
+abstract with the block and the pin order (the Hand-off View Checks record).
+On the views of run 17, written again with the reset inputs left out, every
+data port agreed within 0.7 ps, the abstract and the pin order agreed
+exactly, and the check passed. The views that run 17 itself wrote still held
+the reset bound as an arc and gave the top up to 179.06 ps more room on
+``rst_core_n`` than the block has, which is why the resets left the views.
 
 The views leave out the following, and the top must cover each one itself.
 
