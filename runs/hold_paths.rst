@@ -13,6 +13,8 @@ The block timed here is the layout of run 17, a full ``make signoff`` of main
 with the new locked limits. Its sign-off gave the same worst hold as runs 15
 and 16, +8.997 ps in both modes at FF. Hold is met with 8 ps of hold
 uncertainty and the 5% early and late derates of the SDC already counted.
+The run's verdict was SIGNOFF FAIL on three bench checks (coverage, mutants
+and gate simulation), and every timing check passed.
 
 The figures by class, by interface and for the register clocks come from the
 sign-off's own timing facts of run 17 (``timing/MODE/CORNER/sta.tsv``), read
@@ -20,7 +22,7 @@ by ``scripts/hold_summary.py``. The path excerpts, the SRAM clock pins and the
 port registers come from ``scripts/timing_classes.tcl``, which times
 ``final.odb`` in the layout tool with one corner loaded, the committed
 functional or shift SDC read again behind the tree, propagated clocks and the
-sign-off's own SPEF of that corner. Section 6 compares the two.
+sign-off's own SPEF of that corner. Section 7 compares the two.
 
 2 Hold by Class
 ===============
@@ -175,7 +177,45 @@ take a data input port or drive a data output port. The earliest SRAM clock
 is ``g_bank[3].u_hit_memory_a``, 19.9 ps ahead of the register mean at SS, and
 the latest ``g_bank[1].u_hit_memory_a``, 19.9 ps behind it.
 
-6 Agreement with Sign-off
+6 Repair Margin
+================
+
+Hold repair stops at 10 ps in the flow's own timing, and the sign-off's
+extraction takes about 1 ps of that back. The ends near the floor are shift
+paths, two ring inputs and the ring reset synchronizer. The internal ones
+start and end on one tree from one clock pin, so the top level cannot take
+hold from them, and the 8 ps of uncertainty and the derates are already
+counted. Only the port paths depend on the top, and section 4 gives their
+budgets.
+
+To see what a larger margin costs, the clock tree, routing and last repair
+stages ran again from the placed block of run 17 with ``hold_margin`` at 15
+in a private copy of ``flow/settings.tcl``, at 4 threads. A rerun at 10 gave
+a DEF identical to run 17's. The sign-off's slack check (``--only slack``)
+then timed the new layout. The following table compares the two.
+
+===============================  ============  ============
+Figure                           Margin 10     Margin 15
+===============================  ============  ============
+Hold at FF, sign-off             +9.0 ps       +13.8 ps
+Worst input hold at FF           +9.5 ps       +13.8 ps
+Ring input hold at FF            +9.5 ps       +14.5 ps
+Hold ends under 10 ps at FF      4             0
+Setup at SS, sign-off            +46.8 ps      +41.8 ps
+Hold buffers in the netlist      2,489         3,031
+Cells in the netlist             41,608        42,058
+Cells, taps and macros           10,449.4 um2  10,485.3 um2
+Utilization, routed              60.6%         60.8%
+===============================  ============  ============
+
+The larger margin buys 4.8 ps of hold for 542 buffers and 5.0 ps of setup
+at SS. The margin stays at 10 ps. The gain falls mostly on paths that the
+top level cannot reach. At the pins it is small against the 56 ps that a
+ring link between two engines already has, and the ring input, the thinnest
+pin, is better served by a bound on the minimum input delay in the
+integration notes.
+
+7 Agreement with Sign-off
 =========================
 
 With the sign-off's FF parasitics the layout tool gives the same 22,064 hold
