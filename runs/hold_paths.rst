@@ -93,7 +93,7 @@ pins, and three hold buffers give it 20.1 ps:
    111.2 ^ CLK    29.9 clock to QN, hold3983, hold3984, hold3985, INVx3, 26.4 ps of wire
    214.5 v wd_in[26]
    139.0 ^ clk    through g_bank_1__u_hit_memory_b_u_macro_clock3658 (BUFx4)
-     8.0 uncertainty, -3.5 CRPR, 50.0 hold     required 193.5, slack 20.1
+     8.0 uncertainty, -3.5 CRPR, 50.0 hold     required 193.5, slack 20.9 (sign-off 20.1)
 
 SRAM outputs have 176 ps or more, because a read takes some 196 ps from the
 clock at FF. The worst output is a track data bit, which leaves its flop
@@ -130,8 +130,9 @@ reference register at FF. With a minimum output delay of 0, output data stay
 valid for 41.6 ps (track) to 79.2 ps (``seed_ready``) beyond the reference
 edge and its 8 ps of uncertainty, so a receiving flop may need up to that much
 hold. Between two sector engines on the ring, the sender's 46.8 ps and the
-receiver's 9.5 ps leave about 56 ps for the receiver's ``clk_ring`` to arrive
-later than the sender's at FF.
+receiver's 9.5 ps leave at least 56 ps for the receiver's ``clk_ring`` to
+arrive later than the sender's at FF, before the wire between them adds its
+own delay.
 
 The sign-off's timer takes the reference register's early arrival for an
 output's hold check. The layout tool takes its late arrival less the
@@ -173,7 +174,10 @@ port registers off the mean (ps)  9.5          4.7          12.5         9.1
 ================================  ===========  ===========  ===========  ===========
 
 Port registers are the 245 ``clk_core`` and 158 ``clk_ring`` registers that
-take a data input port or drive a data output port. The earliest SRAM clock
+take a data input port or drive a data output port. The sign-off's own port
+figure, the worst over clocks and corners, is 12.5 ps, against its limit of
+5% of the period or 30 ps. The layout tool's register figures agree with the
+sign-off's within 0.1 ps. The earliest SRAM clock
 is ``g_bank[3].u_hit_memory_a``, 19.9 ps ahead of the register mean at SS, and
 the latest ``g_bank[1].u_hit_memory_a``, 19.9 ps behind it.
 
@@ -210,8 +214,8 @@ Utilization, routed              60.6%         60.8%
 
 The larger margin buys 4.8 ps of hold for 542 buffers and 5.0 ps of setup
 at SS. The margin stays at 10 ps. The gain falls mostly on paths that the
-top level cannot reach. At the pins it is small against the 56 ps that a
-ring link between two engines already has, and the ring input, the thinnest
+top level cannot reach. At the pins it is small against the 56 ps or more
+that a ring link between two engines already has, and the ring input, the thinnest
 pin, is better served by a bound on the minimum input delay in the
 integration notes.
 
