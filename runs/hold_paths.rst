@@ -226,7 +226,8 @@ With the sign-off's FF parasitics the layout tool gives the same 22,064 hold
 ends and the same worst, +9.0 ps. Every end under 20 ps agrees with the
 sign-off within 0.1 ps on internal paths and within 1.0 ps on inputs. With
 the flow's own extraction (``final.spef``) the worst is +9.5 ps on the same
-block, because the sign-off's extraction adds via resistance. Some ends over
+block. The sign-off's extraction sets via resistances of its own, which the
+flow's does not. Some ends over
 20 ps differ by up to 16 ps, and the outputs by 8 to 16 ps for the reason
 given in section 4. Neither changes a figure of this record.
 
