@@ -193,8 +193,7 @@ pairs M9 is free over 17.4 um of every 21.6 um.
 
 The sign-off's static drop of the block at the workload is analysed at
 0.70 V with ideal supplies at all eight pin shapes of each rail, and with the
-specification's macro power (1.2 mW for each hit memory and 0.5 mW for the
-table). In run 17 it was 9.43 mV (1.35%) on VSS and 9.15 mV (1.31%) on VDD,
+power of section 8. In run 17 it was 9.43 mV (1.35%) on VSS and 9.15 mV (1.31%) on VDD,
 both at the window table, and runs 15 and 16 gave the same. The drop of the
 grid of the top up to the M9 pins adds to that of the block, and the two levels
 share the limit of 3% per rail. The top may therefore lose at most 1.65%
@@ -265,9 +264,9 @@ counted from the mean arrival, must not fall below the negative of the input
 slack. Each output stays valid after the mean arrival and its 8 ps
 uncertainty for at least its output slack, which is the most hold that a
 receiving register of the top may ask. Between two copies on the ring the
-sender's 46.8 ps and the receiver's 9.5 ps leave about 56 ps, so the top's
-``clk_ring`` may reach the receiving copy up to that much later than the
-sending one at FF. The sign-off's timer takes the early arrival of the
+sender's 46.8 ps and the receiver's 9.5 ps leave at least 56 ps, plus the
+delay of the wire between them, by which the top's ``clk_ring`` may reach the
+receiving copy later than the sending one at FF. The sign-off's timer takes the early arrival of the
 reference register for an output's hold check. A timer that takes its late
 arrival less the reconvergence credit read 15.1 ps less on the worst track
 output, so a top timed that way sees lower output figures.
@@ -372,23 +371,29 @@ the fault coverage is unknown.
 
 The sign-off's power of run 17 on the workload, in the functional mode at
 941 ps and TT, was 44.84 mW, the same as in runs 15 and 16. Eight copies
-therefore draw about 359 mW. The following table gives the parts.
+therefore draw about 359 mW. The following table gives the parts, from the
+Power Split record, section 2.
 
-======================  ==========
-Part                    Power (mW)
-======================  ==========
-SRAM macros             37.04
-clock network           3.22
-sequential cells        2.26
-combinational cells     2.32
-total                   44.84
-======================  ==========
+=====================================  ==========
+Part                                   Power (mW)
+=====================================  ==========
+SRAMs, by their Liberty views          26.94
+SRAMs, the specification's power       10.10
+clock network                          3.22
+registers                              2.26
+logic and buffers                      2.32
+total                                  44.84
+=====================================  ==========
 
-Leakage is 1.24 mW of the total. The macros take 83% of the power, and their
-figure rests on their typical-only Liberty views and the specification's
-macro power, so the total is an estimate. The static drop of section 4 rests
-on the same macro power and is an estimate as well. The activity comes from a
-simulation without cell delays, so glitch power is left out.
+Leakage is 1.24 mW of the total, and the cells alone leak 0.85 mW at SS
+(the Power Split record, section 3). The SRAMs take 83% of the power, and
+every SRAM figure is an estimate. Their Liberty part rests on the macros'
+typical-only views at the workload's activity, and the sign-off adds the
+fixed power of the specification to each macro (1.2 mW for each hit memory
+and 0.5 mW for the table). The total is therefore an estimate,
+and so is the static drop of section 4, which rests on the same power. The
+activity comes from a simulation without cell delays, so glitch power is
+left out.
 
 9 Hand-off Views
 ================
