@@ -191,15 +191,15 @@ The top can meet the pins with M9 straps of its own on the same positions,
 which a column of copies shares, or from above through V9. Between the pin
 pairs M9 is free over 17.4 um of every 21.6 um.
 
-The sign-off's static drop of the block at the workload is analysed at
-0.70 V with ideal supplies at all eight pin shapes of each rail, and with the
-power of section 8. In run 17 it was 9.43 mV (1.35%) on VSS and 9.15 mV (1.31%) on VDD,
-both at the window table, and runs 15 and 16 gave the same. The drop of the
-grid of the top up to the M9 pins adds to that of the block, and the two levels
-share the limit of 3% per rail. The top may therefore lose at most 1.65%
-(11.6 mV) on VSS and 1.69% (11.9 mV) on VDD up to the pins of each copy. The
-figure of the block holds only while every one of its M9 pin shapes is fed,
-so the top must connect all sixteen.
+The sign-off's static drop of the block at the workload is analysed at 0.70 V
+with ideal supplies at all eight pin shapes of each rail, and with the power
+of section 8. In run 17 it was 9.43 mV (1.35%) on VSS and 9.15 mV (1.31%) on
+VDD, both at the window table, and runs 15 and 16 gave the same. The drop of
+the grid of the top up to the M9 pins adds to that of the block, and the two
+levels share the limit of 3% per rail. The top may therefore lose at most
+1.65% (11.6 mV) on VSS and 1.69% (11.9 mV) on VDD up to the pins of each copy.
+The figure of the block holds only while every one of its M9 pin shapes is
+fed, so the top must connect all sixteen.
 
 5 Clocks
 ========
@@ -265,11 +265,12 @@ slack. Each output stays valid after the mean arrival and its 8 ps
 uncertainty for at least its output slack, which is the most hold that a
 receiving register of the top may ask. Between two copies on the ring the
 sender's 46.8 ps and the receiver's 9.5 ps leave at least 56 ps, plus the
-delay of the wire between them, by which the top's ``clk_ring`` may reach the
-receiving copy later than the sending one at FF. The sign-off's timer takes the early arrival of the
-reference register for an output's hold check. A timer that takes its late
-arrival less the reconvergence credit read 15.1 ps less on the worst track
-output, so a top timed that way sees lower output figures.
+delay of the wire between them, by which the top's ``clk_ring`` may reach
+the receiving copy later than the sending one at FF. The sign-off's timer
+takes the early arrival of the reference register for an output's hold
+check. A timer that takes its late arrival less the reconvergence credit
+read 15.1 ps less on the worst track output, so a top timed that way sees
+lower output figures.
 
 6 Resets and the Register Ring
 ==============================
