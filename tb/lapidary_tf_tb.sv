@@ -1498,11 +1498,12 @@ module lapidary_tf_tb;
     run_ring_ratios();
   endtask
 
-  // The crossing must hold at any ratio of the two clocks. With the ring
-  // clock near the core clock or faster, the ring side can write three more
-  // entries before the core's head register has copied the oldest one, which
-  // never happens at 10 ns.
-  real ring_ratio_ns [2] = '{1.13, 0.61};
+  // The crossing must hold at any ratio of the two clocks. The core's head
+  // register copies the oldest entry two or three core cycles after it
+  // sees it, and the ring side can write the slot before it two ring cycles
+  // after that. Both periods lie below the core's, so the ring side wins at
+  // every phase of the two clocks, which never happens at 10 ns.
+  real ring_ratio_ns [2] = '{0.89, 0.61};
 
   task automatic run_ring_ratios();
     logic [27:0] table_now [64];
