@@ -1499,10 +1499,11 @@ module lapidary_tf_tb;
   endtask
 
   // The crossing must hold at any ratio of the two clocks. The core's head
-  // register copies the oldest entry two or three core cycles after it
-  // sees it, and the ring side can write the slot before it two ring cycles
-  // after that. Both periods lie below the core's, so the ring side wins at
-  // every phase of the two clocks, which never happens at 10 ns.
+  // register copies the oldest entry at the third core edge after the ring
+  // side's Gray write pointer moves, and the ring side writes the slot before
+  // it two ring cycles after that move. Both periods lie below the core's,
+  // so the ring side gets there first at every phase of the two clocks,
+  // which never happens at 10 ns.
   real ring_ratio_ns [2] = '{0.89, 0.61};
 
   task automatic run_ring_ratios();
