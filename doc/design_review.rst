@@ -134,6 +134,21 @@ SR-06  A truncation flag only on   medium    Already in the specification:     e
        track and miss the partial            with a separate closing word      flagged track before a
        one.                                  whose flag says that a seed was   closing word without the flag
                                              stopped or discarded.
+MS-01  A mutant whose writes to    medium    None in the design. The crossing  ``ring_load``: the write FIFO
+       write FIFO slot 2 also                must hold at any ratio of the     filled from each pointer phase
+       clocked slot 3 survived,              two clocks, so the bench also     through a core reset, and a
+       because at a 10 ns ring               runs the FIFO with ``clk_ring``   full table load, at 0.89 ns
+       clock the core's head                 faster than the core clock.       and 0.61 ns, every entry read
+       register copies the                                                     back
+       oldest entry before the
+       ring side reaches its
+       slot.
+MS-02  A mutant whose lane read    medium    None in the design. The sparse    ``sparse``: in each of eight
+       single-bin windows twice              set gains a timing pair for       pairs, one per lane, both
+       survived. Its tracks were             every lane, one seed reading      tracks leave the same number
+       right and only later, and             four stubs a layer from one bin   of cycles after the first stub
+       no run checked the cycle              and then from two.                word (the specification,
+       count of a lane.                                                        section 5.3)
 =====  ==========================  ========  ================================  ===============================
 
 The fourth case did not hold. It argued that the M7 reserve, with no supply

@@ -31,47 +31,76 @@ older events may be unsent when an event is admitted.
 
 The sign-off command builds the bench in Verilator and runs it once for each
 entry of the design description. Every run below was made on commit
-c1a7bac. The following table lists the runs and what each adds to the
-common checks, with the wall time of each in the sign-off run.
+0e1bc17. The following table lists the runs and what each adds to the
+common checks, with the wall time of each in the sign-off's bench check
+(``signoff run signoff/lapidary_tf.toml -j 4 --only design,bench,coverage``).
 
 ==================  =========================  ==============================================  ========
 Run                 Set and pacing             Checks beyond the common ones                   Time (s)
 ==================  =========================  ==============================================  ========
-workload            workload, back to back     no truncated seed and no closing word with      0.22
+workload            workload, back to back     no truncated seed and no closing word with      0.34
                                                trunc; the three FIGURE lines
-full_windows        full_windows, back to      tracks of truncated events against the          0.23
+full_windows        full_windows, back to      tracks of truncated events against the          0.18
                     back                       model's layer prefixes; every event admitted
                                                160 cycles after the one before
-sparse              sparse, 240-cycle          events without stubs or seeds, latency; the     0.19
+sparse              sparse, 240-cycle          events without stubs or seeds, latency; the     0.34
                     spacing, half-rate stubs   seed event of event 9 held back until after
-                                               its close, discarded and counted
-heavy_light         heavy_light, back to back  events close in order behind a heavy one;       0.16
+                                               its close, discarded and counted; eight
+                                               timing pairs, one per lane, whose tracks
+                                               must leave equally late
+heavy_light         heavy_light, back to back  events close in order behind a heavy one;       0.26
                                                events of 40 and 72 seeds; event 10 due just
                                                after event 8's deadline, taken on time
-spacing             heavy_light, 240-cycle     age deadline cuts the heavy events, the 72      0.24
+spacing             heavy_light, 240-cycle     age deadline cuts the heavy events, the 72      0.20
                     spacing, half-rate stubs   seeds outlast their slot
-bins                bins, back to back         drops, ties, edges, every lane through every    0.54
+bins                bins, back to back         drops, ties, edges, every lane through every    0.71
                                                hit mask and window case, single-word
                                                events, full layer queues, read register
                                                handed between events, counters past bit 14
-track_stall         workload, track_ready low  admission held by the output room, port         0.33
+track_stall         workload, track_ready low  admission held by the output room, port         0.42
                     for 5,000 cycles           counters exact in the stall
-core_reset          mixed, back to back,       two core resets in traffic, the first with      0.24
+core_reset          mixed, back to back,       two core resets in traffic, the first with      0.21
                     seeds paced one event      the stub port in the middle of event 3 and its
                     ahead                      seeds all sent; counters held during the
                                                reset, transfer in the first cycle after
-ring_reset          mixed, 160-cycle spacing   two ring resets in traffic, read-back after     0.21
-ring_load           mixed, 160-cycle spacing,  writes through core resets, write FIFO          1.26
-                    half-rate stubs            filled from each pointer phase, select order
+ring_reset          mixed, 160-cycle spacing   two ring resets in traffic, read-back after     0.23
+ring_load           mixed, 160-cycle spacing,  writes through core resets, write FIFO          1.58
+                    half-rate stubs            filled from each pointer phase, select order;
+                                               the fills and a table load again with
+                                               ``clk_ring`` at 0.89 ns and 0.61 ns
 stalls, seed 1      mixed, random stalls on    table rewrites during traffic                   0.30
                     every port and the ring
-stalls, set bins,   bins, the same stalls      as bins, under stalls                           1.17
+stalls, set bins,   bins, the same stalls      as bins, under stalls                           1.15
 seed 2
 ==================  =========================  ==============================================  ========
 
-All twelve runs passed, in 5.1 s together against the limit of 40 s. The same
-runs also passed in the four-state simulator. Coverage reached 99.8% of the
-lines (625 of 626) and 99.6% of the branches (248 of 249).
+All twelve runs passed, in 5.9 s together against the limit of 40 s, where
+they took 5.8 s on c1a7bac in the bench check of sign-off run 17. The same
+runs also passed in the four-state simulator (``make sim``). Coverage reached
+99.8% of the lines (625 of 626) and 99.6% of the branches (248 of 249).
+
+The ring clock and the bench's ring reset tasks take their period from one
+variable, so a run can change ``clk_ring`` between its phases. Only
+ring_load does, and it returns to 10 ns before its traffic, so every counter
+read during traffic is made at the specified ring clock. Its waits for the write FIFO to drain
+and for the core reset to act count cycles of both clocks.
+
+Each timing pair of the sparse set is two events with the same stub words
+per layer, layer 3 first, and the same number of seeds. The last seed of
+each reads four stubs a layer and has a hit in every layer, in one bin in
+the first event and in two bins in the second, and the seeds before it find
+no candidate, so it runs alone in lane k of pair k. The specification,
+section 5.3, gives a seed's cycle count from its reads a layer alone, so the
+two tracks must leave the same number of cycles after their first stub
+word. The pairs are listed after the set's summary, and the sparse run fails
+when the set has none or a pair is not closed. The following lines come from
+the sparse run on 0e1bc17.
+
+::
+
+    timing pair 0, lane 0: tracks of events 12 and 13 72 and 72 cycles after the first stub word
+    timing pair 2, lane 2: tracks of events 16 and 17 74 and 74 cycles after the first stub word
+    timing pair 7, lane 7: tracks of events 26 and 27 79 and 79 cycles after the first stub word
 
 2 Figures
 =========
@@ -81,9 +110,9 @@ The following table gives the figures that the workload run prints.
 ================================  =========  ========  =======
 Figure                            Value      Limit     Commit
 ================================  =========  ========  =======
-``event_cycles``                  160        160       c1a7bac
-``track_latency_cycles``          306        400       c1a7bac
-``workload_truncated_seeds``      0          0         c1a7bac
+``event_cycles``                  160        160       0e1bc17
+``track_latency_cycles``          306        400       0e1bc17
+``workload_truncated_seeds``      0          0         0e1bc17
 ================================  =========  ========  =======
 
 The largest latency of the other runs was 378 cycles (heavy_light and
@@ -144,8 +173,30 @@ once the event two before has closed rather than once its slot has ended.
 No run had an event fall due while the event two before sat between its
 deadline and its close. The heavy_light run now offers event 10 three cycles
 after event 8's age deadline and requires it to be taken on time, which
-catches mutant 26. The survivors left on the revised RTL are those of
-section 3.3, renumbered where the draw moved.
+catches mutant 26. The survivors left on the revised RTL were those of
+section 3.3 and survivors 10 and 91 of section 3.2, renumbered where the draw
+moved.
+
+The timing pairs of the sparse set and the faster ring clocks of ring_load
+were then run against all four draws on commit 0e1bc17, each with
+``signoff run signoff/lapidary_tf.toml -j 4 --only mutants`` and its
+``--seed``, in its own output folder. The following table gives each draw
+before, as in the last column above, and after, with the time of the check
+at four threads.
+
+=======  ==================  ==================  ==================  ========
+Draw     Before (all,        All, 0e1bc17        Control, 0e1bc17    Time (s)
+         control)
+=======  ==================  ==================  ==================  ========
+default  28 of 30, 20 of 20  29 of 30 (96.7%)    20 of 20 (100%)     174
+1        29 of 30, 19 of 20  29 of 30 (96.7%)    19 of 20 (95%)      218
+2        29 of 30, 19 of 20  29 of 30 (96.7%)    20 of 20 (100%)     212
+3        30 of 30, 19 of 20  30 of 30 (100%)     19 of 20 (95%)      200
+=======  ==================  ==================  ==================  ========
+
+Commit ec3145a, whose ring_load used 1.13 ns in place of 0.89 ns, gave the
+same counts in all four draws (177 to 271 s). Every survivor of the draws
+after is one of section 3.3, with its number unchanged.
 
 3.2 Survivors Answered
 ----------------------
@@ -185,52 +236,83 @@ default  106     lane 4 reads the empty second bin            lane events, one b
 2        94      empty seed event never taken                 sparse run allows no truncation             sparse
 3        2       lane 2 seen waiting for bank 3 outside       lane events                                 bins
                  its reads
+default  10      writes to write FIFO slot 2 also clock       write FIFO fills from each pointer phase    ring_load
+                 slot 3                                       and a table load, ``clk_ring`` at 0.89 ns
+                                                              and 0.61 ns
+2        91      lane 2 reads a single-bin window twice       timing pairs, one seed reading one bin      sparse
+                                                              and then two, in every lane
 =======  ======  ===========================================  ==========================================  ===========
+
+Survivor 10 shows only in the fill from phase 3, where slot 3 holds the
+oldest entry. The core's head register copies that entry at the third core
+edge after the ring side's Gray write pointer moves, and the ring side
+writes slot 2 two ring cycles after that move. The ring side therefore wins
+at every phase of the two clocks when the ring period is below the core's,
+at some phases up to 1.5 times the core's period, and never above. A mutant
+built by hand to the same change failed ring_load at every ring period tried
+from 0.23 ns to 1.0 ns, among them 0.88 to 0.90 ns and 0.60 to 0.62 ns in
+steps of 2 ps. From 1.05 ns to 1.4 ns it failed at some periods only,
+depending on the phase of the two clocks (at 1.13 ns but not at 1.122 ns),
+and from 1.5 ns up it passed. The unchanged design passed ring_load with
+both faster fills moved to each of 23 periods from 0.2 ns to 13 ns.
+
+Survivor 91 reads each single-bin window of lane 2 twice. Its pair in lane 2
+sent the one-bin track 90 cycles after the first stub word and the two-bin
+track after 74, the 16 extra reads of four layers, while every other pair
+matched.
 
 3.3 Survivors Left
 ------------------
 
-The following survivors remain on the revised RTL. At the specified clocks
-none changes the content of an output word, and survivor 91 changes only
-timing. Draw 3's survivor 14 of e7e3dc8, in the first stage of the
-synchronizer that carries ``rst_ring_n`` to the core, is no longer drawn
-after the synchronizer gained its two synchronous stages.
+The following survivors remain on 0e1bc17, four mutants in three draws. No
+bench on the RTL can fail any of them, for the reason given with each. Draw
+3's survivor 14 of e7e3dc8, in the first stage of the synchronizer that
+carries ``rst_ring_n`` to the core, is no longer drawn after the
+synchronizer gained its two synchronous stages.
 
 *Default draw, survivor 9.* The test enable of the TRUNC_SEEDS counter's
-clock gate is inverted, so the gate is open in every cycle. The counter then
-loads its own value plus an increment of zero, which is the value it holds.
-This is a power-saving enable and has no functional effect.
-
-*Default draw, survivor 10.* Writes to write FIFO slot 2 also clock slot 3.
-The core's head register copies the oldest entry within about three core
-cycles of seeing it, while the ring side needs two more ring cycles before
-slot 2 is free and written. Slot 3 is therefore always copied before it is
-overwritten. The FIFO fill from every pointer phase does not catch it at
-941 ps. The same fill caught it with ``clk_core`` at 8 ns and 12 ns, where
-the head register is too slow, and passed on the unchanged design at 5, 8
-and 12 ns. A core clock below the ring's is outside the specification, so no
-run uses it.
+clock gate is inverted. With ``scan_en`` low the gate is then open in every
+cycle, and the counter loads its own value plus an increment of zero, which
+is the value it holds. With ``scan_en`` high the gate follows its enable,
+and the unchanged gate, open in every cycle, loads the same values. The RTL
+has no scan chain (``scan_out`` is tied low), so no port ever differs. An
+assertion on the gate's clock would see the fault, but the mutant check
+never simulates one. Its runs (``mutants/runs/9.log.cmd``) build the bench
+on ``mutated.v``, the flat netlist that Yosys writes from the RTL read with
+``--ignore-assertions`` and ``chformal -remove``, and the RTL modules
+themselves are not instantiated there. The bench may not look inside dut.
+The scan check of the placed netlist traces ``scan_en`` to the test enable
+of every clock gate without inversion (Scan Chains, section 1), which is
+where a fault of this kind shows.
 
 *Draw 1, survivors 17 and 101.* ``expecting`` of lanes 0 and 4 is always
 set. The lane then also takes its own reads that arrive after a truncation
 stop. Those candidates never reach a fit update or a result, and the next
-window clears the best hit before any of them could.
+window clears the best hit before any of them could. A copy of the bench
+with a monitor inside the lanes, not committed, saw 75 stops of a lane in a
+read step in seven runs on ec3145a. The last of the lane's own reads came
+at most three cycles after the stop, and the lane's next window at least
+eight cycles after it. A read reaches the best hit two cycles after it
+arrives, so the window always clears it first. The lane's next seed cannot
+come sooner, because the next slot opens only after the formatter has taken
+the stopped lane's result and written the closing word.
 
 *Draw 2, survivor 8.* The ring copy of the status snapshot is clocked in
 every ring cycle instead of after each acknowledge. The held data changes
-only at a capture, so the copy shows the same values one or two ring cycles
-earlier. The handshake only matters for a copy taken while the held data
-changes, which a zero-delay simulation does not show.
+only at a capture, and in a zero-delay simulation it changes in one step, so
+the copy shows values that the held register really had, one or two ring
+cycles sooner. The interface description bounds how old an answer may be,
+not how new, and no test can fail a fresher count. The handshake guards
+against a copy taken while the held bits settle, which only a simulation
+with delays can show. The same holds with the ring clock faster than the
+core's, and a mutant built by hand to the same change passed all twelve
+runs on ec3145a.
 
-*Draw 2, survivor 91.* Lane 2 treats every window as two bins, so a
-single-bin window is read twice. The second reads tie with the first, so the
-track is unchanged and only the lane's time grows. The bench does not check
-the cycle count of a lane.
-
-*Draw 3, survivor 102 (101 on the revised RTL).* Bit 8 of the odd buffer's age counter is inverted at
+*Draw 3, survivor 101.* Bit 8 of the odd buffer's age counter is inverted at
 the adder input. The count then alternates between two sequences, but equals
-364 in the same cycle as the correct one and stops there, so the age
-deadline is unchanged.
+364 in the same cycle as the correct one, 362 steps after its start at 2,
+and the clock gate then stops it, so the age deadline is unchanged. No other
+logic reads the count.
 
 4 Gate-Level Simulation
 =======================
@@ -241,6 +323,11 @@ writes from the layout's final DEF, each from three random starts and from
 all ones, with ``scan_en`` held low. All 24 items passed. On commit e7e3dc8,
 before the revision, the same check had passed 48 of 48 runs on each
 netlist, in 81.5 s (synthesized) and 258.4 s (final) at six threads.
+
+The bench of 0e1bc17 passed the same check on the synthesized and final
+netlists of run 17's layout (``signoff run signoff/lapidary_tf.toml -j 4
+--only gatesim``), all 24 items and 96 runs, in 284 s at four threads. Its
+ring_load run changes the ring period on the netlists too.
 
 5 Findings
 ==========
@@ -283,8 +370,13 @@ unchanged.
 6 Unchecked
 ===========
 
-No run checks the cycle count of a single lane, so a mutant that only slows
-a lane, such as draw 2's survivor 91, is left. No run uses a core clock
-slower than the ring's. The upper bits of the EVENTS, SEEDS, TRACKS,
-TRUNC_EVENTS, UNDISPATCHED, FAILED and TRUNC_SEEDS counters are never
-reached, since a set holds at most 256 events and 1,024 seeds.
+The timing pairs check that a lane's cycle count does not depend on how its
+reads fall into bins. No run checks the count of 4n + 33 cycles itself or
+compares lanes, although the pairs of all eight lanes sent their tracks 72
+to 79 cycles after the first stub word, one cycle later a lane, because the
+specification gives the dispatcher's rate only as at most one seed a cycle.
+Only ring_load runs ``clk_ring`` at periods other than 10 ns, and only for
+the write FIFO fills and a table load, so the snapshot handshake during
+traffic is checked at 10 ns alone. The upper bits of the EVENTS, SEEDS,
+TRACKS, TRUNC_EVENTS, UNDISPATCHED, FAILED and TRUNC_SEEDS counters are
+never reached, since a set holds at most 256 events and 1,024 seeds.
