@@ -74,16 +74,17 @@ stalls, set bins,   bins, the same stalls      as bins, under stalls            
 seed 2
 ==================  =========================  ==============================================  ========
 
-All twelve runs passed, in 5.9 s together against the limit of 40 s, where
-they took 5.8 s on c1a7bac in the bench check of sign-off run 17. The same
+All twelve runs passed, in 5.9 s together against the limit of 40 s. The
+bench of c1a7bac took 5.8 s in the bench check of sign-off run 17. The same
 runs also passed in the four-state simulator (``make sim``). Coverage reached
 99.8% of the lines (625 of 626) and 99.6% of the branches (248 of 249).
 
 The ring clock and the bench's ring reset tasks take their period from one
 variable, so a run can change ``clk_ring`` between its phases. Only
 ring_load does, and it returns to 10 ns before its traffic, so every counter
-read during traffic is made at the specified ring clock. Its waits for the write FIFO to drain
-and for the core reset to act count cycles of both clocks.
+read during traffic is made at the specified ring clock. Its waits for the
+write FIFO to drain and for the core reset to act count cycles of both
+clocks.
 
 Each timing pair of the sparse set is two events with the same stub words
 per layer, layer 3 first, and the same number of seeds. The last seed of
