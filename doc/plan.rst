@@ -550,7 +550,8 @@ comes 4 cycles after loading, each layer takes n + 8 cycles from its first
 address to the next layer's first address, and the result is presented 6
 cycles after the last address of layer 0. The total is 4 + 3 x (n + 8) +
 (n - 1) + 6, or 4n + 33 cycles: 49 cycles for 4 reads a layer and 97 for full
-windows of 16.
+windows of 16. The count depends only on the reads and hits of each layer,
+not on the lane or on how a window's reads fall into its one or two bins.
 
 6 Throughput and Latency
 ========================
@@ -638,7 +639,9 @@ core
 =====================  ==================  ====================================
 
 Each crossing path is bounded at 941 ps with ``set_max_delay
--ignore_clock_latency``, with a false path for hold.
+-ignore_clock_latency``, with a false path for hold. The crossings work at
+any ratio of the two clock frequencies, and only the ring port budgets assume
+the 10 ns ring clock.
 
 7.2 Resets
 ----------
