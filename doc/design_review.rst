@@ -134,6 +134,29 @@ SR-06  A truncation flag only on   medium    Already in the specification:     e
        track and miss the partial            with a separate closing word      flagged track before a
        one.                                  whose flag says that a seed was   closing word without the flag
                                              stopped or discarded.
+=====  ==========================  ========  ================================  ===============================
+
+The fourth case did not hold. It argued that the M7 reserve, with no supply
+via stacks over the east third, leaves the lane field and east strip fed over
+M6 alone from the band's west edge, and that the drop along those straps
+would break the 3% limit. The M6 straps stand 3.24 um apart, so the current
+spreads over many of them, and the sign-off's static analysis of the routed
+block of run 15 (Flow Runs, section 1) at the workload's power put the
+largest drop east of the band's edge at 2.73 mV (0.39%), against 9.43 mV
+(1.35%) at the window table in the memory field. The grid was left as it
+is.
+
+4 Mutant Survivors
+==================
+
+Two mutants of the sign-off's mutant check survived the bench while the
+design was right, so the bench missed a case that the specification
+requires. Each was given a directed test, and the design and the draw stayed
+as they were. The following table lists them as for the reviews.
+
+=====  ==========================  ========  ================================  ===============================
+Id     Failing case                Severity  Fix                               Covered by
+=====  ==========================  ========  ================================  ===============================
 MS-01  A mutant whose writes to    medium    None in the design. The crossing  ``ring_load``: the write FIFO
        write FIFO slot 2 also                must hold at any ratio of the     filled from each pointer phase
        clocked slot 3 survived,              two clocks, so the bench also     through a core reset, and a
@@ -150,13 +173,3 @@ MS-02  A mutant whose lane read    medium    None in the design. The sparse    `
        no run checked the cycle              and then from two.                word (the specification,
        count of a lane.                                                        section 5.3)
 =====  ==========================  ========  ================================  ===============================
-
-The fourth case did not hold. It argued that the M7 reserve, with no supply
-via stacks over the east third, leaves the lane field and east strip fed over
-M6 alone from the band's west edge, and that the drop along those straps
-would break the 3% limit. The M6 straps stand 3.24 um apart, so the current
-spreads over many of them, and the sign-off's static analysis of the routed
-block of run 15 (Flow Runs, section 1) at the workload's power put the
-largest drop east of the band's edge at 2.73 mV (0.39%), against 9.43 mV
-(1.35%) at the window table in the memory field. The grid was left as it
-is.
