@@ -13,7 +13,8 @@ The flow of Lapidary-TF runs from synthesis through placement, the clock
 trees, routing and a last repair to the merged GDS and the hand-off views.
 Runs 1 and 2 are the synthesis and placement of one run on commit beb7d85.
 Runs 3 to 5, 13, 15 and 16 were made from a clean checkout of the named commit,
-and runs 6 to 12 and 14 in the working tree at the named commit. Every run used 8 threads, and
+and runs 6 to 12, 14 and 17 in the working tree at the named commit, run 17
+with the limits of RTL freeze copied in. Every run used 8 threads, and
 each changed a setting or confirmed one. A record of each gives the report
 lines, the cause and fix and the figures before and after.
 
@@ -21,7 +22,7 @@ The following table lists the runs. Setup is at SS in the functional mode with
 5% OCV and 28 ps of setup uncertainty. Up to run 5 the clocks are ideal, the
 wires are placement estimates and hold is at FF before the clock tree. From
 run 6 on the clocks are propagated, runs 6 and 7 use placement estimates, and
-runs 8 to 16 extracted wires, the sign-off's own in runs 9, 10 and 12 to 16. Overflow
+runs 8 to 17 extracted wires, the sign-off's own in runs 9, 10 and 12 to 17. Overflow
 is that of the last global placement up to run 5, and from run 8 on the
 gcell edges that the global route leaves over its cut capacity, all within
 the real one. DRC counts the router's markers, and for run 10 the deck's
@@ -51,6 +52,8 @@ Run  Record                  Commit   Stage       WNS (ps)  TNS (ps)  Hold      
                                       layout
 15   `second_review`_        348bf2f  sign-off    +46.8     0.0       +9.0      54        0      10,449.4 (60.6%)
 16   `second_review`_        7132916  sign-off    +46.8     0.0       +9.0      54        0      10,449.4 (60.6%)
+17   `closure`_              d0e6239  sign-off    +46.8     0.0       +9.0      54        0      10,449.4 (60.6%)
+                                      layout
 ===  ======================  =======  ==========  ========  ========  ========  ========  =====  ================
 
 The synthesis figures of run 1 are the synthesis tool's own estimate, with
@@ -68,6 +71,7 @@ The areas of runs 6 and 7 are the legalizer's count.
 .. _first_signoff: first_signoff.rst
 .. _clean_signoff: clean_signoff.rst
 .. _second_review: second_review.rst
+.. _closure: closure.rst
 
 2 State
 =======
