@@ -65,7 +65,7 @@ $(FLOW_BUILD)/gds.inputs: $(FLOW_BUILD)/final.odb FORCE
 $(FLOW_BUILD)/handoff.inputs: $(FLOW_BUILD)/final.odb FORCE
 	$(call content_stamp,$@,$(FLOW_BUILD)/final.odb $(FLOW_BUILD)/final.spef flow/handoff.tcl flow/views.tcl $(FLOW_COMMON),$(PNR_VERSION))
 $(FLOW_BUILD)/check.inputs: $(FLOW_BUILD)/place.odb FORCE
-	$(call content_stamp,$@,$(FLOW_BUILD)/floorplan.odb $(FLOW_BUILD)/place.odb scripts/check_floorplan.tcl flow/settings.tcl signoff/lapidary_tf.limits.toml,)
+	$(call content_stamp,$@,$(FLOW_BUILD)/floorplan.odb $(FLOW_BUILD)/place.odb scripts/check_floorplan.tcl scripts/check_common.tcl flow/settings.tcl signoff/lapidary_tf.limits.toml,)
 
 # -----------------------------------------------------------------------------
 # Synthesis

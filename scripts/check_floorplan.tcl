@@ -6,19 +6,8 @@
 
 set root [file dirname [file dirname [file normalize [info script]]]]
 source $root/flow/settings.tcl
+source $root/scripts/check_common.tcl
 set build_dir $::env(FLOW_BUILD)
-set passed 0
-set failed 0
-
-proc expect {condition item detail} {
-    if {[uplevel 1 [list expr $condition]]} {
-        puts "PASS $item: $detail"
-        incr ::passed
-    } else {
-        puts "FAIL $item: $detail"
-        incr ::failed
-    }
-}
 
 proc load {file} {
     if {![file exists $file]} { error "check_floorplan: $file is missing" }

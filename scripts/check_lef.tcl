@@ -4,15 +4,7 @@
 
 set root [file dirname [file dirname [file normalize [info script]]]]
 source $root/flow/settings.tcl
-
-proc need_env {name} {
-    if {![info exists ::env($name)] || $::env($name) eq ""} { error "check_lef: $name is not set" }
-    return $::env($name)
-}
-proc need_file {path} {
-    if {![file isfile $path]} { error "check_lef: $path is missing" }
-    return $path
-}
+source $root/scripts/check_common.tcl
 
 set handoff    [need_env VIEWS_HANDOFF]
 set lef_file   [need_file $handoff/$design_top.lef]
@@ -20,18 +12,7 @@ set pins_file  [need_file $handoff/$design_top.pins]
 read_db [need_file [need_env VIEWS_DB]]
 set block [ord::get_db_block]
 set dbu   [[ord::get_db_tech] getDbUnitsPerMicron]
-set passed 0
-set failed 0
 
-proc expect {condition item detail} {
-    if {[uplevel 1 [list expr $condition]]} {
-        puts "PASS $item: $detail"
-        incr ::passed
-    } else {
-        puts "FAIL $item: $detail"
-        incr ::failed
-    }
-}
 # Only the first ten failures of a kind are printed; all of them count.
 proc fail {item detail} {
     incr ::failed

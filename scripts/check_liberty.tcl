@@ -4,38 +4,18 @@
 
 set root [file dirname [file dirname [file normalize [info script]]]]
 source $root/flow/settings.tcl
-
-proc need_env {name} {
-    if {![info exists ::env($name)] || $::env($name) eq ""} { error "check_liberty: $name is not set" }
-    return $::env($name)
-}
-proc need_file {path} {
-    if {![file isfile $path]} { error "check_liberty: $path is missing" }
-    return $path
-}
+source $root/scripts/check_common.tcl
 
 set corner   [need_env VIEWS_CORNER]
 set handoff  [need_env VIEWS_HANDOFF]
 set work     [need_env VIEWS_WORK]
 set library  [need_file $handoff/${design_top}_$corner.lib]
 set sdc_file [need_file $handoff/views.sdc]
-set passed 0
-set failed 0
 
 # The view's tables are written to 0.01 ps, and its output arcs are
 # interpolated on the load axis at the SDC's 6 fF, which costs well under
 # 1 ps. A view off by a cell or wire delay stands clear of 2 ps.
 set tolerance 2.0
-
-proc expect {condition item detail} {
-    if {[uplevel 1 [list expr $condition]]} {
-        puts "PASS $item: $detail"
-        incr ::passed
-    } else {
-        puts "FAIL $item: $detail"
-        incr ::failed
-    }
-}
 
 # -----------------------------------------------------------------------------
 # Block side

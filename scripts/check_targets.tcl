@@ -2,21 +2,11 @@
 # check_targets.tcl : layout targets outside the sign-off's checks
 # =============================================================================
 
-source [file join [file dirname [file dirname [file normalize [info script]]]] flow setup.tcl]
+set root [file dirname [file dirname [file normalize [info script]]]]
+source $root/flow/setup.tcl
+source $root/scripts/check_common.tcl
 
-set routed  [need_env TARGETS_ROUTED]
-set passed  0
-set failed  0
-
-proc expect {condition item detail} {
-    if {[uplevel 1 [list expr $condition]]} {
-        puts "PASS $item: $detail"
-        incr ::passed
-    } else {
-        puts "FAIL $item: $detail"
-        incr ::failed
-    }
-}
+set routed [need_env TARGETS_ROUTED]
 proc note {item detail} { puts "NOTE $item: $detail" }
 proc area_of {master} { return [expr {[to_um [$master getWidth]] * [to_um [$master getHeight]]}] }
 proc physical_only {master} {
