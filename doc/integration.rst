@@ -21,10 +21,12 @@ The block is delivered as a hard macro with a GDS, an abstract LEF, Liberty
 views at SS and FF, a netlist, parasitics, constraints, the pin order and the
 scan order (section 9). The function of each port, the transfers and the
 register map are given in the interface description and are not repeated
-here. Sign-off run 17, a full ``make signoff`` of the main branch against
-the locked limits of release 1.0, passed its layout, timing, power and supply
-checks, and every figure taken from it says so. Other figures come from the
-layout settings or from the run that their sentence names.
+here. Release 1.0 was signed off in run 18, ``make signoff`` from a clean
+checkout of the release commit (the Closure and Release 1.0 record). Run 18
+rebuilt the netlist, layout, GDS and views of run 17 byte for byte, and the
+figures below were read from the reports of run 17, so each figure that names
+run 17 holds for the release. Other figures come from the layout settings or
+from the run that their sentence names.
 
 2 Outline and Pins
 ==================
@@ -453,9 +455,10 @@ each Liberty view against the routed block port by port and compares the
 abstract with the block and the pin order (the Hand-off View Checks record).
 On the views of run 17, written again with the reset inputs left out, every
 data port agreed within 0.7 ps, the abstract and the pin order agreed
-exactly, and the check passed. The views that run 17 itself wrote still held
-the reset bound as an arc and gave the top up to 179.06 ps more room on
-``rst_core_n`` than the block has, which is why the resets left the views.
+exactly, and the check passed. It passed again on the same views in run 18.
+The views that run 17 itself wrote still held the reset bound as an arc and
+gave the top up to 179.06 ps more room on ``rst_core_n`` than the block has,
+which is why the resets left the views.
 
 The views leave out the following, and the top must cover each one itself.
 

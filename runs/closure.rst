@@ -70,3 +70,78 @@ clone had no locked copy beside it:
 
 The drc check again read 38 of the die's 187 windows, so a release does not
 widen the deck's view of the die.
+
+4 Run 18
+========
+
+``make signoff`` ran on a clean checkout of commit fcf019b, the release
+commit, placed so that the lock check could compare the limits with their
+locked copy, from an empty build folder at 8 threads, in 20 min 58 s. It rebuilt synthesis, the layout, the GDS and the
+hand-off views, then ran the sign-off command and the project's own checks:
+
+.. code-block:: text
+
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  gatesim      24 of 24 items passed, 874 s
+   PASS  mutants      2 of 2 items passed, 923 s
+           note: survivor 9 (all): rtl/clock_gate.sv:12: u_stub_binner.g_buffer[0].g_layer[0].g_bin[0].u_clock_gate.test_enable inverted at pin SE of u_event_control.g_counter[8].u_counter_gate.u_cell
+   PASS  goals        4 of 4 items passed, 0 s
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS lapidary_tf: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   108 passed, 0 failed
+   check_targets: 11 passed, 0 failed
+   scan_result: 8 chains shifted, every bit as expected
+   check_resets: 6 passed, 0 failed
+   views: 3 passed, 0 failed
+
+The four-state reset check passed on the RTL and the synthesized netlist.
+The synthesized netlist, the final DEF, the GDS and every hand-off view are
+byte for byte those of run 17, whose views had been written again with the
+reset inputs left out (Hand-off View Checks, section 4), so the figures that
+the records read from run 17 hold for run 18. The following table gives the
+main figures against their limits.
+
+============================  ==================  ===========================
+Figure                        Run 18              Limit
+============================  ==================  ===========================
+setup, func, SS               +46.8 ps            0
+setup, shift, SS              +710.9 ps           0
+hold, every mode, FF          +9.0 ps             0
+synthesized cells             36,588 (36,114      111,000 (1.5 times 74,000)
+                              without buffers
+                              and ties)
+die area                      17,820.99 um2       17,821 um2
+IR drop                       1.35%               3% per rail
+power, workload               44.84 mW            --
+clock skew, clk_core SS       28.4 ps             --
+port registers off the mean   12.5 ps             5% of the period or 30 ps
+router and DRC markers        0, 0                0
+============================  ==================  ===========================
+
+5 Run 19
+========
+
+``signoff run signoff/lapidary_tf.toml --release`` then ran on the layout of
+run 18 in the same checkout, at 8 threads, in 16 min 14 s. The release bars
+passed with nothing open, since the project lists no open item:
+
+.. code-block:: text
+
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  drc          3 of 3 items passed, 803 s
+           note: the deck ran on 38 of the die's 187 windows; --seed draws others
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS lapidary_tf: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Commit fcf019b is therefore release 1.0 and carries the tag ``v1.0``. Later
+commits change only the records and documents, and a change to the released
+block goes through an engineering change (the specification, section 10).
+
+6 Not Checked
+=============
+
+The deck read 38 of the 187 windows in runs 18 and 19, the same default
+draw, so the release adds no window to those of the earlier draws. No
+[[fault]] of the project's own is listed, so the faults check had nothing to
+plant. The mutant survivors left are given in the Testbench record,
+section 3.3.

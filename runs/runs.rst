@@ -12,7 +12,7 @@ Flow Runs
 The flow of Lapidary-TF runs from synthesis through placement, the clock
 trees, routing and a last repair to the merged GDS and the hand-off views.
 Runs 1 and 2 are the synthesis and placement of one run on commit beb7d85.
-Runs 3 to 5, 13, 15 and 16 were made from a clean checkout of the named commit,
+Runs 3 to 5, 13, 15, 16, 18 and 19 were made from a clean checkout of the named commit,
 and runs 6 to 12, 14 and 17 in the working tree at the named commit, run 17
 with the limits of RTL freeze copied in. Every run used 8 threads, and
 each changed a setting or confirmed one. A record of each gives the report
@@ -22,7 +22,7 @@ The following table lists the runs. Setup is at SS in the functional mode with
 5% OCV and 28 ps of setup uncertainty. Up to run 5 the clocks are ideal, the
 wires are placement estimates and hold is at FF before the clock tree. From
 run 6 on the clocks are propagated, runs 6 and 7 use placement estimates, and
-runs 8 to 17 extracted wires, the sign-off's own in runs 9, 10 and 12 to 17. Overflow
+runs 8 to 19 extracted wires, the sign-off's own in runs 9, 10 and 12 to 19. Overflow
 is that of the last global placement up to run 5, and from run 8 on the
 gcell edges that the global route leaves over its cut capacity, all within
 the real one. DRC counts the router's markers, and for run 10 the deck's
@@ -54,12 +54,15 @@ Run  Record                  Commit   Stage       WNS (ps)  TNS (ps)  Hold      
 16   `second_review`_        7132916  sign-off    +46.8     0.0       +9.0      54        0      10,449.4 (60.6%)
 17   `closure`_              d0e6239  sign-off    +46.8     0.0       +9.0      54        0      10,449.4 (60.6%)
                                       layout
+18   `closure`_              fcf019b  sign-off    +46.8     0.0       +9.0      54        0      10,449.4 (60.6%)
+19   `closure`_              fcf019b  release     +46.8     0.0       +9.0      54        0      10,449.4 (60.6%)
 ===  ======================  =======  ==========  ========  ========  ========  ========  =====  ================
 
 The synthesis figures of run 1 are the synthesis tool's own estimate, with
 ideal clocks and wires by fan-out, before any repair. Run 6 had the scan
 chains in their placement order, and its setup is that at the end of repair.
-The areas of runs 6 and 7 are the legalizer's count.
+The areas of runs 6 and 7 are the legalizer's count. Run 19 is the sign-off
+command's release run on the layout of run 18.
 
 .. _six_lane_synthesis: six_lane_synthesis.rst
 .. _six_lane_placement: six_lane_placement.rst
@@ -76,13 +79,13 @@ The areas of runs 6 and 7 are the legalizer's count.
 2 State
 =======
 
-At run 15 the routed block of the revised RTL passes the whole sign-off
-(SIGNOFF PASS, 28 checks) from a clean checkout, and the project's own
-checks pass on it. The following table gives the figures of run 15 against
-their limits.
+At run 18 the routed block passes the whole sign-off against the limits of
+RTL freeze (SIGNOFF PASS, 29 checks) from a clean checkout of the release
+commit, and the project's own checks pass on it and its views. The following
+table gives the figures of run 18 against their limits.
 
 =========================  ==============================  ==================
-Figure                     Run 15                          Limit
+Figure                     Run 18                          Limit
 =========================  ==============================  ==================
 Setup, worst mode and      +46.8 ps (func, SS)             0
 corner
@@ -90,12 +93,13 @@ Hold, worst mode and       +9.0 ps (FF)                    0
 corner
 Router markers, DRC rules  0, 0                            0
 Clock skew                 28.4 ps                         --
-Port registers off the     9.4 ps                          5% of the period
+Port registers off the     12.5 ps                         5% of the period
 mean arrival                                               or 30 ps
 IR drop                    1.35% (sign-off)                3%
 SLVT share                 3.4% of 41,608 cells            25%
 Utilization                52.0% at the floorplan,         52%
                            60.6% routed
+Die area                   17,820.99 um2                   17,821 um2
 Power                      44.84 mW                        --
 =========================  ==============================  ==================
 
@@ -124,7 +128,9 @@ The whole of ``make test`` on commit 5ac0b8d took 7 min 1 s, with the bench
 (162 s) and the early sign-off (162 s) as its longest steps. On commit
 03c4ab4, with the reset check as an eleventh step, the continuous
 integration script took 6 min 26 s on a clean clone with an empty home
-folder, and passed all eleven steps. Placement of
+folder, and passed all eleven steps. On commit 0e1bc17, with the bench's
+timing pairs and faster ring clocks, it took 6 min 53 s in the same way and
+again passed all eleven. Placement of
 38,000 cells takes under half a minute, so nothing in the flow needs cutting.
 
 The stages after placement are not part of ``make test``. The following table
@@ -142,6 +148,7 @@ hand-off views         21.1
 total                  140.3
 =====================  ========
 
-The whole sign-off takes about 21 min at 8 cores. Its longest checks, the RTL
+The whole sign-off takes about 21 min at 8 cores, and ``make signoff`` from
+an empty build folder, layout included, took 20 min 58 s in run 18. Its longest checks, the RTL
 comparison, the mutants, gate simulation and the deck, take 18 to 21 min
 each and run side by side.

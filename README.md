@@ -6,57 +6,71 @@ hit memories, searches a window around each seed's prediction in four layers
 with eight search lanes, keeps the smallest-residual stub of each layer while
 it refits the track, and sends one 96-bit track word for every seed with at
 least two inner hits. The block is one flat level on ASAP7 at 941 ps
-(1.0625 GHz) with nine SRAM macros, delivered as a hard macro.
+(1.0625 GHz) with nine SRAM macros, delivered as a hard macro. The die
+carries eight copies, one per phi sector.
 
-![Routed layout: memory field with eight hit memories and the table, lanes to the east under the reserved M7 band](doc/layout.png)
+![Floorplan of the routed block: cells shaded by region, the eight hit memories and the window table, the M7 reserve over the lane field and east strip, and the pins on the west, east and south edges](doc/layout.png)
 
-The picture shows the routed block of sign-off run 15 in `runs/runs.rst`. The
-band over the east third is the M7 reserve for the die's stub bus.
+The picture is drawn by `make picture` from the routed block of run 17,
+which run 18 rebuilt byte for byte. Cells are shaded by the region of their unit, and the eight
+hit memories are named by layer bank (L0 to L3) and event buffer (A north,
+B south). The hatched band is the M7 reserve for the die's stub bus. Stubs and
+seeds enter on the west edge, tracks leave on the east edge, and the ring,
+clock, reset and scan pins are on the south edge. Placement does not fence
+the units, so some seed queue cells sit in the lane field, and some lane and
+stub binner cells sit in the bank channels.
 
 ## Status
 
-The routed block passed the whole sign-off, **SIGNOFF PASS** with 28 checks
-passed and none failed, in run 15: `make signoff-record` from a clean
-checkout of commit 348bf2f, which rebuilt it to GDS and the hand-off views,
-and the project's own checks passed on that layout
-(`runs/second_review.rst`). Run 16, `make signoff` from a clean checkout of
-commit 7132916, passed again with the same figures. Run 15 follows a second review of the
-specification, whose fixes changed the admission of events and the reset
-synchronizers after the RTL freeze. The outline stayed as fixed
-(`doc/plan.rst`, section 9.1).
+The routed block passed the whole sign-off, **SIGNOFF PASS** with 29 checks
+passed and none failed, against the limits of RTL freeze (the outline's die
+area as a goal and a cell limit of 74,000) in run 18: `make signoff` from a
+clean checkout of commit fcf019b, which rebuilt it to GDS and the hand-off
+views. The project's own checks passed on the same layout and views
+(`runs/closure.rst`). Commit fcf019b is release 1.0, tagged `v1.0`. The
+figures below come from run 18.
 
 | Item | State |
 |---|---|
 | RTL, every unit and macro at full size, `LANES` = 8 | frozen, revised by the second review |
 | Testbench, twelve runs, against the reference model | passes in Verilator and in the four-state simulator |
-| Sign-off, both modes (func and shift), SS, TT and FF | SIGNOFF PASS (run 15) |
+| Sign-off, both modes (func and shift), SS, TT and FF | SIGNOFF PASS (run 18) |
 | Scan shift through all eight chains, hand-off netlist | passes (`runs/scan.rst`) |
 | Four-state reset simulation, RTL and synthesized netlist | no control output unknown after reset |
 | Reset synchronizer check, synthesized and hand-off netlists | passes |
 | Floorplan and layout target checks | pass |
-| Hand-off views: GDS, LEF, Liberty at SS and FF, netlist, SPEF, SDC, pin order | built by `make handoff` and `make gds` |
+| Hand-off view checks, Liberty at SS and FF and the LEF | pass (`runs/views.rst`) |
+| Hand-off views: GDS, LEF, Liberty at SS and FF, netlist, SPEF, SDC, pin order, scan order | built by `make gds` and `make handoff` |
 
 Known limits, each written up in its record:
 
+- At most six full-window seeds an event can complete with these memories
+  in this layer order, whatever the schedule, against the requirements'
+  budget of ten (the specification, section 6.3). The design completes four
+  when events come back to back and truncates and flags the others.
 - The sign-off's DRC deck checks 38 of the die's 187 windows in one run.
-  Sixteen draws passed on the layout of runs 15 and 16; they overlap, so
-  some windows may never have been checked.
-- Hold at FF is +9.0 ps, thin against the few picoseconds that a block can
-  lose at the top level.
+  Sixteen draws passed on the layout of runs 15 and 16, and the default draw
+  again on run 18, whose layout has every recorded figure of run 16. The
+  draws overlap, so some windows may never have been checked.
+- Hold at FF is +9.0 ps with the 8 ps uncertainty in. The worst ends are a
+  shift path in the ring node and the ring inputs; a 15 ps repair margin
+  bought 4.8 ps of hold for 542 buffers and 5 ps of setup, and was not taken
+  (`runs/hold_paths.rst`).
 - Timing and power of the SRAM macros rest on their typical-only views with
   10% derates, so those figures are estimates. The macros have no GDS in the
   kit and are black boxes in the merged GDS.
-- Mutants: the default draw catches 28 of 30 and 20 of 20 in control logic,
-  and three more draws catch 29, 29 and 30 of 30. The survivors change no output
-  word at the specified clocks, or only a lane's timing, which no run checks
-  cycle by cycle; the testbench record (`runs/bench.rst`) gives each one.
-- The locked size limit (`cells = 102000`) is twice the specification's
-  planned 51,000 cells; `signoff/pending` lists it.
+- Mutants: the default draw catches 29 of 30 and 20 of 20 in control logic,
+  and draws 1 to 3 catch 29, 29 and 30 of 30. No bench on the RTL can fail
+  the four survivors left. One shows only in a scan chain, and the mutant
+  check simulates the RTL without scan chains or assertions. The other three
+  change no output word that the specification bounds.
+  The testbench record (`runs/bench.rst`) gives each one.
 
 ## Targets and measured results
 
-The following figures come from sign-off run 15 (commit 348bf2f) unless the
-row names another run. Figures that involve the SRAM macros are estimates.
+The following figures come from sign-off run 18 (commit fcf019b) unless
+the row names another run. Figures that involve the SRAM macros are
+estimates.
 
 | Target | Limit | Measured |
 |---|---|---|
@@ -66,21 +80,57 @@ row names another run. Figures that involve the SRAM macros are estimates.
 | Event period at the stub port | 160 cycles | 160, also in back-to-back events that truncate |
 | Track latency from the first stub word | 400 cycles | 306 |
 | Truncated seeds in the workload | 0 | 0 |
-| Size | about 51,000 cells | 36,588 cells synthesized at eight lanes |
+| Full-window seeds completed in an event | 10 (the banks' read bound) | 4 back to back, 7 when the age deadline ends the slot (`full_windows` run, `runs/bench.rst`); at most 6 by any schedule |
+| Size | about 37,000 cells (first estimate 51,000) | 36,588 cells synthesized at eight lanes |
+| Die area | 17,821 um2, fixed at RTL freeze | 162.972 x 109.350 um, 17,821.0 um2 |
 | Utilization | 52% at the floorplan | 52.0% (60.6% routed) |
-| Outline, long side east-west | 1.5:1 | 162.972 x 109.350 um die, core 1.50:1 |
+| Outline, long side east-west | 1.5:1 | core 160.812 x 107.190 um, 1.50:1 |
 | SLVT share of cells | 25% | 3.4% |
 | Static IR drop per rail | 3% | 1.35% |
 | Power, workload at 941 ps | - | 44.84 mW (37.04 mW in the macros) |
-| Clock skew, insertion delay | - | 28.4 ps, 203.4 ps |
-| Port registers off the mean clock arrival | 5% of the period or 30 ps | 9.4 ps |
+| Clock skew, insertion delay at SS | - | 28.4 ps, 203.4 ps |
+| Port registers off the mean clock arrival | 5% of the period or 30 ps | 12.5 ps |
 | Router and DRC markers | 0 | 0 and 0 |
 | Region density, placement limit | 60% | 57.1 to 59.5% routed |
 
-The size is below the plan's 51,000 cells because a lane synthesized to about
-1,900 cells where the plan had 5,500. Eight lanes, the largest count that the
-specification allows, is the count nearest the planned size; the design is
-neither padded nor cut to reach a number.
+The planned size was first estimated at about 51,000 cells with six lanes.
+A lane synthesized to about 1,900 cells where the estimate had 5,500, so
+`LANES` is 8, the largest count that the requirements accept, and the planned
+size is about 37,000 cells from RTL freeze on (the specification, section
+4.8). The sign-off's cell limit, 74,000, is a ceiling at twice that. The
+design is neither padded nor cut to reach a number.
+
+## Release 1.0
+
+Release 1.0 is commit fcf019b, tagged `v1.0`. Sign-off run 18, `make signoff`
+from a clean checkout of that commit, gave SIGNOFF PASS, and
+`signoff run signoff/lapidary_tf.toml --release` on the same layout (run 19)
+passed with nothing open (`runs/closure.rst`). Every sign-off check and every
+project check is closed, and no item is pending. The known limits above stay
+open as written there, and none of them fails a check. The full-window count
+is a limit of the specified memories and layer order (the specification,
+section 6.3).
+
+The following table lists the hand-off views, which `make gds` and
+`make handoff` build from a clean checkout into `build/flow/`. The integration
+notes (`doc/integration.rst`) give what each view describes and leaves out,
+and `make check-views` holds the Liberty views and the LEF to the routed
+block.
+
+| View | File | Built by |
+|---|---|---|
+| GDS, merged with the kit's cells, SRAMs as black boxes | `final.gds` | `make gds` |
+| LEF abstract, M7 reserve left open | `handoff/lapidary_tf.lef` | `make handoff` |
+| Liberty, functional mode, SS and FF | `handoff/lapidary_tf_ss.lib`, `handoff/lapidary_tf_ff.lib` | `make handoff` |
+| Netlist, scan stitched | `handoff/lapidary_tf.v` | `make handoff` |
+| Parasitics | `handoff/lapidary_tf.spef` | `make handoff` |
+| Constraints, functional mode | `handoff/lapidary_tf.sdc` | `make handoff` |
+| Pin order | `handoff/lapidary_tf.pins` | `make handoff` |
+| Scan order | `handoff/scan_chains.txt` | `make handoff` |
+
+Later changes to the released block go through `eco/`, as the
+specification describes in section 10, so that the release commit keeps
+rebuilding the released design.
 
 ## Build and test
 
@@ -97,27 +147,29 @@ check and the layout target check, and closes with a count of passed and
 failed steps.
 
 The whole sign-off, from a clean checkout to GDS and the hand-off views,
-then the sign-off command and the project's own checks on the final layout:
+then the sign-off command and the project's own checks on the final layout
+and its views:
 
     make signoff
 
-Other targets: `make synth`, `floorplan`, `place`, `cts`, `route`, `eco`,
-`gds`, `handoff` (each stage reruns only when the content of its inputs
-changes), `make sim`, `make cases` (regenerates the vectors in `tests/cases/`
-from the model), `make picture`, `make signoff-record`.
+Other targets: `make synth`, `floorplan`, `place`, `cts`, `route`, `eco`
+(the last timing repair on the routed block), `gds`, `handoff` (each stage
+reruns only when the content of its inputs changes), `make sim`, `make cases`
+(regenerates the vectors in `tests/cases/` from the model), `make picture`,
+`make check-views`, `make signoff-record`.
 
 Tools needed: the machine's `signoff` command, which is the project's
 sign-off; Python 3.11 with pytest; Verilator 5; KLayout's Python module for
-the GDS merge; OpenROAD for the layout picture; the ASAP7 platform of
-OpenROAD-flow-scripts in `$FLOW_HOME`; and the team's synthesis, layout,
-simulation and equivalence tools, whose versions and steps are listed in
-`tools/README.rst`.
+the GDS merge and the layout picture; OpenROAD for the picture's shapes; the
+ASAP7 platform of OpenROAD-flow-scripts in `$FLOW_HOME`; and the team's
+synthesis, layout, simulation and equivalence tools, whose versions and steps
+are listed in `tools/README.rst`.
 
 ## Repository
 
 | Folder | Content |
 |---|---|
-| `doc/` | specification (`plan.rst`), interface description, design review |
+| `doc/` | specification (`plan.rst`), interface description, integration notes, design review |
 | `rtl/` | SystemVerilog, one module per file |
 | `tb/` | testbench, ring master, macro and clock-gate simulation models |
 | `model/` | Python reference model, vector generator and its tests |
@@ -126,5 +178,6 @@ simulation and equivalence tools, whose versions and steps are listed in
 | `flow/` | layout scripts by stage and their settings |
 | `tools/` | tool invocations, synthesis script and tool notes |
 | `scripts/` | test suite and the project's own checks |
-| `signoff/` | sign-off configuration, the specification's locked limits, open items |
+| `signoff/` | sign-off configuration and the specification's locked limits |
+| `eco/` | engineering changes to the released block (none yet) |
 | `runs/` | run table, run records and the recorded sign-off figures |
