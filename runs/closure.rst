@@ -95,6 +95,8 @@ hand-off views, then ran the sign-off command and the project's own checks:
    views: 3 passed, 0 failed
 
 The four-state reset check passed on the RTL and the synthesized netlist.
+Every figure that the record check holds equals the value already in
+``runs/signoff.csv``, so the file was not written again.
 The synthesized netlist, the final DEF, the GDS and every hand-off view are
 byte for byte those of run 17, whose views had been written again with the
 reset inputs left out (Hand-off View Checks, section 4), so the figures that
