@@ -143,7 +143,11 @@ block goes through an engineering change (the specification, section 10).
 =============
 
 The deck read 38 of the 187 windows in runs 18 and 19, the same default
-draw, so the release adds no window to those of the earlier draws. No
+draw. Sixteen more draws, seeds 17 to 32, then ran on the layout of run 18
+with ``--only drc``, 4 to 6 threads each, and every one passed in 406 to
+540 s, with no marker outside the rules that stock blocks break. The draws
+overlap, and which windows each read was not taken out of the runs, so some
+windows of the die may still never have been checked. No
 [[fault]] of the project's own is listed, so the faults check had nothing to
 plant. The mutant survivors left are given in the Testbench record,
 section 3.3.

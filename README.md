@@ -49,9 +49,10 @@ Known limits, each written up in its record:
   budget of ten (the specification, section 6.3). The design completes four
   when events come back to back and truncates and flags the others.
 - The sign-off's DRC deck checks 38 of the die's 187 windows in one run.
-  Sixteen draws passed on the layout of runs 15 and 16, and the default draw
-  again on run 18, whose layout has every recorded figure of run 16. The
-  draws overlap, so some windows may never have been checked.
+  Sixteen draws passed on the layout of runs 15 and 16, and seventeen (the
+  default draw and seeds 17 to 32) on that of run 18, which has every
+  recorded figure of run 16. The draws overlap, so some windows may never
+  have been checked.
 - Hold at FF is +9.0 ps with the 8 ps uncertainty in. The worst ends are a
   shift path in the ring node and the ring inputs; a 15 ps repair margin
   bought 4.8 ps of hold for 542 buffers and 5 ps of setup, and was not taken
