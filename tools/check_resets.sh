@@ -9,6 +9,7 @@ cd "$(dirname "$0")/.."
 netlist=$1
 work=$2
 
+sdc=${CHECK_SDC:-constraints/lapidary_tf.func.sdc}
 if [ ! -f "$netlist" ]; then
   echo "check_resets: no netlist $netlist"
   exit 1
@@ -16,5 +17,5 @@ fi
 mkdir -p "$work"
 
 FLOW_BUILD=$(realpath "$work") FLOW_NETLIST=$(realpath "$netlist") FLOW_CORNERS=ss \
-FLOW_SDC=$PWD/constraints/lapidary_tf.func.sdc \
+FLOW_SDC=$PWD/$sdc \
   tools/layout_check.sh check_resets scripts/check_resets.tcl "$work/resets.log"

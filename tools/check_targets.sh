@@ -12,6 +12,7 @@ routed=$2
 work=$3
 spef=${4:-}
 
+sdc=${CHECK_SDC:-constraints/lapidary_tf.func.sdc}
 if [ ! -f "$database" ]; then
   echo "check_targets: no database $database"
   exit 1
@@ -19,5 +20,5 @@ fi
 mkdir -p "$work"
 
 FLOW_BUILD=$(realpath "$work") FLOW_DB=$(realpath "$database") \
-FLOW_SDC=$PWD/constraints/lapidary_tf.func.sdc TARGETS_ROUTED=$routed TARGETS_SPEF=$spef \
+FLOW_SDC=$PWD/$sdc TARGETS_ROUTED=$routed TARGETS_SPEF=$spef \
   tools/layout_check.sh check_targets scripts/check_targets.tcl "$work/targets.log"

@@ -15,7 +15,7 @@ work=$5
 threads=${TIMING_THREADS:-2}
 budget=${TIMING_BUDGET:-1800}
 label=${mode}_${corners// /_}
-sdc=$PWD/constraints/lapidary_tf.$mode.sdc
+sdc=${TIMING_SDC:-$PWD/constraints/lapidary_tf.$mode.sdc}
 
 for file in "$database" "$sdc"; do
   if [ ! -f "$file" ]; then
