@@ -7,14 +7,38 @@ SHELL       := /bin/bash
 .DEFAULT_GOAL := test
 
 TOP         := lapidary_tf
-CONFIG      := signoff/$(TOP).toml
+
+# ----------------------------------------------------------------------------
+# Levels
+# ----------------------------------------------------------------------------
+# Release 1.0 (lapidary_tf, clk_core at 941 ps) builds in build/flow. The
+# 1.15 GHz grade (lapidary_tf_1150, clk_core at 870 ps) is the same RTL,
+# outline and pins, and builds in folders of its own from its own constraints
+# and sign-off configuration.
+LEVEL       ?= lapidary_tf
+LEVELS      := lapidary_tf lapidary_tf_1150
+
+ifeq ($(LEVEL),lapidary_tf)
+CORE_PERIOD := 0.941
 SIGNOFF_OUT := build/signoff
+else ifeq ($(LEVEL),lapidary_tf_1150)
+CORE_PERIOD := 0.870
+SIGNOFF_OUT := build/signoff_1150
+FLOW_BUILD  := build/flow_1150
+FLOW_SDC    := constraints/lapidary_tf_1150.func.sdc
+FLOW_LIMITS := signoff/lapidary_tf_1150.limits.toml
+CHECK_BUILD := build/checks_1150
+SIM_BUILD   := build/sim_1150
+else
+$(error LEVEL must be one of $(LEVELS))
+endif
+CONFIG      := signoff/$(LEVEL).toml
 
 include flow/flow.mk
 include scripts/checks.mk
 
 .PHONY: test cases sim check-function check-early check-floorplan \
-        check-equivalence sim signoff signoff-record clean
+        check-equivalence check-pin-order signoff signoff-level signoff-record clean
 
 # ----------------------------------------------------------------------------
 # Test suite (continuous integration)
@@ -34,31 +58,42 @@ cases:
 # Testbench under the four-state simulator
 # ----------------------------------------------------------------------------
 
-SIM_BUILD := build/sim
+SIM_BUILD ?= build/sim
 
 sim:
 	mkdir -p $(SIM_BUILD)
 	scripts/bench_runs.py files > $(SIM_BUILD)/files.f
 	scripts/bench_runs.py runs > $(SIM_BUILD)/runs.txt
-	$(call sim_run,$(SIM_BUILD)/files.f,$(SIM_BUILD)/runs.txt,$(SIM_BUILD),0.941)
+	$(call sim_run,$(SIM_BUILD)/files.f,$(SIM_BUILD)/runs.txt,$(SIM_BUILD),$(CORE_PERIOD))
 
 # ----------------------------------------------------------------------------
 # Sign-off checks
 # ----------------------------------------------------------------------------
 
+FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
+
 check-function:
-	signoff run $(CONFIG) -j $(FLOW_THREADS) --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/function
+	signoff run $(CONFIG) -j $(FLOW_THREADS) --only $(FUNCTION_CHECKS) --out $(SIGNOFF_OUT)/function
 
 check-early: $(FLOW_BUILD)/place.def
 	signoff run $(CONFIG) -j $(FLOW_THREADS) --early $(FLOW_BUILD)/place.def --out $(SIGNOFF_OUT)/early
 
 check-floorplan: floorplan-check
 
-# The whole sign-off: the layout through GDS and the hand-off views, the
-# sign-off command, then the project's own checks on the final layout and
-# its views. Every
-# step runs even when one before it fails, and any failure fails the target.
-signoff: gds handoff
+# The whole sign-off of every level, release 1.0 first, since the grade's
+# abstract is checked against its pin order.
+signoff:
+	status=0; \
+	for level in $(LEVELS); do \
+	  $(MAKE) --no-print-directory signoff-level LEVEL=$$level SIGNOFF_FLAGS='$(SIGNOFF_FLAGS)' || status=1; \
+	done; \
+	exit $$status
+
+# The sign-off of one level: the layout through GDS and the hand-off views,
+# the sign-off command, then the project's own checks on the final layout and
+# its views. Every step runs even when one before it fails, and any failure
+# fails the target.
+signoff-level: gds handoff
 	status=0; \
 	signoff run $(CONFIG) -j $(FLOW_THREADS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/full || status=1; \
 	$(MAKE) --no-print-directory check-floorplan || status=1; \
@@ -68,11 +103,22 @@ signoff: gds handoff
 	$(MAKE) --no-print-directory check-four-state || status=1; \
 	$(MAKE) --no-print-directory check-resets RESET_NETLIST=$(HANDOFF)/$(TOP).v || status=1; \
 	$(MAKE) --no-print-directory check-views VIEWS_HANDOFF=$(HANDOFF) VIEWS_DB=$(FLOW_BUILD)/final.odb || status=1; \
+	if [ $(LEVEL) != lapidary_tf ]; then $(MAKE) --no-print-directory check-pin-order || status=1; fi; \
 	exit $$status
+
+# A grade's abstract against release 1.0's pin order, which is built first.
+RELEASE_PINS := build/flow/handoff/$(TOP).pins
+
+check-pin-order:
+	$(MAKE) --no-print-directory handoff LEVEL=lapidary_tf
+	mkdir -p $(CHECK_BUILD)/pin_order
+	VIEWS_HANDOFF=$(HANDOFF) VIEWS_DB=$(FLOW_BUILD)/final.odb VIEWS_PINS=$(RELEASE_PINS) \
+	  tools/layout_check.sh check_pin_order scripts/check_lef.tcl $(CHECK_BUILD)/pin_order/lef.log
 
 # The same, writing the run's main figures to runs/signoff.csv.
 signoff-record: SIGNOFF_FLAGS = --record
 signoff-record: signoff
 
 clean:
-	rm -rf $(FLOW_BUILD) $(SIGNOFF_OUT) $(SIM_BUILD) build/test
+	rm -rf build/flow build/flow_1150 build/signoff build/signoff_1150 build/sim build/sim_1150 \
+	  build/checks build/checks_1150 build/test

@@ -10,7 +10,8 @@ FLOW_BUILD    ?= build/flow
 FLOW_TOP      := lapidary_tf
 LANES         ?= 8
 RTL_FILES     ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
-FLOW_SDC      := constraints/lapidary_tf.func.sdc
+FLOW_SDC      ?= constraints/lapidary_tf.func.sdc
+FLOW_LIMITS   ?= signoff/lapidary_tf.limits.toml
 SYNTH_UNITS   ?= stub_binner event_control seed_queue seed_dispatch fetch_arbiter search_lane track_formatter ring_node
 RESET_PORTS   := rst_core_n rst_ring_n
 FLOW_COMMON   := flow/settings.tcl flow/setup.tcl $(FLOW_SDC)
@@ -65,7 +66,7 @@ $(FLOW_BUILD)/gds.inputs: $(FLOW_BUILD)/final.odb FORCE
 $(FLOW_BUILD)/handoff.inputs: $(FLOW_BUILD)/final.odb FORCE
 	$(call content_stamp,$@,$(FLOW_BUILD)/final.odb $(FLOW_BUILD)/final.spef flow/handoff.tcl flow/views.tcl $(FLOW_COMMON),$(PNR_VERSION))
 $(FLOW_BUILD)/check.inputs: $(FLOW_BUILD)/place.odb FORCE
-	$(call content_stamp,$@,$(FLOW_BUILD)/floorplan.odb $(FLOW_BUILD)/place.odb scripts/check_floorplan.tcl scripts/check_common.tcl flow/settings.tcl signoff/lapidary_tf.limits.toml,)
+	$(call content_stamp,$@,$(FLOW_BUILD)/floorplan.odb $(FLOW_BUILD)/place.odb scripts/check_floorplan.tcl scripts/check_common.tcl flow/settings.tcl $(FLOW_LIMITS),)
 
 # -----------------------------------------------------------------------------
 # Synthesis
@@ -139,7 +140,7 @@ $(HANDOFF)/$(FLOW_TOP).lef: $(FLOW_BUILD)/handoff.inputs
 	@ls $(HANDOFF)
 
 $(FLOW_BUILD)/floorplan_check.log: $(FLOW_BUILD)/check.inputs
-	FLOW_BUILD='$(ABS_BUILD)' $(call pnr_run,scripts/check_floorplan.tcl,$@.new) || { cat $@.new; exit 1; }
+	FLOW_BUILD='$(ABS_BUILD)' FLOW_LIMITS='$(FLOW_LIMITS)' $(call pnr_run,scripts/check_floorplan.tcl,$@.new) || { cat $@.new; exit 1; }
 	@mv $@.new $@
 	@tail -1 $@
 

@@ -179,7 +179,7 @@ expect {[tcl::mathfunc::max {*}$ring_x] < [lindex $region_box(memory) 0] + 0.5 *
 # -----------------------------------------------------------------------------
 # Routing layers and the M7 reserve
 # -----------------------------------------------------------------------------
-set limits [open $root/signoff/lapidary_tf.limits.toml r]
+set limits [open $root/[need_env FLOW_LIMITS] r]
 set limit_text [read $limits]
 close $limits
 regexp {top_layer\s*=\s*"(\w+)"} $limit_text -> top_layer

@@ -8,7 +8,8 @@ source $root/scripts/check_common.tcl
 
 set handoff    [need_env VIEWS_HANDOFF]
 set lef_file   [need_file $handoff/$design_top.lef]
-set pins_file  [need_file $handoff/$design_top.pins]
+# VIEWS_PINS names another level's pin order, against which a grade is held.
+set pins_file  [need_file [expr {[info exists ::env(VIEWS_PINS)] && $::env(VIEWS_PINS) ne "" ? $::env(VIEWS_PINS) : "$handoff/$design_top.pins"}]]
 read_db [need_file [need_env VIEWS_DB]]
 set block [ord::get_db_block]
 set dbu   [[ord::get_db_tech] getDbUnitsPerMicron]

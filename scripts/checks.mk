@@ -11,12 +11,12 @@ CHECK_RTL          := $(shell python3 -c 'import json; print(" ".join(json.load(
 MACRO_MODELS       := tb/models/fakeram7_256x32.sv tb/models/fakeram7_64x28.sv
 CELL_MODELS        := $(foreach flavour,L SL R,$(CHECK_BUILD)/cells/asap7_cells_$(flavour).v)
 
-SCAN_NETLIST       ?= build/flow/place.v
+SCAN_NETLIST       ?= $(FLOW_BUILD)/place.v
 SCAN_STITCHED      ?= $(dir $(SCAN_NETLIST))scan_chains.txt
 SCAN_PATTERN_BITS  ?= 256
-FOUR_STATE_NETLIST ?= build/flow/synth/lapidary_tf.v
-RESET_NETLIST      ?= build/flow/synth/lapidary_tf.v
-TARGETS_DB         ?= build/flow/place.odb
+FOUR_STATE_NETLIST ?= $(FLOW_BUILD)/synth/lapidary_tf.v
+RESET_NETLIST      ?= $(FLOW_BUILD)/synth/lapidary_tf.v
+TARGETS_DB         ?= $(FLOW_BUILD)/place.odb
 TARGETS_ROUTED     ?= $(if $(filter place.odb,$(notdir $(TARGETS_DB))),0,1)
 TARGETS_SPEF       ?=
 
@@ -61,14 +61,14 @@ check-four-state: check-cells
 # Every flop with an asynchronous set or clear must feed only its own reset
 # synchronizer, so that the logic sees both reset edges at a clock edge.
 check-resets:
-	tools/check_resets.sh $(RESET_NETLIST) $(CHECK_BUILD)/resets
+	CHECK_SDC=$(FLOW_SDC) tools/check_resets.sh $(RESET_NETLIST) $(CHECK_BUILD)/resets
 
 # -----------------------------------------------------------------------------
 # Layout targets
 # -----------------------------------------------------------------------------
 # TARGETS_SPEF may name one file a corner with %CORNER% in its path.
 check-targets:
-	tools/check_targets.sh $(TARGETS_DB) $(TARGETS_ROUTED) $(CHECK_BUILD)/targets $(TARGETS_SPEF)
+	CHECK_SDC=$(FLOW_SDC) tools/check_targets.sh $(TARGETS_DB) $(TARGETS_ROUTED) $(CHECK_BUILD)/targets $(TARGETS_SPEF)
 
 # -----------------------------------------------------------------------------
 # Hand-off views
@@ -76,8 +76,8 @@ check-targets:
 # Each corner's Liberty view is timed in a top of its own and compared port by
 # port with the routed block, and the abstract with the pin order and the
 # routed block.
-VIEWS_HANDOFF      ?= build/flow/handoff
-VIEWS_DB           ?= build/flow/final.odb
+VIEWS_HANDOFF      ?= $(FLOW_BUILD)/handoff
+VIEWS_DB           ?= $(FLOW_BUILD)/final.odb
 VIEWS_CORNERS      ?= ss ff
 
 .PHONY: check-views

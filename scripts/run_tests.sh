@@ -44,6 +44,13 @@ step four_state  make --no-print-directory check-four-state
 step resets      make --no-print-directory check-resets
 step targets     make --no-print-directory check-targets
 
+# The 1.15 GHz grade: its bench at 870 ps, and its flow through placement.
+grade=LEVEL=lapidary_tf_1150
+step grade_function  make --no-print-directory check-function $grade FUNCTION_CHECKS=lock,design,bench
+step grade_place     make --no-print-directory place $grade
+step grade_early     make --no-print-directory check-early $grade
+step grade_floorplan make --no-print-directory check-floorplan $grade
+
 # ----------------------------------------------------------------------------
 # Summary
 # ----------------------------------------------------------------------------
