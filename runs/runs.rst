@@ -56,13 +56,22 @@ Run  Record                  Commit   Stage       WNS (ps)  TNS (ps)  Hold      
                                       layout
 18   `closure`_              fcf019b  sign-off    +46.8     0.0       +9.0      54        0      10,449.4 (60.6%)
 19   `closure`_              fcf019b  release     +46.8     0.0       +9.0      54        0      10,449.4 (60.6%)
+20   `speed_grade`_          c46851f  timing at   -24.2     -1,116.0  --        54        0      10,449.4 (60.6%)
+                                      870 ps
+21   `speed_grade`_          c46851f  sign-off    +26.0     0.0       +6.4      114       0      10,526.8 (61.1%)
+                                      at 870 ps
+22   `speed_grade`_          c46851f  sign-off    +26.0     0.0       +6.4      114       0      10,526.8 (61.1%)
+                                      record
 ===  ======================  =======  ==========  ========  ========  ========  ========  =====  ================
 
 The synthesis figures of run 1 are the synthesis tool's own estimate, with
 ideal clocks and wires by fan-out, before any repair. Run 6 had the scan
 chains in their placement order, and its setup is that at the end of repair.
 The areas of runs 6 and 7 are the legalizer's count. Run 19 is the sign-off
-command's release run on the layout of run 18.
+command's release run on the layout of run 18. Runs 20 to 22 belong to the
+1.15 GHz grade. Run 20 timed the layout of run 18 at 870 ps, and runs 21 and
+22 signed off the grade's own layout, made in the working tree of commit
+c46851f with the grade's constraints added.
 
 .. _six_lane_synthesis: six_lane_synthesis.rst
 .. _six_lane_placement: six_lane_placement.rst
@@ -73,6 +82,7 @@ command's release run on the layout of run 18.
 .. _routing: routing.rst
 .. _first_signoff: first_signoff.rst
 .. _clean_signoff: clean_signoff.rst
+.. _speed_grade: speed_grade.rst
 .. _second_review: second_review.rst
 .. _closure: closure.rst
 
