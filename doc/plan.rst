@@ -35,6 +35,8 @@ Memories                       eight ``fakeram7_256x32``, one
                                ``fakeram7_64x28``
 Planned size                   about 37,000 cells and nine macros at eight
                                lanes (section 4.8)
+Speed grade                    ``clk_core`` at 870 ps (1.149 GHz), same RTL,
+                               outline and pins (section 11)
 =============================  ==============================================
 
 2 Data Formats
@@ -776,7 +778,7 @@ from it for the top.
 ======================
 
 Release 1.0 fixes the RTL, the constraints and the flow scripts at the
-release commit, tagged ``v1.0``, so that ``make signoff`` rebuilds the
+release commit (fcf019b), so that ``make signoff`` rebuilds the
 released database from a clean checkout. A later change to the released
 block is made as an engineering change order (ECO) in a folder of its own
 under ``eco/``, and every file of the released design stays as it is. The
@@ -801,3 +803,46 @@ record                  the cause, the change and the figures before and after
 An ECO is signed off from a clean checkout in the same way as the released
 block. The released database is built first, and the ECO's script then runs
 on a copy of it.
+
+11 Speed Grade at 1.15 GHz
+==========================
+
+The block has a second grade, ``lapidary_tf_1150``, with ``clk_core`` at
+870 ps (1.149 GHz). It is built from the RTL of release 1.0, file for file,
+and keeps the outline, the die area of 17,821 um2, the pin order (every
+pin's layer, edge and position), the M7 reserve and the M9 supply pins, so
+that a top can take the views of either grade. Every other limit of the
+specification holds unchanged at this grade, including the uncertainties,
+5% OCV, the corners, the shift mode at 200 MHz, the IR drop of 3% per rail
+and the SLVT share of at most 25%.
+
+The port budgets stay in picoseconds. The neighbours' delays do not scale
+with this block's clock, so each interface keeps its 470, 375 or 425 ps and
+the ring its 4 ns, and the part of the period left to the inside path is
+71 ps shorter. The ``clk_core`` scan ports keep 40% of the period, 348.0 ps. The throughput and latency figures stay in cycles: an event
+every 160 cycles (139.2 ns) and every track within 400 cycles (348.0 ns) of
+the event's first stub word.
+
+The following table lists every item of the grade that differs from
+release 1.0. The flow scripts, the layout settings (``flow/settings.tcl``),
+the shift mode constraints and the testbench are those of release 1.0.
+
+==========================  =================================  ============================================
+Item                        Release 1.0                        Speed grade
+==========================  =================================  ============================================
+sign-off level              ``lapidary_tf``                    ``lapidary_tf_1150``
+``clk_core``, functional    941 ps                             870 ps
+functional constraints      ``lapidary_tf.func.sdc``           ``lapidary_tf_1150.func.sdc``
+crossing and reset bound    941 ps                             870 ps in the functional mode, 941 ps in
+                                                               the shift mode
+synthesis target            941 ps                             870 ps, from the grade's constraints
+design description          ``design.json``                    ``designs/lapidary_tf_1150.json``
+build folders               ``build/flow``, ``build/signoff``  ``build/flow_1150``, ``build/signoff_1150``
+make variable               ``LEVEL=lapidary_tf`` (default)    ``LEVEL=lapidary_tf_1150``
+==========================  =================================  ============================================
+
+Synthesis at 870 ps alone closed the grade, so no layout setting was changed
+for it. The shift mode shares release 1.0's constraints, whose crossing and
+reset bounds stay at one release 1.0 period. The functional mode bounds the
+same paths at 870 ps.
+

@@ -7,7 +7,8 @@ with eight search lanes, keeps the smallest-residual stub of each layer while
 it refits the track, and sends one 96-bit track word for every seed with at
 least two inner hits. The block is one flat level on ASAP7 at 941 ps
 (1.0625 GHz) with nine SRAM macros, delivered as a hard macro. The die
-carries eight copies, one per phi sector.
+carries eight copies, one per phi sector. A second grade of the same block
+runs at 870 ps (1.149 GHz) with the same RTL, outline and pins.
 
 ![Floorplan of the routed block: cells shaded by region, the eight hit memories and the window table, the M7 reserve over the lane field and east strip, and the pins on the west, east and south edges](doc/layout.png)
 
@@ -27,8 +28,8 @@ passed and none failed, against the limits of RTL freeze (the outline's die
 area as a goal and a cell limit of 74,000) in run 18: `make signoff` from a
 clean checkout of commit fcf019b, which rebuilt it to GDS and the hand-off
 views. The project's own checks passed on the same layout and views
-(`runs/closure.rst`). Commit fcf019b is release 1.0, tagged `v1.0`. The
-figures below come from run 18.
+(`runs/closure.rst`). Commit fcf019b is release 1.0. The figures below come
+from run 18. The 1.15 GHz grade has a section of its own below.
 
 | Item | State |
 |---|---|
@@ -103,7 +104,7 @@ design is neither padded nor cut to reach a number.
 
 ## Release 1.0
 
-Release 1.0 is commit fcf019b, tagged `v1.0`. Sign-off run 18, `make signoff`
+Release 1.0 is commit fcf019b. Sign-off run 18, `make signoff`
 from a clean checkout of that commit, gave SIGNOFF PASS, and
 `signoff run signoff/lapidary_tf.toml --release` on the same layout (run 19)
 passed with nothing open (`runs/closure.rst`). Every sign-off check and every
@@ -133,6 +134,44 @@ Later changes to the released block go through `eco/`, as the
 specification describes in section 10, so that the release commit keeps
 rebuilding the released design.
 
+## Speed grade at 1.15 GHz
+
+The grade `lapidary_tf_1150` is release 1.0's RTL, file for file, closed
+with `clk_core` at 870 ps (1.149 GHz) under its own sign-off configuration.
+Every other limit is release 1.0's, the data port budgets stay in picoseconds,
+and the outline, die area, pin order, M7 reserve and M9 supply pins are
+those of release 1.0, so a top can take either view set. Synthesis at the
+grade's clock closed it with release 1.0's layout scripts and settings
+unchanged. The specification, section 11, lists what differs, and the
+speed grade record (`runs/speed_grade.rst`) the paths, the plan and each
+run. `make signoff` signs off both levels, and `LEVEL=lapidary_tf_1150`
+selects the grade for any other target, with its build in `build/flow_1150`.
+
+The following figures come from the grade's sign-off in run 21, on the
+layout that synthesis at 870 ps and release 1.0's flow built. Figures that
+involve the SRAM macros are estimates.
+
+| Target | Limit | Release 1.0 (run 18) | Grade (run 21) |
+|---|---|---|---|
+| Setup at SS, func, 5% OCV, 28 ps uncertainty | 0 ps | +46.8 ps at 941 ps | +26.0 ps at 870 ps |
+| Setup at SS, shift, 5 ns | 0 ps | +710.9 ps | +753.7 ps |
+| Hold at FF, 8 ps uncertainty | 0 ps | +9.0 ps | +6.4 ps (`scan_in[3]`) |
+| Event period, latency, truncated seeds | 160, 400, 0 | 160, 306, 0 | 160, 306, 0 |
+| SLVT share of cells | 25% | 3.4% | 11.3% |
+| Cells synthesized | ceiling 74,000 (planned about 37,000) | 36,588 | 36,834 |
+| Die area | 17,821 um2 | 17,821.0 um2 | 17,821.0 um2 |
+| Utilization, routed | - | 60.6% | 61.1% |
+| Static IR drop per rail | 3% | 1.35% | 1.44% |
+| Power, workload | - | 44.84 mW | 47.54 mW |
+| Clock skew, insertion delay at SS | - | 28.4 ps, 203.4 ps | 40.6 ps, 215.9 ps |
+| Port registers off the mean clock arrival, `clk_core` and `clk_ring` at SS | 5% of the period or 30 ps | 9.4 and 12.5 ps | 13.6 and 4.7 ps |
+| Router and DRC markers | 0 | 0 and 0 | 0 and 0 |
+
+The grade's `clk_core` inputs keep 4.4 to 8.1 ps less hold at FF than
+release 1.0's,
+and its clock insertion is 12.5 ps longer at SS, so a top that changes
+grade must budget the grade's figures (`doc/integration.rst`, section 10).
+
 ## Build and test
 
 The test suite that continuous integration runs:
@@ -144,14 +183,19 @@ simulator, the function checks of sign-off (lock, design, bench, coverage and
 mutants), synthesis and placement, the equivalence proof of the placed
 netlist, the early sign-off on the placed DEF, the floorplan check, the scan
 shift simulation, the four-state reset simulation, the reset synchronizer
-check and the layout target check, and closes with a count of passed and
-failed steps.
+check and the layout target check. For the 1.15 GHz grade it then runs the
+lock, design and bench checks with the bench at 870 ps, synthesis and
+placement, the early sign-off and the floorplan check. It closes with a
+count of passed and failed steps.
 
-The whole sign-off, from a clean checkout to GDS and the hand-off views,
-then the sign-off command and the project's own checks on the final layout
-and its views:
+The whole sign-off of both levels, release 1.0 and then the grade, each from
+a clean checkout to GDS and the hand-off views, then the sign-off command and
+the project's own checks on the final layout and its views, and for the grade
+the check of its abstract against release 1.0's pin order:
 
     make signoff
+
+`make signoff-level LEVEL=lapidary_tf_1150` signs off one level.
 
 Other targets: `make synth`, `floorplan`, `place`, `cts`, `route`, `eco`
 (the last timing repair on the routed block), `gds`, `handoff` (each stage
@@ -175,10 +219,11 @@ are listed in `tools/README.rst`.
 | `tb/` | testbench, ring master, macro and clock-gate simulation models |
 | `model/` | Python reference model, vector generator and its tests |
 | `tests/` | vectors written by the generator, scan shift and four-state benches |
-| `constraints/` | functional and scan shift SDC |
+| `constraints/` | functional SDC of each grade, scan shift SDC |
+| `designs/` | design description of the 1.15 GHz grade |
 | `flow/` | layout scripts by stage and their settings |
 | `tools/` | tool invocations, synthesis script and tool notes |
 | `scripts/` | test suite and the project's own checks |
-| `signoff/` | sign-off configuration and the specification's locked limits |
+| `signoff/` | sign-off configuration and the specification's locked limits, for each grade |
 | `eco/` | engineering changes to the released block (none yet) |
 | `runs/` | run table, run records and the recorded sign-off figures |
