@@ -69,7 +69,7 @@ def passes(cell):
         return None
     if cell.startswith(("BUF", "HB")):
         return ("A", False)
-    if cell.startswith("INV"):
+    if cell.startswith(("INV", "CKINV")):
         return ("A", True)
     return None
 
