@@ -14,7 +14,9 @@ TOP         := lapidary_tf
 # Release 1.0 (lapidary_tf, clk_core at 941 ps) builds in build/flow. The
 # 1.15 GHz grade (lapidary_tf_1150, clk_core at 870 ps) is the same RTL,
 # outline and pins, and builds in folders of its own from its own constraints
-# and sign-off configuration.
+# and sign-off configuration. Its synthesis reads release 1.0's constraints,
+# so that its netlist is release 1.0's and the layout closes it at 870 ps.
+# Synthesized at 870 ps, the stub binner grew past the west strip's density.
 LEVEL       ?= lapidary_tf
 LEVELS      := lapidary_tf lapidary_tf_1150
 
@@ -26,6 +28,7 @@ CORE_PERIOD := 0.870
 SIGNOFF_OUT := build/signoff_1150
 FLOW_BUILD  := build/flow_1150
 FLOW_SDC    := constraints/lapidary_tf_1150.func.sdc
+SYNTH_SDC   := constraints/lapidary_tf.func.sdc
 FLOW_LIMITS := signoff/lapidary_tf_1150.limits.toml
 CHECK_BUILD := build/checks_1150
 SIM_BUILD   := build/sim_1150

@@ -835,14 +835,19 @@ sign-off level              ``lapidary_tf``                    ``lapidary_tf_115
 functional constraints      ``lapidary_tf.func.sdc``           ``lapidary_tf_1150.func.sdc``
 crossing and reset bound    941 ps                             870 ps in the functional mode, 941 ps in
                                                                the shift mode
-synthesis target            941 ps                             870 ps, from the grade's constraints
+synthesis target            941 ps                             941 ps, release 1.0's netlist
 design description          ``design.json``                    ``designs/lapidary_tf_1150.json``
 build folders               ``build/flow``, ``build/signoff``  ``build/flow_1150``, ``build/signoff_1150``
 make variable               ``LEVEL=lapidary_tf`` (default)    ``LEVEL=lapidary_tf_1150``
 ==========================  =================================  ============================================
 
-Synthesis at 870 ps alone closed the grade, so no layout setting was changed
-for it. The shift mode shares release 1.0's constraints, whose crossing and
-reset bounds stay at one release 1.0 period. The functional mode bounds the
-same paths at 870 ps.
+The grade's synthesis reads release 1.0's constraints, so the grade starts
+from release 1.0's synthesized netlist, and placement, the clock tree and
+routing repair it against 870 ps with release 1.0's layout settings.
+Synthesized at 870 ps instead, the design closed its timing, but the cells
+placed in the west strip grew by about 90 um2, and the strip reached 62.5%
+density once routed, over the 60% region density of section 9, which the
+layout target check holds after routing too. The shift mode shares release 1.0's
+constraints, whose crossing and reset bounds stay at one release 1.0 period.
+The functional mode bounds the same paths at 870 ps.
 

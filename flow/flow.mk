@@ -11,6 +11,7 @@ FLOW_TOP      := lapidary_tf
 LANES         ?= 8
 RTL_FILES     ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 FLOW_SDC      ?= constraints/lapidary_tf.func.sdc
+SYNTH_SDC     ?= $(FLOW_SDC)
 FLOW_LIMITS   ?= signoff/lapidary_tf.limits.toml
 SYNTH_UNITS   ?= stub_binner event_control seed_queue seed_dispatch fetch_arbiter search_lane track_formatter ring_node
 RESET_PORTS   := rst_core_n rst_ring_n
@@ -46,7 +47,7 @@ define content_stamp
 endef
 
 $(FLOW_BUILD)/synth.inputs: FORCE
-	$(call content_stamp,$@,$(RTL_FILES) tools/synth.tcl tools/tools.mk $(FLOW_SDC),$(LANES) $(SYNTH_UNITS) $(SYNTH_VERSION))
+	$(call content_stamp,$@,$(RTL_FILES) tools/synth.tcl tools/tools.mk $(SYNTH_SDC),$(LANES) $(SYNTH_UNITS) $(SYNTH_VERSION))
 $(FLOW_BUILD)/floorplan.inputs: $(NETLIST) FORCE
 	$(call content_stamp,$@,$(NETLIST) flow/floorplan.tcl $(FLOW_COMMON),$(PNR_VERSION))
 $(FLOW_BUILD)/power.inputs: $(FLOW_BUILD)/floorplan.odb FORCE
@@ -74,7 +75,7 @@ $(FLOW_BUILD)/check.inputs: $(FLOW_BUILD)/place.odb FORCE
 $(NETLIST): $(FLOW_BUILD)/synth.inputs
 	@mkdir -p $(@D)
 	@printf '%s\n' $(abspath $(RTL_FILES)) > $(@D)/sources.f
-	$(call synth_run,$(FLOW_TOP),$(abspath $(@D))/sources.f,$(LANES),$(abspath $(FLOW_SDC)),$(abspath $(@D)),$(SYNTH_UNITS),$(RESET_PORTS))
+	$(call synth_run,$(FLOW_TOP),$(abspath $(@D))/sources.f,$(LANES),$(abspath $(SYNTH_SDC)),$(abspath $(@D)),$(SYNTH_UNITS),$(RESET_PORTS))
 	@cat $(@D)/cells_by_unit.txt
 
 # -----------------------------------------------------------------------------
