@@ -18,16 +18,16 @@ lapidary_tf,wire_length_um,380510
 lapidary_tf_1150,bench_event_cycles,160
 lapidary_tf_1150,bench_track_latency_cycles,306
 lapidary_tf_1150,bench_workload_truncated_seeds,0
-lapidary_tf_1150,cell_area_um2,7527.17
+lapidary_tf_1150,cell_area_um2,7436.94
 lapidary_tf_1150,core_area_um2,17237.4
 lapidary_tf_1150,die_area_um2,17821
 lapidary_tf_1150,excepted_endpoints,928
 lapidary_tf_1150,exceptions,14
-lapidary_tf_1150,hold_slack_ns,0.00639
+lapidary_tf_1150,hold_slack_ns,0.008872
 lapidary_tf_1150,max_delays_ns,1.811
 lapidary_tf_1150,period_ns,0.87
-lapidary_tf_1150,power_mw,47.5442
-lapidary_tf_1150,setup_slack_ns,0.026043
-lapidary_tf_1150,synth_cells,36834
+lapidary_tf_1150,power_mw,47.8664
+lapidary_tf_1150,setup_slack_ns,0.030307
+lapidary_tf_1150,synth_cells,36588
 lapidary_tf_1150,timed_endpoints,44140
-lapidary_tf_1150,wire_length_um,400749
+lapidary_tf_1150,wire_length_um,382001

@@ -12,7 +12,7 @@ Speed Grade, 870 ps
 The grade ``lapidary_tf_1150`` closes the RTL of release 1.0 with
 ``clk_core`` at 870 ps, every other limit unchanged (the specification,
 section 11). The following table lists the runs of this record. Run 20 used
-4 threads in OpenROAD's timer, and runs 21 and 22 used 8 threads in the
+4 threads in OpenROAD's timer, and every other run 8 threads in the
 project's flow and the sign-off.
 
 ===  ===================================================  ==========================
@@ -20,9 +20,20 @@ Run  What                                                 Result
 ===  ===================================================  ==========================
 20   release 1.0's routed block (run 18) timed at 870 ps  WNS -24.2 ps, 115 ends
                                                           below zero
-21   synthesis at 870 ps, release 1.0's flow and          every check passed but the
-     settings, sign-off of the grade                      record, which had no row
-22   sign-off with ``--record`` on the layout of run 21   the grade's row written
+21   synthesis at 870 ps, release 1.0's flow and          every sign-off check passed
+     settings                                             but the record, which had
+                                                          no row
+22   sign-off with ``--record`` on the layout of run 21   the grade's first row
+23   ``make signoff`` from a clean checkout of c58e5f9    release 1.0 rebuilt byte for
+                                                          byte and passed; the grade
+                                                          passed the sign-off and
+                                                          failed two project checks
+24   run 21 with placement at 55% density                 west strip and east strip
+                                                          over 60% once routed
+25   synthesis against release 1.0's constraints, layout  every project check passed
+     at 870 ps
+26   sign-off with ``--record`` on the layout of run 25   SIGNOFF PASS, the grade's
+                                                          row renewed
 ===  ===================================================  ==========================
 
 2 Release 1.0 at 870 ps
@@ -183,73 +194,237 @@ start at the skid buffer's read pointer, as synthesis restructured them, and
 keep 59.8 ps.
 
 Since one run closed every class, the other four changes of section 3 were
-not tried, and the grade runs release 1.0's flow with no setting of its own.
+not needed for timing.
 
-5 Release 1.0 and the Grade
+5 Run 23, Both Levels from a Clean Checkout
+===========================================
+
+Run 23 was ``make signoff`` from a clean checkout of commit c58e5f9 with an
+empty build folder, both levels in 34 min 22 s. Release 1.0 came out byte
+for byte as in run 18 (synthesized netlist, DEF, GDS, hand-off netlist,
+abstract and both Liberty views), with every recorded figure equal, SIGNOFF
+PASS and every project check passed, and ``signoff run --release`` on its
+layout passed as well. The grade's layout equalled that of run 21, and its
+sign-off gave SIGNOFF PASS with the record check passed against run 22's
+row. Two of the project's checks failed on it:
+
+.. code-block:: text
+
+   FAIL density: west 62.5% of 2772.6 um2 of rows, limit 60%
+   check_targets: exit 1, 10 passed, 1 failed
+   FAIL 3069 test enables not driven by scan_en, such as g_lane[0].u_search_lane.best_metric[7]$_DFF_P_/SE (net net113 is driven by CKINVDCx16_ASAP7_75t_L rebuffer113/Y)
+
+The second is a fault of the scan check. Repair had put an inverter pair
+into the ``scan_en`` tree, one of them a ``CKINVDCx16``, and the check traced
+only cells whose names begin with ``BUF``, ``HB`` or ``INV``. It now takes
+``CKINV`` cells as inverters too. On the hand-off netlist of run 23 it then
+traced every chain and every test enable, and the shift simulation returned
+every bit of all eight chains as expected. With that ``CKINVDCx16`` replaced
+by a ``BUFx16f`` in a copy of the netlist, so that the enable arrived
+inverted, it failed:
+
+.. code-block:: text
+
+   FAIL 3037 test enables not driven by scan_en, such as g_lane[0].u_search_lane.best_metric[7]$_DFF_P_/SE (scan_en, 1 inversions)
+
+6 West Strip Density
+====================
+
+The layout target check holds every region to the specification's 60%
+density on the routed block. The following table gives the cell area whose
+centre lies in the west strip (2,772.6 um2 of rows, x from 1.08 to 26.95 um),
+from the DEFs of each run, by the names that the flow gives new cells. Taps
+and fillers are left out.
+
+===========================  ===========  ===========  ===========
+Cells in the west strip      Run 18       Run 21       Run 25
+(um2)                        941 ps       870 ps       870 ps,
+                                                       release 1.0's
+                                                       netlist
+===========================  ===========  ===========  ===========
+placed, design cells         1,431.3      1,523.0      1,438.1
+placed, all                  1,489.2      1,561.6      1,499.1
+routed, design cells         1,439.1      1,558.0      1,451.0
+routed, clock buffers        38.3         56.0         43.3
+routed, hold buffers         67.4         69.8         75.6
+routed, all                  1,610.4      1,738.4      1,646.6
+===========================  ===========  ===========  ===========
+
+Synthesis at 870 ps had sized up the stub binner, whose paths mostly have
+room, so placement put 92 um2 more of design cells into the strip, and the
+tree and the repair after it added 35 um2 more there than in run 18. Across
+the block the cells of run 21 filled 59.4% of the rows once routed, against
+58.8% in run 18, so the limit leaves little room for an uneven spread.
+
+Run 24 kept synthesis at 870 ps and lowered the placement density from 60%
+to 55%, so that placement would leave room in the strip for the tree and
+repair. Placement came out nearly even again, at 56 to 57% in every region
+by the flow's own report, and the strip still gained 4.8 points after it.
+That report, which reads 0.3 to 1.4 points above the check, gave once
+routed:
+
+.. code-block:: text
+
+   density: west    61.4% (1702.3 of 2772.6 um2)
+   density: memory  58.1% (2424.4 of 4172.9 um2)
+   density: lane    59.6% (2698.5 of 4526.4 um2)
+   density: east    60.7% (724.4 of 1192.4 um2)
+
+Its setup was +20.6 ps extracted and its hold at FF +9.4 ps. The change was
+dropped, because the cells had to be fewer in the strip, not spread wider.
+
+7 Run 25, Release 1.0's Netlist at 870 ps
+=========================================
+
+Run 25 synthesized against release 1.0's constraints, which gives release
+1.0's netlist bit for bit, and took it through placement, the clock tree,
+routing and the last repair against the grade's 870 ps with release 1.0's
+settings. Repair at placement reached 870 ps on that netlist with SLVT
+swaps and sizing (8.6% SLVT when placed), and the design cells placed in the
+west strip stayed within 7 um2 of run 18's. The following table gives the
+flow's own figures against those of run 21.
+
+==========================  ======================  ======================
+Stage figure                Run 21                  Run 25
+==========================  ======================  ======================
+placed setup                +32.6 ps                +34.4 ps
+placed hold at FF, no tree  -9.9 ps                 -11.6 ps
+placed SLVT share           6.8%                    8.6%
+clock tree setup, hold FF   +25.4 ps, +10.0 ps      +22.9 ps, +10.0 ps
+global route setup          -8.5 ps, TNS -18.7 ps   -16.8 ps, TNS -93.0 ps
+after repair                +15.0 ps                +16.6 ps
+extracted, final            +20.2 ps, hold +9.9 ps  +24.3 ps, hold +9.8 ps
+global route overflow       114 gcell edges         107 gcell edges
+router markers              0                       0
+final SLVT share            11.3%                   13.3%
+utilization                 61.1%                   60.5%
+flow's drop estimate, VSS   3.09%                   2.37%
+==========================  ======================  ======================
+
+The layout target check passed with the west strip at 59.2%, the memory
+field at 58.0%, the lane field at 59.4% and the east strip at 57.9%, and
+every other project check passed on the same layout: floorplan 108 of 108,
+the scan shift of all eight chains, the four-state reset, the reset
+synchronizers 6 of 6, the view checks 3 of 3 and the pin order against
+release 1.0, 6 of 6. Run 26, the sign-off with ``--record`` on this layout,
+gave SIGNOFF PASS (section 10). The grade therefore keeps release 1.0's
+netlist and layout settings, and only its constraints and the period that
+repair works to differ.
+
+8 Release 1.0 and the Grade
 ===========================
 
 The following table compares the sign-off of release 1.0 in run 18 with
-that of the grade in run 21. Both layouts have the same outline and pins.
+those of the grade in run 21 (synthesis at 870 ps) and run 26 (release
+1.0's netlist, the grade as released). All three layouts have the same
+outline and pins.
 
-=================================  ==================  ==================
-Figure                             Release 1.0,        Grade, run 21
+=================================  ===============  ===============  ===============
+Figure                             Release 1.0,     Grade, run 21    Grade, run 26
                                    run 18
-=================================  ==================  ==================
-``clk_core`` period                941 ps              870 ps
-setup, func, SS / TT / FF          +46.8 / +223.6 /    +26.0 / +138.7 /
-                                   +275.8 ps           +189.1 ps
-setup, shift, SS                   +710.9 ps           +753.7 ps
-hold, SS / TT / FF                 +26.9 / +16.4 /     +23.5 / +15.1 /
-                                   +9.0 ps             +6.4 ps
-SLVT share of cells                3.4%                11.3%
-cells synthesized                  36,588              36,834
-cells placed, taps and fill out    41,608              42,146
-buffers: hold, clock, repair,      2,489, 807, 789,    2,356, 875, 1,067,
-tree load                          23                  131
-utilization, routed                60.6%               61.1%
-``clk_core`` insertion at SS       203.4 ps            215.9 ps
-``clk_core`` skew at SS            28.4 ps             40.6 ps
-port registers off the mean, SS,   9.4 / 12.5 ps       13.6 / 4.7 ps
+=================================  ===============  ===============  ===============
+``clk_core`` period                941 ps           870 ps           870 ps
+setup, func, SS                    +46.8 ps         +26.0 ps         +30.3 ps
+setup, func, TT / FF               +223.6 /         +138.7 /         +157.4 /
+                                   +275.8 ps        +189.1 ps        +207.3 ps
+setup, shift, SS                   +710.9 ps        +753.7 ps        +707.7 ps
+hold, FF                           +9.0 ps          +6.4 ps          +8.9 ps
+hold, SS / TT                      +26.9 / +16.4    +23.5 / +15.1    +26.6 / +15.8
+                                   ps               ps               ps
+SLVT share of cells                3.4%             11.3%            13.3%
+cells synthesized                  36,588           36,834           36,588
+cells placed, taps and fill out    41,608           42,146           41,185
+buffers: hold, clock, repair,      2,489, 807,      2,356, 875,      1,926, 830,
+tree load                          789, 23          1,067, 131       2,231, 25
+cell area                          7,449.8 um2      7,527.2 um2      7,436.9 um2
+utilization, routed                60.6%            61.1%            60.5%
+``clk_core`` insertion at SS       203.4 ps         215.9 ps         213.2 ps
+``clk_core`` skew at SS            28.4 ps          40.6 ps          29.5 ps
+port registers off the mean, SS,   9.4 / 12.5 ps    13.6 / 4.7 ps    12.2 / 5.1 ps
 ``clk_core`` / ``clk_ring``
-power, workload at TT              44.84 mW            47.54 mW
-static IR drop, worst rail         1.35%               1.44%
-wire length                        380,510 um          400,749 um
-router and DRC markers             0, 0                0, 0
-=================================  ==================  ==================
+power, workload at TT              44.84 mW         47.54 mW         47.87 mW
+static IR drop, worst rail         1.35%            1.44%            1.44%
+wire length                        380,510 um       400,749 um       382,001 um
+router and DRC markers             0, 0             0, 0             0, 0
+=================================  ===============  ===============  ===============
 
 The buffers are counted by the names that the flow gives them in the final
 netlist, and the SLVT share is the flow's final report. Every other figure
 is the sign-off's.
 
-Hold at FF fell to +6.4 ps. The worst end is ``scan_in[3]`` into the first
-flop of chain 3, an input whose hold rests on the top's minimum input delay
-of 0 from the mean clock arrival. Inside the block, ``scripts/hold_summary.py``
-on the sign-off's FF timing facts gives +12.1 ps from register to register
-and +9.4 ps into scan inputs, against +10.9 and +9.0 ps in release 1.0, but
-register to macro fell from +20.1 to +15.2 ps. The inputs of ``clk_core``
-keep 4.4 to 8.1 ps less hold than in release 1.0, the ring inputs 6.4 ps
-more, and the integration notes, section 10.2, give the top each figure.
+Hold at FF is +8.9 ps in run 26, from register to scan input inside the
+seed queue. ``scripts/hold_summary.py`` on the sign-off's FF timing facts
+gives +11.8 ps from register to register and +11.3 ps from register to
+macro, against +10.9 and +20.1 ps in release 1.0. Every input interface
+keeps more hold at its pins than in release 1.0 except ``scan_in``
+(+13.8 against +14.5 ps), and the integration notes, section 10.2, give the
+top each figure. Run 21's worst hold was +6.4 ps at ``scan_in[3]``.
 
-6 Record Run
-============
+9 Pin Order against Release 1.0
+===============================
+
+``make check-pin-order LEVEL=lapidary_tf_1150``, which ``make signoff`` runs
+for the grade, reads the grade's abstract and routed block with release
+1.0's pin order file in place of the grade's own (``VIEWS_PINS``), so every
+signal pin of the grade must stand on release 1.0's layer, edge, order and
+centre. Its command, run by hand with the same inputs on the views of run
+21, passed 6 of 6 items, with 342 ports at most 0.000 um apart, and the
+grade's own pin order file of run 21 is identical to that of run 18.
+
+The check failed on two broken inputs. With a copy of release 1.0's order
+file in which ``track_data[5]`` stood 0.864 um (four tracks) further north,
+it printed:
+
+.. code-block:: text
+
+   FAIL order_track_data[5]: centre 162.930 100.092 against 162.930 99.228 um
+   NOTE order_pins: 1 differences between the order file and the abstract
+   check_pin_order: exit 1, 5 passed, 1 failed
+
+With a copy of the grade's abstract in which the same pin's shape was moved
+by 0.864 um, both the comparison with the routed block and the one with the
+order file failed:
+
+.. code-block:: text
+
+   FAIL pin_track_data[5]: shapes {{M4 162888 100080 162972 100104}} against {{M4 162888 99216 162972 99240}} (dbu)
+   FAIL order_track_data[5]: centre 162.930 99.228 against 162.930 100.092 um
+   check_pin_order: exit 1, 4 passed, 2 failed
+
+10 Record Runs
+==============
 
 Run 22 was ``signoff run signoff/lapidary_tf_1150.toml --record`` on the
-layout of run 21, which wrote the grade's row into ``runs/signoff.csv``.
+layout of run 21, which wrote the grade's first row into
+``runs/signoff.csv``, and run 23 passed the record check against it. Run 26
+did the same on the layout of run 25 and renewed the row. It took
+15 min 39 s and ended:
+
+.. code-block:: text
+
+   figures: bench_event_cycles=160 bench_track_latency_cycles=306 bench_workload_truncated_seeds=0 synth_cells=36588 die_area_um2=17821 core_area_um2=17237 cell_area_um2=7436.9 wire_length_um=3.82e+05 power_mw=47.866 period_ns=0.87 setup_slack_ns=0.030307 hold_slack_ns=0.008872 timed_endpoints=44140 exceptions=14 excepted_endpoints=928 max_delays_ns=1.811
+   SIGNOFF PASS lapidary_tf_1150: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
 The record check of later runs holds the grade to that row within 2%, and
 to 2% of 870 ps for a slack.
 
-7 Not Checked
-=============
+11 Not Checked
+==============
 
 - The sign-off's DRC deck reads 38 of the die's 187 windows a run, as for
-  release 1.0.
+  release 1.0. Eight more draws (seeds 17 to 24, ``--only drc``) passed on
+  the layout of run 21, which the grade no longer uses. The layout of run 26
+  had only the default draw.
 - The shift mode shares release 1.0's constraints, so its crossing and reset
   bounds stay at 941 ps. The functional mode bounds the same paths at
   870 ps, and the shift mode's figure of the longest bound (``max_delays_ns``
   1.811) adds both modes' bounds.
 - The SRAM figures rest on typical-only views with 10% derates, so timing
   through the macros, power and drop are estimates as in release 1.0.
-- The flow's own drop estimate of the grade's final stage, 3.09% on VSS and
-  3.02% on VDD, lies above the 3% limit. It rests on SS and the timer's
-  default activity, and the sign-off's drop on the workload's power is the
-  figure that the limit holds. The two were not reconciled further.
+- The flow's own drop estimate at the last stage, 3.09% on VSS in run 21
+  and 2.37% in run 25, rests on SS and the timer's default activity. The
+  sign-off's drop on the workload's power is the figure that the limit
+  holds, and the two were not reconciled further.
+- The clock-tree and clock-gate changes of section 3 were not tried, so the
+  gap that the derate puts between launch and capture on the worst lane
+  paths (44 to 52 ps in run 20) remains.
