@@ -482,39 +482,39 @@ The views leave out the following, and the top must cover each one itself.
 10 Speed Grade at 1.15 GHz
 ==========================
 
-The grade ``lapidary_tf_1150`` runs ``clk_core`` at 870 ps (1.149 GHz) and
-is built from the same RTL (the specification, section 11). Its views have
-the same names as those of release 1.0 and are built into ``build/flow_1150``
-by ``make gds handoff LEVEL=lapidary_tf_1150``. The outline, every pin's
-layer, edge and centre, the M7 reserve, the M9 supply pins, the scan chains'
-clocks and ports, the resets and the register map are those of sections 2 to
-7, so a top can take the views of either grade at the same place. The
-grade's abstract is checked against release 1.0's pin order file, and the
-pin order file of run 21 is identical to that of run 18. This section gives
-what differs, from the sign-off run 21 on the grade's routed block
-(the Speed Grade record) unless a sentence names another run.
+The grade ``lapidary_tf_1150`` runs ``clk_core`` at 870 ps (1.149 GHz). It
+has release 1.0's RTL and synthesized netlist, laid out and repaired against
+870 ps (the specification, section 11). Its views have the same names as
+those of release 1.0 and are built into ``build/flow_1150`` by
+``make gds handoff LEVEL=lapidary_tf_1150``. The outline, every pin's layer,
+edge and centre, the M7 reserve, the M9 supply pins, the scan chains' clocks
+and ports, the resets and the register map are those of sections 2 to 7, so
+a top can take the views of either grade at the same place. ``make signoff``
+checks the grade's abstract against release 1.0's pin order file. This
+section gives what differs, from the sign-off of run 26 on the grade's
+routed block (the Speed Grade record).
 
 10.1 Clocks
 -----------
 
 The following table gives the grade's trees at SS and FF, read as in
-section 5.1 with the sign-off's parasitics of run 21.
+section 5.1 with the sign-off's parasitics of run 26.
 
 ================================  ===========  ===========  ===========  ===========
 Figure                            clk_core SS  clk_core FF  clk_ring SS  clk_ring FF
 ================================  ===========  ===========  ===========  ===========
 registers                         10,074       10,074       496          496
-mean insertion delay (ps)         215.9        129.9        109.0        67.3
-range at the registers (ps)       203.7-244.4  120.3-149.9  103.8-113.8  61.1-72.5
-skew (ps)                         40.7         29.6         10.0         11.4
-SRAM clock pins, mean (ps)        216.7        127.9        -            -
-port registers off the mean (ps)  13.7         12.8         4.8          5.6
+mean insertion delay (ps)         213.2        125.7        106.6        64.4
+range at the registers (ps)       197.1-226.7  113.6-139.2  103.3-111.6  61.3-68.7
+skew (ps)                         29.6         25.6         8.4          7.4
+SRAM clock pins, mean (ps)        206.9        119.6        -            -
+port registers off the mean (ps)  12.2         10.4         5.1          4.2
 ================================  ===========  ===========  ===========  ===========
 
-The mean ``clk_core`` insertion delay is 12.5 ps longer at SS and 8.3 ps
+The mean ``clk_core`` insertion delay is 9.8 ps longer at SS and 4.1 ps
 longer at FF than in release 1.0, so a top that balances its clock to one
 grade's pins must balance it again for the other. The sign-off's own clock
-check puts the ``clk_core`` port registers within 13.6 ps of the mean at SS,
+check puts the ``clk_core`` port registers within 12.2 ps of the mean at SS,
 against its limit of 43.5 ps at this period.
 
 10.2 Hold at the Pins
@@ -523,32 +523,34 @@ against its limit of 43.5 ps at this period.
 The port budgets are those of release 1.0 in picoseconds, except that the
 ``clk_core`` scan ports keep 40% of the period, 348.0 ps. The following
 table gives the worst hold slack of each interface at FF, read as in section
-5.2 from the sign-off's timing of run 21, with the 8 ps hold uncertainty in.
+5.2 from the sign-off's timing of run 26, with the 8 ps hold uncertainty in.
 
 =========  ===============  ================
 Interface  Inputs (ps)      Outputs (ps)
 =========  ===============  ================
-stub       +10.0            +62.2
-seed       +8.2             +94.4
-track      +9.4             +52.4
-ring       +15.9            +38.9
-scan       +6.4             +61.1
+stub       +28.6            +52.7
+seed       +29.1            +83.7
+track      +23.2            +36.6
+ring       +11.9            +44.7
+scan       +13.8            +38.0
 =========  ===============  ================
 
-The inputs of ``clk_core`` keep 4.4 to 8.1 ps less hold than in release 1.0,
-so the minimum input delay that the top delivers must stay above -10.0 ps on
-the stub port, -8.2 ps on the seed port, -9.4 ps on ``track_ready`` and
--6.4 ps on ``scan_in``. Between two copies on the ring the sender's 38.9 ps
-and the receiver's 15.9 ps leave at least 54 ps, plus the wire between them.
-The reset wires are bounded at 870 ps in the grade's constraints, and the
-sign-off of run 21 meets that bound with 839.8 ps to spare on ``rst_core_n``
-and 845.4 ps on ``rst_ring_n`` at SS, driving cell included.
+The minimum input delay that the top delivers must therefore stay above
+-28.6 ps on the stub port, -29.1 ps on the seed port, -23.2 ps on
+``track_ready``, -11.9 ps on the ring and -13.8 ps on ``scan_in``. The
+outputs stay valid for at least the figures above, between 8.6 ps less
+(scan) and 4.5 ps more (seed) than in release 1.0. Between two copies on
+the ring the sender's 44.7 ps and the receiver's 11.9 ps leave at least
+56 ps, plus the wire between them. The reset wires are bounded at 870 ps in
+the grade's constraints, and the sign-off of run 26 meets that bound with
+855.8 ps to spare on ``rst_core_n`` and 844.3 ps on ``rst_ring_n`` at SS,
+driving cell included.
 
 10.3 Power and IR Drop
 ----------------------
 
-The sign-off's power of run 21 on the workload, at 870 ps and TT, is
-47.54 mW, 2.71 mW above release 1.0. The core clock is 8.2% faster, and the
+The sign-off's power of run 26 on the workload, at 870 ps and TT, is
+47.87 mW, 3.03 mW above release 1.0. The core clock is 8.2% faster, and the
 workload's run takes 3.7% less time, since its table load runs on
 ``clk_ring``. Every part but the SRAMs' fixed power rises. The following
 table gives the parts, as in section 8.
@@ -559,15 +561,15 @@ Part                                   Release 1.0  Grade (mW)
 =====================================  ===========  ==========
 SRAMs, by their Liberty views          26.94        29.04
 SRAMs, the specification's power       10.10        10.10
-clock network                          3.22         3.62
-registers                              2.26         2.42
-logic and buffers                      2.32         2.36
-total                                  44.84        47.54
+clock network                          3.22         3.71
+registers                              2.26         2.44
+logic and buffers                      2.32         2.58
+total                                  44.84        47.87
 =====================================  ===========  ==========
 
 Leakage is 1.28 mW of the total. The static drop is 1.44% (10.1 mV) on VSS
 and 1.39% (9.8 mV) on VDD, so the top may lose at most 1.56% (10.9 mV) on
 VSS and 1.61% (11.2 mV) on VDD up to the pins of each copy, 0.09 points less
-on each rail than with release 1.0. A top that mixes the grades must budget the
-grade's figures. The SRAM figures, and so the total and the drop, are
+on each rail than with release 1.0. A top that mixes the grades must budget
+the grade's figures. The SRAM figures, and so the total and the drop, are
 estimates as in section 8.

@@ -136,41 +136,44 @@ rebuilding the released design.
 
 ## Speed grade at 1.15 GHz
 
-The grade `lapidary_tf_1150` is release 1.0's RTL, file for file, closed
-with `clk_core` at 870 ps (1.149 GHz) under its own sign-off configuration.
-Every other limit is release 1.0's, the data port budgets stay in picoseconds,
-and the outline, die area, pin order, M7 reserve and M9 supply pins are
-those of release 1.0, so a top can take either view set. Synthesis at the
-grade's clock closed it with release 1.0's layout scripts and settings
-unchanged. The specification, section 11, lists what differs, and the
-speed grade record (`runs/speed_grade.rst`) the paths, the plan and each
-run. `make signoff` signs off both levels, and `LEVEL=lapidary_tf_1150`
-selects the grade for any other target, with its build in `build/flow_1150`.
+The grade `lapidary_tf_1150` is release 1.0's RTL and synthesized netlist,
+laid out and closed with `clk_core` at 870 ps (1.149 GHz) under its own
+sign-off configuration. Every other limit is release 1.0's, the data port
+budgets stay in picoseconds, and the outline, die area, pin order, M7
+reserve and M9 supply pins are those of release 1.0, so a top can take
+either view set. Only the constraints differ: the layout scripts and
+settings are release 1.0's. Synthesis at 870 ps also closed timing, but
+crowded the west strip past its 60% density. The specification, section
+11, lists what differs, and the speed grade record (`runs/speed_grade.rst`)
+gives the paths, the plan and each run. `make signoff` signs off both
+levels, and `LEVEL=lapidary_tf_1150` selects the grade for any other target,
+with its build in `build/flow_1150`. The grade's hand-off views are the
+files of the table under Release 1.0, and
+`make gds handoff LEVEL=lapidary_tf_1150` builds them there.
 
-The following figures come from the grade's sign-off in run 21, on the
-layout that synthesis at 870 ps and release 1.0's flow built. Figures that
-involve the SRAM macros are estimates.
+The following figures come from the grade's sign-off in run 26. Figures
+that involve the SRAM macros are estimates.
 
-| Target | Limit | Release 1.0 (run 18) | Grade (run 21) |
+| Target | Limit | Release 1.0 (run 18) | Grade (run 26) |
 |---|---|---|---|
-| Setup at SS, func, 5% OCV, 28 ps uncertainty | 0 ps | +46.8 ps at 941 ps | +26.0 ps at 870 ps |
-| Setup at SS, shift, 5 ns | 0 ps | +710.9 ps | +753.7 ps |
-| Hold at FF, 8 ps uncertainty | 0 ps | +9.0 ps | +6.4 ps (`scan_in[3]`) |
+| Setup at SS, func, 5% OCV, 28 ps uncertainty | 0 ps | +46.8 ps at 941 ps | +30.3 ps at 870 ps |
+| Setup at SS, shift, 5 ns | 0 ps | +710.9 ps | +707.7 ps |
+| Hold at FF, 8 ps uncertainty | 0 ps | +9.0 ps | +8.9 ps |
 | Event period, latency, truncated seeds | 160, 400, 0 | 160, 306, 0 | 160, 306, 0 |
-| SLVT share of cells | 25% | 3.4% | 11.3% |
-| Cells synthesized | ceiling 74,000 (planned about 37,000) | 36,588 | 36,834 |
+| SLVT share of cells | 25% | 3.4% | 13.3% |
+| Cells synthesized | ceiling 74,000 (planned about 37,000) | 36,588 | 36,588 (the same netlist) |
 | Die area | 17,821 um2 | 17,821.0 um2 | 17,821.0 um2 |
-| Utilization, routed | - | 60.6% | 61.1% |
+| Region density, routed | 60% | 57.1 to 59.5% | 57.9 to 59.4% |
+| Utilization, routed | - | 60.6% | 60.5% |
 | Static IR drop per rail | 3% | 1.35% | 1.44% |
-| Power, workload | - | 44.84 mW | 47.54 mW |
-| Clock skew, insertion delay at SS | - | 28.4 ps, 203.4 ps | 40.6 ps, 215.9 ps |
-| Port registers off the mean clock arrival, `clk_core` and `clk_ring` at SS | 5% of the period or 30 ps | 9.4 and 12.5 ps | 13.6 and 4.7 ps |
+| Power, workload | - | 44.84 mW | 47.87 mW |
+| Clock skew, insertion delay at SS | - | 28.4 ps, 203.4 ps | 29.5 ps, 213.2 ps |
+| Port registers off the mean clock arrival, `clk_core` and `clk_ring` at SS | 5% of the period or 30 ps | 9.4 and 12.5 ps | 12.2 and 5.1 ps |
 | Router and DRC markers | 0 | 0 and 0 | 0 and 0 |
 
-The grade's `clk_core` inputs keep 4.4 to 8.1 ps less hold at FF than
-release 1.0's,
-and its clock insertion is 12.5 ps longer at SS, so a top that changes
-grade must budget the grade's figures (`doc/integration.rst`, section 10).
+The grade's clock insertion is 9.8 ps longer at SS, and its pins' hold
+figures differ, so a top that changes grade must budget the grade's figures
+(`doc/integration.rst`, section 10).
 
 ## Build and test
 
