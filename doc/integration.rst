@@ -492,7 +492,8 @@ and ports, the resets and the register map are those of sections 2 to 7, so
 a top can take the views of either grade at the same place. ``make signoff``
 checks the grade's abstract against release 1.0's pin order file. This
 section gives what differs, from the sign-off of run 26 on the grade's
-routed block (the Speed Grade record).
+routed block, which run 27 rebuilt byte for byte from a clean checkout of
+release 1.1 (the Speed Grade record).
 
 10.1 Clocks
 -----------

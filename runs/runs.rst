@@ -72,6 +72,16 @@ Run  Record                  Commit   Stage       WNS (ps)  TNS (ps)  Hold      
                                       checks
 26   `speed_grade`_          c58e5f9  sign-off    +30.3     0.0       +8.9      107       0      10,436.6 (60.5%)
                                       record
+27   `speed_grade`_          5003b10  sign-off,   +46.8     0.0       +9.0      54        0      10,449.4 (60.6%)
+                                      release
+                                      1.0
+27   `speed_grade`_          5003b10  sign-off,   +30.3     0.0       +8.9      107       0      10,436.6 (60.5%)
+                                      grade
+28   `speed_grade`_          5003b10  release,    +46.8     0.0       +9.0      54        0      10,449.4 (60.6%)
+                                      release
+                                      1.0
+29   `speed_grade`_          5003b10  release,    +30.3     0.0       +8.9      107       0      10,436.6 (60.5%)
+                                      grade
 ===  ======================  =======  ==========  ========  ========  ========  ========  =====  ================
 
 The synthesis figures of run 1 are the synthesis tool's own estimate, with
@@ -85,7 +95,9 @@ tree of commit c46851f with the grade's constraints added. Run 23 was
 ``make signoff`` of both levels from a clean checkout, with a row for each.
 Runs 24 and 25 were made in the working tree of commit c58e5f9 with their
 changes, and their figures are the flow's own. Run 26 signed off the layout
-of run 25.
+of run 25. Run 27 was ``make signoff`` of both levels from a clean checkout
+of release 1.1, and runs 28 and 29 the sign-off command's release runs on
+its layouts.
 
 .. _six_lane_synthesis: six_lane_synthesis.rst
 .. _six_lane_placement: six_lane_placement.rst
@@ -154,7 +166,9 @@ The whole of ``make test`` on commit 5ac0b8d took 7 min 1 s, with the bench
 integration script took 6 min 26 s on a clean clone with an empty home
 folder, and passed all eleven steps. On commit 0e1bc17, with the bench's
 timing pairs and faster ring clocks, it took 6 min 53 s in the same way and
-again passed all eleven. Placement of
+again passed all eleven. On commit 5003b10, with the 1.15 GHz grade's four
+steps added, it took 8 min 43 s on a clean clone with an empty home folder,
+while a whole sign-off ran beside it, and passed all fifteen. Placement of
 38,000 cells takes under half a minute, so nothing in the flow needs cutting.
 
 The stages after placement are not part of ``make test``. The following table

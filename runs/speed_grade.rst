@@ -34,6 +34,13 @@ Run  What                                                 Result
      at 870 ps
 26   sign-off with ``--record`` on the layout of run 25   SIGNOFF PASS, the grade's
                                                           row renewed
+27   ``make signoff`` from a clean checkout of 5003b10    SIGNOFF PASS for both
+                                                          levels, every project
+                                                          check passed on both
+28   ``signoff run --release`` of release 1.0 on the      SIGNOFF PASS, nothing
+     layout of run 27                                     open
+29   ``signoff run --release`` of the grade on the        SIGNOFF PASS, nothing
+     layout of run 27                                     open
 ===  ===================================================  ==========================
 
 2 Release 1.0 at 870 ps
@@ -408,7 +415,59 @@ did the same on the layout of run 25 and renewed the row. It took
 The record check of later runs holds the grade to that row within 2%, and
 to 2% of 870 ps for a slack.
 
-11 Not Checked
+11 Release 1.1
+==============
+
+Run 27 was ``make signoff`` from a clean checkout of commit 5003b10, with an
+empty build folder at 8 threads, and took 32 min 6 s for both levels. It
+ended with exit 0:
+
+.. code-block:: text
+
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS lapidary_tf: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS lapidary_tf_1150: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   check_pin_order: 6 passed, 0 failed
+
+Release 1.0's synthesized netlist, DEF, GDS, abstract and Liberty views
+came out byte for byte as in run 18, and the grade's as in run 25, so the
+figures of runs 18 and 26 hold for both. The project's checks passed on
+both levels. The following table gives them.
+
+=============================  ==================  ==================
+Check                          Release 1.0         Grade
+=============================  ==================  ==================
+floorplan                      108 of 108          108 of 108
+layout targets                 11 of 11            11 of 11
+region density, routed         57.1 to 59.5%       57.9 to 59.4%
+SLVT share                     3.4% of 41,608      13.3% of 41,185
+scan shift, eight chains       every bit           every bit
+four-state reset, RTL and      none unknown        none unknown
+netlist
+reset synchronizers            6 of 6              6 of 6
+views (Liberty SS and FF,      3 of 3              3 of 3
+abstract)
+pin order of release 1.0       -                   6 of 6
+=============================  ==================  ==================
+
+``signoff run --release`` then passed on the layouts of run 27 in the same
+checkout, for release 1.0 in run 28 (14 min 2 s) and for the grade in run
+29 (12 min 35 s), each with ``release: true`` and nothing open in its
+report:
+
+.. code-block:: text
+
+   SIGNOFF PASS lapidary_tf: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS lapidary_tf_1150: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Commit 5003b10 is therefore release 1.1, which adds the grade to release
+1.0. The repository holds no tag for it. The test suite of continuous
+integration, ``.ci/run`` on a clean clone of the same commit with an empty
+home folder, passed all 15 steps in 8 min 43 s, while run 27 went on beside
+it.
+
+12 Not Checked
 ==============
 
 - The sign-off's DRC deck reads 38 of the die's 187 windows a run, as for

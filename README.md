@@ -29,13 +29,17 @@ area as a goal and a cell limit of 74,000) in run 18: `make signoff` from a
 clean checkout of commit fcf019b, which rebuilt it to GDS and the hand-off
 views. The project's own checks passed on the same layout and views
 (`runs/closure.rst`). Commit fcf019b is release 1.0. The figures below come
-from run 18. The 1.15 GHz grade has a section of its own below.
+from run 18. Commit 5003b10 is release 1.1, which adds the 1.15 GHz grade:
+run 27, `make signoff` from a clean checkout of it, gave SIGNOFF PASS for
+both levels with every project check passed on both, and rebuilt release
+1.0 byte for byte. The grade has a section of its own below.
 
 | Item | State |
 |---|---|
 | RTL, every unit and macro at full size, `LANES` = 8 | frozen, revised by the second review |
 | Testbench, twelve runs, against the reference model | passes in Verilator and in the four-state simulator |
-| Sign-off, both modes (func and shift), SS, TT and FF | SIGNOFF PASS (run 18) |
+| Sign-off, both modes (func and shift), SS, TT and FF | SIGNOFF PASS (run 18, again in run 27) |
+| Sign-off of the 1.15 GHz grade, both modes, SS, TT and FF | SIGNOFF PASS (run 27) |
 | Scan shift through all eight chains, hand-off netlist | passes (`runs/scan.rst`) |
 | Four-state reset simulation, RTL and synthesized netlist | no control output unknown after reset |
 | Reset synchronizer check, synthesized and hand-off netlists | passes |
@@ -151,8 +155,15 @@ with its build in `build/flow_1150`. The grade's hand-off views are the
 files of the table under Release 1.0, and
 `make gds handoff LEVEL=lapidary_tf_1150` builds them there.
 
-The following figures come from the grade's sign-off in run 26. Figures
-that involve the SRAM macros are estimates.
+Release 1.1 is commit 5003b10. Run 27, `make signoff` from a clean
+checkout of that commit, gave SIGNOFF PASS for both levels, and the
+project's checks (floorplan, layout targets with the SLVT share, the scan
+shift through every chain, the four-state reset, the reset synchronizers,
+the view checks and, for the grade, release 1.0's pin order) passed on
+both. `signoff run --release` passed on the same layouts for both levels
+(runs 28 and 29), with nothing open. The grade's layout in run 27 was that
+of run 26 byte for byte, so the following figures come from the
+sign-off of run 26. Figures that involve the SRAM macros are estimates.
 
 | Target | Limit | Release 1.0 (run 18) | Grade (run 26) |
 |---|---|---|---|
