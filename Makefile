@@ -16,7 +16,7 @@ TOP         := lapidary_tf
 # outline and pins, and builds in folders of its own from its own constraints
 # and sign-off configuration. Its synthesis reads release 1.0's constraints,
 # so that its netlist is release 1.0's and the layout closes it at 870 ps.
-# Synthesized at 870 ps, the stub binner grew past the west strip's density.
+# With a netlist synthesized at 870 ps, placement crowded the west strip.
 LEVEL       ?= lapidary_tf
 LEVELS      := lapidary_tf lapidary_tf_1150
 

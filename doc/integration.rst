@@ -512,7 +512,7 @@ SRAM clock pins, mean (ps)        206.9        119.6        -            -
 port registers off the mean (ps)  12.2         10.4         5.1          4.2
 ================================  ===========  ===========  ===========  ===========
 
-The mean ``clk_core`` insertion delay is 9.8 ps longer at SS and 4.1 ps
+The mean ``clk_core`` insertion delay is 9.9 ps longer at SS and 4.1 ps
 longer at FF than in release 1.0, so a top that balances its clock to one
 grade's pins must balance it again for the other. The sign-off's own clock
 check puts the ``clk_core`` port registers within 12.2 ps of the mean at SS,

@@ -58,29 +58,29 @@ Run  Record                  Commit   Stage       WNS (ps)  TNS (ps)  Hold      
 19   `closure`_              fcf019b  release     +46.8     0.0       +9.0      54        0      10,449.4 (60.6%)
 20   `speed_grade`_          c46851f  timing at   -24.2     -1,116.0  --        54        0      10,449.4 (60.6%)
                                       870 ps
-21   `speed_grade`_          c46851f  sign-off    +26.0     0.0       +6.4      114       0      10,526.8 (61.1%)
+21   `speed_grade`_          c46851f  sign-off    +26.0     0.0       +6.4      111       0      10,526.8 (61.1%)
                                       at 870 ps
-22   `speed_grade`_          c46851f  sign-off    +26.0     0.0       +6.4      114       0      10,526.8 (61.1%)
+22   `speed_grade`_          c46851f  sign-off    +26.0     0.0       +6.4      111       0      10,526.8 (61.1%)
                                       record
 23   `speed_grade`_          c58e5f9  sign-off,   +46.8     0.0       +9.0      54        0      10,449.4 (60.6%)
                                       release
                                       1.0
-23   `speed_grade`_          c58e5f9  sign-off,   +26.0     0.0       +6.4      114       0      10,526.8 (61.1%)
+23   `speed_grade`_          c58e5f9  sign-off,   +26.0     0.0       +6.4      111       0      10,526.8 (61.1%)
                                       grade
 24   `speed_grade`_          c58e5f9  routed      +20.6     0.0       +9.4      55        0      10,446.4 (60.6%)
-25   `speed_grade`_          c58e5f9  routed,     +24.3     0.0       +9.8      107       0      10,436.6 (60.5%)
+25   `speed_grade`_          c58e5f9  routed,     +24.3     0.0       +9.8      106       0      10,436.6 (60.5%)
                                       checks
-26   `speed_grade`_          c58e5f9  sign-off    +30.3     0.0       +8.9      107       0      10,436.6 (60.5%)
+26   `speed_grade`_          c58e5f9  sign-off    +30.3     0.0       +8.9      106       0      10,436.6 (60.5%)
                                       record
 27   `speed_grade`_          5003b10  sign-off,   +46.8     0.0       +9.0      54        0      10,449.4 (60.6%)
                                       release
                                       1.0
-27   `speed_grade`_          5003b10  sign-off,   +30.3     0.0       +8.9      107       0      10,436.6 (60.5%)
+27   `speed_grade`_          5003b10  sign-off,   +30.3     0.0       +8.9      106       0      10,436.6 (60.5%)
                                       grade
 28   `speed_grade`_          5003b10  release,    +46.8     0.0       +9.0      54        0      10,449.4 (60.6%)
                                       release
                                       1.0
-29   `speed_grade`_          5003b10  release,    +30.3     0.0       +8.9      107       0      10,436.6 (60.5%)
+29   `speed_grade`_          5003b10  release,    +30.3     0.0       +8.9      106       0      10,436.6 (60.5%)
                                       grade
 ===  ======================  =======  ==========  ========  ========  ========  ========  =====  ================
 
@@ -91,7 +91,8 @@ The areas of runs 6 and 7 are the legalizer's count. Run 19 is the sign-off
 command's release run on the layout of run 18. Runs 20 to 26 belong to the
 1.15 GHz grade. Run 20 timed the layout of run 18 at 870 ps, and runs 21 and
 22 signed off the grade's layout synthesized at 870 ps, made in the working
-tree of commit c46851f with the grade's constraints added. Run 23 was
+tree of commit c46851f with the grade's constraints added, and run 20 used
+4 threads in OpenROAD's timer. Run 23 was
 ``make signoff`` of both levels from a clean checkout, with a row for each.
 Runs 24 and 25 were made in the working tree of commit c58e5f9 with their
 changes, and their figures are the flow's own. Run 26 signed off the layout

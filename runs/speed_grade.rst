@@ -76,7 +76,7 @@ each class shows the cause.
   best-hit gate, and their branches part near the root. Under the 5% derate
   the launch is timed late at 223.3 ps and the capture early at 179.5 ps,
   43.8 ps apart, of which 13.8 ps comes back as reconvergence credit, while
-  their mean arrivals differ by only 7.5 ps. ``layer_gain[2]`` is an LVT ``SDFHx2`` with
+  their mean arrivals differ by only 7.6 ps. ``layer_gain[2]`` is an LVT ``SDFHx2`` with
   a fan-out of 16 and a slew of 85 ps, and takes 103 ps. Four LVT gates of
   gain decode follow, then a carry chain of 8 full adders (``FAx1``, LVT),
   3 majority gates and two SLVT inverters, 813 ps from clock to D.
@@ -145,7 +145,7 @@ clock tree setup, hold FF   +26.3 ps, +9.9 ps       +25.4 ps, +10.0 ps
 global route setup          -4.3 ps                 -8.5 ps, TNS -18.7 ps
 after repair                +31.3 ps                +15.0 ps
 extracted, final            +39.4 ps, hold +9.8 ps  +20.2 ps, hold +9.9 ps
-global route overflow       54 gcell edges          114 gcell edges
+global route overflow       54 gcell edges          111 gcell edges
 router markers              0                       0
 final SLVT share            3.4%                    11.3%
 utilization                 60.6%                   61.1%
@@ -240,8 +240,8 @@ inverted, it failed:
 The layout target check holds every region to the specification's 60%
 density on the routed block. The following table gives the cell area whose
 centre lies in the west strip (2,772.6 um2 of rows, x from 1.08 to 26.95 um),
-from the DEFs of each run, by the names that the flow gives new cells. Taps
-and fillers are left out.
+read from the placed and final DEFs of each run, by the names that the flow
+gives new cells and by unit. Taps and fillers are left out.
 
 ===========================  ===========  ===========  ===========
 Cells in the west strip      Run 18       Run 21       Run 25
@@ -249,17 +249,25 @@ Cells in the west strip      Run 18       Run 21       Run 25
                                                        release 1.0's
                                                        netlist
 ===========================  ===========  ===========  ===========
-placed, design cells         1,431.3      1,523.0      1,438.1
-placed, all                  1,489.2      1,561.6      1,499.1
-routed, design cells         1,439.1      1,558.0      1,451.0
-routed, clock buffers        38.3         56.0         43.3
-routed, hold buffers         67.4         69.8         75.6
-routed, all                  1,610.4      1,738.4      1,646.6
+placed, stub binner          1,314.7      814.7        1,321.4
+placed, seed queue           18.9         424.3        18.8
+placed, design cells         1,426.2      1,516.6      1,432.5
+placed, all                  1,484.0      1,555.2      1,493.3
+routed, design cells         1,434.5      1,551.9      1,445.0
+routed, clock buffers        38.3         55.8         43.3
+routed, hold buffers         67.3         69.8         75.6
+routed, all                  1,604.8      1,732.1      1,640.5
 ===========================  ===========  ===========  ===========
 
-Synthesis at 870 ps had sized up the stub binner, whose paths mostly have
-room, so placement put 92 um2 more of design cells into the strip, and the
-tree and the repair after it added 35 um2 more there than in run 18. Across
+With the netlist synthesized at 870 ps, placement arranged the units
+differently. The stub binner's own area did not change (1,839.1 um2
+synthesized against 1,839.4), but a third of it moved out of the strip,
+while 424 um2 of the seed queue, and more of the ring node and event
+control, moved in. The strip held 90 um2 more of design cells, and the tree
+and repair after placement added 177 um2 there, against 121 um2 in run 18.
+Of the difference, 17.5 um2 are clock buffers and 27 um2 resized design
+cells. Why placement took the seed queue west with this netlist was not
+found. Across
 the block the cells of run 21 filled 59.4% of the rows once routed, against
 58.8% in run 18, so the limit leaves little room for an uneven spread.
 
@@ -267,7 +275,7 @@ Run 24 kept synthesis at 870 ps and lowered the placement density from 60%
 to 55%, so that placement would leave room in the strip for the tree and
 repair. Placement came out nearly even again, at 56 to 57% in every region
 by the flow's own report, and the strip still gained 4.8 points after it.
-That report, which reads 0.3 to 1.4 points above the check, gave once
+That report, which reads 0.3 to 1.5 points above the check, gave once
 routed:
 
 .. code-block:: text
@@ -287,8 +295,9 @@ Run 25 synthesized against release 1.0's constraints, which gives release
 1.0's netlist bit for bit, and took it through placement, the clock tree,
 routing and the last repair against the grade's 870 ps with release 1.0's
 settings. Repair at placement reached 870 ps on that netlist with SLVT
-swaps and sizing (8.6% SLVT when placed), and the design cells placed in the
-west strip stayed within 7 um2 of run 18's. The following table gives the
+swaps and sizing (8.6% SLVT when placed), placement arranged the units as
+in run 18, and the design cells placed in the west strip stayed within
+7 um2 of run 18's. The following table gives the
 flow's own figures against those of run 21.
 
 ==========================  ======================  ======================
@@ -301,7 +310,7 @@ clock tree setup, hold FF   +25.4 ps, +10.0 ps      +22.9 ps, +10.0 ps
 global route setup          -8.5 ps, TNS -18.7 ps   -16.8 ps, TNS -93.0 ps
 after repair                +15.0 ps                +16.6 ps
 extracted, final            +20.2 ps, hold +9.9 ps  +24.3 ps, hold +9.8 ps
-global route overflow       114 gcell edges         107 gcell edges
+global route overflow       111 gcell edges         106 gcell edges
 router markers              0                       0
 final SLVT share            11.3%                   13.3%
 utilization                 61.1%                   60.5%
@@ -342,7 +351,7 @@ SLVT share of cells                3.4%             11.3%            13.3%
 cells synthesized                  36,588           36,834           36,588
 cells placed, taps and fill out    41,608           42,146           41,185
 buffers: hold, clock, repair,      2,489, 807,      2,356, 875,      1,926, 830,
-tree load                          789, 23          1,067, 131       2,231, 25
+slew repair                        789, 23          1,067, 131       1,000, 25
 cell area                          7,449.8 um2      7,527.2 um2      7,436.9 um2
 utilization, routed                60.6%            61.1%            60.5%
 ``clk_core`` insertion at SS       203.4 ps         215.9 ps         213.2 ps
@@ -355,9 +364,10 @@ wire length                        380,510 um       400,749 um       382,001 um
 router and DRC markers             0, 0             0, 0             0, 0
 =================================  ===============  ===============  ===============
 
-The buffers are counted by the names that the flow gives them in the final
-netlist, and the SLVT share is the flow's final report. Every other figure
-is the sign-off's.
+The buffers are the buffer cells of the final netlist, counted by the names
+that the flow gives them (the repair's inverters are left out), and the
+SLVT share is the flow's final report. Every other figure is the
+sign-off's.
 
 Hold at FF is +8.9 ps in run 26, from register to scan input inside the
 seed queue. ``scripts/hold_summary.py`` on the sign-off's FF timing facts

@@ -182,7 +182,7 @@ sign-off of run 26. Figures that involve the SRAM macros are estimates.
 | Port registers off the mean clock arrival, `clk_core` and `clk_ring` at SS | 5% of the period or 30 ps | 9.4 and 12.5 ps | 12.2 and 5.1 ps |
 | Router and DRC markers | 0 | 0 and 0 | 0 and 0 |
 
-The grade's clock insertion is 9.8 ps longer at SS, and its pins' hold
+The grade's clock insertion is 9.9 ps longer at SS, and its pins' hold
 figures differ, so a top that changes grade must budget the grade's figures
 (`doc/integration.rst`, section 10).
 
