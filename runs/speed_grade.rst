@@ -475,15 +475,17 @@ Commit 5003b10 is therefore release 1.1, which adds the grade to release
 1.0. The repository holds no tag for it. The test suite of continuous
 integration, ``.ci/run`` on a clean clone of the same commit with an empty
 home folder, passed all 15 steps in 8 min 43 s, while run 27 went on beside
-it.
+it. On commit 1d738dc, which changes records, documents and a comment after
+release 1.1, it passed all 15 in 7 min 56 s.
 
 12 Not Checked
 ==============
 
 - The sign-off's DRC deck reads 38 of the die's 187 windows a run, as for
-  release 1.0. Eight more draws (seeds 17 to 24, ``--only drc``) passed on
-  the layout of run 21, which the grade no longer uses. The layout of run 26
-  had only the default draw.
+  release 1.0. Eight more draws (seeds 17 to 24, ``--only drc`` at 4
+  threads) passed on the grade's layout of run 27, in 398 to 505 s each, and
+  eight on the layout of run 21, which the grade no longer uses. The draws
+  overlap, so some windows may never have been checked.
 - The shift mode shares release 1.0's constraints, so its crossing and reset
   bounds stay at 941 ps. The functional mode bounds the same paths at
   870 ps, and the shift mode's figure of the longest bound (``max_delays_ns``
