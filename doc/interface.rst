@@ -116,6 +116,9 @@ ring write answered accepted, then core      performed after the core reset
 reset                                        ends
 two read-back selects before the result      the later one wins; the result
 is read                                      carries its entry number
+``MIN_HITS`` write while an event is in      the event keeps the value taken
+search (release 1.2)                         when its slot opened; the write
+                                             applies from the next slot
 ===========================================  ================================
 
 4 Resets at the Ports
@@ -171,6 +174,7 @@ Code   Meaning
 0      accepted, and will be performed
 1      busy, the write FIFO was full, not performed
 2      rejected, the address is not writable
+3      rejected, the value is out of range (``MIN_HITS`` only, release 1.2)
 =====  =======================================================================
 
 5.3 Register Map
@@ -187,6 +191,8 @@ Address     Name            Access  Content
 0x040       RB_SELECT       W       table read-back entry, data[5:0]
 0x041       RB_DATA         R       read-back entry content, data[27:0]
 0x042       RB_STATUS       R       data[31] valid, data[5:0] entry number
+0x043       MIN_HITS        R/W     minimum inner hits of a track, data[2:0],
+                                    2 after the core reset (release 1.2)
 0x080       EVENTS          R       events closed
 0x081       STUBS           R       stubs accepted (halves with keep set)
 0x082       DROPPED         R       stubs dropped at full bins
@@ -195,6 +201,7 @@ Address     Name            Access  Content
 0x085       TRUNC_EVENTS    R       events whose search slot was truncated
 0x086       UNDISPATCHED    R       seeds discarded without dispatch
 0x087       FAILED          R       seeds that ended with fewer than two hits
+                                    (fewer than ``MIN_HITS`` in release 1.2)
 0x088       TRUNC_SEEDS     R       seeds whose search was stopped
 ==========  ==============  ======  ===========================================
 
@@ -205,3 +212,56 @@ and the valid bit together. RB_DATA, RB_STATUS and the counters are answered
 from ring-side copies that a request and acknowledge handshake refreshes
 continuously, so a read returns a value at most a few ring cycles old and
 never waits on ``clk_core``.
+
+5.4 Minimum Inner Hits
+----------------------
+
+Blocks of release 1.2, which is made as an engineering change on the routed
+releases 1.0 and 1.1, hold the register ``MIN_HITS`` in ``clk_core``. The
+blocks of releases 1.0 and 1.1 do not have it, and there a track needs two
+inner hits and address 0x043 is not listed.
+
+A seed sends a track word only when its result has at least ``MIN_HITS``
+inner hits (bits set in the mask). The others are counted in ``FAILED``, the
+closing word's ``tracks`` field counts the track words of the event as
+before, and no other field of the track and closing words changes.
+
+The following table gives the outcome of a write to ``MIN_HITS``. The write
+data is the whole 32-bit data field of the flit.
+
+======================  ======================================================
+Write data              Outcome
+======================  ======================================================
+2, 3 or 4               status 0 and performed, or status 1 and not performed
+                        when the write FIFO is full
+any other value         status 3, not performed, the register is unchanged
+======================  ======================================================
+
+A write answered with status 0 passes the write FIFO with the table writes,
+in order, and is performed at most eight ``clk_core`` cycles after the
+``clk_ring`` edge that sends its response, unless ``rst_core_n`` is in
+progress. A read of ``MIN_HITS`` returns the value in data[2:0] and zero in
+data[31:3]. Like the counters it is answered from the ring-side copy, so it
+returns a value that the register held at most 12 ``clk_ring`` cycles before
+the read is executed. In the first 16 ``clk_ring`` cycles after the ring
+reset is released the copy may still be cleared, and a read may return 0.
+
+*Events.* Each event is judged against one value: the value that
+``MIN_HITS`` holds at the ``clk_core`` edge at which the event's search slot
+opens. Every result of the event, truncated ones included, is judged
+against it, and a write performed later takes effect from the next event
+whose search slot opens after it. The slot of event n opens after event n's
+last stub word is taken and after event n-1 has closed, so a write performed
+before the first stub word of event n is accepted applies to event n and to
+every later event until the next write, and a write performed after the
+closing word of event n has left the port does not apply to event n.
+
+*Resets.* ``rst_core_n`` returns ``MIN_HITS`` and the value of the event in
+search to 2. While it is in progress, ring writes to ``MIN_HITS`` are
+accepted until the write FIFO is full and answered busy after that, and the
+accepted ones are performed in order after the core reset ends, so that
+``MIN_HITS`` then holds the last of them. ``rst_ring_n`` alone leaves
+``MIN_HITS`` and every event's value as they are. While it is in progress
+the ring port takes no flit, so no write reaches the register. A flit
+offered in the first ``clk_ring`` cycle after either reset is released is
+taken, and a write of ``MIN_HITS`` in it is performed as above.
