@@ -17,13 +17,24 @@ TOP         := lapidary_tf
 # and sign-off configuration. Its synthesis reads release 1.0's constraints,
 # so that its netlist is release 1.0's and the layout closes it at 870 ps.
 # With a netlist synthesized at 870 ps, placement crowded the west strip.
+#
+# An engineering change makes a level of its own on each released level
+# (lapidary_tf_min_hits on release 1.0's database, lapidary_tf_1150_min_hits
+# on the grade's). The released level builds as it is, and the change's
+# script then works on a copy of its routed database (eco/eco.mk).
 LEVEL       ?= lapidary_tf
-LEVELS      := lapidary_tf lapidary_tf_1150
+ECO_NAMES   := min_hits
+LEVELS      := lapidary_tf lapidary_tf_1150 $(foreach name,$(ECO_NAMES),lapidary_tf_$(name) lapidary_tf_1150_$(name))
 
-ifeq ($(LEVEL),lapidary_tf)
+ECO         := $(strip $(foreach name,$(ECO_NAMES),$(if $(filter %_$(name),$(LEVEL)),$(name))))
+BASE_LEVEL  := $(if $(ECO),$(patsubst %_$(ECO),%,$(LEVEL)),$(LEVEL))
+
+ifeq ($(BASE_LEVEL),lapidary_tf)
 CORE_PERIOD := 0.941
 SIGNOFF_OUT := build/signoff
-else ifeq ($(LEVEL),lapidary_tf_1150)
+CHECK_BUILD := build/checks
+SIM_BUILD   := build/sim
+else ifeq ($(BASE_LEVEL),lapidary_tf_1150)
 CORE_PERIOD := 0.870
 SIGNOFF_OUT := build/signoff_1150
 FLOW_BUILD  := build/flow_1150
@@ -36,9 +47,25 @@ else
 $(error LEVEL must be one of $(LEVELS))
 endif
 CONFIG      := signoff/$(LEVEL).toml
+DESIGN_JSON := design.json
+
+ifneq ($(ECO),)
+SIGNOFF_OUT := $(SIGNOFF_OUT)_$(ECO)
+CHECK_BUILD := $(CHECK_BUILD)_$(ECO)
+SIM_BUILD   := $(SIM_BUILD)_$(ECO)
+DESIGN_JSON := designs/$(LEVEL).json
+endif
 
 include flow/flow.mk
 include scripts/checks.mk
+ifneq ($(ECO),)
+include eco/eco.mk
+endif
+
+# The layout that a level signs off: the released flow's, or the change's.
+LAYOUT_BUILD   := $(if $(ECO),$(ECO_BUILD),$(FLOW_BUILD))
+LAYOUT_HANDOFF := $(LAYOUT_BUILD)/handoff
+LAYOUT_TARGETS := $(if $(ECO),eco-gds eco-handoff,gds handoff)
 
 .PHONY: test cases sim check-function check-early check-floorplan \
         check-equivalence check-pin-order signoff signoff-level signoff-record clean
@@ -61,12 +88,10 @@ cases:
 # Testbench under the four-state simulator
 # ----------------------------------------------------------------------------
 
-SIM_BUILD ?= build/sim
-
-sim:
+sim: $(if $(ECO),eco-source)
 	mkdir -p $(SIM_BUILD)
-	scripts/bench_runs.py files > $(SIM_BUILD)/files.f
-	scripts/bench_runs.py runs > $(SIM_BUILD)/runs.txt
+	scripts/bench_runs.py files $(DESIGN_JSON) > $(SIM_BUILD)/files.f
+	scripts/bench_runs.py runs $(DESIGN_JSON) > $(SIM_BUILD)/runs.txt
 	$(call sim_run,$(SIM_BUILD)/files.f,$(SIM_BUILD)/runs.txt,$(SIM_BUILD),$(CORE_PERIOD))
 
 # ----------------------------------------------------------------------------
@@ -75,16 +100,17 @@ sim:
 
 FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
 
-check-function:
+check-function: $(if $(ECO),eco-source)
 	signoff run $(CONFIG) -j $(FLOW_THREADS) --only $(FUNCTION_CHECKS) --out $(SIGNOFF_OUT)/function
 
 check-early: $(FLOW_BUILD)/place.def
 	signoff run $(CONFIG) -j $(FLOW_THREADS) --early $(FLOW_BUILD)/place.def --out $(SIGNOFF_OUT)/early
 
-check-floorplan: floorplan-check
+check-floorplan: $(if $(ECO),eco-floorplan-check,floorplan-check)
 
-# The whole sign-off of every level, release 1.0 first, since the grade's
-# abstract is checked against its pin order.
+# The whole sign-off of every level, release 1.0 first, since every other
+# level's abstract is checked against its pin order, and each engineering
+# change after the level that it starts from.
 signoff:
 	status=0; \
 	for level in $(LEVELS); do \
@@ -96,26 +122,26 @@ signoff:
 # the sign-off command, then the project's own checks on the final layout and
 # its views. Every step runs even when one before it fails, and any failure
 # fails the target.
-signoff-level: gds handoff
+signoff-level: $(LAYOUT_TARGETS)
 	status=0; \
 	signoff run $(CONFIG) -j $(FLOW_THREADS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/full || status=1; \
 	$(MAKE) --no-print-directory check-floorplan || status=1; \
-	$(MAKE) --no-print-directory check-targets TARGETS_DB=$(FLOW_BUILD)/final.odb \
-	  TARGETS_SPEF=$(FLOW_BUILD)/final.spef || status=1; \
-	$(MAKE) --no-print-directory check-scan SCAN_NETLIST=$(HANDOFF)/$(TOP).v || status=1; \
+	$(MAKE) --no-print-directory check-targets TARGETS_DB=$(LAYOUT_BUILD)/final.odb \
+	  TARGETS_SPEF=$(LAYOUT_BUILD)/final.spef || status=1; \
+	$(MAKE) --no-print-directory check-scan SCAN_NETLIST=$(LAYOUT_HANDOFF)/$(TOP).v || status=1; \
 	$(MAKE) --no-print-directory check-four-state || status=1; \
-	$(MAKE) --no-print-directory check-resets RESET_NETLIST=$(HANDOFF)/$(TOP).v || status=1; \
-	$(MAKE) --no-print-directory check-views VIEWS_HANDOFF=$(HANDOFF) VIEWS_DB=$(FLOW_BUILD)/final.odb || status=1; \
+	$(MAKE) --no-print-directory check-resets RESET_NETLIST=$(LAYOUT_HANDOFF)/$(TOP).v || status=1; \
+	$(MAKE) --no-print-directory check-views VIEWS_HANDOFF=$(LAYOUT_HANDOFF) VIEWS_DB=$(LAYOUT_BUILD)/final.odb || status=1; \
 	if [ $(LEVEL) != lapidary_tf ]; then $(MAKE) --no-print-directory check-pin-order || status=1; fi; \
 	exit $$status
 
-# A grade's abstract against release 1.0's pin order, which is built first.
+# An abstract against release 1.0's pin order, which is built first.
 RELEASE_PINS := build/flow/handoff/$(TOP).pins
 
 check-pin-order:
 	$(MAKE) --no-print-directory handoff LEVEL=lapidary_tf
 	mkdir -p $(CHECK_BUILD)/pin_order
-	VIEWS_HANDOFF=$(HANDOFF) VIEWS_DB=$(FLOW_BUILD)/final.odb VIEWS_PINS=$(RELEASE_PINS) \
+	VIEWS_HANDOFF=$(LAYOUT_HANDOFF) VIEWS_DB=$(LAYOUT_BUILD)/final.odb VIEWS_PINS=$(RELEASE_PINS) \
 	  tools/layout_check.sh check_pin_order scripts/check_lef.tcl $(CHECK_BUILD)/pin_order/lef.log
 
 # The same, writing the run's main figures to runs/signoff.csv.
@@ -123,5 +149,4 @@ signoff-record: SIGNOFF_FLAGS = --record
 signoff-record: signoff
 
 clean:
-	rm -rf build/flow build/flow_1150 build/signoff build/signoff_1150 build/sim build/sim_1150 \
-	  build/checks build/checks_1150 build/test
+	rm -rf build/flow build/flow_1150 build/signoff* build/sim* build/checks* build/eco build/test

@@ -8,15 +8,15 @@ import sys
 from pathlib import Path
 
 root = Path(__file__).resolve().parent.parent
-design = json.loads((root / "design.json").read_text())
+if len(sys.argv) not in (2, 3) or sys.argv[1] not in ("files", "runs"):
+    sys.exit("usage: bench_runs.py files|runs [DESIGN_JSON]")
+design = json.loads((root / (sys.argv[2] if len(sys.argv) == 3 else "design.json")).read_text())
 bench = design["bench"]
 
-if sys.argv[1:] == ["files"]:
+if sys.argv[1] == "files":
     models = sorted(str(path.relative_to(root)) for path in (root / "tb" / "models").glob("*.sv"))
     for name in design["files"] + models + bench["files"]:
         print(name)
-elif sys.argv[1:] == ["runs"]:
+else:
     for plusargs in bench["plusargs"]:
         print(plusargs)
-else:
-    sys.exit("usage: bench_runs.py files|runs")

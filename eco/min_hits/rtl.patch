@@ -14,16 +14,17 @@ diff -ruN a/rtl/event_control.sv b/rtl/event_control.sv
  );
  
    localparam int COUNTERS = 9;
-@@ -283,6 +287,16 @@
+@@ -283,6 +287,17 @@
      end
    end
  
-+  // Every result of an event is judged against the value taken as its slot
-+  // opens. The next slot opens only after this event's close.
++  // Every result of an event is judged against the value that MIN_HITS holds
++  // as its slot opens. The copy follows MIN_HITS while no slot is open or
++  // waits for its close, and holds from the opening edge to the close.
 +  always_ff @(posedge clk) begin
 +    if (reset) begin
 +      search_min_hits <= 3'd2;
-+    end else if (!search_active && search_active_next) begin
++    end else if (!search_active && (!slot_ended || closed)) begin
 +      search_min_hits <= min_hits;
 +    end
 +  end
@@ -210,27 +211,54 @@ diff -ruN a/rtl/track_formatter.sv b/rtl/track_formatter.sv
  
    // closing word
    input  logic                    close_request,
-@@ -55,6 +56,8 @@
+@@ -53,8 +54,9 @@
+   logic             room;
+   logic             take;
    logic [95:0]      chosen_word;
-   logic             chosen_hits_ok;
+-  logic             chosen_hits_ok;
    logic             chosen_truncated;
-+  logic [2:0]       chosen_hits;
++  logic [LANES-1:0] result_sent;
 +  logic             chosen_sent;
  
    assign upper = result_valid & after_last;
    assign upper_first = upper & ~(upper - LANES'(1));
-@@ -74,6 +77,10 @@
+@@ -63,13 +65,33 @@
+   assign take = room && result_valid != '0;
+   assign result_taken = room ? grant : '0;
+ 
++  // Each lane's result is judged before the selection, so that the hit
++  // count stays off the round-robin path. MIN_HITS holds only 2, 3 or 4,
++  // so a result needs three or four mask bits when it asks for them.
++  logic need_three;
++  logic need_four;
++
++  assign need_three = min_hits >= 3'd3;
++  assign need_four = min_hits >= 3'd4;
++
++  for (genvar lane = 0; lane < LANES; lane++) begin : g_judge
++    logic [3:0] mask;
++    logic       three;
++    logic       four;
++
++    assign mask = result_word[lane][15:12];
++    assign three = (mask[0] & mask[1] & mask[2]) | (mask[0] & mask[1] & mask[3]) | (mask[0] & mask[2] & mask[3]) | (mask[1] & mask[2] & mask[3]);
++    assign four = &mask;
++    assign result_sent[lane] = result_hits_ok[lane] && (three || !need_three) && (four || !need_four);
++  end
++
+   always_comb begin
+     chosen_word = '0;
+-    chosen_hits_ok = 1'b0;
++    chosen_sent = 1'b0;
+     chosen_truncated = 1'b0;
+     for (int lane = 0; lane < LANES; lane++) begin
+       chosen_word = chosen_word | (grant[lane] ? result_word[lane] : 96'd0);
+-      chosen_hits_ok = chosen_hits_ok | (grant[lane] & result_hits_ok[lane]);
++      chosen_sent = chosen_sent | (grant[lane] & result_sent[lane]);
+       chosen_truncated = chosen_truncated | (grant[lane] & result_truncated[lane]);
      end
    end
- 
-+  // hits of the chosen result, from its mask
-+  assign chosen_hits = 3'(chosen_word[15]) + 3'(chosen_word[14]) + 3'(chosen_word[13]) + 3'(chosen_word[12]);
-+  assign chosen_sent = chosen_hits_ok && chosen_hits >= min_hits;
-+
-   always_ff @(posedge clk) begin
-     if (reset) begin
-       after_last <= '0;
-@@ -122,16 +129,16 @@
+@@ -122,16 +144,16 @@
        seed_failed    <= 1'b0;
        seed_truncated <= 1'b0;
      end else begin

@@ -1,0 +1,137 @@
+# =============================================================================
+# eco.mk : engineering change on a released routed database
+# =============================================================================
+# Included for a level LEVEL = BASE_LEVEL_ECO. The released level's database
+# is built by flow.mk as it stands, and every file of the change lives under
+# eco/ECO and builds under build/eco/ECO.
+
+ECO_DIR      := eco/$(ECO)
+ECO_ROOT     := build/eco/$(ECO)
+ECO_SRC      := $(ECO_ROOT)/src
+ECO_BUILD    := $(ECO_ROOT)/$(BASE_LEVEL)
+ECO_PATCHES  := $(sort $(wildcard $(ECO_DIR)/*.patch))
+ECO_TREE     := $(RTL_FILES) $(sort $(wildcard tb/*.sv tb/models/*.sv model/*.py)) \
+                $(shell find tests/cases -type f | sort)
+ECO_RTL      := $(addprefix $(ECO_SRC)/,$(RTL_FILES))
+ECO_NETLIST  := $(ECO_ROOT)/synth/$(FLOW_TOP).v
+ECO_LEFS     := $(foreach flavour,L SL R,$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_$(flavour)_1x_220121a.lef) \
+                $(FLOW_HOME)/platforms/asap7/lef/fakeram7_256x32.lef $(FLOW_HOME)/platforms/asap7/lef/fakeram7_64x28.lef
+ABS_ECO       = $(abspath $(ECO_BUILD))
+ECO_ENV       = FLOW_BUILD='$(ABS_ECO)' FLOW_SDC='$(abspath $(FLOW_SDC))'
+
+# The project's checks read the changed RTL and its netlist.
+CHECK_RTL          := $(ECO_RTL)
+FOUR_STATE_NETLIST := $(ECO_NETLIST)
+
+.PHONY: eco-source eco-synth eco-edits eco-patch eco-final eco-gds eco-handoff eco-floorplan-check
+
+eco-source:          $(ECO_SRC)/applied
+eco-synth:           $(ECO_NETLIST)
+eco-edits:           $(ECO_BUILD)/edits.tcl
+eco-patch:           $(ECO_BUILD)/patched.odb
+eco-final:           $(ECO_BUILD)/final.odb
+eco-gds:             $(ECO_BUILD)/final.gds
+eco-handoff:         $(ECO_BUILD)/handoff/$(FLOW_TOP).lef
+eco-floorplan-check: $(ECO_BUILD)/floorplan_check.log
+
+# -----------------------------------------------------------------------------
+# Changed sources
+# -----------------------------------------------------------------------------
+# The released RTL, testbench, model and cases are copied and patched.
+$(ECO_ROOT)/source.inputs: FORCE
+	$(call content_stamp,$@,$(ECO_TREE) $(ECO_PATCHES),)
+
+$(ECO_SRC)/applied: $(ECO_ROOT)/source.inputs
+	rm -rf $(ECO_SRC)
+	mkdir -p $(ECO_SRC)
+	tar -cf - $(ECO_TREE) | tar -xf - -C $(ECO_SRC)
+	for patch in $(ECO_PATCHES); do patch -p1 -s -d $(ECO_SRC) < $$patch; done
+	touch $@
+
+# -----------------------------------------------------------------------------
+# Synthesis of the changed RTL
+# -----------------------------------------------------------------------------
+# The release's script and constraints, so that both grades share the netlist.
+$(ECO_ROOT)/synth.inputs: $(ECO_SRC)/applied FORCE
+	$(call content_stamp,$@,$(ECO_RTL) tools/synth.tcl tools/tools.mk $(SYNTH_SDC),$(LANES) $(SYNTH_UNITS) $(SYNTH_VERSION))
+
+$(ECO_NETLIST): $(ECO_ROOT)/synth.inputs
+	@mkdir -p $(@D)
+	@printf '%s\n' $(abspath $(ECO_RTL)) > $(@D)/sources.f
+	$(call synth_run,$(FLOW_TOP),$(abspath $(@D))/sources.f,$(LANES),$(abspath $(SYNTH_SDC)),$(abspath $(@D)),$(SYNTH_UNITS),$(RESET_PORTS))
+	@cat $(@D)/cells_by_unit.txt
+
+# -----------------------------------------------------------------------------
+# Edits
+# -----------------------------------------------------------------------------
+# The points that differ between the released and the new netlist, and the
+# new netlist's cones behind them.
+$(ECO_BUILD)/edits.inputs: $(ECO_NETLIST) $(NETLIST) FORCE
+	$(call content_stamp,$@,$(ECO_NETLIST) $(NETLIST) tools/eco_points.sh scripts/eco_stand_ins.py scripts/eco_cones.py scripts/netlist.py,)
+
+$(ECO_BUILD)/edits.tcl: $(ECO_BUILD)/edits.inputs
+	tools/eco_points.sh $(NETLIST) $(ECO_NETLIST) $(ECO_BUILD)/points $(ECO_BUILD)/points.txt $(LIBRARIES)
+	python3 scripts/eco_cones.py $(ECO_NETLIST) $(NETLIST) $(ECO_BUILD)/points.txt --lef $(ECO_LEFS) \
+		--out $@.new --summary $(ECO_BUILD)/cones.txt
+	@mv $@.new $@
+
+# -----------------------------------------------------------------------------
+# Layout
+# -----------------------------------------------------------------------------
+# The cones go into a copy of the released routed database, and any timing
+# repair is a stage of its own on the patched one.
+$(ECO_BUILD)/patched.inputs: $(FLOW_BUILD)/final.odb $(ECO_BUILD)/edits.tcl FORCE
+	$(call content_stamp,$@,$(FLOW_BUILD)/final.odb $(FLOW_BUILD)/scan_order.txt $(ECO_BUILD)/edits.tcl $(ECO_DIR)/eco.tcl $(FLOW_COMMON),$(PNR_VERSION))
+
+$(ECO_BUILD)/patched.odb: $(ECO_BUILD)/patched.inputs
+	$(ECO_ENV) FLOW_DB='$(abspath $(FLOW_BUILD))/final.odb' ECO_EDITS='$(ABS_ECO)/edits.tcl' \
+		ECO_CHAINS='$(abspath $(FLOW_BUILD))/scan_order.txt' $(call pnr_run,$(ECO_DIR)/eco.tcl,$(ECO_BUILD)/eco.log)
+	@cat $(ECO_BUILD)/reports/eco/steps.txt
+
+$(ECO_BUILD)/final.inputs: $(ECO_BUILD)/patched.odb FORCE
+	$(call content_stamp,$@,$(ECO_BUILD)/patched.odb $(ECO_BUILD)/patched.spef $(ECO_DIR)/repair.tcl flow/reports.tcl $(FLOW_COMMON),$(PNR_VERSION))
+
+$(ECO_BUILD)/final.odb: $(ECO_BUILD)/final.inputs
+	$(ECO_ENV) FLOW_DB='$(ABS_ECO)/patched.odb' $(call pnr_run,$(ECO_DIR)/repair.tcl,$(ECO_BUILD)/repair.log)
+	@cat $(ECO_BUILD)/reports/final/steps.txt $(ECO_BUILD)/reports/final/summary.txt
+
+$(ECO_BUILD)/final.def $(ECO_BUILD)/final.v $(ECO_BUILD)/final.spef $(ECO_BUILD)/unfilled.odb: $(ECO_BUILD)/final.odb ;
+
+# -----------------------------------------------------------------------------
+# GDS and hand-off views
+# -----------------------------------------------------------------------------
+$(ECO_BUILD)/gds.inputs: $(ECO_BUILD)/final.odb FORCE
+	$(call content_stamp,$@,$(ECO_BUILD)/final.def flow/gds.py,)
+
+$(ECO_BUILD)/final.gds: $(ECO_BUILD)/gds.inputs
+	$(PYTHON_EXE) flow/gds.py $(FLOW_TOP) $(ECO_BUILD)/final.def $(@:.gds=.new.gds) > $(ECO_BUILD)/gds.log 2>&1 \
+		|| { tail -20 $(ECO_BUILD)/gds.log; exit 1; }
+	@mv $(@:.gds=.new.gds) $@
+	@tail -1 $(ECO_BUILD)/gds.log
+
+$(ECO_BUILD)/handoff.inputs: $(ECO_BUILD)/final.odb FORCE
+	$(call content_stamp,$@,$(ECO_BUILD)/final.odb $(ECO_BUILD)/final.spef $(ECO_BUILD)/scan_order.txt flow/handoff.tcl flow/views.tcl $(FLOW_COMMON),$(PNR_VERSION))
+
+$(ECO_BUILD)/handoff/$(FLOW_TOP).lef: $(ECO_BUILD)/handoff.inputs
+	$(ECO_ENV) FLOW_DB='$(ABS_ECO)/final.odb' $(call pnr_run,flow/handoff.tcl,$(ECO_BUILD)/handoff.log)
+	for corner in ss ff; do \
+		FLOW_BUILD='$(ABS_ECO)' FLOW_SDC='$(ABS_ECO)/handoff/views.sdc' FLOW_CORNERS=$$corner \
+		FLOW_DB='$(ABS_ECO)/final.odb' $(call pnr_run,flow/views.tcl,$(ECO_BUILD)/views_$$corner.log); \
+	done
+	@ls $(ECO_BUILD)/handoff
+
+# -----------------------------------------------------------------------------
+# Floorplan and scan targets
+# -----------------------------------------------------------------------------
+# The released floorplan, and the changed layout without its fill in place of
+# the placed one.
+$(ECO_BUILD)/check.inputs: $(ECO_BUILD)/final.odb FORCE
+	$(call content_stamp,$@,$(FLOW_BUILD)/floorplan.odb $(ECO_BUILD)/unfilled.odb scripts/check_floorplan.tcl scripts/check_common.tcl flow/settings.tcl $(FLOW_LIMITS),)
+
+$(ECO_BUILD)/floorplan_check.log: $(ECO_BUILD)/check.inputs
+	mkdir -p $(ECO_BUILD)/floorplan_check
+	ln -sfn $(abspath $(FLOW_BUILD))/floorplan.odb $(ECO_BUILD)/floorplan_check/floorplan.odb
+	ln -sfn $(ABS_ECO)/unfilled.odb $(ECO_BUILD)/floorplan_check/place.odb
+	FLOW_BUILD='$(ABS_ECO)/floorplan_check' FLOW_LIMITS='$(FLOW_LIMITS)' $(call pnr_run,scripts/check_floorplan.tcl,$@.new) || { cat $@.new; exit 1; }
+	@mv $@.new $@
+	@tail -1 $@
