@@ -37,6 +37,8 @@ Planned size                   about 37,000 cells and nine macros at eight
                                lanes (section 4.8)
 Speed grade                    ``clk_core`` at 870 ps (1.149 GHz), same RTL,
                                outline and pins (section 11)
+Minimum inner hits             2, 3 or 4 by a ring register, release 1.2,
+                               made as an ECO on both grades (section 12)
 =============================  ==============================================
 
 2 Data Formats
@@ -275,7 +277,8 @@ result is formed from the state.
    z0   = clamp(Z, -2048, 2047)   tanl = clamp(T, -512, 511)
    quality = min(S >> 4, 63)
 
-A track word is sent only when M has at least two bits set.
+A track word is sent only when M has at least two bits set, and in
+release 1.2 at least ``MIN_HITS`` bits (section 12).
 
 4 Units
 =======
@@ -851,3 +854,101 @@ layout target check holds after routing too. The shift mode shares release 1.0's
 constraints, whose crossing and reset bounds stay at one release 1.0 period.
 The functional mode bounds the same paths at 870 ps.
 
+
+12 Engineering Change: Minimum Inner Hits
+=========================================
+
+At high pileup most tracks with two inner hits are fakes, so release 1.2
+lets the trigger raise the minimum number of inner hits of a track from two
+to three or four, per run, without a new layout. The register ``MIN_HITS``
+(ring address 0x043) and its rules are given in the interface description,
+section 5.4. Release 1.2 is made as an ECO on the routed databases of both
+grades, release 1.0 (``lapidary_tf_min_hits``) and release 1.1
+(``lapidary_tf_1150_min_hits``). The released RTL, testbench, constraints,
+layout scripts, settings and sign-off configurations stay as they are.
+
+12.1 Logic Change
+-----------------
+
+The following table lists the change by unit. Every other unit keeps its
+released logic.
+
+=================  ==========================================================
+Unit               Change
+=================  ==========================================================
+ring node          0x043 becomes writable for the data 2, 3 and 4 and is
+                   answered with status 3 for any other data; reads of
+                   0x043 return the ring-side copy of ``MIN_HITS``, which
+                   the status snapshot carries in three more bits
+seed dispatch      the register ``MIN_HITS``, written from the ring's write
+                   FIFO and set to 2 by the core reset
+event control      the value of the event in search, which follows
+                   ``MIN_HITS`` while no slot is open or waits for its
+                   close and holds from the opening edge to the close
+track formatter    each lane's result is judged against the event's value
+                   (three or four mask bits when the value asks for them)
+                   before the round-robin selection, and only a result that
+                   passes is written or counted as a track
+=================  ==========================================================
+
+A result still needs two hits from the lane, so no value lets a seed with
+fewer than two inner hits send a track. The judgement sits before the
+selection because the hit count after it added about 65 ps to the
+formatter's path at the first trial, and the event's value is taken from
+registers alone for the same reason.
+
+12.2 Method
+-----------
+
+The released blocks hold no spare cells, so the change is an all-layer ECO:
+new cells are placed in the base layers, and every released cell keeps its
+place. The following steps make it, each from a committed script.
+
+1. The patches in ``eco/min_hits`` are applied to a copy of the released
+   RTL, testbench, model and test cases.
+2. The copy is synthesized with the release's script and the release's
+   functional constraints, so that both grades share one netlist.
+3. The released and the new synthesized netlists are compared register by
+   register, and every point whose function differs is listed: 13 released
+   points (three bits of the ring's output flit, the write FIFO's pointer and
+   its four entry clock gates, and the formatter's stage valid, seed failed
+   and track clock gate) and the 12 new registers.
+4. The new netlist's fan-in cone of each point, back to registers, clock
+   gates, macros and ports, is copied into the routed database under new
+   names (386 gates at the first listing). The points are connected to the
+   copies, and the gates that the change leaves without a load are removed.
+5. The new cells are legalized with every released cell locked. A new
+   register's clock pin joins the clock net of the nearest register that
+   shares its clock in the new netlist, and a register behind a clock gate
+   is placed among that gate's registers.
+6. Each new flop joins its clock's scan chains after the nearest flop of
+   that clock, and the chain list is written again.
+7. Only the nets whose pins changed are routed again, and fill is put back.
+8. Timing is repaired in a stage of its own, with every released cell held,
+   so that only new cells are sized and buffers added.
+
+12.3 Targets
+------------
+
+The ECO's own targets bound the figures of the sign-off's comparison with
+the released layout. They are derived from the listing of step 3 and 4,
+which holds 386 gates, 12 registers and 398 new nets behind 234 cone inputs
+and 25 points. The following table gives them.
+
+====================  =======  ===============================================
+Figure                Bound    Derivation
+====================  =======  ===============================================
+cells added           450      386 gates and 12 registers, and about 50 for
+                               repair buffers
+cells removed         100      the released cones of the 13 released points,
+                               less the gates that unchanged points share
+cells resized         0        released cells are held in repair
+cells moved           0        legalization moves only new cells
+nets rerouted         2,000    about 700 nets whose pins change, and the
+                               neighbours that detailed routing rips up
+====================  =======  ===============================================
+
+The bench's new runs give the throughput figures at ``MIN_HITS`` of 3 and 4,
+held to the same bounds as the workload: 160 cycles an event, 400 cycles of
+latency and no truncated seed. Every limit of each grade holds unchanged,
+and timing before and after the change is recorded for both grades.

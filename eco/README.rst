@@ -6,10 +6,23 @@
 Engineering Changes
 ===================
 
-Each change to the block after release 1.0 has a folder here, with its patch,
-layout script, sign-off configuration and record, as the specification
-describes in section 10. The released design's own files are never edited for
+Each change to the block after release 1.0 has a folder here, with its
+patches and layout scripts, as the specification describes in section 10.
+Its sign-off configurations are in ``signoff/`` and its record in ``runs/``. The released design's own files are never edited for
 an engineering change, so that ``make signoff`` on the release commit keeps
 rebuilding the released database.
 
-No engineering change has been made.
+The following table lists the changes.
+
+===========  ===========  ====================================================
+Folder       Release      Change
+===========  ===========  ====================================================
+min_hits     1.2          the ring register ``MIN_HITS`` sets the minimum
+                          inner hits of a track to 2, 3 or 4 (specification,
+                          section 12), on the routed databases of both grades
+===========  ===========  ====================================================
+
+``eco.mk`` holds the make rules that every change shares. A change's level is
+named after the released level that it starts from, so ``make signoff-level
+LEVEL=lapidary_tf_min_hits`` builds release 1.0's database, applies the
+change to a copy of it and signs the result off.

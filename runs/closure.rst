@@ -139,6 +139,10 @@ Commit fcf019b is therefore release 1.0 and carries the tag ``v1.0``. Later
 commits change only the records and documents, and a change to the released
 block goes through an engineering change (the specification, section 10).
 
+Correction, 2026-12-20: the repository holds no tag. Release 1.0 is named by
+its commit, fcf019b, as the README and the specification (section 10) name
+it, and the statement above that it carries the tag ``v1.0`` is not true.
+
 6 Not Checked
 =============
 
