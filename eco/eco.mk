@@ -124,7 +124,7 @@ $(ECO_BUILD)/handoff/$(FLOW_TOP).lef: $(ECO_BUILD)/handoff.inputs
 # Floorplan and scan targets
 # -----------------------------------------------------------------------------
 # The released floorplan, and the changed layout without its fill in place of
-# the placed one.
+# the placed one. Density is left to the layout target check there.
 $(ECO_BUILD)/check.inputs: $(ECO_BUILD)/final.odb FORCE
 	$(call content_stamp,$@,$(FLOW_BUILD)/floorplan.odb $(ECO_BUILD)/unfilled.odb scripts/check_floorplan.tcl scripts/check_common.tcl flow/settings.tcl $(FLOW_LIMITS),)
 
@@ -132,6 +132,6 @@ $(ECO_BUILD)/floorplan_check.log: $(ECO_BUILD)/check.inputs
 	mkdir -p $(ECO_BUILD)/floorplan_check
 	ln -sfn $(abspath $(FLOW_BUILD))/floorplan.odb $(ECO_BUILD)/floorplan_check/floorplan.odb
 	ln -sfn $(ABS_ECO)/unfilled.odb $(ECO_BUILD)/floorplan_check/place.odb
-	FLOW_BUILD='$(ABS_ECO)/floorplan_check' FLOW_LIMITS='$(FLOW_LIMITS)' $(call pnr_run,scripts/check_floorplan.tcl,$@.new) || { cat $@.new; exit 1; }
+	FLOW_BUILD='$(ABS_ECO)/floorplan_check' FLOW_LIMITS='$(FLOW_LIMITS)' FLOORPLAN_ROUTED=1 $(call pnr_run,scripts/check_floorplan.tcl,$@.new) || { cat $@.new; exit 1; }
 	@mv $@.new $@
 	@tail -1 $@

@@ -232,7 +232,12 @@ if {[llength $bands] == 1} {
 # -----------------------------------------------------------------------------
 # Density and flavours after placement
 # -----------------------------------------------------------------------------
-foreach name {west memory lane east} {
+# An engineering change has no placement stage of its own: it reads the
+# routed block, whose clock tree and repair buffers placement did not have.
+# There the routed density of the layout target check holds instead.
+set routed [expr {[info exists ::env(FLOORPLAN_ROUTED)] && $::env(FLOORPLAN_ROUTED)}]
+if {$routed} { puts "NOTE density: not counted on a routed database, see the layout target check" }
+foreach name [expr {$routed ? {} : {west memory lane east}}] {
     lassign $region_box($name) x0 y0 x1 y1
     set room 0.0
     foreach row [$block getRows] {

@@ -29,64 +29,65 @@ proc timing_line {label} {
 # -----------------------------------------------------------------------------
 foreach corner $corners { read_spef -corner $corner $build_dir/patched.spef }
 timing_line patched
-set setup   [sta::worst_slack -max -corner ss]
-set hold    [expr {min([sta::worst_slack -min -corner ff], [sta::worst_slack -min -corner ss])}]
 
 # -----------------------------------------------------------------------------
 # Repair
 # -----------------------------------------------------------------------------
 # Released cells are held as they stand: the repair sizes the new cells and
 # puts buffers on nets, and legalization moves only what it added or sized.
+# The new cones load released outputs, so slew and capacitance are repaired
+# as well as timing.
 set added {}
 set list [open $build_dir/reports/eco/added.txt r]
 foreach name [split [string trim [read $list]] \n] { dict set added $name 1 }
 close $list
 
-set repaired [expr {$setup < $eco_setup_margin || $hold < $eco_hold_margin}]
+remove_fillers
+set before {}
+set held {}
+foreach inst [$block getInsts] {
+    dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+    if {![dict exists $added [$inst getName]]} { lappend held $inst }
+}
+foreach inst $held { set_dont_touch $inst }
+
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set_global_routing_layer_adjustment $signal_layers $route_adjustment
+global_route -start_incremental
+repair_design
+repair_timing -setup -setup_margin $eco_setup_margin
+repair_timing -hold -hold_margin $eco_hold_margin
+
+set statuses {}
+foreach inst $held {
+    dict set statuses [$inst getName] [$inst getPlacementStatus]
+    if {[$inst getPlacementStatus] eq "PLACED"} { $inst setPlacementStatus LOCKED }
+}
+detailed_placement
+dict for {name status} $statuses { [$block findInst $name] setPlacementStatus $status }
+foreach inst $held { unset_dont_touch $inst }
+check_placement
+
+set touched {}
+set changed 0
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before $name] && [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} continue
+    incr changed
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} { dict set touched [$net getName] $net }
+    }
+}
+foreach net [dict values $touched] {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+}
+global_route -end_incremental
+step "repair: $changed cells added, sized or moved, [dict size $touched] nets routed again"
+
+set repaired [expr {$changed > 0}]
 if {$repaired} {
-    remove_fillers
-    set before {}
-    set held {}
-    foreach inst [$block getInsts] {
-        dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
-        if {![dict exists $added [$inst getName]]} { lappend held $inst }
-    }
-    foreach inst $held { set_dont_touch $inst }
-
-    set_routing_layers -signal $signal_layers -clock $clock_layers
-    set_global_routing_layer_adjustment $signal_layers $route_adjustment
-    global_route -start_incremental
-    repair_timing -setup -setup_margin $eco_setup_margin
-    repair_timing -hold -hold_margin $eco_hold_margin
-
-    set statuses {}
-    foreach inst $held {
-        dict set statuses [$inst getName] [$inst getPlacementStatus]
-        if {[$inst getPlacementStatus] eq "PLACED"} { $inst setPlacementStatus LOCKED }
-    }
-    detailed_placement
-    dict for {name status} $statuses { [$block findInst $name] setPlacementStatus $status }
-    foreach inst $held { unset_dont_touch $inst }
-    check_placement
-
-    set touched {}
-    set changed 0
-    foreach inst [$block getInsts] {
-        set name [$inst getName]
-        if {[dict exists $before $name] && [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} continue
-        incr changed
-        foreach iterm [$inst getITerms] {
-            set net [$iterm getNet]
-            if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} { dict set touched [$net getName] $net }
-        }
-    }
-    foreach net [dict values $touched] {
-        set wire [$net getWire]
-        if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
-    }
-    global_route -end_incremental
-    step "repair: $changed cells added, sized or moved, [dict size $touched] nets routed again"
-
     detailed_route -output_drc $report_dir/drc.rpt -verbose 1
     set markers [detailed_route_num_drvs]
     step "repair: $markers markers after detailed routing"
@@ -94,10 +95,10 @@ if {$repaired} {
         write_db $build_dir/repair_stopped.odb
         error "repair: detailed routing ended with $markers markers, see $report_dir/drc.rpt"
     }
-    filler_placement $fill_cells
-    global_connect
-    check_placement
 }
+filler_placement $fill_cells
+global_connect
+check_placement
 
 # -----------------------------------------------------------------------------
 # Final database
