@@ -203,6 +203,18 @@ levels share the limit of 3% per rail. The top may therefore lose at most
 The figure of the block holds only while every one of its M9 pin shapes is
 fed, so the top must connect all sixteen.
 
+A top should budget the sign-off's drop, which is the figure that the limit
+is checked against: 9.4 mV on VSS and 9.2 mV on VDD for release 1.0, and
+10.1 mV and 9.8 mV for the grade (section 10.3), each of 0.70 V. It rests on
+the workload's activity, at which the SRAMs draw 82% of the current. The
+layout flow's own estimate, up to 14.9 mV on the grade, is a screen at SS and
+the timer's default activity with the SRAMs at the fixed power only, so it
+puts five times the workload's cell power into the logic and finds its worst
+point in the east strip (the Power Split record, section 5). A top whose
+traffic keeps the lanes much busier than the workload should allow for more
+drop in the east third, where the sign-off reads 2.7 mV and the flow's
+estimate 14.9 mV.
+
 5 Clocks
 ========
 

@@ -126,3 +126,61 @@ the DRC deck was run on that block.
 ``cell_leakage.py`` stops on a cell that has no Liberty leakage, on a
 library it cannot find and when ``FLOW_HOME`` is not set. A netlist with one
 cell renamed to ``BUFx99_ASAP7_75t_L`` failed so.
+
+5 Flow Estimate and Sign-off
+============================
+
+The layout flow prints its own static drop at the end of each stage from
+placement on, and the sign-off's IR check judges the limit of 3% per rail.
+On the grade the flow's estimate read 3.09% on VSS in run 21 and 2.37% in
+run 25, while the sign-off read 1.44% on both layouts. The two were compared
+item by item from their scripts, logs and reports, for runs 21 and 25 and for
+release 1.0 as rebuilt in run 27. The following table gives the comparison on
+the grade's released layout (runs 25 to 27, VSS). Rows marked (inferred) were
+recomputed for this comparison with the open timer on the same database and
+extraction, since the flow writes no power by instance.
+
+=====================  ============================  ============================
+Item                   Flow estimate                 Sign-off IR check
+=====================  ============================  ============================
+corner and supply      SS, 0.63 V                    TT, 0.70 V
+activity               the timer's default, no       the workload run of the
+                       activity read                 testbench, every pin
+                                                     annotated
+SRAM power             1.2 and 0.5 mW in place of    Liberty at the workload plus
+                       Liberty (inferred), 10.10 mW  1.2 or 0.5 mW, 39.14 mW
+cell power             44.5 mW (inferred)            8.73 mW
+total                  54.4 mW, 86 mA a rail         47.87 mW, 68 mA a rail
+sources                the eight M9 pin shapes of    the eight M9 pin shapes of
+                       each rail, no bump model      each rail, ideal
+M8 and M9              about 0.34 and 0.36 ohm a     0.401 ohm a square
+                       square (inferred)
+worst point            a clock buffer of the east    the window table,
+                       strip, x 154.5 um             (67.74, 54.43) um
+drop, VDD and VSS      14.6 and 14.9 mV,             9.76 and 10.06 mV,
+                       2.31 and 2.37%                1.39 and 1.44%
+=====================  ============================  ============================
+
+The sources are the same, and the sign-off's M8 and M9 are the more
+resistive, so the gap lies in the power map. At the timer's default
+activity the cells draw five times their workload power, 18.0 mW of it east
+of the M7 reserve's edge (x = 108.592 um), where the grid reaches them over
+M6 only. The flow's worst drop is therefore in the east strip. On the
+workload the SRAMs draw 82% of the power, the cells east of the edge draw
+1.96 mW, and the sign-off's worst point is the window table, which drops
+1.70 mV in the flow's estimate and 10.06 mV in the sign-off. The supplies
+differ too, so the sign-off's 10.06 mV would read 1.60% of 0.63 V.
+
+The flow's totals of runs 21 and 25 differ by under 1% (54.0 and 54.4 mW),
+yet its VSS figure fell from 19.5 to 14.9 mV. Run 21 puts 22.9 mW of cell
+power east of the edge at the default activity against 18.0 mW in run 25
+(inferred), about the same share. The sign-off read 10.06 mV at the window
+table in both runs.
+
+The following could not be established from the reports. The layout tool
+does not log how it forms its sources, and that the flow replaces the SRAMs'
+Liberty power rather than adding to it rests on the recomputed totals, which
+agree within 0.2 mW. The specification gives 3% per rail without naming the
+supply, and the two analyses take 0.70 V and 0.63 V. Neither counts glitch
+power or the top's own grid. The integration notes (section 4) give the
+figure that a top should budget.
