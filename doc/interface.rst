@@ -240,9 +240,9 @@ any other value         status 3, not performed, the register is unchanged
 A write answered with status 0 passes the write FIFO with the table writes,
 in order. The FIFO's write pointer reaches ``clk_core`` one ``clk_ring``
 cycle after the entry is written, so the write is performed at most one
-``clk_ring`` cycle and eight ``clk_core`` cycles after the ``clk_ring`` edge
-at which its response is put on ``ring_out``, unless ``rst_core_n`` is in
-progress.
+``clk_ring`` cycle and eight ``clk_core`` cycles after the later of two
+points: the ``clk_ring`` edge at which its response is put on ``ring_out``,
+and the end of a core reset that is in progress at that edge.
 
 A read of ``MIN_HITS`` returns the value in data[2:0] and zero in
 data[31:3]. Like the counters it is answered from the ring-side copy, so it
@@ -266,8 +266,8 @@ closing word of event n has left the port does not apply to event n.
 *Resets.* ``rst_core_n`` returns ``MIN_HITS`` and the value of the event in
 search to 2. While it is in progress, ring writes to ``MIN_HITS`` are
 accepted until the write FIFO is full and answered busy after that, and the
-accepted ones are performed in order within eight ``clk_core`` cycles after
-the core reset ends, so that ``MIN_HITS`` then holds the last of them. ``rst_ring_n`` alone leaves
+accepted ones are performed in order after the core reset ends, within the
+bound above, so that ``MIN_HITS`` then holds the last of them. ``rst_ring_n`` alone leaves
 ``MIN_HITS`` and every event's value as they are. While it is in progress
 the ring port takes no flit, so no write reaches the register. A flit
 offered in the first ``clk_ring`` cycle after either reset is released is
