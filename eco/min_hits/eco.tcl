@@ -48,6 +48,7 @@ source $::env(ECO_EDITS)
 # among them, counted this many times over a data pin.
 set eco_anchor_siblings 256
 set eco_anchor_weight   4
+set eco_isolation_buffer BUFx2_ASAP7_75t_L
 
 set start {}
 foreach inst [$block getInsts] {
@@ -89,6 +90,32 @@ proc resolve {reference} {
         }
     }
     error "eco: reference $reference is of no known kind"
+}
+
+# -----------------------------------------------------------------------------
+# Nets behind the output ports
+# -----------------------------------------------------------------------------
+# Released nets that reach an output port through gates alone. New loads on
+# them go behind a buffer of their own, so the ports' clock-to-output times
+# stay as released.
+set port_nets {}
+set work {}
+foreach bterm [$block getBTerms] {
+    if {[$bterm getIoType] eq "OUTPUT" && [$bterm getNet] ne "NULL"} { lappend work [$bterm getNet] }
+}
+while {[llength $work]} {
+    set net [lindex $work end]
+    set work [lrange $work 0 end-1]
+    if {[dict exists $port_nets [$net getName]]} continue
+    dict set port_nets [$net getName] 1
+    foreach iterm [$net getITerms] {
+        if {![$iterm isOutputSignal]} continue
+        set driver [[$iterm getInst] getMaster]
+        if {[$driver isSequential] || [$driver isBlock] || [string match ICG* [$driver getName]]} continue
+        foreach input [[$iterm getInst] getITerms] {
+            if {[$input isInputSignal] && [$input getNet] ne "NULL"} { lappend work [$input getNet] }
+        }
+    }
 }
 
 # -----------------------------------------------------------------------------
@@ -149,6 +176,30 @@ foreach entry $eco_reconnect {
     $iterm connect [resolve $reference]
     touch [resolve $reference]
 }
+
+set isolated 0
+set new_names {}
+foreach inst $new_cells { dict set new_names [$inst getName] 1 }
+dict for {name value} $port_nets {
+    set net [$block findNet $name]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} continue
+    set loads [lmap iterm [$net getITerms] {
+        if {[$iterm isInputSignal] && [dict exists $new_names [[$iterm getInst] getName]]} { set iterm } else continue
+    }]
+    if {![llength $loads]} continue
+    set buffer [odb::dbInst_create $block [$db findMaster $eco_isolation_buffer] eco_isolation_$isolated]
+    set output [odb::dbNet_create $block eco_isolation_net_$isolated]
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $output
+    foreach iterm $loads {
+        $iterm disconnect
+        $iterm connect $output
+    }
+    touch $output
+    lappend new_cells $buffer
+    incr isolated
+}
+step "eco: $isolated released nets behind output ports get a buffer for their new loads"
 
 # -----------------------------------------------------------------------------
 # Dead gates
@@ -412,6 +463,11 @@ if {$markers} {
     write_db $build_dir/eco_stopped.odb
     error "eco: detailed routing ended with $markers markers, see $report_dir/drc.rpt"
 }
+
+# The repair stage may change only these nets and the new cells.
+set record [open $report_dir/touched.txt w]
+puts $record [join [lsort [dict keys $touched]] \n]
+close $record
 
 # -----------------------------------------------------------------------------
 # Patched database

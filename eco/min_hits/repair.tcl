@@ -33,14 +33,26 @@ timing_line patched
 # -----------------------------------------------------------------------------
 # Repair
 # -----------------------------------------------------------------------------
-# Released cells are held as they stand: the repair sizes the new cells and
-# puts buffers on nets, and legalization moves only what it added or sized.
-# The new cones load released outputs, so slew and capacitance are repaired
-# as well as timing.
-set added {}
-set list [open $build_dir/reports/eco/added.txt r]
-foreach name [split [string trim [read $list]] \n] { dict set added $name 1 }
-close $list
+# Released cells and the released nets that the change left alone are held
+# as they stand: the repair sizes the new cells and puts buffers on the new
+# and changed nets, and legalization moves only what it added or sized. The
+# new cones load released outputs, so slew and capacitance are repaired as
+# well as timing.
+proc read_names {file} {
+    set names {}
+    set list [open $file r]
+    foreach name [split [string trim [read $list]] \n] { dict set names $name 1 }
+    close $list
+    return $names
+}
+set added [read_names $build_dir/reports/eco/added.txt]
+set changed_nets [read_names $build_dir/reports/eco/touched.txt]
+set held_nets {}
+foreach net [$block getNets] {
+    if {[dict exists $changed_nets [$net getName]]} continue
+    $net setDoNotTouch 1
+    lappend held_nets $net
+}
 
 remove_fillers
 set before {}
@@ -49,7 +61,7 @@ foreach inst [$block getInsts] {
     dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
     if {![dict exists $added [$inst getName]]} { lappend held $inst }
 }
-foreach inst $held { set_dont_touch $inst }
+foreach inst $held { $inst setDoNotTouch 1 }
 
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_global_routing_layer_adjustment $signal_layers $route_adjustment
@@ -65,7 +77,8 @@ foreach inst $held {
 }
 detailed_placement
 dict for {name status} $statuses { [$block findInst $name] setPlacementStatus $status }
-foreach inst $held { unset_dont_touch $inst }
+foreach inst $held { $inst setDoNotTouch 0 }
+foreach net $held_nets { $net setDoNotTouch 0 }
 check_placement
 
 set touched {}
