@@ -51,6 +51,15 @@ step grade_place     make --no-print-directory place $grade
 step grade_early     make --no-print-directory check-early $grade
 step grade_floorplan make --no-print-directory check-floorplan $grade
 
+# The MIN_HITS change: its patches applied to a copy, the changed model's
+# tests, and the changed design's bench at each grade's period.
+eco=LEVEL=lapidary_tf_min_hits
+grade_eco=LEVEL=lapidary_tf_1150_min_hits
+step eco_source         make --no-print-directory eco-source $eco
+step eco_model          python3 -m pytest -q build/eco/min_hits/src/model
+step eco_function       make --no-print-directory check-function $eco FUNCTION_CHECKS=lock,design,bench
+step grade_eco_function make --no-print-directory check-function $grade_eco FUNCTION_CHECKS=lock,design,bench
+
 # ----------------------------------------------------------------------------
 # Summary
 # ----------------------------------------------------------------------------
