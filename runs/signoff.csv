@@ -31,3 +31,47 @@ lapidary_tf_1150,setup_slack_ns,0.030307
 lapidary_tf_1150,synth_cells,36588
 lapidary_tf_1150,timed_endpoints,44140
 lapidary_tf_1150,wire_length_um,382001
+lapidary_tf_1150_min_hits,bench_event_cycles,160
+lapidary_tf_1150_min_hits,bench_min3_event_cycles,160
+lapidary_tf_1150_min_hits,bench_min3_track_latency_cycles,306
+lapidary_tf_1150_min_hits,bench_min3_truncated_seeds,0
+lapidary_tf_1150_min_hits,bench_min4_event_cycles,160
+lapidary_tf_1150_min_hits,bench_min4_track_latency_cycles,306
+lapidary_tf_1150_min_hits,bench_min4_truncated_seeds,0
+lapidary_tf_1150_min_hits,bench_track_latency_cycles,306
+lapidary_tf_1150_min_hits,bench_workload_truncated_seeds,0
+lapidary_tf_1150_min_hits,cell_area_um2,7471.84
+lapidary_tf_1150_min_hits,core_area_um2,17237.4
+lapidary_tf_1150_min_hits,die_area_um2,17821
+lapidary_tf_1150_min_hits,excepted_endpoints,940
+lapidary_tf_1150_min_hits,exceptions,14
+lapidary_tf_1150_min_hits,hold_slack_ns,0.008872
+lapidary_tf_1150_min_hits,max_delays_ns,1.811
+lapidary_tf_1150_min_hits,period_ns,0.87
+lapidary_tf_1150_min_hits,power_mw,47.8868
+lapidary_tf_1150_min_hits,setup_slack_ns,0.030326
+lapidary_tf_1150_min_hits,synth_cells,36791
+lapidary_tf_1150_min_hits,timed_endpoints,44188
+lapidary_tf_1150_min_hits,wire_length_um,386330
+lapidary_tf_min_hits,bench_event_cycles,160
+lapidary_tf_min_hits,bench_min3_event_cycles,160
+lapidary_tf_min_hits,bench_min3_track_latency_cycles,306
+lapidary_tf_min_hits,bench_min3_truncated_seeds,0
+lapidary_tf_min_hits,bench_min4_event_cycles,160
+lapidary_tf_min_hits,bench_min4_track_latency_cycles,306
+lapidary_tf_min_hits,bench_min4_truncated_seeds,0
+lapidary_tf_min_hits,bench_track_latency_cycles,306
+lapidary_tf_min_hits,bench_workload_truncated_seeds,0
+lapidary_tf_min_hits,cell_area_um2,7483.75
+lapidary_tf_min_hits,core_area_um2,17237.4
+lapidary_tf_min_hits,die_area_um2,17821
+lapidary_tf_min_hits,excepted_endpoints,940
+lapidary_tf_min_hits,exceptions,14
+lapidary_tf_min_hits,hold_slack_ns,0.009568
+lapidary_tf_min_hits,max_delays_ns,0.941
+lapidary_tf_min_hits,period_ns,0.941
+lapidary_tf_min_hits,power_mw,44.8548
+lapidary_tf_min_hits,setup_slack_ns,0.046792
+lapidary_tf_min_hits,synth_cells,36791
+lapidary_tf_min_hits,timed_endpoints,44188
+lapidary_tf_min_hits,wire_length_um,384668
