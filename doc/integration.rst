@@ -586,3 +586,65 @@ VSS and 1.61% (11.2 mV) on VDD up to the pins of each copy, 0.09 points less
 on each rail than with release 1.0. A top that mixes the grades must budget
 the grade's figures. The SRAM figures, and so the total and the drop, are
 estimates as in section 8.
+
+11 Release 1.2: Minimum Inner Hits
+==================================
+
+Release 1.2 adds the ring register ``MIN_HITS`` (address 0x043), which sets
+the minimum inner hits of a track to 2, 3 or 4 (the interface description,
+section 5.4). It is made as an ECO on the routed blocks of both grades, so
+each grade has a changed block with views of its own, built by ``make
+signoff-level LEVEL=lapidary_tf_min_hits`` (release 1.0's grade, in
+``build/eco/min_hits/lapidary_tf/``) and ``LEVEL=lapidary_tf_1150_min_hits``
+(the 1.15 GHz grade, in ``build/eco/min_hits/lapidary_tf_1150/``). After
+the core reset ``MIN_HITS`` is 2, so a changed block behaves as the released
+one until the ring writes the register.
+
+11.1 Pins and Abstract
+----------------------
+
+The pins do not move. In both grades the pin order file, the constraints and
+every ``PIN`` section of the abstract, with its shapes, equal the released
+ones, and the outline is the same. The abstract differs only in its
+obstructions, on M2 to M7 and the threshold layers, where the new cells and
+wires lie. No M7 obstruction enters the reserve, and the distance from each
+edge to the nearest obstruction is unchanged, but for M2 at the south edge of
+the 1.15 GHz grade, which comes to 0.072 um from 0.144 um.
+
+11.2 Timing Views
+-----------------
+
+The Liberty views were compared with the released ones at the port operating
+point of section 5.2 (15 ps input transition, 6 fF load, the clocks at their
+own driver's transition), each table interpolated at the same point. Pin
+capacitance moves by at most 0.25 fF (ring outputs), and the clock tree paths
+to the clock pins by at most 0.6 ps. The following table gives the arcs that
+move by more than 2 ps at SS.
+
+====================  ==================  ===========  ===========
+Arc                   Pin                 Release 1.0  1.15 GHz
+                                          (ps)         grade (ps)
+====================  ==================  ===========  ===========
+clock to output,      ``stub_ready``      +11.1        +6.1
+late
+clock to output,      ``seed_ready``      +12.4        +8.3
+late
+clock to output,      ``track_valid``     +12.9        +6.6
+late
+setup                 ``ring_out_ready``  -34.6        -51.0
+hold                  ``ring_out_ready``  +7.0         +20.8
+clock to output       other ring pins     -2.9 to      -2.6 to
+                                          +6.2         +6.3
+setup and hold        ``scan_in[2]``      under 2      -4.9 and
+                                                       +4.4
+====================  ==================  ===========  ===========
+
+The three ready and valid outputs are gated by the core's reset synchronizer,
+whose last flop now also drives one buffer for the new logic, so their late
+arcs are slower. The early arcs, which the top's hold depends on, move by
+under 0.4 ps. The logic behind ``ring_out_ready`` was replaced by the change,
+so its setup falls and its hold rises. On the grade a top must now give that
+pin 9.1 ps of hold at SS where the released view asked for none. The ring's
+4 ns budget leaves the ring pins far from their limits. ``clk_ring``'s
+minimum period in the views rises from about 0.92 ns to 1.15 ns, against its
+10 ns. Every other pin moves by under 2 ps.
