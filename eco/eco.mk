@@ -81,7 +81,7 @@ $(ECO_BUILD)/edits.tcl: $(ECO_BUILD)/edits.inputs
 # The cones go into a copy of the released routed database, and any timing
 # repair is a stage of its own on the patched one.
 $(ECO_BUILD)/patched.inputs: $(FLOW_BUILD)/final.odb $(ECO_BUILD)/edits.tcl FORCE
-	$(call content_stamp,$@,$(FLOW_BUILD)/final.odb $(FLOW_BUILD)/scan_order.txt $(ECO_BUILD)/edits.tcl $(ECO_DIR)/eco.tcl $(FLOW_COMMON),$(PNR_VERSION))
+	$(call content_stamp,$@,$(FLOW_BUILD)/final.odb $(FLOW_BUILD)/scan_order.txt $(ECO_BUILD)/edits.tcl $(ECO_DIR)/eco.tcl $(ECO_DIR)/stage.tcl $(FLOW_COMMON),$(PNR_VERSION))
 
 $(ECO_BUILD)/patched.odb: $(ECO_BUILD)/patched.inputs
 	$(ECO_ENV) FLOW_DB='$(abspath $(FLOW_BUILD))/final.odb' ECO_EDITS='$(ABS_ECO)/edits.tcl' \
@@ -89,7 +89,7 @@ $(ECO_BUILD)/patched.odb: $(ECO_BUILD)/patched.inputs
 	@cat $(ECO_BUILD)/reports/eco/steps.txt
 
 $(ECO_BUILD)/final.inputs: $(ECO_BUILD)/patched.odb FORCE
-	$(call content_stamp,$@,$(ECO_BUILD)/patched.odb $(ECO_BUILD)/patched.spef $(ECO_DIR)/repair.tcl flow/reports.tcl $(FLOW_COMMON),$(PNR_VERSION))
+	$(call content_stamp,$@,$(ECO_BUILD)/patched.odb $(ECO_BUILD)/patched.spef $(ECO_DIR)/repair.tcl $(ECO_DIR)/stage.tcl flow/reports.tcl $(FLOW_COMMON),$(PNR_VERSION))
 
 $(ECO_BUILD)/final.odb: $(ECO_BUILD)/final.inputs
 	$(ECO_ENV) FLOW_DB='$(ABS_ECO)/patched.odb' $(call pnr_run,$(ECO_DIR)/repair.tcl,$(ECO_BUILD)/repair.log)

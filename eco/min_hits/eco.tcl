@@ -2,27 +2,9 @@
 # eco.tcl : MIN_HITS cones patched into the routed block
 # =============================================================================
 
-set ::clock_tree_built 1
-source [file join [file dirname [info script]] .. .. flow setup.tcl]
-
-set report_dir $build_dir/reports/eco
-file mkdir $report_dir
-set steps [open $report_dir/steps.txt w]
-proc step {line} {
-    puts $line
-    puts $::steps $line
-    flush $::steps
-}
-
-proc extract_all {name} {
-    extract_parasitics -ext_model_file $::extraction_rules
-    write_spef $::build_dir/$name.spef
-    foreach corner $::corners { read_spef -corner $corner $::build_dir/$name.spef }
-}
-proc timing_line {label} {
-    step [format "eco: %-9s setup at ss %.1f ps, hold at ff %.1f ps, at ss %.1f ps" $label \
-        [sta::worst_slack -max -corner ss] [sta::worst_slack -min -corner ff] [sta::worst_slack -min -corner ss]]
-}
+set stage_name    eco
+set stage_reports eco
+source [file join [file dirname [info script]] stage.tcl]
 
 proc find_inst {name} {
     set inst [$::block findInst $name]
