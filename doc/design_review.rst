@@ -173,3 +173,53 @@ MS-02  A mutant whose lane read    medium    None in the design. The sparse    `
        no run checked the cycle              and then from two.                word (the specification,
        count of a lane.                                                        section 5.3)
 =====  ==========================  ========  ================================  ===============================
+
+5 Review of the MIN_HITS Change
+===============================
+
+The engineering change of release 1.2 (the specification, section 12, and
+the interface description, section 5.4) was reviewed by reading alone, by a
+reviewer with no part in it, against the requirements and the plan. The
+following table lists the findings as for the reviews above.
+
+=====  ==========================  ========  ================================  ===============================
+Id     Failing case                Severity  Fix                               Covered by
+=====  ==========================  ========  ================================  ===============================
+MH-01  A write is answered 0 and   medium    None in the design: the released  Not covered. No run writes
+       ``rst_ring_n`` falls two              write FIFO behaves so for every   ``MIN_HITS`` within a ring
+       ns later. The core side               write. The interface now states   cycle before a ring reset
+       clears the FIFO's read                that a ring reset in that time    (Minimum Inner Hits record,
+       side before the pointer               can lose the write.               section 9).
+       arrives, and the write is
+       lost though answered 0.
+MH-02  A write is answered 0 and   medium    The interface counts the bound    The bench holds every write to
+       ``rst_core_n`` falls                  from the end of a core reset      the bound, and a write of the
+       before it is performed.               that acts before the write, and   ``registers`` phase lands
+       The write is performed                states that the register then     during a core reset. No run
+       after the reset, so the               holds the written value.          lets a core reset fall while a
+       register holds 4, not 2                                                 write is under way.
+       as the text read.
+MH-03  A write accepted in a core  medium    The interface states that an      ``stalls`` with the write
+       reset is performed just               event whose slot opens between    phase: each event must fit one
+       after event 0's slot                  its first stub word and the       value that the register held
+       opens, so event 0 may use             write's effect is judged          in that time, and successive
+       either value, and the                 against either value, and each    events keep the order of the
+       text left it open.                    later event against the new one.  writes.
+MH-04  The six flops of            medium    Stated as an exception in the     The scan shift check shifts
+       ``MIN_HITS`` and the event            specification (section 12.1):     every chain of both changed
+       value have enables but no             a new gate would need a new       netlists, and the sign-off's
+       clock gate, against the               branch of the frozen clock tree.  equivalence compares the
+       rule of section 8.                                                      flops' next state.
+MH-05  The bound of 450 added      low       None. The bound stays, and the    The ECO configurations' goals
+       cells leaves little room              figures are 404 and 414 on the    on the frozen figures (runs 37
+       for repair on the grade.              two grades.                       and 38).
+MH-06  The method did not say      low       Step 5 removes the fill first,    The frozen check of runs 37
+       that fill is removed                  and section 12.3 states that the  and 38.
+       before legalization, nor              counts leave out fill and taps.
+       whether fill is counted.
+=====  ==========================  ========  ================================  ===============================
+
+The review found no fault in the event's value from slot opening to close,
+the counters and the closing word for truncated seeds, the status codes,
+the ring-side copy's read bounds, the ring reset alone, the throughput and
+latency at 3 and 4, the formatter's path or the scan chains' clocks.

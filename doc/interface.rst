@@ -242,7 +242,11 @@ in order. The FIFO's write pointer reaches ``clk_core`` one ``clk_ring``
 cycle after the entry is written, so the write is performed at most one
 ``clk_ring`` cycle and eight ``clk_core`` cycles after the later of two
 points: the ``clk_ring`` edge at which its response is put on ``ring_out``,
-and the end of a core reset that is in progress at that edge.
+and the end of a core reset that acts before the write is performed. Such a
+reset therefore leaves ``MIN_HITS`` at the written value, not at 2. A ring
+reset that acts in that time can lose the write, as it can lose a table
+write, since it clears the FIFO's read side (section 7.2 of the
+specification).
 
 A read of ``MIN_HITS`` returns the value in data[2:0] and zero in
 data[31:3]. Like the counters it is answered from the ring-side copy, so it
@@ -261,7 +265,9 @@ whose search slot opens after it. The slot of event n opens after event n's
 last stub word is taken and after event n-1 has closed, so a write performed
 before the first stub word of event n is accepted applies to event n and to
 every later event until the next write, and a write performed after the
-closing word of event n has left the port does not apply to event n.
+closing word of event n has left the port does not apply to event n. An
+event whose slot opens between these two points is judged against either
+value, and every later event against the new one.
 
 *Resets.* ``rst_core_n`` returns ``MIN_HITS`` and the value of the event in
 search to 2. While it is in progress, ring writes to ``MIN_HITS`` are

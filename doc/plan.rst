@@ -892,7 +892,12 @@ track formatter    each lane's result is judged against the event's value
 =================  ==========================================================
 
 A result still needs two hits from the lane, so no value lets a seed with
-fewer than two inner hits send a track. The judgement sits before the
+fewer than two inner hits send a track. The six new flops of ``MIN_HITS``
+and the event's value load through a multiplexer at their data input, not
+through a clock gate as section 8 asks of a register group with an enable,
+because a new gate would need a new branch of the released clock tree,
+which the ECO keeps. The three new bits of the status snapshot join its
+existing gates. The judgement sits before the
 selection because the hit count after it added about 65 ps to the
 formatter's path at the first trial, and the event's value is taken from
 registers alone for the same reason.
@@ -917,21 +922,26 @@ place. The following steps make it, each from a committed script.
    gates, macros and ports, is copied into the routed database under new
    names (386 gates at the first listing). The points are connected to the
    copies, and the gates that the change leaves without a load are removed.
-5. The new cells are legalized with every released cell locked. A new
-   register's clock pin joins the clock net of the nearest register that
-   shares its clock in the new netlist, and a register behind a clock gate
-   is placed among that gate's registers.
+5. The fill is removed, and the new cells are legalized with every released
+   cell locked. A new register's clock pin joins the clock net of the
+   nearest register that shares its clock in the new netlist, and a
+   register behind a clock gate is placed among that gate's registers. A
+   released net that reaches an output port through gates alone gives its
+   new loads a buffer of their own, so that the port's timing stays as
+   released.
 6. Each new flop joins its clock's scan chains after the nearest flop of
    that clock, and the chain list is written again.
 7. Only the nets whose pins changed are routed again, and fill is put back.
-8. Timing is repaired in a stage of its own, with every released cell held,
-   so that only new cells are sized and buffers added.
+8. Timing, slew and capacitance are repaired in a stage of its own, with
+   every released cell and every released net that the change left alone
+   held, so that only new cells are sized and buffers go only on new and
+   changed nets.
 
 12.3 Targets
 ------------
 
 The ECO's own targets bound the figures of the sign-off's comparison with
-the released layout. They are derived from the listing of step 3 and 4,
+the released layout, which counts neither fill nor taps. They are derived from the listing of step 3 and 4,
 which holds 386 gates, 12 registers and 398 new nets behind 234 cone inputs
 and 25 points. The following table gives them.
 
