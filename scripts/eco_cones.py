@@ -13,7 +13,6 @@ from netlist import Netlist, NetlistError, read_pin_directions
 
 SEQUENTIAL = re.compile(r"^(DFF|SDF|DHL|DLL|ICG|fakeram)")
 CLOCK_GATE = re.compile(r"^ICG")
-TIE = re.compile(r"^TIE(HI|LO)")
 
 
 def fail(message):

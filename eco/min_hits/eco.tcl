@@ -32,10 +32,6 @@ set eco_anchor_siblings 256
 set eco_anchor_weight   4
 set eco_isolation_buffer BUFx2_ASAP7_75t_L
 
-set start {}
-foreach inst [$block getInsts] {
-    dict set start [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getPlacementStatus]]
-}
 set touched {}
 proc touch {net} {
     if {$net ne "NULL"} { dict set ::touched [$net getName] 1 }
@@ -127,7 +123,6 @@ foreach entry $eco_cells {
 # New registers are scan flops from the start. Their clock pin joins the
 # clock net of the nearest released register that shares their clock, once
 # they have a place.
-set enable_net [[$block findBTerm $scan_enable_port] getNet]
 set new_registers {}
 foreach entry $eco_registers {
     lassign $entry name master_name data output siblings
@@ -159,6 +154,7 @@ foreach entry $eco_reconnect {
     touch [resolve $reference]
 }
 
+# Loads behind output ports
 set isolated 0
 set new_names {}
 foreach inst $new_cells { dict set new_names [$inst getName] 1 }
@@ -232,8 +228,8 @@ close $record
 # Placement
 # -----------------------------------------------------------------------------
 # Each new cell starts at the mean of the pins that it connects to, the new
-# ones among them taken where they stood in the last round. Only new cells
-# move in legalization; every released cell is locked in place.
+# ones among them taken where they stood in the last round. Legalization
+# moves only new cells, because every released cell is locked in place.
 remove_fillers
 proc inst_center {inst} {
     set box [$inst getBBox]
@@ -296,9 +292,11 @@ foreach inst $new_cells {
     $inst setPlacementStatus PLACED
 }
 
+set new_names {}
+foreach inst $new_cells { dict set new_names [$inst getName] 1 }
 set statuses {}
 foreach inst [$block getInsts] {
-    if {[lsearch -exact $new_cells $inst] >= 0} continue
+    if {[dict exists $new_names [$inst getName]]} continue
     dict set statuses [$inst getName] [$inst getPlacementStatus]
     if {[$inst getPlacementStatus] eq "PLACED"} { $inst setPlacementStatus LOCKED }
 }
@@ -309,7 +307,7 @@ check_placement
 set moved 0
 foreach inst $new_cells {
     lassign [dict get $spot [$inst getName]] x y
-    lassign [$inst getLocation] new_x new_y
+    lassign [inst_center $inst] new_x new_y
     set moved [expr {max($moved, abs($new_x - $x) + abs($new_y - $y))}]
 }
 step [format "eco: new cells legalized, the farthest %.1f um from its start" [to_um $moved]]
@@ -343,8 +341,9 @@ foreach entry $new_registers {
 # Scan chains
 # -----------------------------------------------------------------------------
 # Each new flop joins its clock's chains after the nearest flop that shares
-# its clock, in the order that the clock tree stage left. It takes that flop's place in front of the next one, so the
-# chain's inversion count changes and the chain list is written again.
+# its clock, in the order that the clock tree stage left. It takes that
+# flop's place in front of the next one, so the chain's inversion count
+# changes and the chain list is written again.
 set chains {}
 set chain_of {}
 set list [open $::env(ECO_CHAINS) r]
