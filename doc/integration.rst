@@ -648,3 +648,13 @@ pin 9.1 ps of hold at SS where the released view asked for none. The ring's
 4 ns budget leaves the ring pins far from their limits. ``clk_ring``'s
 minimum period in the views rises from about 0.92 ns to 1.15 ns, against its
 10 ns. Every other pin moves by under 2 ps.
+
+11.3 Power and IR Drop
+----------------------
+
+The sign-off's power on the workload, with ``MIN_HITS`` at its reset value,
+is 44.85 mW for release 1.0's changed block and 47.89 mW for the grade's,
+0.02 mW above each released block (run 37). The static drop is unchanged at
+the reported precision, 1.35% on release 1.0's block and 1.44% on the
+grade's, so the budgets of sections 4 and 10.3 hold for the changed blocks.
+The figures are estimates as in section 8.
