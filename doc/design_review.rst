@@ -178,8 +178,8 @@ MS-02  A mutant whose lane read    medium    None in the design. The sparse    `
 ===============================
 
 The engineering change of release 1.2 (the specification, section 12, and
-the interface description, section 5.4) was reviewed by reading alone, by a
-reviewer with no part in it, against the requirements and the plan. The
+the interface description, section 5.4) was reviewed by reading alone,
+apart from its design, against the requirements and the plan. The
 following table lists the findings as for the reviews above.
 
 =====  ==========================  ========  ================================  ===============================

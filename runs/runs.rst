@@ -82,6 +82,61 @@ Run  Record                  Commit   Stage       WNS (ps)  TNS (ps)  Hold      
                                       1.0
 29   `speed_grade`_          5003b10  release,    +30.3     0.0       +8.9      106       0      10,436.6 (60.5%)
                                       grade
+30   `min_hits`_             37761dc  ECO,        -28.0     -52.5     -6.1      --        0      --
+                                      release
+                                      1.0
+31   `min_hits`_             37761dc  ECO,        +39.5     0.0       +10.4     --        0      10,493.5 (60.9%)
+                                      release
+                                      1.0
+31   `min_hits`_             37761dc  ECO,        +8.2      0.0       +10.0     --        0      10,481.2 (60.8%)
+                                      grade
+32   `min_hits`_             37761dc  ECO,        +14.4     0.0       +10.4     --        0      10,488.2 (60.8%)
+                                      release
+                                      1.0
+33   `min_hits`_             52ffb50  ECO,        +39.5     0.0       +10.3     --        0      10,483.7 (60.8%)
+                                      release
+                                      1.0
+33   `min_hits`_             52ffb50  ECO,        +21.3     0.0       +10.0     --        0      10,472.1 (60.8%)
+                                      grade
+34   `min_hits`_             52ffb50  sign-off,   +46.8     0.0       +9.5      --        0      10,483.6 (60.8%)
+                                      release
+                                      1.0 ECO
+34   `min_hits`_             52ffb50  sign-off,   +30.3     0.0       +9.4      --        0      10,472.2 (60.8%)
+                                      grade ECO
+35   `min_hits`_             51f2dcf  sign-off,   +46.8     0.0       +9.5      --        0      10,483.7 (60.8%)
+                                      release
+                                      1.0 ECO
+35   `min_hits`_             51f2dcf  sign-off,   +30.3     0.0       +9.4      --        0      10,472.3 (60.8%)
+                                      grade ECO
+36   `min_hits`_             51f2dcf  sign-off    +46.8     0.0       +9.5      --        0      10,483.7 (60.8%)
+                                      record,
+                                      release
+                                      1.0 ECO
+36   `min_hits`_             51f2dcf  sign-off    +30.3     0.0       +9.4      --        0      10,472.3 (60.8%)
+                                      record,
+                                      grade ECO
+37   `min_hits`_             db84070  sign-off    +46.8     0.0       +9.6      --        0      10,483.4 (60.8%)
+                                      record,
+                                      release
+                                      1.0 ECO
+37   `min_hits`_             db84070  sign-off    +30.3     0.0       +8.9      --        0      10,471.4 (60.7%)
+                                      record,
+                                      grade ECO
+38   `min_hits`_             0ea17bc  sign-off,   +46.8     0.0       +9.0      54        0      10,449.4 (60.6%)
+                                      release
+                                      1.0
+38   `min_hits`_             0ea17bc  sign-off,   +30.3     0.0       +8.9      106       0      10,436.6 (60.5%)
+                                      grade
+38   `min_hits`_             0ea17bc  sign-off,   +46.8     0.0       +9.6      --        0      10,483.4 (60.8%)
+                                      release
+                                      1.0 ECO
+38   `min_hits`_             0ea17bc  sign-off,   +30.3     0.0       +8.9      --        0      10,471.4 (60.7%)
+                                      grade ECO
+39   `min_hits`_             0ea17bc  release,    +46.8     0.0       +9.6      --        0      10,483.4 (60.8%)
+                                      release
+                                      1.0 ECO
+39   `min_hits`_             0ea17bc  release,    +30.3     0.0       +8.9      --        0      10,471.4 (60.7%)
+                                      grade ECO
 ===  ======================  =======  ==========  ========  ========  ========  ========  =====  ================
 
 The synthesis figures of run 1 are the synthesis tool's own estimate, with
@@ -98,7 +153,15 @@ Runs 24 and 25 were made in the working tree of commit c58e5f9 with their
 changes, and their figures are the flow's own. Run 26 signed off the layout
 of run 25. Run 27 was ``make signoff`` of both levels from a clean checkout
 of release 1.1, and runs 28 and 29 the sign-off command's release runs on
-its layouts.
+its layouts. Runs 30 to 33 applied the MIN_HITS change to copies of the
+routed databases of run 27 in a scratch folder, with the RTL patch of each
+row's commit changed as the record gives, and their figures are the layout
+tool's own after its timing repair (run 30 before any repair). From run 34
+on the change ran through ``make`` in the working tree of the named commit.
+An ECO's incremental global route reports no overflow, so that column is
+empty for it. Run 38 was ``make signoff`` of all four levels from a clean
+checkout of release 1.2, with a row for each, and run 39 the sign-off
+command's release runs of both ECO levels on its layouts.
 
 .. _six_lane_synthesis: six_lane_synthesis.rst
 .. _six_lane_placement: six_lane_placement.rst
@@ -112,6 +175,7 @@ its layouts.
 .. _speed_grade: speed_grade.rst
 .. _second_review: second_review.rst
 .. _closure: closure.rst
+.. _min_hits: min_hits.rst
 
 2 State
 =======
@@ -169,7 +233,11 @@ folder, and passed all eleven steps. On commit 0e1bc17, with the bench's
 timing pairs and faster ring clocks, it took 6 min 53 s in the same way and
 again passed all eleven. On commit 5003b10, with the 1.15 GHz grade's four
 steps added, it took 8 min 43 s on a clean clone with an empty home folder,
-while a whole sign-off ran beside it, and passed all fifteen. Placement of
+while a whole sign-off ran beside it, and passed all fifteen. On commit
+96673a4, with the four steps of release 1.2 added (the patches applied, the
+changed model's tests and the bench of both ECO levels), it took 11 min 13 s
+on a clean clone with an empty home folder, with sign-off runs beside it,
+and passed all nineteen. Placement of
 38,000 cells takes under half a minute, so nothing in the flow needs cutting.
 
 The stages after placement are not part of ``make test``. The following table

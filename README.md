@@ -8,7 +8,9 @@ it refits the track, and sends one 96-bit track word for every seed with at
 least two inner hits. The block is one flat level on ASAP7 at 941 ps
 (1.0625 GHz) with nine SRAM macros, delivered as a hard macro. The die
 carries eight copies, one per phi sector. A second grade of the same block
-runs at 870 ps (1.149 GHz) with the same RTL, outline and pins.
+runs at 870 ps (1.149 GHz) with the same RTL, outline and pins. Release 1.2
+adds a ring register that raises the minimum inner hits of a track to three
+or four, made as an engineering change on the routed blocks of both grades.
 
 ![Floorplan of the routed block: cells shaded by region, the eight hit memories and the window table, the M7 reserve over the lane field and east strip, and the pins on the west, east and south edges](doc/layout.png)
 
@@ -32,7 +34,11 @@ views. The project's own checks passed on the same layout and views
 from run 18. Commit 5003b10 is release 1.1, which adds the 1.15 GHz grade:
 run 27, `make signoff` from a clean checkout of it, gave SIGNOFF PASS for
 both levels with every project check passed on both, and rebuilt release
-1.0 byte for byte. The grade has a section of its own below.
+1.0 byte for byte. The grade has a section of its own below. Commit 0ea17bc
+is release 1.2, which adds the MIN_HITS change on both grades: run 38,
+`make signoff` from a clean checkout of it, gave SIGNOFF PASS for all four
+levels with every project check passed on each, and rebuilt both released
+blocks byte for byte. Release 1.2 has a section of its own below.
 
 | Item | State |
 |---|---|
@@ -40,6 +46,7 @@ both levels with every project check passed on both, and rebuilt release
 | Testbench, twelve runs, against the reference model | passes in Verilator and in the four-state simulator |
 | Sign-off, both modes (func and shift), SS, TT and FF | SIGNOFF PASS (run 18, again in run 27) |
 | Sign-off of the 1.15 GHz grade, both modes, SS, TT and FF | SIGNOFF PASS (run 27) |
+| Release 1.2, the MIN_HITS change on both grades' routed blocks | SIGNOFF PASS for both (run 38), see below |
 | Scan shift through all eight chains, hand-off netlist | passes (`runs/scan.rst`) |
 | Four-state reset simulation, RTL and synthesized netlist | no control output unknown after reset |
 | Reset synchronizer check, synthesized and hand-off netlists | passes |
@@ -71,6 +78,11 @@ Known limits, each written up in its record:
   check simulates the RTL without scan chains or assertions. The other three
   change no output word that the specification bounds.
   The testbench record (`runs/bench.rst`) gives each one.
+- Release 1.2: a write of `MIN_HITS` answered within about a ring cycle
+  before a ring reset can be lost, as a table write can, and no run covers
+  that window. The six new flops load through a data multiplexer, not a
+  clock gate, because the released clock tree is kept
+  (`runs/min_hits.rst`, section 9, and `doc/design_review.rst`, section 5).
 
 ## Targets and measured results
 
@@ -186,6 +198,58 @@ The grade's clock insertion is 9.9 ps longer at SS, and its pins' hold
 figures differ, so a top that changes grade must budget the grade's figures
 (`doc/integration.rst`, section 10).
 
+## Release 1.2: minimum inner hits
+
+At high pileup most two-hit tracks are fakes, so release 1.2 adds the ring
+register `MIN_HITS` (address 0x043). It holds 2 after the core reset, the
+released behaviour, and a ring write sets it to 3 or 4, any other value
+being answered with status 3. Each event is judged against the value that
+the register holds when its search slot opens, and a seed sends a track
+word only with at least that many inner hits (`doc/interface.rst`, section
+5.4). The change is an engineering change on the routed databases of both
+grades: the released RTL, testbench, constraints, layout scripts, settings
+and sign-off configurations stay as they are, and `make` rebuilds both
+released databases byte for byte. The RTL, model, testbench and case
+changes are patches in `eco/min_hits/`, which make applies to a copy. The
+patched RTL is synthesized with the release's script, the points whose
+function differs are listed (25 of 23,159) and the new netlist's cones
+behind them are copied into each routed database, the gates left dead are
+removed, and the new cells are placed with every released cell locked,
+stitched into the scan chains and routed. The specification's section 12
+gives the method and targets, and `runs/min_hits.rst` the runs.
+
+The levels are `lapidary_tf_min_hits` (on release 1.0) and
+`lapidary_tf_1150_min_hits` (on the grade), each with its own sign-off
+configuration, the grade's locked limits and a `[frozen]` table on the
+released layout. `make signoff` signs off all four levels, and
+`make signoff-level LEVEL=lapidary_tf_min_hits` one of them. The views of the
+changed blocks are built in `build/eco/min_hits/lapidary_tf/handoff/` and
+`build/eco/min_hits/lapidary_tf_1150/handoff/`, with the same pins (the
+integration notes, section 11).
+
+Release 1.2 is commit 0ea17bc. Run 38, `make signoff` from a clean
+checkout of that commit, gave SIGNOFF PASS for all four levels, and the
+project's checks passed on each: floorplan, layout targets, the scan shift
+through every chain, the four-state reset, the reset synchronizers, the
+view checks and release 1.0's pin order. `signoff run --release` passed
+for both ECO levels on the same layouts (run 39), with nothing open. The
+changed layouts of run 38 were those of run 37 byte for byte, and the
+following figures come from the sign-off of run 38. Figures that involve the SRAM macros are
+estimates.
+
+| Target | Limit | Release 1.0 + ECO | Grade + ECO |
+|---|---|---|---|
+| Setup at SS, func | 0 ps | +46.8 ps at 941 ps (released +46.8) | +30.3 ps at 870 ps (released +30.3) |
+| Hold at FF | 0 ps | +9.6 ps (released +9.0) | +8.9 ps (released +8.9) |
+| Event period, latency, truncated seeds, at `MIN_HITS` 2, 3 and 4 | 160, 400, 0 | 160, 306, 0 | 160, 306, 0 |
+| Cells added, removed, moved, resized | 450, 100, 0, 0 | 404, 66, 0, 0 | 414, 66, 0, 0 |
+| Nets rerouted | 2,000 | 971 | 984 |
+| SLVT share of cells | 25% | 3.4% | 13.2% |
+| Region density, routed | 60% | 57.1 to 59.7% | 57.9 to 59.6% |
+| Static IR drop per rail | 3% | 1.35% | 1.44% |
+| Power, workload | - | 44.85 mW | 47.89 mW |
+| Router and DRC markers | 0 | 0 and 0 | 0 and 0 |
+
 ## Build and test
 
 The test suite that continuous integration runs:
@@ -199,13 +263,16 @@ netlist, the early sign-off on the placed DEF, the floorplan check, the scan
 shift simulation, the four-state reset simulation, the reset synchronizer
 check and the layout target check. For the 1.15 GHz grade it then runs the
 lock, design and bench checks with the bench at 870 ps, synthesis and
-placement, the early sign-off and the floorplan check. It closes with a
-count of passed and failed steps.
+placement, the early sign-off and the floorplan check. For release 1.2 it
+applies the patches of `eco/min_hits/` to a copy, runs the patched model's
+tests and the lock, design and bench checks of both ECO levels. It closes
+with a count of passed and failed steps.
 
-The whole sign-off of both levels, release 1.0 and then the grade, each from
-a clean checkout to GDS and the hand-off views, then the sign-off command and
-the project's own checks on the final layout and its views, and for the grade
-the check of its abstract against release 1.0's pin order:
+The whole sign-off of the four levels, release 1.0, the grade and the
+MIN_HITS change on each, from a clean checkout to GDS and the hand-off views,
+then the sign-off command and the project's own checks on the final layout
+and its views, and for every level but release 1.0 the check of its
+abstract against release 1.0's pin order:
 
     make signoff
 
@@ -234,10 +301,10 @@ are listed in `tools/README.rst`.
 | `model/` | Python reference model, vector generator and its tests |
 | `tests/` | vectors written by the generator, scan shift and four-state benches |
 | `constraints/` | functional SDC of each grade, scan shift SDC |
-| `designs/` | design description of the 1.15 GHz grade |
+| `designs/` | design descriptions of the 1.15 GHz grade and of the ECO levels |
 | `flow/` | layout scripts by stage and their settings |
 | `tools/` | tool invocations, synthesis script and tool notes |
 | `scripts/` | test suite and the project's own checks |
-| `signoff/` | sign-off configuration and the specification's locked limits, for each grade |
-| `eco/` | engineering changes to the released block (none yet) |
+| `signoff/` | sign-off configuration of each level and the specification's locked limits of each grade |
+| `eco/` | engineering changes to the released blocks: patches, layout scripts and their make rules |
 | `runs/` | run table, run records and the recorded sign-off figures |
