@@ -276,7 +276,12 @@ abstract against release 1.0's pin order:
 
     make signoff
 
-`make signoff-level LEVEL=lapidary_tf_1150` signs off one level.
+`make signoff-level LEVEL=lapidary_tf_1150` signs off one level. An ECO
+level (`LEVEL=lapidary_tf_min_hits` or `lapidary_tf_1150_min_hits`) builds
+its released level first and then its own stages: `make eco-source` (the
+patched copy), `eco-synth`, `eco-edits` (the differing points and their
+cones), `eco-patch`, `eco-final` (the repair stage), `eco-gds` and
+`eco-handoff`.
 
 Other targets: `make synth`, `floorplan`, `place`, `cts`, `route`, `eco`
 (the last timing repair on the routed block), `gds`, `handoff` (each stage
