@@ -54,7 +54,22 @@ if comparison["differences_truncated"] or comparison["differences_found"] != len
     sys.exit("eco_points.sh: the list of differences is incomplete")
 if comparison["compare_points_compared"] != comparison["compare_points_comparable"]:
     sys.exit("eco_points.sh: not every point was compared")
+
+# The listing of differences runs against a clock of its own. Where it ends
+# early, the report still gives exit 1, and with a short budget it even leaves
+# the truncation flag clear, so its diagnosis must be present and decide every
+# point.
 names = sorted({difference["candidate"] for difference in comparison["differences"]})
+diagnosis = report.get("diagnosis")
+if diagnosis is None:
+    sys.exit("eco_points.sh: the report has no diagnosis, so the list may be incomplete")
+if diagnosis["undecided"] != 0:
+    sys.exit(f"eco_points.sh: the diagnosis left {diagnosis['undecided']} points undecided")
+unlisted = {failing["candidate"] for failing in diagnosis["failing"]} - set(names)
+if unlisted:
+    sys.exit(f"eco_points.sh: the diagnosis names {len(unlisted)} points that the list lacks")
+resources = report["resources"]
+print(f"eco_points.sh: {resources['hardware_threads']} hardware threads, {resources['wall_s']:.1f} s")
 with open(sys.argv[2], "w") as out:
     out.write("".join(name + "\n" for name in names))
 print(f"eco_points.sh: {len(names)} points differ of {comparison['compare_points_compared']} compared")
