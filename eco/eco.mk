@@ -10,6 +10,7 @@ ECO_ROOT     := build/eco/$(ECO)
 ECO_SRC      := $(ECO_ROOT)/src
 ECO_BUILD    := $(ECO_ROOT)/$(BASE_LEVEL)
 ECO_PATCHES  := $(sort $(wildcard $(ECO_DIR)/*.patch))
+ECO_POINTS   := $(ECO_DIR)/points.txt
 ECO_TREE     := $(RTL_FILES) $(sort $(wildcard tb/*.sv tb/models/*.sv model/*.py)) \
                 $(shell find tests/cases -type f | sort)
 ECO_RTL      := $(addprefix $(ECO_SRC)/,$(RTL_FILES))
@@ -23,7 +24,8 @@ ECO_ENV       = FLOW_BUILD='$(ABS_ECO)' FLOW_SDC='$(abspath $(FLOW_SDC))'
 CHECK_RTL          := $(ECO_RTL)
 FOUR_STATE_NETLIST := $(ECO_NETLIST)
 
-.PHONY: eco-source eco-synth eco-edits eco-patch eco-final eco-gds eco-handoff eco-floorplan-check
+.PHONY: eco-source eco-synth eco-edits eco-points eco-points-check eco-patch eco-final eco-gds eco-handoff \
+        eco-floorplan-check
 
 eco-source:          $(ECO_SRC)/applied
 eco-synth:           $(ECO_NETLIST)
@@ -64,16 +66,31 @@ $(ECO_NETLIST): $(ECO_ROOT)/synth.inputs
 # -----------------------------------------------------------------------------
 # Edits
 # -----------------------------------------------------------------------------
-# The points that differ between the released and the new netlist, and the
-# new netlist's cones behind them.
+# The points that differ between the released and the new netlist come from
+# the committed list, which names the digests of the netlists that it was made
+# from. The comparison's own listing of differences can end early on a slow or
+# loaded machine, so it never feeds the build (tools/README.rst).
 $(ECO_BUILD)/edits.inputs: $(ECO_NETLIST) $(NETLIST) FORCE
-	$(call content_stamp,$@,$(ECO_NETLIST) $(NETLIST) tools/eco_points.sh scripts/eco_stand_ins.py scripts/eco_cones.py scripts/netlist.py,)
+	$(call content_stamp,$@,$(ECO_NETLIST) $(NETLIST) $(ECO_POINTS) scripts/eco_points_list.py scripts/eco_cones.py scripts/netlist.py,)
 
 $(ECO_BUILD)/edits.tcl: $(ECO_BUILD)/edits.inputs
-	tools/eco_points.sh $(NETLIST) $(ECO_NETLIST) $(ECO_BUILD)/points $(ECO_BUILD)/points.txt $(LIBRARIES)
+	python3 scripts/eco_points_list.py read --committed $(ECO_POINTS) --released $(NETLIST) \
+		--changed $(ECO_NETLIST) --out $(ECO_BUILD)/points.txt
 	python3 scripts/eco_cones.py $(ECO_NETLIST) $(NETLIST) $(ECO_BUILD)/points.txt --lef $(ECO_LEFS) \
 		--out $@.new --summary $(ECO_BUILD)/cones.txt
 	@mv $@.new $@
+
+# A new comparison, written over the committed list, and one that only reports
+# whether the committed list still covers every point that differs.
+eco-points: $(ECO_NETLIST) $(NETLIST)
+	tools/eco_points.sh $(NETLIST) $(ECO_NETLIST) $(ECO_BUILD)/points_new $(ECO_BUILD)/points_new.txt $(LIBRARIES)
+	python3 scripts/eco_points_list.py write --change $(ECO) --found $(ECO_BUILD)/points_new.txt \
+		--released $(NETLIST) --changed $(ECO_NETLIST) --out $(ECO_POINTS)
+
+eco-points-check: $(ECO_NETLIST) $(NETLIST)
+	tools/eco_points.sh $(NETLIST) $(ECO_NETLIST) $(ECO_BUILD)/points_check $(ECO_BUILD)/points_check.txt $(LIBRARIES)
+	python3 scripts/eco_points_list.py compare --committed $(ECO_POINTS) --found $(ECO_BUILD)/points_check.txt \
+		--released $(NETLIST) --changed $(ECO_NETLIST)
 
 # -----------------------------------------------------------------------------
 # Layout
