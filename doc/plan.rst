@@ -915,9 +915,14 @@ place. The following steps make it, each from a committed script.
    functional constraints, so that both grades share one netlist.
 3. The released and the new synthesized netlists are compared register by
    register, and every point whose function differs is listed: 13 released
-   points (three bits of the ring's output flit, the write FIFO's pointer and
-   its four entry clock gates, and the formatter's stage valid, seed failed
-   and track clock gate) and the 12 new registers.
+   registers and clock gates (three bits of the ring's output flit, the
+   write FIFO's pointer and its four entry clock gates, and the formatter's
+   stage valid, seed failed and track clock gate) and the 12 new registers,
+   32 pins in all. The comparison's listing depends on the processor time
+   that it gets, so the list is committed (``eco/min_hits/points.txt``) with
+   the digests of both netlists. The build reads the committed list and
+   stops if either netlist differs from the one that the list was made
+   from, and ``make eco-points-check`` compares it with a new listing.
 4. The new netlist's fan-in cone of each point, back to registers, clock
    gates, macros and ports, is copied into the routed database under new
    names (386 gates at the first listing). The points are connected to the

@@ -40,6 +40,15 @@ Run  What                                                Result
                                                          every project check passed
 39   ``signoff run --release`` of both ECO levels on     SIGNOFF PASS for both, nothing
      the layouts of run 38                               open
+40   the comparison of the two netlists on one           25 or 22 of 32 points, truncated;
+     hardware thread, as a slow or loaded machine        the build stopped at the edits
+     gives it
+41   ``make signoff`` from a clean checkout of           SIGNOFF PASS for all four levels,
+     6cd7779, edits from the committed point list        every project check passed
+42   the ECO stages again from empty folders on the      both changed layouts equal run
+     released databases of run 38                        38's byte for byte
+43   ``signoff run --release`` of both ECO levels on     SIGNOFF PASS for both with release:
+     the layouts of run 41                               true, nothing open
 ===  ==================================================  ==================================
 
 2 The Change in the Netlist
@@ -51,9 +60,9 @@ functional constraints, so both grades share one netlist of 36,791 cells,
 times them together, so every unit's gates came out renumbered and partly
 restructured. The released and the new netlist were therefore compared
 register by register for function, not by structure, and only the points
-whose function differs were taken. The comparison found 25 of 23,159
-points: 13 released points and the 12 new registers. The following table
-gives them.
+whose function differs were taken. The comparison found 32 of 23,159
+points, on 13 released registers and clock gates and the 12 new registers.
+The following table gives them by register or clock gate.
 
 ==============================================  ======  =======================
 Point                                           Count   Cause
@@ -302,8 +311,67 @@ Both gave SIGNOFF PASS with ``release: true`` and nothing open. Commit
 0ea17bc is therefore release 1.2. Later commits change only documents and
 records.
 
-9 Not Checked
-=============
+9 Release 1.2.1, the Point List
+===============================
+
+A clean ``make signoff`` of commit 6ee0151 stopped at the edits of both
+changed levels. The comparison had ended with exit 1 and 25 differences,
+but with its truncation flag set and no SAT search run, and
+``tools/eco_points.sh`` refused the list as incomplete. A rerun of the same
+job listed 22. Run 38 had listed 32 from the same two netlists.
+
+Run 40 reproduced the failure. The comparison lists its differences within
+a time slice of its own, so the list depends on the processor time that it
+gets, not only on the netlists. On this machine the job listed all 32 points
+with 2 to 15 hardware threads, idle or beside 15 busy processes, and with
+one or eight threads of its own. Confined to one hardware thread
+(``taskset -c 0``) it listed 25 with the flag set, and 22 with a busy loop
+beside it. A wall budget of 2 or 5 s listed one point with the flag clear,
+which the script accepted then. Neither ``budget_steps`` nor
+``search: points`` made the list repeatable (``tools/README.rst``, section
+3.1).
+
+The fix takes the comparison out of the build. The list of 32 points is
+committed as ``eco/min_hits/points.txt``, written by ``make eco-points``
+from a complete comparison, with the SHA-256 of the released and the new
+netlist. The edits are built from it, and the build stops if either netlist
+differs from the one that the list was made from. ``make
+eco-points-check`` runs the comparison again and reports whether the list
+still covers every point that it finds, without feeding the build. The
+script also fails now unless the report carries a diagnosis that decides
+every point, which catches the short-budget case. The committed list equals
+run 38's, so the cones, the edits and the ``[frozen]`` except lists did not
+change. Both checks were seen to fail on a bad input: a list without one
+write pointer bit (``missing u_ring_node.u_write_fifo.write_pointer[1]``),
+and the new netlist given as the released one (``the released netlist ... is
+not the one that the list was made from``).
+
+Run 41 was ``make signoff`` from a clean checkout of commit 6cd7779, with an
+empty build folder, at 8 threads. It took 63 min 40 s and gave SIGNOFF PASS
+for all four levels, 29 checks passed on each released level and 30 on each ECO
+level, and every project check passed on each. Run 42 built the ECO stages a
+second time, from empty ECO folders on the released databases of run 38.
+The following table compares the three builds of the changed layouts.
+
+==========================================  ============  ============
+Output, each changed level                  Run 41        Run 42
+==========================================  ============  ============
+edits, patched and final database           equal         equal
+final DEF, netlist, SPEF and GDS            equal         equal
+LEF, both Liberty views, pins, SDC          equal         equal
+==========================================  ============  ============
+
+Both columns compare with run 38's files, 14 of each changed level. In
+run 41 the released levels rebuilt byte for byte as well (synthesized
+netlist, DEF, GDS and views), as did the shared ECO netlist, 54 files in
+all. Run 43 ran ``signoff run --release`` for both ECO levels on the layouts of
+run 41, side by side at 7 threads each, in 20 min 25 s and 20 min 34 s.
+Both gave SIGNOFF PASS with ``release: true`` and nothing open.
+The commit that adds this record to 6cd7779, and changes no file that a
+build reads, is release 1.2.1.
+
+10 Not Checked
+==============
 
 - The targets of section 7 were set from the cone listing of run 33, after
   runs 30 to 33, and not before the first run as a plan should fix them.

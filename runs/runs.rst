@@ -137,6 +137,27 @@ Run  Record                  Commit   Stage       WNS (ps)  TNS (ps)  Hold      
                                       1.0 ECO
 39   `min_hits`_             0ea17bc  release,    +30.3     0.0       +8.9      --        0      10,471.4 (60.7%)
                                       grade ECO
+40   `min_hits`_             6ee0151  edits       --        --        --        --        --     --
+41   `min_hits`_             6cd7779  sign-off,   +46.8     0.0       +9.0      54        0      10,449.4 (60.6%)
+                                      release
+                                      1.0
+41   `min_hits`_             6cd7779  sign-off,   +30.3     0.0       +8.9      106       0      10,436.6 (60.5%)
+                                      grade
+41   `min_hits`_             6cd7779  sign-off,   +46.8     0.0       +9.6      --        0      10,483.4 (60.8%)
+                                      release
+                                      1.0 ECO
+41   `min_hits`_             6cd7779  sign-off,   +30.3     0.0       +8.9      --        0      10,471.4 (60.7%)
+                                      grade ECO
+42   `min_hits`_             6cd7779  ECO,        +46.8     0.0       +9.6      --        0      10,483.4 (60.8%)
+                                      release
+                                      1.0
+42   `min_hits`_             6cd7779  ECO,        +30.3     0.0       +8.9      --        0      10,471.4 (60.7%)
+                                      grade
+43   `min_hits`_             6cd7779  release,    +46.8     0.0       +9.6      --        0      10,483.4 (60.8%)
+                                      release
+                                      1.0 ECO
+43   `min_hits`_             6cd7779  release,    +30.3     0.0       +8.9      --        0      10,471.4 (60.7%)
+                                      grade ECO
 ===  ======================  =======  ==========  ========  ========  ========  ========  =====  ================
 
 The synthesis figures of run 1 are the synthesis tool's own estimate, with
@@ -161,7 +182,14 @@ on the change ran through ``make`` in the working tree of the named commit.
 An ECO's incremental global route reports no overflow, so that column is
 empty for it. Run 38 was ``make signoff`` of all four levels from a clean
 checkout of release 1.2, with a row for each, and run 39 the sign-off
-command's release runs of both ECO levels on its layouts.
+command's release runs of both ECO levels on its layouts. Run 40 is the
+comparison of the ECO's two netlists on one hardware thread, which stopped
+the build at the edits and has no layout figures. Run 41 was ``make
+signoff`` of all four levels from a clean checkout of 6cd7779, whose ECO
+edits come from the committed point list. Run 42 built the ECO stages again
+from empty folders on the released databases of run 38, and its layouts equal
+those of runs 38 and 41 byte for byte, so its figures are theirs. Run 43 was
+the release runs of both ECO levels on the layouts of run 41.
 
 .. _six_lane_synthesis: six_lane_synthesis.rst
 .. _six_lane_placement: six_lane_placement.rst

@@ -38,7 +38,12 @@ both levels with every project check passed on both, and rebuilt release
 is release 1.2, which adds the MIN_HITS change on both grades: run 38,
 `make signoff` from a clean checkout of it, gave SIGNOFF PASS for all four
 levels with every project check passed on each, and rebuilt both released
-blocks byte for byte. Release 1.2 has a section of its own below.
+blocks byte for byte. Release 1.2.1 builds the change's edits from a
+committed list of changed points, because the comparison that listed them
+stopped short on a slow machine: run 41, `make signoff` from a clean
+checkout, gave SIGNOFF PASS for all four levels with every project check
+passed, and every layout equal to run 38's byte for byte. Release 1.2 has a
+section of its own below.
 
 | Item | State |
 |---|---|
@@ -212,7 +217,8 @@ and sign-off configurations stay as they are, and `make` rebuilds both
 released databases byte for byte. The RTL, model, testbench and case
 changes are patches in `eco/min_hits/`, which make applies to a copy. The
 patched RTL is synthesized with the release's script, the points whose
-function differs are listed (25 of 23,159) and the new netlist's cones
+function differs are listed (32 of 23,159, on 25 registers and clock
+gates) and the new netlist's cones
 behind them are copied into each routed database, the gates left dead are
 removed, and the new cells are placed with every released cell locked,
 stitched into the scan chains and routed. The specification's section 12
@@ -250,6 +256,22 @@ estimates.
 | Power, workload | - | 44.85 mW | 47.89 mW |
 | Router and DRC markers | 0 | 0 and 0 | 0 and 0 |
 
+Release 1.2.1 mends the rebuild of release 1.2. The comparison of the
+released and the patched netlist lists its differences within a time slice
+of its own, so on a slow or loaded machine it returned 25 or 22 of the 32
+points and the build stopped at the edits (run 40). The list is now
+committed in `eco/min_hits/points.txt` with the digests of both netlists,
+the edits are built from it, and the build stops if either netlist differs.
+`make eco-points` writes the list anew from a complete comparison, and
+`make eco-points-check` reports whether the committed list still covers
+every point that a new comparison finds. Run 41, `make signoff` from a clean
+checkout of 6cd7779, took 63 min 40 s and gave SIGNOFF PASS for all four
+levels with every project check passed. Its layouts and views, and those of
+run 42, which built the ECO stages again from empty folders, equal run 38's
+byte for byte, so the figures above stand. Run 43 passed `signoff run
+--release` for both ECO levels. Release 1.2.1 is the commit that adds these
+records to 6cd7779 (`runs/min_hits.rst`, section 9).
+
 ## Build and test
 
 The test suite that continuous integration runs:
@@ -279,8 +301,10 @@ abstract against release 1.0's pin order:
 `make signoff-level LEVEL=lapidary_tf_1150` signs off one level. An ECO
 level (`LEVEL=lapidary_tf_min_hits` or `lapidary_tf_1150_min_hits`) builds
 its released level first and then its own stages: `make eco-source` (the
-patched copy), `eco-synth`, `eco-edits` (the differing points and their
-cones), `eco-patch`, `eco-final` (the repair stage), `eco-gds` and
+patched copy), `eco-synth`, `eco-edits` (the cones behind the committed
+list of differing points), `eco-points` and `eco-points-check` (a new
+comparison of the netlists, written over the committed list or held against
+it), `eco-patch`, `eco-final` (the repair stage), `eco-gds` and
 `eco-handoff`.
 
 Other targets: `make synth`, `floorplan`, `place`, `cts`, `route`, `eco`
