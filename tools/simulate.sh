@@ -15,7 +15,7 @@ mkdir -p "$log_folder"
 passed=0
 failed=0
 while read -r run; do
-  name=$(echo "$run" | tr -d '+' | tr ' ' ',')
+  name=$(echo "$run" | tr -d '+' | tr ' /' ',_')
   log="$log_folder/$name.log"
   poppy sim -f "$file_list" --top lapidary_tf_tb --seed 1 --threads "$threads" --build-threads "$threads" \
     $run "+period_ns=$period_ns" >"$log" 2>&1

@@ -31,7 +31,9 @@ foreach flavour {LVT RVT SLVT} {
         lappend libraries $platform/lib/NLDM/asap7sc7p5t_[format $group $flavour]
     }
 }
-lappend libraries $platform/lib/NLDM/fakeram7_256x32.lib $platform/lib/NLDM/fakeram7_64x28.lib
+foreach macro [need SYNTH_MACROS] {
+    lappend libraries $platform/lib/NLDM/$macro.lib
+}
 
 # RVT is left to the layout: offered here it took three cells in four, so
 # LVT would no longer be the main flavour. DFFHQx4 and the falling-edge flops

@@ -9,9 +9,9 @@ PNR_VERSION   := $(shell laypnr -version 2>/dev/null | head -1)
 
 # Synthesis: tools/synth.tcl reads its inputs from the environment.
 # $(1) top, $(2) file list, $(3) LANES, $(4) SDC, $(5) output folder,
-# $(6) units kept as hierarchy, $(7) reset ports.
+# $(6) units kept as hierarchy, $(7) reset ports, $(8) macros.
 synth_run = SYNTH_TOP='$(1)' SYNTH_SOURCES='$(2)' SYNTH_LANES='$(3)' SYNTH_SDC='$(4)' \
-	SYNTH_OUT='$(5)' SYNTH_UNITS='$(6)' SYNTH_RESETS='$(7)' SYNTH_THREADS='$(FLOW_THREADS)' \
+	SYNTH_OUT='$(5)' SYNTH_UNITS='$(6)' SYNTH_RESETS='$(7)' SYNTH_MACROS='$(8)' SYNTH_THREADS='$(FLOW_THREADS)' \
 	gatesyn tools/synth.tcl > $(5)/synth.log 2>&1 || { tail -20 $(5)/synth.log; exit 1; }
 
 # Layout: one script a stage, with the stage's inputs in FLOW_* variables.
