@@ -43,11 +43,27 @@ SYNTH_SDC   := constraints/lapidary_tf.func.sdc
 FLOW_LIMITS := signoff/lapidary_tf_1150.limits.toml
 CHECK_BUILD := build/checks_1150
 SIM_BUILD   := build/sim_1150
+else ifeq ($(BASE_LEVEL),lapidary_tf_wide)
+CORE_PERIOD  := 0.941
+SIGNOFF_OUT  := build/signoff_wide
+FLOW_BUILD   := build/flow_wide
+FLOW_DIR     := flow/wide
+FLOW_LIMITS  := signoff/lapidary_tf_wide.limits.toml
+CHECK_BUILD  := build/checks_wide
+SIM_BUILD    := build/sim_wide
+DESIGN_JSON  := designs/lapidary_tf_wide.json
+SYNTH_UNITS  := stub_binner_wide event_control seed_queue seed_dispatch fetch_arbiter_wide search_lane_wide \
+                track_formatter ring_node
+SYNTH_MACROS := fakeram7_128x64 fakeram7_64x28
+MACRO_MODELS := tb/models/fakeram7_128x64.sv tb/models/fakeram7_64x28.sv
+PICTURE_PNG  := doc/layout_wide.png
 else
 $(error LEVEL must be one of $(LEVELS))
 endif
 CONFIG      := signoff/$(LEVEL).toml
-DESIGN_JSON := design.json
+DESIGN_JSON ?= design.json
+RTL_FILES   := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["files"]))')
+CHECK_RTL   := $(RTL_FILES)
 
 ifneq ($(ECO),)
 SIGNOFF_OUT := $(SIGNOFF_OUT)_$(ECO)

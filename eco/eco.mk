@@ -55,12 +55,12 @@ $(ECO_SRC)/applied: $(ECO_ROOT)/source.inputs
 # -----------------------------------------------------------------------------
 # The release's script and constraints, so that both grades share the netlist.
 $(ECO_ROOT)/synth.inputs: $(ECO_SRC)/applied FORCE
-	$(call content_stamp,$@,$(ECO_RTL) tools/synth.tcl tools/tools.mk $(SYNTH_SDC),$(LANES) $(SYNTH_UNITS) $(SYNTH_VERSION))
+	$(call content_stamp,$@,$(ECO_RTL) tools/synth.tcl tools/tools.mk $(SYNTH_SDC),$(LANES) $(SYNTH_UNITS) $(SYNTH_MACROS) $(SYNTH_VERSION))
 
 $(ECO_NETLIST): $(ECO_ROOT)/synth.inputs
 	@mkdir -p $(@D)
 	@printf '%s\n' $(abspath $(ECO_RTL)) > $(@D)/sources.f
-	$(call synth_run,$(FLOW_TOP),$(abspath $(@D))/sources.f,$(LANES),$(abspath $(SYNTH_SDC)),$(abspath $(@D)),$(SYNTH_UNITS),$(RESET_PORTS))
+	$(call synth_run,$(FLOW_TOP),$(abspath $(@D))/sources.f,$(LANES),$(abspath $(SYNTH_SDC)),$(abspath $(@D)),$(SYNTH_UNITS),$(RESET_PORTS),$(SYNTH_MACROS))
 	@cat $(@D)/cells_by_unit.txt
 
 # -----------------------------------------------------------------------------

@@ -9,13 +9,15 @@ include tools/tools.mk
 FLOW_BUILD    ?= build/flow
 FLOW_TOP      := lapidary_tf
 LANES         ?= 8
-RTL_FILES     ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 FLOW_SDC      ?= constraints/lapidary_tf.func.sdc
 SYNTH_SDC     ?= $(FLOW_SDC)
 FLOW_LIMITS   ?= signoff/lapidary_tf.limits.toml
 SYNTH_UNITS   ?= stub_binner event_control seed_queue seed_dispatch fetch_arbiter search_lane track_formatter ring_node
 RESET_PORTS   := rst_core_n rst_ring_n
-FLOW_COMMON   := flow/settings.tcl flow/setup.tcl $(FLOW_SDC)
+FLOW_DIR      ?= flow
+export FLOW_DIR
+SYNTH_MACROS  ?= fakeram7_256x32 fakeram7_64x28
+FLOW_COMMON   := $(sort flow/settings.tcl flow/setup.tcl $(FLOW_DIR)/settings.tcl $(FLOW_DIR)/setup.tcl) $(FLOW_SDC)
 
 NETLIST       := $(FLOW_BUILD)/synth/$(FLOW_TOP).v
 HANDOFF       := $(FLOW_BUILD)/handoff
@@ -47,27 +49,27 @@ define content_stamp
 endef
 
 $(FLOW_BUILD)/synth.inputs: FORCE
-	$(call content_stamp,$@,$(RTL_FILES) tools/synth.tcl tools/tools.mk $(SYNTH_SDC),$(LANES) $(SYNTH_UNITS) $(SYNTH_VERSION))
+	$(call content_stamp,$@,$(RTL_FILES) tools/synth.tcl tools/tools.mk $(SYNTH_SDC),$(LANES) $(SYNTH_UNITS) $(SYNTH_MACROS) $(SYNTH_VERSION))
 $(FLOW_BUILD)/floorplan.inputs: $(NETLIST) FORCE
-	$(call content_stamp,$@,$(NETLIST) flow/floorplan.tcl $(FLOW_COMMON),$(PNR_VERSION))
+	$(call content_stamp,$@,$(NETLIST) $(FLOW_DIR)/floorplan.tcl $(FLOW_COMMON),$(PNR_VERSION))
 $(FLOW_BUILD)/power.inputs: $(FLOW_BUILD)/floorplan.odb FORCE
-	$(call content_stamp,$@,$(FLOW_BUILD)/floorplan.odb flow/power.tcl $(FLOW_COMMON),$(PNR_VERSION))
+	$(call content_stamp,$@,$(FLOW_BUILD)/floorplan.odb $(FLOW_DIR)/power.tcl $(FLOW_COMMON),$(PNR_VERSION))
 $(FLOW_BUILD)/scan.inputs: $(FLOW_BUILD)/power.odb FORCE
-	$(call content_stamp,$@,$(FLOW_BUILD)/power.odb flow/scan_swap.tcl $(FLOW_COMMON),$(PNR_VERSION))
+	$(call content_stamp,$@,$(FLOW_BUILD)/power.odb $(FLOW_DIR)/scan_swap.tcl $(FLOW_COMMON),$(PNR_VERSION))
 $(FLOW_BUILD)/place.inputs: $(FLOW_BUILD)/scan.odb FORCE
-	$(call content_stamp,$@,$(FLOW_BUILD)/scan.odb flow/place.tcl flow/scan_stitch.tcl flow/reports.tcl $(FLOW_COMMON),$(PNR_VERSION))
+	$(call content_stamp,$@,$(FLOW_BUILD)/scan.odb $(FLOW_DIR)/place.tcl $(FLOW_DIR)/scan_stitch.tcl $(FLOW_DIR)/reports.tcl $(FLOW_COMMON),$(PNR_VERSION))
 $(FLOW_BUILD)/cts.inputs: $(FLOW_BUILD)/place.odb FORCE
-	$(call content_stamp,$@,$(FLOW_BUILD)/place.odb $(FLOW_BUILD)/scan_chains.txt flow/cts.tcl flow/reports.tcl $(FLOW_COMMON),$(PNR_VERSION))
+	$(call content_stamp,$@,$(FLOW_BUILD)/place.odb $(FLOW_BUILD)/scan_chains.txt $(FLOW_DIR)/cts.tcl $(FLOW_DIR)/reports.tcl $(FLOW_COMMON),$(PNR_VERSION))
 $(FLOW_BUILD)/route.inputs: $(FLOW_BUILD)/cts.odb FORCE
-	$(call content_stamp,$@,$(FLOW_BUILD)/cts.odb flow/route.tcl flow/reports.tcl $(FLOW_COMMON),$(PNR_VERSION))
+	$(call content_stamp,$@,$(FLOW_BUILD)/cts.odb $(FLOW_DIR)/route.tcl $(FLOW_DIR)/reports.tcl $(FLOW_COMMON),$(PNR_VERSION))
 $(FLOW_BUILD)/eco.inputs: $(FLOW_BUILD)/route.odb FORCE
-	$(call content_stamp,$@,$(FLOW_BUILD)/route.odb flow/eco.tcl flow/reports.tcl $(FLOW_COMMON),$(PNR_VERSION))
+	$(call content_stamp,$@,$(FLOW_BUILD)/route.odb $(FLOW_DIR)/eco.tcl $(FLOW_DIR)/reports.tcl $(FLOW_COMMON),$(PNR_VERSION))
 $(FLOW_BUILD)/gds.inputs: $(FLOW_BUILD)/final.odb FORCE
-	$(call content_stamp,$@,$(FLOW_BUILD)/final.def flow/gds.py,)
+	$(call content_stamp,$@,$(FLOW_BUILD)/final.def $(FLOW_DIR)/gds.py,)
 $(FLOW_BUILD)/handoff.inputs: $(FLOW_BUILD)/final.odb FORCE
-	$(call content_stamp,$@,$(FLOW_BUILD)/final.odb $(FLOW_BUILD)/final.spef flow/handoff.tcl flow/views.tcl $(FLOW_COMMON),$(PNR_VERSION))
+	$(call content_stamp,$@,$(FLOW_BUILD)/final.odb $(FLOW_BUILD)/final.spef $(FLOW_DIR)/handoff.tcl $(FLOW_DIR)/views.tcl $(FLOW_COMMON),$(PNR_VERSION))
 $(FLOW_BUILD)/check.inputs: $(FLOW_BUILD)/place.odb FORCE
-	$(call content_stamp,$@,$(FLOW_BUILD)/floorplan.odb $(FLOW_BUILD)/place.odb scripts/check_floorplan.tcl scripts/check_common.tcl flow/settings.tcl $(FLOW_LIMITS),)
+	$(call content_stamp,$@,$(FLOW_BUILD)/floorplan.odb $(FLOW_BUILD)/place.odb scripts/check_floorplan.tcl scripts/check_common.tcl $(FLOW_DIR)/settings.tcl $(FLOW_LIMITS),)
 
 # -----------------------------------------------------------------------------
 # Synthesis
@@ -75,7 +77,7 @@ $(FLOW_BUILD)/check.inputs: $(FLOW_BUILD)/place.odb FORCE
 $(NETLIST): $(FLOW_BUILD)/synth.inputs
 	@mkdir -p $(@D)
 	@printf '%s\n' $(abspath $(RTL_FILES)) > $(@D)/sources.f
-	$(call synth_run,$(FLOW_TOP),$(abspath $(@D))/sources.f,$(LANES),$(abspath $(SYNTH_SDC)),$(abspath $(@D)),$(SYNTH_UNITS),$(RESET_PORTS))
+	$(call synth_run,$(FLOW_TOP),$(abspath $(@D))/sources.f,$(LANES),$(abspath $(SYNTH_SDC)),$(abspath $(@D)),$(SYNTH_UNITS),$(RESET_PORTS),$(SYNTH_MACROS))
 	@cat $(@D)/cells_by_unit.txt
 
 # -----------------------------------------------------------------------------
@@ -85,29 +87,29 @@ $(NETLIST): $(FLOW_BUILD)/synth.inputs
 STAGE_ENV = FLOW_BUILD='$(ABS_BUILD)' FLOW_SDC='$(abspath $(FLOW_SDC))'
 
 $(FLOW_BUILD)/floorplan.odb: $(FLOW_BUILD)/floorplan.inputs
-	$(STAGE_ENV) FLOW_NETLIST='$(abspath $(NETLIST))' FLOW_DB= $(call pnr_run,flow/floorplan.tcl,$(FLOW_BUILD)/floorplan.log)
+	$(STAGE_ENV) FLOW_NETLIST='$(abspath $(NETLIST))' FLOW_DB= $(call pnr_run,$(FLOW_DIR)/floorplan.tcl,$(FLOW_BUILD)/floorplan.log)
 
 $(FLOW_BUILD)/power.odb: $(FLOW_BUILD)/power.inputs
-	$(STAGE_ENV) FLOW_DB='$(ABS_BUILD)/floorplan.odb' $(call pnr_run,flow/power.tcl,$(FLOW_BUILD)/power.log)
+	$(STAGE_ENV) FLOW_DB='$(ABS_BUILD)/floorplan.odb' $(call pnr_run,$(FLOW_DIR)/power.tcl,$(FLOW_BUILD)/power.log)
 
 $(FLOW_BUILD)/scan.odb: $(FLOW_BUILD)/scan.inputs
-	$(STAGE_ENV) FLOW_DB='$(ABS_BUILD)/power.odb' $(call pnr_run,flow/scan_swap.tcl,$(FLOW_BUILD)/scan.log)
+	$(STAGE_ENV) FLOW_DB='$(ABS_BUILD)/power.odb' $(call pnr_run,$(FLOW_DIR)/scan_swap.tcl,$(FLOW_BUILD)/scan.log)
 
 $(FLOW_BUILD)/place.odb: $(FLOW_BUILD)/place.inputs
-	$(STAGE_ENV) FLOW_DB='$(ABS_BUILD)/scan.odb' $(call pnr_run,flow/place.tcl,$(FLOW_BUILD)/place.log)
+	$(STAGE_ENV) FLOW_DB='$(ABS_BUILD)/scan.odb' $(call pnr_run,$(FLOW_DIR)/place.tcl,$(FLOW_BUILD)/place.log)
 	@cat $(FLOW_BUILD)/reports/summary.txt
 
 $(FLOW_BUILD)/cts.odb: $(FLOW_BUILD)/cts.inputs
-	$(STAGE_ENV) FLOW_DB='$(ABS_BUILD)/place.odb' $(call pnr_run,flow/cts.tcl,$(FLOW_BUILD)/cts.log)
+	$(STAGE_ENV) FLOW_DB='$(ABS_BUILD)/place.odb' $(call pnr_run,$(FLOW_DIR)/cts.tcl,$(FLOW_BUILD)/cts.log)
 	@cat $(FLOW_BUILD)/reports/cts/summary.txt
 
 $(FLOW_BUILD)/route.odb: $(FLOW_BUILD)/route.inputs
-	$(STAGE_ENV) FLOW_DB='$(ABS_BUILD)/cts.odb' $(call pnr_run,flow/route.tcl,$(FLOW_BUILD)/route.log)
+	$(STAGE_ENV) FLOW_DB='$(ABS_BUILD)/cts.odb' $(call pnr_run,$(FLOW_DIR)/route.tcl,$(FLOW_BUILD)/route.log)
 	@cat $(FLOW_BUILD)/reports/route/steps.txt $(FLOW_BUILD)/reports/route/summary.txt
 
 # The last repair writes final.odb, whether or not the routed block needed one.
 $(FLOW_BUILD)/final.odb: $(FLOW_BUILD)/eco.inputs
-	$(STAGE_ENV) FLOW_DB='$(ABS_BUILD)/route.odb' $(call pnr_run,flow/eco.tcl,$(FLOW_BUILD)/eco.log)
+	$(STAGE_ENV) FLOW_DB='$(ABS_BUILD)/route.odb' $(call pnr_run,$(FLOW_DIR)/eco.tcl,$(FLOW_BUILD)/eco.log)
 	@cat $(FLOW_BUILD)/reports/final/steps.txt $(FLOW_BUILD)/reports/final/summary.txt
 
 # Each stage writes its DEF beside its database, placement and the last
@@ -121,7 +123,7 @@ $(FLOW_BUILD)/final.v $(FLOW_BUILD)/final.spef: $(FLOW_BUILD)/final.odb ;
 # -----------------------------------------------------------------------------
 # KLayout merges the routed DEF with the kit's cell layouts.
 $(FLOW_BUILD)/final.gds: $(FLOW_BUILD)/gds.inputs
-	$(PYTHON_EXE) flow/gds.py $(FLOW_TOP) $(FLOW_BUILD)/final.def $(@:.gds=.new.gds) > $(FLOW_BUILD)/gds.log 2>&1 \
+	$(PYTHON_EXE) $(FLOW_DIR)/gds.py $(FLOW_TOP) $(FLOW_BUILD)/final.def $(@:.gds=.new.gds) > $(FLOW_BUILD)/gds.log 2>&1 \
 		|| { tail -20 $(FLOW_BUILD)/gds.log; exit 1; }
 	@mv $(@:.gds=.new.gds) $@
 	@tail -1 $(FLOW_BUILD)/gds.log
@@ -133,10 +135,10 @@ $(FLOW_BUILD)/final.gds: $(FLOW_BUILD)/gds.inputs
 # run of the layout tool, and each corner's timing view from a run that loads
 # that corner alone.
 $(HANDOFF)/$(FLOW_TOP).lef: $(FLOW_BUILD)/handoff.inputs
-	$(STAGE_ENV) FLOW_DB='$(ABS_BUILD)/final.odb' $(call pnr_run,flow/handoff.tcl,$(FLOW_BUILD)/handoff.log)
+	$(STAGE_ENV) FLOW_DB='$(ABS_BUILD)/final.odb' $(call pnr_run,$(FLOW_DIR)/handoff.tcl,$(FLOW_BUILD)/handoff.log)
 	for corner in ss ff; do \
 		FLOW_BUILD='$(ABS_BUILD)' FLOW_SDC='$(ABS_BUILD)/handoff/views.sdc' FLOW_CORNERS=$$corner \
-		FLOW_DB='$(ABS_BUILD)/final.odb' $(call pnr_run,flow/views.tcl,$(FLOW_BUILD)/views_$$corner.log); \
+		FLOW_DB='$(ABS_BUILD)/final.odb' $(call pnr_run,$(FLOW_DIR)/views.tcl,$(FLOW_BUILD)/views_$$corner.log); \
 	done
 	@ls $(HANDOFF)
 
@@ -156,7 +158,7 @@ LIBRARIES     := $(foreach flavour,LVT RVT SLVT,$(addprefix $(LIB_DIR)/asap7sc7p
                    SEQ_$(flavour)_SS_nldm_220123.lib INVBUF_$(flavour)_SS_nldm_220122.lib.gz \
                    SIMPLE_$(flavour)_SS_nldm_211120.lib.gz AO_$(flavour)_SS_nldm_211120.lib.gz \
                    OA_$(flavour)_SS_nldm_211120.lib.gz)) \
-                 $(LIB_DIR)/fakeram7_256x32.lib $(LIB_DIR)/fakeram7_64x28.lib
+                 $(addprefix $(LIB_DIR)/,$(addsuffix .lib,$(SYNTH_MACROS)))
 EQUIV_BUDGET  ?= 600
 
 check-equivalence: $(FLOW_BUILD)/place.v
@@ -170,12 +172,13 @@ check-equivalence: $(FLOW_BUILD)/place.v
 # out of the layout's folder, and PICTURE_DEF names another routed DEF.
 PICTURE_BUILD ?= $(FLOW_BUILD)
 PICTURE_DEF   ?= $(FLOW_BUILD)/final.def
+PICTURE_PNG   ?= doc/layout.png
 
 picture: $(PICTURE_DEF)
 	@mkdir -p $(PICTURE_BUILD)
 	PICTURE_DEF='$(abspath $(PICTURE_DEF))' PICTURE_SHAPES='$(abspath $(PICTURE_BUILD))/picture_shapes.txt' \
-		openroad -no_splash -threads $(FLOW_THREADS) -exit flow/picture.tcl > $(PICTURE_BUILD)/picture.log 2>&1 \
+		openroad -no_splash -threads $(FLOW_THREADS) -exit $(FLOW_DIR)/picture.tcl > $(PICTURE_BUILD)/picture.log 2>&1 \
 		|| { tail -20 $(PICTURE_BUILD)/picture.log; exit 1; }
 	@tail -1 $(PICTURE_BUILD)/picture.log
-	$(PYTHON_EXE) scripts/layout_picture.py $(PICTURE_BUILD)/picture_shapes.txt doc/layout.png
-	@ls -l doc/layout.png
+	$(PYTHON_EXE) scripts/layout_picture.py $(PICTURE_BUILD)/picture_shapes.txt $(PICTURE_PNG)
+	@ls -l $(PICTURE_PNG)

@@ -5,9 +5,14 @@
 # the run with a non-zero exit, so a check that cannot run fails.
 
 set root [file dirname [file dirname [file normalize [info script]]]]
-source $root/flow/settings.tcl
+set flow_dir [expr {[info exists ::env(FLOW_DIR)] && $::env(FLOW_DIR) ne "" ? $::env(FLOW_DIR) : "flow"}]
+source $root/$flow_dir/settings.tcl
 source $root/scripts/check_common.tcl
 set build_dir $::env(FLOW_BUILD)
+
+# Release 1.0 keeps each buffer's memories in a row at the north or south
+# edge, the two-slot derivative each bank's pair in one column.
+if {![info exists bank_layout]} { set bank_layout rows }
 
 proc load {file} {
     if {![file exists $file]} { error "check_floorplan: $file is missing" }
@@ -99,23 +104,43 @@ foreach inst $macros {
     expect {$off_track == 0} macro_tracks "$name has $off_track signal pins off the M4 tracks"
 
     if {[regexp {g_bank\[(\d+)\]\.u_hit_memory_([ab])\.} $name -> bank buffer]} {
-        set side [expr {$bank % 2 == 0 ? "west" : "east"}]
-        set expected [set orient_${buffer}_$side]
-        expect {$orient eq $expected} bank_orient \
-            "$name in $orient, $expected puts its pins toward the [expr {$side eq "west" ? "east" : "west"}] channel and the middle band"
-        if {$buffer eq "a"} {
-            expect {$core_y1 - $y1 < $macro_track_pitch} bank_edge [format "%s %.3f um below the north core edge" $name [expr {$core_y1 - $y1}]]
+        if {$bank_layout eq "rows"} {
+            set side [expr {$bank % 2 == 0 ? "west" : "east"}]
+            set expected [set orient_${buffer}_$side]
+            expect {$orient eq $expected} bank_orient \
+                "$name in $orient, $expected puts its pins toward the [expr {$side eq "west" ? "east" : "west"}] channel and the middle band"
+            if {$buffer eq "a"} {
+                expect {$core_y1 - $y1 < $macro_track_pitch} bank_edge [format "%s %.3f um below the north core edge" $name [expr {$core_y1 - $y1}]]
+            } else {
+                expect {$y0 - $core_y0 < $macro_track_pitch} bank_edge [format "%s %.3f um above the south core edge" $name [expr {$y0 - $core_y0}]]
+            }
         } else {
-            expect {$y0 - $core_y0 < $macro_track_pitch} bank_edge [format "%s %.3f um above the south core edge" $name [expr {$y0 - $core_y0}]]
+            set facing [expr {$bank % 2 == 0 ? "south" : "north"}]
+            set side [expr {$buffer eq "a" ? "west" : "east"}]
+            set expected [set orient_${facing}_$side]
+            expect {$orient eq $expected} bank_orient \
+                "$name in $orient, $expected puts its read pins to the $facing and its pin edge on the bank's channel"
+            if {$bank == 0} {
+                expect {$core_y1 - $y1 < $macro_track_pitch} bank_edge [format "%s %.3f um below the north core edge" $name [expr {$core_y1 - $y1}]]
+            } elseif {$bank == 3} {
+                expect {$y0 - $core_y0 < $macro_track_pitch} bank_edge [format "%s %.3f um above the south core edge" $name [expr {$y0 - $core_y0}]]
+            }
         }
         set column($bank$buffer) [list $x0 $x1]
         expect {$x0 >= [lindex $region_box(memory) 0] && $x1 <= [lindex $region_box(memory) 2]} bank_region "$name in the memory field"
     }
 }
-foreach {west east} {0 1 2 3} {
-    foreach buffer {a b} {
-        set channel [expr {[lindex $column($east$buffer) 0] - [lindex $column($west$buffer) 1]}]
-        expect {abs($channel - $bank_channel) < 0.2} bank_channel [format "banks %s and %s of buffer %s %.2f um apart" $west $east $buffer $channel]
+if {$bank_layout eq "rows"} {
+    foreach {west east} {0 1 2 3} {
+        foreach buffer {a b} {
+            set channel [expr {[lindex $column($east$buffer) 0] - [lindex $column($west$buffer) 1]}]
+            expect {abs($channel - $bank_channel) < 0.2} bank_channel [format "banks %s and %s of buffer %s %.2f um apart" $west $east $buffer $channel]
+        }
+    }
+} else {
+    foreach bank {0 1 2 3} {
+        set channel [expr {[lindex $column(${bank}b) 0] - [lindex $column(${bank}a) 1]}]
+        expect {abs($channel - $bank_channel) < 0.2} bank_channel [format "memories of bank %s %.2f um apart" $bank $channel]
     }
 }
 
@@ -289,10 +314,10 @@ proc chain_step {net out depth} {
     foreach iterm [$net getITerms] {
         if {[[$iterm getMTerm] getName] eq "SI"} { return [$iterm getInst] }
     }
-    if {$depth >= 8} { return "" }
+    if {$depth >= 16} { return "" }
     foreach iterm [$net getITerms] {
         set cell [$iterm getInst]
-        if {[$iterm getIoType] ne "INPUT" || ![regexp {^(BUF|INV|HB)} [[$cell getMaster] getName]]} continue
+        if {[$iterm getIoType] ne "INPUT" || ![regexp {^(BUF|INV|CKINV|HB)} [[$cell getMaster] getName]]} continue
         foreach output [$cell getITerms] {
             if {[$output getIoType] ne "OUTPUT" || [$output getNet] eq "NULL"} continue
             set found [chain_step [$output getNet] $out [expr {$depth + 1}]]

@@ -3,7 +3,8 @@
 # =============================================================================
 
 set root [file dirname [file dirname [file normalize [info script]]]]
-source $root/flow/settings.tcl
+set flow_dir [expr {[info exists ::env(FLOW_DIR)] && $::env(FLOW_DIR) ne "" ? $::env(FLOW_DIR) : "flow"}]
+source $root/$flow_dir/settings.tcl
 source $root/scripts/check_common.tcl
 
 set corner   [need_env VIEWS_CORNER]

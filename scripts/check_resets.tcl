@@ -2,7 +2,9 @@
 # check_resets.tcl : reset assertion reaches the logic at clock edges
 # =============================================================================
 
-source [file join [file dirname [file dirname [file normalize [info script]]]] flow setup.tcl]
+set root [file dirname [file dirname [file normalize [info script]]]]
+set flow_dir [expr {[info exists ::env(FLOW_DIR)] && $::env(FLOW_DIR) ne "" ? $::env(FLOW_DIR) : "flow"}]
+source $root/$flow_dir/setup.tcl
 
 # A flop with an asynchronous set or clear changes its output at no clock
 # edge, and the timer starts no path at a set or clear pin. Such an output

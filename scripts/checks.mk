@@ -7,8 +7,7 @@ CHECK_THREADS      ?= 2
 CHECK_BUDGET       ?= 900
 export CHECK_THREADS CHECK_BUDGET
 
-CHECK_RTL          := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
-MACRO_MODELS       := tb/models/fakeram7_256x32.sv tb/models/fakeram7_64x28.sv
+MACRO_MODELS       ?= tb/models/fakeram7_256x32.sv tb/models/fakeram7_64x28.sv
 CELL_MODELS        := $(foreach flavour,L SL R,$(CHECK_BUILD)/cells/asap7_cells_$(flavour).v)
 
 SCAN_NETLIST       ?= $(FLOW_BUILD)/place.v

@@ -2,7 +2,9 @@
 # timing_classes.tcl : hold by path class and clock arrivals, routed block
 # =============================================================================
 
-source [file join [file dirname [file dirname [file normalize [info script]]]] flow setup.tcl]
+set root [file dirname [file dirname [file normalize [info script]]]]
+set flow_dir [expr {[info exists ::env(FLOW_DIR)] && $::env(FLOW_DIR) ne "" ? $::env(FLOW_DIR) : "flow"}]
+source $root/$flow_dir/setup.tcl
 
 set spef_pattern [need_env TIMING_SPEF]
 set label        [need_env TIMING_LABEL]
