@@ -1,0 +1,1 @@
+../handoff.tcl
