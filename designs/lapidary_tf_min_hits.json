@@ -58,7 +58,7 @@
     "seconds": 40,
     "plusargs": [
       "+test=workload",
-      "+test=full_windows",
+      "+test=full_windows +then=min_hits_ring_race +cases=build/eco/min_hits/src/tests/cases",
       "+test=sparse",
       "+test=heavy_light",
       "+test=spacing +then=min_hits_workload +cases=build/eco/min_hits/src/tests/cases",

@@ -185,13 +185,21 @@ following table lists the findings as for the reviews above.
 =====  ==========================  ========  ================================  ===============================
 Id     Failing case                Severity  Fix                               Covered by
 =====  ==========================  ========  ================================  ===============================
-MH-01  A write is answered 0 and   medium    None in the design: the released  Not covered. No run writes
-       ``rst_ring_n`` falls two              write FIFO behaves so for every   ``MIN_HITS`` within a ring
-       ns later. The core side               write. The interface now states   cycle before a ring reset
-       clears the FIFO's read                that a ring reset in that time    (Minimum Inner Hits record,
-       side before the pointer               can lose the write.               section 9).
-       arrives, and the write is
-       lost though answered 0.
+MH-01  A write is answered 0 and   medium    None in the design: the released  ``full_windows`` with the phase
+       ``rst_ring_n`` falls two              write FIFO behaves so for every   ``min_hits_ring_race``:
+       ns later. The core side               write. The interface now states   ``rst_ring_n`` falls at 24 or
+       clears the FIFO's read                that a ring reset in that time    25 times around a write, from
+       side before the pointer               can lose the write.               before its flit is taken to two
+       arrives, and the write is                                               core cycles past its bound.
+       lost though answered 0.                                                 Each write must leave the old
+                                                                               or the new value, the new one
+                                                                               where the reset falls after
+                                                                               the bound or the flit is taken
+                                                                               after it, and events in search
+                                                                               are held to the outcome. At
+                                                                               941 and 870 ps the block lost
+                                                                               12 and 13 writes, all with the
+                                                                               reset inside the bound.
 MH-02  A write is answered 0 and   medium    The interface counts the bound    The bench holds every write to
        ``rst_core_n`` falls                  from the end of a core reset      the bound, and a write of the
        before it is performed.               that acts before the write, and   ``registers`` phase lands

@@ -381,9 +381,26 @@ build reads, is release 1.2.1.
   fill, so the fill of the changed blocks is not compared with the
   released fill.
 - A ring reset that acts within about a ring cycle after a ``MIN_HITS``
-  write is answered can lose the write, as it can lose a table write. No run
-  writes just before a ring reset, and no run lets a core reset fall while a
-  write is under way (design review MH-01 and MH-02).
+  write is answered can lose the write, as it can lose a table write. Since
+  release 1.3 the ``full_windows`` run of both levels has a phase,
+  ``min_hits_ring_race``, that lets ``rst_ring_n`` fall at 24 or 25 times
+  around a write and holds the register and the events in search to the
+  outcome (design review MH-01). The block lost 12 writes at 941 ps and 13
+  at 870 ps, each with the reset inside the bound, and performed the others.
+  A lost write that the block performed after its bound while the ring port
+  is still in reset (about the first 7 ring cycles after the fall) cannot
+  be seen by a ring read, and only the 7 or 8 events judged in those windows
+  would show it. A write answered 0 with the reset up to a ring cycle
+  before the answer edge was also lost, a case that the interface
+  description does not name. An answer lost to the reset never happened in
+  the phase, so the bench's handling of it is not exercised. No run lets a
+  core reset fall while a write is under way (MH-02).
+- ``make sim`` of the ECO levels named each run's log from its plusargs, and
+  the runs with a case folder among them wrote into a folder that did not
+  exist and failed there. The names now replace slashes, and with that all
+  twelve runs of both levels pass in the four-state simulator (18 and 19 s).
+  The statement of section 6 that the twelve runs passed in the four-state
+  simulator cannot have come from ``make sim`` as it stood.
 - The bench cannot tell the write bound from one a core cycle tighter, since
   reads may be 12 ring cycles old, and a slip of one or two core cycles in
   the write's crossing passes it. A write answered in the last ring cycle
