@@ -231,3 +231,89 @@ The review found no fault in the event's value from slot opening to close,
 the counters and the closing word for truncated seeds, the status codes,
 the ring-side copy's read bounds, the ring reset alone, the throughput and
 latency at 3 and 4, the formatter's path or the scan chains' clocks.
+
+6 Review of the Two-Slot Derivative
+===================================
+
+The derivative with two-slot hit memories (the specification, section 13)
+was reviewed by reading, apart from its design, against the requirements,
+its plan and the released read timing (the specification, section 5). The
+reviewer's own queue and lane schedule models reproduced the plan's figures
+where they held. Each finding was worked through a concrete case, and the
+plan was corrected as the fix says. No requirement was eased. The following
+table lists the findings as for the reviews above.
+
+=====  ==========================  ========  ================================  ===============================
+Id     Failing case                Severity  Fix                               Covered by
+=====  ==========================  ========  ================================  ===============================
+WD-01  With read-modify-write of   high      One-cycle writes with even-slot   ``+test=workload
+       odd slots and 16-deep                 copies keep release 1.0's         +set=full_windows`` (six
+       queues, the drain after an            drain, and the three-way loop     events back to back, no
+       event's last stub word was            makes a full-window seed 65       truncated seed), the
+       12 cycles or more in 8% of            cycles. The tenth seed's layer 0  over-capacity run, the
+       full-window events, which             update falls in slot cycle 141,   specification's cycle count
+       cut the tenth seed. All               17 to 19 cycles before the cut    (section 13.5)
+       six events of the                     back to back in the full-window
+       full-window set fitted                set and 8 after a truncated
+       with a probability of                 event.
+       about 0.18.
+WD-02  Counted by the rule of the  medium    No pair stage. The loop takes     the specification's cycle count
+       specification, section                the least of the best hit and     (section 13.5), the lane's
+       5.1 (grant registered at              both candidates at a+4, with      timing at SS
+       a-1), a pair stage put the            their mutual compare from
+       best-hit update at a+5,               registers, and the counting rule
+       seven cycles from the                 is stated once (section 13.4).
+       grant against a budget of
+       six.
+WD-03  With 40% of an event's      medium    Every stub is written in one      ``+test=workload
+       stubs in layer 0,                     cycle, with a 25-bit copy of      +set=full_windows`` (every
+       read-modify-write needed              each even-slot stub for every     event admitted at exactly 160
+       about 184 macro cycles an             layer and bin (3,200 flops,       cycles), ``+test=bins``
+       event, so the mean event              about 6,800 cells). Planned size  (same-layer bursts)
+       period was 184.5 cycles               about 48,000 cells, ceiling
+       and the worst 235, against            96,000.
+       160.1 and 166 in release
+       1.0.
+WD-04  One candidate a layer took  medium    The three-way loop keeps n + 8    ``+test=sparse``, the
+       41 cycles a seed with a               cycles a layer, so such a seed    specification's cycle count
+       pair stage against 37 in              takes 37 cycles and its event     (section 13.5)
+       release 1.0, so a sparse              runs cycle for cycle as in
+       event of 28 seeds                     release 1.0.
+       completed 24 instead of
+       28.
+WD-05  43,000 cells at 0.19 um2    low       Expected core about 187 x 124 um  the floorplan check of
+       and 2,977 um2 of macros               with the even-slot copies. The    utilization at 52%
+       need a core of 21,370 um2             outline is fixed from the
+       at 52% (179 x 119 um),                measured synthesized area at the
+       where the plan quoted                 derivative's RTL freeze (section
+       175 x 117 um, or 54%.                 13.6).
+=====  ==========================  ========  ================================  ===============================
+
+The derivative's bench found two more faults, which the following table
+lists. WD-06 is in release 1.0's units too.
+
+=====  ==========================  ========  ================================  ===============================
+Id     Failing case                Severity  Fix                               Covered by
+=====  ==========================  ========  ================================  ===============================
+WD-06  The first word of the       medium    A lookup in the cycle that        the over-capacity run
+       event after next clears               raises ``truncate`` counts as     (``+test=heavy_light
+       the searched buffer's                 stopping, so the seed is          +set=over_capacity``), event
+       occupancy at the edge                 flagged truncated after the       10. Release 1.0's RTL fails
+       that raises ``truncate``.             layers that it completed. The     the same run at event 10,
+       A lane in its layer-0                 released lane keeps the fault,    seed 17. The released levels
+       lookup in that cycle                  because release 1.0's RTL is      run no such case, so none of
+       reads an empty window,                frozen, and the specification,    their runs covers it.
+       finishes and sends its                section 4.2, says so.
+       three-layer track with
+       ``trunc`` clear, and the
+       event's seed counts come
+       out one short.
+WD-07  After a cut event of 28 or  low       None within the plan: the seed    the specification's cycle
+       more full-window seeds,               queue discards the cut event's    count (section 13.5); no run
+       the seed queue discards               remaining words one a cycle       has a cut event of 28 seeds
+       its remaining seed words              before the next event can         ahead of a ten-seed event
+       one a cycle before the                dispatch. The limit is stated
+       next event dispatches, so             in section 13.5.
+       the next event's tenth
+       full-window seed is cut.
+=====  ==========================  ========  ================================  ===============================

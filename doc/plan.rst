@@ -39,6 +39,8 @@ Speed grade                    ``clk_core`` at 870 ps (1.149 GHz), same RTL,
                                outline and pins (section 11)
 Minimum inner hits             2, 3 or 4 by a ring register, release 1.2,
                                made as an ECO on both grades (section 12)
+Two-slot derivative            ``lapidary_tf_wide``, eight ``fakeram7_128x64``,
+                               ten full-window seeds an event (section 13)
 =============================  ==============================================
 
 2 Data Formats
@@ -390,7 +392,13 @@ completed once its fit update is done; the layer in progress is discarded)
 and is sent as a track word with ``trunc`` set when it has at least two hits.
 A fit update in that cycle uses read data that left the memory at least four
 cycles before, so the reuse of the buffer by event n+2 can never reach a
-result. A seed stopped before it completes layer 3 gives no track. Seeds of
+result through read data. The occupancy lookup is an exception. The edge at
+which event n+2's first word is taken clears the buffer's occupancy, and in
+release 1.0 and the levels built on it a lane in its layer 0 lookup in the
+next cycle reads an empty window, finishes and sends its three-layer track
+with ``trunc`` clear, so the event's seed counts come out one short. The
+derivative of section 13 stops such a lane and flags its track (section
+13.4). A seed stopped before it completes layer 3 gives no track. Seeds of
 the event not yet dispatched are discarded and counted. A seed that completed
 all four layers is not truncated. The closing word carries ``trunc`` when
 seeds were left undispatched at the cut or a lane result came back
@@ -967,3 +975,455 @@ The bench's new runs give the throughput figures at ``MIN_HITS`` of 3 and 4,
 held to the same bounds as the workload: 160 cycles an event, 400 cycles of
 latency and no truncated seed. Every limit of each grade holds unchanged,
 and timing before and after the change is recorded for both grades.
+
+
+13 Derivative with Two-Slot Hit Memories
+========================================
+
+Release 1.0 completes four full-window seeds an event when events come back
+to back (section 6.3), where the requirements budget ten. Bank 3 gives one
+candidate a cycle and every seed reads layer 3 first, so the k-th seed's
+layer 3 window cannot end before 16k cycles into the search slot. The
+derivative keeps the function of release 1.0 and replaces each hit memory
+with a ``fakeram7_128x64``, which returns two slots a read. A full window then
+takes 8 reads a layer instead of 16, and ten full-window seeds complete in
+every search slot of back-to-back events.
+
+13.1 Scope
+----------
+
+The derivative is the sign-off level ``lapidary_tf_wide``. Its top module is
+``lapidary_tf``, because the locked testbench instantiates that name, and it
+keeps the released instance names (``u_stub_binner``, ``u_fetch_arbiter``,
+``g_bank[L].u_hit_memory_a`` and ``u_hit_memory_b``,
+``g_lane[N].u_search_lane``, ``u_event_control`` and the others), so that
+the layout scripts, scan and the crossing lists find its objects by name.
+Ports, clocks, resets, modes, port budgets, pin edges and pin order are
+release 1.0's. So is the function at the ports and registers (sections 2
+to 4 and the interface description), without the ``MIN_HITS`` register of
+release 1.2. Results equal the reference model's bit for bit, and of equal
+metrics the kept stub is release 1.0's.
+
+The following table lists every item of the derivative that differs from
+release 1.0.
+
+====================  ============================  ==========================================
+Item                  Release 1.0                   Derivative
+====================  ============================  ==========================================
+sign-off level        ``lapidary_tf``               ``lapidary_tf_wide``
+configuration         ``lapidary_tf.toml``          ``lapidary_tf_wide.toml``, which includes
+                                                    the locked ``lapidary_tf_wide.limits.toml``
+design description    ``design.json``               ``designs/lapidary_tf_wide.json``
+make variable         ``LEVEL=lapidary_tf``         ``LEVEL=lapidary_tf_wide``
+hit memories          eight ``fakeram7_256x32``,    eight ``fakeram7_128x64``, 16.72 x 21.6 um,
+                      8.36 x 42.0 um                two slots a word
+replaced units        ``lapidary_tf``,              ``lapidary_tf`` in ``rtl/wide``,
+                      ``hit_memory``,               ``hit_memory_wide``, ``stub_binner_wide``,
+                      ``stub_binner``,              ``fetch_arbiter_wide``, ``search_lane_wide``
+                      ``fetch_arbiter``,
+                      ``search_lane``
+full-window seeds     4 an event, back to back      10 an event, back to back (section 13.5)
+planned size          about 37,000 cells,           about 48,000 cells, ceiling 96,000
+                      ceiling 74,000
+outline               160.812 x 107.190 um core     fixed at the derivative's own RTL freeze
+                                                    (section 13.6)
+====================  ============================  ==========================================
+
+Every other unit is the released file in ``rtl/``, shared and not copied:
+the package, ``clock_gate``, ``sync_cell``, ``reset_sync``,
+``window_table``, the three ring units, ``event_control``, ``seed_queue``,
+``seed_dispatch`` and ``track_formatter``. ``LANES`` is 8 and the window
+table is release 1.0's ``fakeram7_64x28``. The corners, uncertainties, SLVT
+share, IR-drop limit and scan structure of release 1.0 hold unchanged.
+
+13.2 Hit Memory Word
+--------------------
+
+A hit memory still holds 32 bins of 8 slots, now in 128 words of 64 bits.
+The word at the 7-bit address {bin[4:0], pair[1:0]} holds slots 2p and 2p + 1
+of one bin, so a bin is four consecutive words. The following table gives the
+word.
+
+=======  ========  ============================================================
+Bits     Slot      Content
+=======  ========  ============================================================
+63:32    2p + 1    stub word of section 2.1, a candidate only while the bin
+                   holds more than 2p + 1 stubs
+31:0     2p        stub word of section 2.1
+=======  ========  ============================================================
+
+A hit's address in the track word stays {bin, slot}, with slot 2p for the low
+half and 2p + 1 for the high half.
+
+The macro has no write mask, so every write replaces both slots of a word.
+All its pins lie on one 21.6 um edge on M4, the west edge in R0. The
+following table gives the pin edge, measured from the macro's south edge in
+R0.
+
+==================  =================================  =====  ==================  ==========
+Pins                Names                              Count  Span (um)           Pitch (um)
+==================  =================================  =====  ==================  ==========
+read data           ``rd_out``                         64     0.048 to 9.144      0.144
+write data          ``wd_in``                          64     9.792 to 18.888     0.144
+address             ``addr_in``                        7      19.536 to 20.424    0.144
+enables and clock   ``we_in``, ``ce_in``, ``clk``      3      21.072 to 21.384    0.144
+==================  =================================  =====  ==================  ==========
+
+Release 1.0's 32 read pins stand 0.528 um apart over 16.4 um, so the read
+pins are 3.7 times as dense as in release 1.0, and the floorplan allows for
+four times. Like the other macros, ``fakeram7_128x64`` has only a typical
+Liberty view (218 ps from clock to read data), so every figure that rests on
+it is an estimate.
+
+13.3 Stub Writes
+----------------
+
+The binner keeps release 1.0's skid buffer, word split, layer queues of depth
+8 with their front registers, and occupancy counters (section 4.1). Each
+layer still writes one stub a cycle into its hit memory in the filling
+buffer, to pair p = slot / 2 of the stub's bin, where slot is the bin's
+occupancy before the write. ``stub_ready`` therefore falls only where release
+1.0's does, and the queues drain after an event's last stub word in the same
+cycles as in release 1.0. The two slots of a word are written as follows.
+
+- A stub for an even slot 2p is written as a whole word, with the stub in
+  bits [31:0]. The upper half is not a candidate while the bin's occupancy is
+  odd, so its content is free.
+- At the same write, bits [26:2] of the stub (phi[8:0], z and bend) are kept
+  in the binner's copy register for its layer and bin, one of 4 x 32
+  registers of 25 bits (3,200 flops).
+- A stub for an odd slot 2p + 1 is written with the stub in bits [63:32] and
+  slot 2p rebuilt in bits [31:0] from the copy, with the bin and layer of the
+  write itself.
+
+A layer's stubs pass one queue in arrival order, so a bin's even slot and its
+copy are always written before its odd slot. The copy is loaded at the same
+edge as the write register, so an odd stub of the same bin in the next cycle
+already finds it. The copies serve the filling buffer alone and are never
+cleared, because the next event writes each copy again before it reads it. A
+ninth stub, which is dropped, writes nothing and leaves the copies as they
+are.
+
+Read-modify-write of the odd slot was rejected. It costs two macro cycles
+for every odd slot, so a layer queue takes two stubs in three cycles, and a
+layer that holds more than a third of an event's stubs throttles the stub
+port, where release 1.0 allows half. Its longer drain would also shorten the
+search slot (Design Review, section 6, WD-01 and WD-03).
+
+13.4 Read Pipeline
+------------------
+
+A lane reads its window by words. A bin of c stubs takes ceil(c / 2) reads,
+from pair 0 upward, and a window's reads are the sum over its one or two
+bins, low bin first. The arbiter, the grant by window and the bank
+multiplexers work as in release 1.0 (section 4.4), with 64-bit read
+registers. The following table gives the pipeline of one read, counted from
+its address cycle a as in section 5.1.
+
+=========  ==================================================================
+Edge       Step
+=========  ==================================================================
+a-1        bank grant registered (the first read of a window only)
+a          macro registers the address {bin, pair} from the bank multiplexer
+a+1        macro read (218 ps typical), 64-bit read register beside the macro
+a+2        64-bit bank-to-lane multiplexer and wire, lane data register
+a+3        residuals, acceptance and metric of both slots registered, as
+           release 1.0 does for one
+a+4        least of the best hit, the lower and the upper candidate
+           (single-cycle loop)
+=========  ==================================================================
+
+The upper slot is a candidate only when 2p + 1 is below the bin's occupancy,
+which the lane looked up with the window. A slot at or above the occupancy is
+never a candidate, whatever the word holds.
+
+At a+4 the loop compares the best hit with each candidate in parallel. The
+compare between the two candidates is made from their registers and only
+steers the multiplexer, so the loop grows from a compare and a 2:1
+multiplexer to a compare and a 3:1 multiplexer into the best-hit registers.
+On equal metrics the best hit stays, and of two equal candidates the lower
+one wins. That is the order in which release 1.0 reads the slots, so the kept
+stub is release 1.0's. The loop is timed at SS, with the SLVT share, before
+the lane is frozen.
+
+Counted from the edge that registers the grant, the best hit is updated five
+edges later, at a+4, as in release 1.0. With the grant's own cycle counted as
+the first, the update ends the sixth cycle, which meets the budget of six
+cycles from grant to update. Every cycle count of the derivative follows
+this rule. A pair stage ahead of the loop would make the count seven and
+cost a cycle a layer, so none is used.
+
+The layer turnaround of section 5.2 is unchanged. A layer of n reads with a
+hit takes n + 8 cycles from its first address to the next layer's first
+address, and n + 7 without a hit, so a seed alone takes 4n + 33 cycles
+(section 5.3). That is 65 cycles for full windows (n = 8) and 37 for one
+candidate a layer (n = 1), as in release 1.0. A window never takes more reads
+than in release 1.0, since ceil(a / 2) + ceil(b / 2) never exceeds a + b,
+and a window with at most one stub in each bin takes exactly as many.
+
+A lane that is in its occupancy lookup when the cut reaches it (section 4.2,
+*Truncation*) is stopped and flags its result truncated, at layer 0 as at the
+other layers. When the slot ends because the stub port has taken the first
+word of the event after next, that word clears the searched buffer's
+occupancy counters at the slot's last edge, so a lookup in the next cycle
+sees an empty window. Under the released rule a lane in its layer 0 lookup
+would then finish without layer 0 and send its track with ``trunc`` clear.
+
+13.5 Cycle Count
+----------------
+
+The count below was derived cycle by cycle from the released event control,
+dispatcher, binner queues and arbiter and from the lane's step sequence of
+sections 5.1 and 5.2. The derivative keeps all of them, so the count holds for
+any binner and lane that keep their timing. Cycles of an event count from the
+cycle in which the stub port takes its first word (cycle 0), and edge k ends
+cycle k.
+
+*Slot opening.* With events back to back and no stall at the stub port, the
+port takes the event's last stub word in cycle 159. The word is split in
+cycle 160, and its stubs enter the layer queues at edge 160. The last write
+comes in cycle 161 + D, where D is the number of stubs queued behind the
+front register of the fullest layer at that edge (0 to 8). It ends the input
+slot, and the search slot opens in cycle 162 + D, provided the event before
+has closed. In the throughput workload and the full-window set D is 0 to 2.
+Each cycle of stall at the stub port within the event delays the opening by a
+cycle.
+
+*Slot end.* Back to back, the port takes the first word of the event after
+next in cycle 320. The slot's last cycle is then 321, and the lanes see the
+cut in cycle 322, so the slot lasts 160 - D cycles. When no event follows
+closely, the age deadline makes cycle 364 the slot's last and the lanes see
+the cut in cycle 365.
+
+*Dispatch and banks.* The schedule below counts slot cycles from the slot's
+opening (slot cycle 0). The dispatcher hands one seed a cycle to the lowest
+idle lane, so seeds 1 to 8 go to lanes 0 to 7 in slot cycles 0 to 7. A lane
+loads in the cycle after its seed is taken and sends its first address four
+cycles after that, if its bank is free. All eight start on bank 3. Lane 0
+reads slot cycles 5 to 12, and the grant by window passes the bank to lanes 1
+to 7 in turn, each as the one before ends, so lane i reads layer 3 from cycle
+5 + 8i. Its later layers start 16, 32 and 48 cycles after that, each in the
+cycle after lane i - 1 has left the bank, so no lane waits again. Lane i
+sends its last address in cycle 60 + 8i, makes its layer 0 fit update in
+65 + 8i and presents its result in 67 + 8i. The formatter takes it at once,
+because no two lanes present in one cycle, and the lane is idle from
+68 + 8i. The ninth and tenth seeds go to lanes 0 and 1 in cycles 68 and 76.
+Bank 3 has been idle since cycle 69, so they read layer 3 from 73 and 81
+without waiting, and each later bank is free for them too (lane 7 leaves
+bank 0 after cycle 116). The lanes take their third seeds in the same order,
+lane 0 first in cycle 136.
+
+The following table gives the schedule of a full-window event in slot
+cycles, with a hit in every layer. A layer without a hit makes its lane a
+cycle earlier, and in this schedule it never delays another lane.
+
+=========  ==========  ==========  ==============  ================  ==========
+Seed k     Lane        Taken       First address   Layer 0 update    Result
+=========  ==========  ==========  ==============  ================  ==========
+1 to 8     k - 1       k - 1       8k - 3          8k + 57           8k + 59
+9 to 16    k - 9       8k - 4      8k + 1          8k + 61           8k + 63
+17 to 24   k - 17      8k          8k + 5          8k + 65           8k + 67
+=========  ==========  ==========  ==============  ================  ==========
+
+*Completion.* A seed completes when the lanes see the cut no earlier than
+its layer 0 fit update (section 4.2). The k-th seed therefore needs a slot at
+least as long as its update's slot cycle, and the tenth needs 141 cycles. The
+margin of the tenth seed is the slot's length less 141. Back to back, the
+tenth seed updates in cycle 303 + D, presents its result in 305 + D, and the
+event's closing word enters the output stage in 306 + D.
+
+*After a truncated event.* When event n is cut back to back, its slot's last
+cycle is cycle 161 of event n + 1. The lanes still searching are stopped in
+cycle 162 and present their results in 164, and the formatter takes them one
+a cycle. With r results still to be taken from cycle 164 on (at most 8),
+event n's closing word enters the output stage in cycle 164 + r. The slot of
+event n + 1 opens in the cycle after, 165 + r, unless its own input ends
+later (cycle 161 + D), and lasts 157 - r cycles. With all eight lanes
+stopped it opens in cycle 173 and lasts 149 cycles. Seed words of event n
+still in the seed queue at its close are discarded one a cycle from the
+opening (section 4.2, *Late seeds*), ahead of the first seed of event n + 1.
+With K such words the tenth seed of event n + 1 completes when r + K is at
+most 16. A full-window event whose slot lasted 153 cycles or more has taken
+19 seeds from the queue by its cut, so K is the number of its seeds beyond
+the 19th. With all eight lanes stopped, the ten-seed event after it
+completes when the cut event had at most 27 seeds.
+
+The following table gives the count of an event of ten full-window seeds.
+
+======================================  ==========  ===========  ==========  ========
+Case                                    Slot opens  Slot length  Tenth seed  Margin
+                                        (cycle)     (cycles)     update      (cycles)
+                                                                 (cycle)
+======================================  ==========  ===========  ==========  ========
+back to back, D = 0                     162         160          303         19
+back to back, D = 2                     164         158          305         17
+back to back, D = 8                     170         152          311         11
+after a truncated event (r = 8, K = 0)  173         149          314         8
+======================================  ==========  ===========  ==========  ========
+
+Back to back the derivative completes 12 full-window seeds an event when D is
+at most 3 (the 12th updates in slot cycle 157), and 11 otherwise. An event
+beyond that capacity is truncated and flagged as in release 1.0.
+
+*Age deadline.* When the event after next comes too late to end the slot and
+the event before has closed, the slot opens in cycle 162 + D and the lanes
+see the cut in cycle 365. A seed completes when its update comes by slot cycle
+203 - D. Seventeen full-window seeds complete when D is at most 2 (the 17th,
+lane 0's third, updates in slot cycle 201), and 16 when D is 3 to 8. Release
+1.0 completes 7.
+
+*Sparse windows.* With one candidate a layer every window is one read, so a
+seed takes 37 cycles alone and an event of such windows runs cycle for cycle
+as in release 1.0. No sparse event completes fewer seeds than in release 1.0.
+
+13.6 Floorplan and Budgets
+--------------------------
+
+The outline and the regions are derived again from the derivative's
+synthesized area, by the rules of section 9. The outline is a rectangle of
+aspect 1.5:1, long side east-west, sized at 52% utilization (cells and macros
+over the core, from the synthesized netlist before scan insertion), and is
+fixed at the derivative's own RTL freeze. The regions follow the data flow
+from west to east, and each is sized from its units' synthesized area to at
+most 60% local density after placement. A third of the M7 tracks is reserved
+as one north-south band over the east third of the block, and the memory
+field ends west of it. The power grid keeps release 1.0's M1 rails, M5 and M6
+straps (M5 also over the macros, reaching their M4 supply pins) and the M8
+and M9 mesh with the supply pins on M9. The extra 3,200 flops of the binner
+join the seven ``clk_core`` scan chains, which stay balanced to within 5%.
+
+The plan's estimate is about 48,000 cells. At 0.19 um2 a cell and 2,977 um2 of
+macros (eight macros of 361.2 um2 and the table's 87.8 um2) it gives a core of
+about 187 x 124 um at 52%. Release 1.0's synthesized cells averaged 0.165 um2
+(6,065.7 um2 for 36,778 cells), which would give about 177 x 118 um. Both are
+estimates, and the measured synthesized area replaces them.
+
+The released arrangement, buffer A's memories in a row at the north edge and
+buffer B's at the south edge, does not suit the derivative's macros, which are
+half as tall and twice as wide. A bank's two read pin fields would lie about
+80 um apart, so no read register could stand at both, and four bank columns
+side by side would make the memory field about 115 um wide and leave about
+10 um for the west strip, which needs about 48 um. Each bank is therefore one
+unit: memory A west and memory B east of a channel of its own, with their pin
+edges facing, so that both read pin fields lie on the same M4 tracks, the
+64-bit read register and its 2:1 buffer select stand between them, and one
+write bus reaches both memories. The four units form one column, banks 0 to
+3 from north to south. Banks 0 and 3 are flush with the north and south core
+edges, and banks 1 and 2 stand back to back at mid-height, so the read pins
+of banks 0 and 1 face each other across one gap and those of banks 2 and 3
+across another. Memories whose read pins face south are placed MY (west) and
+R0 (east), and those facing north R180 (west) and MX (east), so every pin lies
+on a vertical M4 edge on the track grid. The window table stands against the
+back of bank 1's memory B, moved by whole M4 pitches until its halo clears the
+M6 straps.
+
+Each channel is 12 um wide: 4 um of halos and 8 um of rows. The read register
+and its select take about 32 um2 a bank, which at 60% needs 5.8 um of rows
+beside the 9.1 um read pin field, and the rest holds the hold buffers of the
+64 shared write nets and the address nets. The seed queue, dispatcher, event
+control and arbiter are placed in the memory field east of the bank column,
+between it and the M7 reserve, and the ring pins stay on the west strip's
+south edge, because ring pins under bank 3 crowded the router there.
+
+The following table gives the cells by unit of the frozen RTL, where
+``u_stub_binner``, the lanes and ``u_fetch_arbiter`` are instances of
+``stub_binner_wide``, ``search_lane_wide`` and ``fetch_arbiter_wide``. The
+planned column is release 1.0's synthesis with the plan's increments, and
+both syntheses use the same script and constraints.
+
+=================================  ===========  ===========  ===========
+Unit                               Release 1.0  Planned      Synthesized
+=================================  ===========  ===========  ===========
+``u_stub_binner``                  10,863       17,663       16,587
+lanes, in all                      15,290       18,290       18,706
+``u_fetch_arbiter``                1,434        2,934        2,053
+``u_track_formatter``              3,385        3,385        3,483
+``u_seed_queue``                   2,651        2,651        2,671
+``u_ring_node``                    1,491        1,491        1,489
+``u_event_control``                1,029        1,029        1,046
+``u_seed_dispatch``                406          406          414
+others                             39           39           37
+macros                             9            9            9
+total                              36,597       47,897       46,495
+=================================  ===========  ===========  ===========
+
+The binner's 3,324 new flops are the 3,200 copy bits and the wider write
+data. The arbiter grew by its 64-bit read registers, 619 cells where the plan
+gave the whole read path 1,500, because the rest of the read path lies inside
+the lanes, which grew by 3,416 cells. The planned size of about 48,000 cells
+therefore stands at 46,495. The following table gives the outline that the
+synthesized area fixed at the derivative's RTL freeze.
+
+======================  ==========================  ==========================
+Item                    Plan's estimate             Measured and frozen
+======================  ==========================  ==========================
+cell area (um2)         about 9,100                 7,897.9
+macro area (um2)        2,977.0                     2,977.0
+utilization             52%                         52.01%
+core (um)               about 187 x 124             177.228 x 117.990
+die (um)                core and 1.08 on each side  179.388 x 120.150
+rows and sites          not estimated               437 rows of 3,282 sites
+bank column x (um)      not estimated               49.09 to 98.53
+M7 reserve from x (um)  about 125                   119.536 (935 of 2,803
+                                                    tracks)
+======================  ==========================  ==========================
+
+The following table gives the regions, each sized from its units'
+synthesized area.
+
+=============  ===========================================  ==================
+Region         Contents                                     x (um)
+=============  ===========================================  ==================
+west strip     stub and seed input registers, layer         1.08 to 49.09
+               queues, even-slot copies, occupancy
+               counters, ring node
+memory field   bank column with its channels, window        49.09 to 119.50
+               table, seed queue, dispatcher, event
+               control and arbiter
+lane field     the eight lanes                              119.50 to 168.05
+east strip     formatter, output FIFO, track registers      168.05 to 178.31
+=============  ===========================================  ==================
+
+13.7 Verification
+-----------------
+
+The locked testbench runs unchanged on the derivative, with a model of
+``fakeram7_128x64`` beside the other macro models. The level keeps release
+1.0's twelve runs, with two changes. The released full-window run, which
+checked truncated full-window events, becomes the throughput workload's checks
+on the full-window set, where no seed may be truncated. The heavy_light run
+takes the over-capacity set, which begins with heavy_light's events, so that
+run keeps its checks and also truncates full-window events. The following
+table gives the two.
+
+==========================================  ==========================  ================================
+Run                                         Set                         Checks
+==========================================  ==========================  ================================
+``+test=workload +set=full_windows``        six events of ten           every event admitted exactly 160
+                                            full-window seeds, 320      cycles after the one before, no
+                                            stubs each, back to back    truncated seed, every track
+                                                                        equal to the model's, latency
+                                                                        at most 400 cycles
+``+test=heavy_light +set=over_capacity``    heavy_light's events, then  heavy_light's checks, every
+                                            events of 20, 10, 10, 20,   truncated track equal to the
+                                            10, 10 and 30 full-window   model's result after the layers
+                                            seeds, the last alone       that its lane completed
+==========================================  ==========================  ================================
+
+By section 13.5 each 20-seed event completes 12 seeds when D is at most 3,
+and leaves one seed word in the queue at its cut, so the ten-seed event after
+it completes with a margin of at least 7 cycles. The over-capacity run allows
+truncation, so it would not fail if such an event were cut. Its truncation
+lines name each truncated event, and must name none of the ten-seed events.
+The last event, 30 full-window seeds with no event after it, ends at the age
+deadline, where section 13.5 gives 17 complete seeds. The run reported 12
+complete tracks for each 20-seed event, 17 for the 30-seed event, and no
+truncation in any ten-seed event.
+
+Release 1.0, release 1.1 and both ``MIN_HITS`` levels build from their own
+unchanged files and reproduce their netlists, layouts and sign-off figures
+byte for byte. The derivative's units, layout scripts, settings and
+configuration are files of its own. The make files, the synthesis script and
+the check scripts that every level shares take the level's macros and layout
+folder, with release 1.0's as the default, so the released levels run the
+same commands on the same inputs.
