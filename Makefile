@@ -29,13 +29,17 @@ LEVELS      := lapidary_tf lapidary_tf_1150 $(foreach name,$(ECO_NAMES),lapidary
 ECO         := $(strip $(foreach name,$(ECO_NAMES),$(if $(filter %_$(name),$(LEVEL)),$(name))))
 BASE_LEVEL  := $(if $(ECO),$(patsubst %_$(ECO),%,$(LEVEL)),$(LEVEL))
 
+# Every level names its layout folder, because the folder is exported to the
+# check scripts and a nested make for another level must not inherit it.
 ifeq ($(BASE_LEVEL),lapidary_tf)
 CORE_PERIOD := 0.941
+FLOW_DIR    := flow
 SIGNOFF_OUT := build/signoff
 CHECK_BUILD := build/checks
 SIM_BUILD   := build/sim
 else ifeq ($(BASE_LEVEL),lapidary_tf_1150)
 CORE_PERIOD := 0.870
+FLOW_DIR    := flow
 SIGNOFF_OUT := build/signoff_1150
 FLOW_BUILD  := build/flow_1150
 FLOW_SDC    := constraints/lapidary_tf_1150.func.sdc

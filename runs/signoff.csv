@@ -75,3 +75,19 @@ lapidary_tf_min_hits,setup_slack_ns,0.046792
 lapidary_tf_min_hits,synth_cells,36791
 lapidary_tf_min_hits,timed_endpoints,44188
 lapidary_tf_min_hits,wire_length_um,384668
+lapidary_tf_wide,bench_event_cycles,160
+lapidary_tf_wide,bench_track_latency_cycles,277
+lapidary_tf_wide,bench_workload_truncated_seeds,0
+lapidary_tf_wide,cell_area_um2,9669.69
+lapidary_tf_wide,core_area_um2,20911.1
+lapidary_tf_wide,die_area_um2,21553.5
+lapidary_tf_wide,excepted_endpoints,928
+lapidary_tf_wide,exceptions,14
+lapidary_tf_wide,hold_slack_ns,0.008173
+lapidary_tf_wide,max_delays_ns,0.941
+lapidary_tf_wide,period_ns,0.941
+lapidary_tf_wide,power_mw,46.6241
+lapidary_tf_wide,setup_slack_ns,0.041332
+lapidary_tf_wide,synth_cells,46486
+lapidary_tf_wide,timed_endpoints,60524
+lapidary_tf_wide,wire_length_um,449427
