@@ -22,9 +22,13 @@ TOP         := lapidary_tf
 # (lapidary_tf_min_hits on release 1.0's database, lapidary_tf_1150_min_hits
 # on the grade's). The released level builds as it is, and the change's
 # script then works on a copy of its routed database (eco/eco.mk).
+#
+# The two-slot derivative (lapidary_tf_wide) has units, layout scripts and an
+# outline of its own (rtl/wide, flow/wide) and shares every other file.
 LEVEL       ?= lapidary_tf
 ECO_NAMES   := min_hits
-LEVELS      := lapidary_tf lapidary_tf_1150 $(foreach name,$(ECO_NAMES),lapidary_tf_$(name) lapidary_tf_1150_$(name))
+LEVELS      := lapidary_tf lapidary_tf_1150 $(foreach name,$(ECO_NAMES),lapidary_tf_$(name) lapidary_tf_1150_$(name)) \
+               lapidary_tf_wide
 
 ECO         := $(strip $(foreach name,$(ECO_NAMES),$(if $(filter %_$(name),$(LEVEL)),$(name))))
 BASE_LEVEL  := $(if $(ECO),$(patsubst %_$(ECO),%,$(LEVEL)),$(LEVEL))
@@ -103,6 +107,7 @@ test:
 
 cases:
 	python3 model/gen_cases.py tests/cases
+	python3 model/gen_wide_cases.py tests/cases
 
 # ----------------------------------------------------------------------------
 # Testbench under the four-state simulator
@@ -162,6 +167,7 @@ check-pin-order:
 	$(MAKE) --no-print-directory handoff LEVEL=lapidary_tf
 	mkdir -p $(CHECK_BUILD)/pin_order
 	VIEWS_HANDOFF=$(LAYOUT_HANDOFF) VIEWS_DB=$(LAYOUT_BUILD)/final.odb VIEWS_PINS=$(RELEASE_PINS) \
+	  VIEWS_PIN_CENTRES=$(if $(filter lapidary_tf_wide,$(BASE_LEVEL)),0,1) \
 	  tools/layout_check.sh check_pin_order scripts/check_lef.tcl $(CHECK_BUILD)/pin_order/lef.log
 
 # The same, writing the run's main figures to runs/signoff.csv.
@@ -169,4 +175,4 @@ signoff-record: SIGNOFF_FLAGS = --record
 signoff-record: signoff
 
 clean:
-	rm -rf build/flow build/flow_1150 build/signoff* build/sim* build/checks* build/eco build/test
+	rm -rf build/flow build/flow_1150 build/flow_wide build/signoff* build/sim* build/checks* build/eco build/test

@@ -206,6 +206,10 @@ if {$listed ne $signal_pins} {
     fail order_pins "the order file lists [llength $listed] ports and the abstract has [llength $signal_pins] signal pins"
     incr wrong
 }
+# A level with an outline of its own keeps another level's pin order by
+# edge, layer and sequence alone (VIEWS_PIN_CENTRES=0), so its abstract's
+# pins are put in order by their own centres.
+set compare_centres [expr {![info exists ::env(VIEWS_PIN_CENTRES)] || $::env(VIEWS_PIN_CENTRES) ne "0"}]
 set rank {west 0 east 1 south 2 north 3}
 set previous {}
 set farthest 0
@@ -225,13 +229,15 @@ foreach entry $order {
                           [expr {$x1 + [dbu [lindex $origin 0]]}] [expr {$y1 + [dbu [lindex $origin 1]]}]]
     set problems {}
     if {$layer ne $lef_layer} { lappend problems "layer $layer against $lef_layer" }
-    set farthest [expr {max($farthest, abs($x - $centre_x - $shift_x), abs($y - $centre_y - $shift_y))}]
-    if {abs($x - $centre_x - $shift_x) > 1 || abs($y - $centre_y - $shift_y) > 1} {
-        lappend problems [format "centre %.3f %.3f against %.3f %.3f um" [expr {$x / double($dbu)}] [expr {$y / double($dbu)}] \
-            [expr {($centre_x + $shift_x) / double($dbu)}] [expr {($centre_y + $shift_y) / double($dbu)}]]
+    if {$compare_centres} {
+        set farthest [expr {max($farthest, abs($x - $centre_x - $shift_x), abs($y - $centre_y - $shift_y))}]
+        if {abs($x - $centre_x - $shift_x) > 1 || abs($y - $centre_y - $shift_y) > 1} {
+            lappend problems [format "centre %.3f %.3f against %.3f %.3f um" [expr {$x / double($dbu)}] [expr {$y / double($dbu)}] \
+                [expr {($centre_x + $shift_x) / double($dbu)}] [expr {($centre_y + $shift_y) / double($dbu)}]]
+        }
     }
     if {$edge ne $lef_edge} { lappend problems "edge $edge against $lef_edge" }
-    set key [list [dict get $rank $edge] [expr {$edge in {west east} ? -$y : $x}]]
+    set key [list [dict get $rank $edge] [expr {$edge in {west east} ? -($centre_y + $shift_y) : $centre_x + $shift_x}]]
     if {[llength $previous] && ([lindex $key 0] < [lindex $previous 0]
             || ([lindex $key 0] == [lindex $previous 0] && [lindex $key 1] < [lindex $previous 1]))} {
         lappend problems "out of order"
@@ -245,9 +251,14 @@ foreach entry $order {
 if {$wrong} {
     puts "NOTE order_pins: $wrong differences between the order file and the abstract"
 } else {
-    expect {[llength $order] > 0} order_pins \
-        [format "%d ports agree with the abstract in layer, edge, order and centre, at most %.3f um apart" \
-            [llength $order] [expr {$farthest / double($dbu)}]]
+    if {$compare_centres} {
+        expect {[llength $order] > 0} order_pins \
+            [format "%d ports agree with the abstract in layer, edge, order and centre, at most %.3f um apart" \
+                [llength $order] [expr {$farthest / double($dbu)}]]
+    } else {
+        expect {[llength $order] > 0} order_pins \
+            [format "%d ports agree with the abstract in layer, edge and order; centres not compared" [llength $order]]
+    }
 }
 
 # -----------------------------------------------------------------------------
