@@ -658,3 +658,84 @@ is 44.85 mW for release 1.0's changed block and 47.89 mW for the grade's,
 the reported precision, 1.35% on release 1.0's block and 1.44% on the
 grade's, so the budgets of sections 4 and 10.3 hold for the changed blocks.
 The figures are estimates as in section 8.
+
+12 Release 1.3: Two-Slot Derivative
+===================================
+
+The derivative ``lapidary_tf_wide`` is a block of its own, with the function,
+ports, clocks, port budgets, pin edges and pin order of release 1.0 but a
+larger outline (the specification, section 13). Its views are built by
+``make signoff-level LEVEL=lapidary_tf_wide`` in ``build/flow_wide/handoff/``
+under the same names as release 1.0's, so a top takes one or the other. The
+figures below come from the sign-off of run 47.
+
+12.1 Outline, Pins and Reserve
+------------------------------
+
+The following table gives the outline, fixed at the derivative's RTL freeze.
+
+==================  ======================  ===========
+Item                Size (um)               Area (um2)
+==================  ======================  ===========
+die                 179.388 x 120.150       21,553.5
+core                177.228 x 117.990       20,911.1
+core margin         1.08 on every side      -
+rows                437 of 0.27 um          -
+sites               3,282 of 0.054 um       -
+==================  ======================  ===========
+
+The pins keep release 1.0's edges, layers, shapes and order, spread over the
+longer edges. The west edge runs from ``stub_valid`` at y = 116.172 um to
+``seed_ready`` at 3.996 um, the east edge from ``track_valid`` at 116.172 um
+to ``track_ready`` at 3.996 um, and the south edge from ``ring_in_valid`` at
+x = 3.996 um to ``scan_out[6]`` at 169.356 um. ``clk_core`` enters at
+x = 112.236 um and ``clk_ring`` at 55.116 um. A top that changes from
+release 1.0 to the derivative must therefore route to new pin positions,
+although the order along each edge is the same.
+
+The M7 reserve is one north-south band from x = 119.536 um to the east edge,
+59.852 um wide, holding 935 of the block's 2,803 vertical M7 tracks. The
+block places no signal wire on M7 inside it, and the abstract leaves it open
+(the layout target check and the view check of run 47).
+
+12.2 Supply
+-----------
+
+The top connects VDD and VSS only at the M9 supply pins, 1.6 um wide and
+running from y = 1.071 to 119.079 um: VSS at x = 5.08 + 21.6k (nine pins) and
+VDD at x = 7.68 + 21.6k (eight pins), with the M8 mesh at release 1.0's
+pitch inside the outline. The sign-off's static drop at the workload, with
+ideal supplies at every pin shape, is 8.76 mV (1.25%) on VSS and 8.51 mV
+(1.22%) on VDD of 0.70 V, both at the window table. The top may therefore
+lose at most 1.75% (12.2 mV) on VSS and 1.78% (12.5 mV) on VDD up to the pins
+of each copy, with every pin shape fed. The layout flow's own estimate reads
+up to 3.16% on VSS under the M7 reserve. It is a screen at SS with the
+timer's default activity, as for release 1.0 (section 4), but a top whose
+traffic keeps the lanes much busier than the workload should allow for more
+drop in the east third.
+
+The workload's power at TT and 941 ps is 46.62 mW, 37.03 mW of it in the
+nine macros at the specification's 1.2 mW for each hit memory and 0.5 mW for
+the table, and 1.29 mW of leakage. Eight copies draw about 373 mW.
+
+12.3 Clocks and Timing Views
+----------------------------
+
+The following table gives the clock figures of the derivative at SS and FF
+beside release 1.0's.
+
+================================  ============  ============  ============
+Figure                            Release 1.0   Derivative    Derivative
+                                  SS            SS            FF
+================================  ============  ============  ============
+``clk_core`` mean insertion (ps)  203.4         228.8         135.7
+``clk_ring`` mean insertion (ps)  107.3         112.4         69.6
+``clk_core`` skew (ps)            28.4          26.9          -
+port registers off the mean (ps)  12.5          11.7          -
+================================  ============  ============  ============
+
+A top balances its clock to the derivative's pins 25.4 ps earlier at SS than
+to release 1.0's. The Liberty views at SS and FF carry the clock tree paths,
+and the view check of run 47 matched every port's setup and hold arcs to the
+routed block within 2 ps. The worst hold at FF is +8.2 ps, at a ring input,
+and the worst output hold +40.2 ps, at a ring output.

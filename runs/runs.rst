@@ -158,6 +158,10 @@ Run  Record                  Commit   Stage       WNS (ps)  TNS (ps)  Hold      
                                       1.0 ECO
 43   `min_hits`_             6cd7779  release,    +30.3     0.0       +8.9      --        0      10,471.4 (60.7%)
                                       grade ECO
+44   `wide`_                 bf3b050  synthesis   -132.1    -24,222   --        --        --     10,725.1
+45   `wide`_                 4ad8ef3  routed      +30.5     0.0       +7.7      1         0      12,743.5 (60.9%)
+46   `wide`_                 4ad8ef3  sign-off    +41.3     0.0       +8.2      1         0      12,743.5 (60.9%)
+47   `wide`_                 985edbc  sign-off    +41.3     0.0       +8.2      1         0      12,743.5 (60.9%)
 ===  ======================  =======  ==========  ========  ========  ========  ========  =====  ================
 
 The synthesis figures of run 1 are the synthesis tool's own estimate, with
@@ -189,7 +193,12 @@ signoff`` of all four levels from a clean checkout of 6cd7779, whose ECO
 edits come from the committed point list. Run 42 built the ECO stages again
 from empty folders on the released databases of run 38, and its layouts equal
 those of runs 38 and 41 byte for byte, so its figures are theirs. Run 43 was
-the release runs of both ECO levels on the layouts of run 41.
+the release runs of both ECO levels on the layouts of run 41. Runs 44 to 47
+belong to the two-slot derivative. Run 44's figures are the synthesis tool's
+own, with ideal clocks and wires by fanout, and its area counts cells and
+macros. Run 45 tried floorplans in a scratch folder at 4 threads, and its
+figures are the layout tool's own. Runs 46 and 47 ran through ``make`` in the
+working tree, run 46 before the outline was frozen, and gave the same layout.
 
 .. _six_lane_synthesis: six_lane_synthesis.rst
 .. _six_lane_placement: six_lane_placement.rst
@@ -204,6 +213,7 @@ the release runs of both ECO levels on the layouts of run 41.
 .. _second_review: second_review.rst
 .. _closure: closure.rst
 .. _min_hits: min_hits.rst
+.. _wide: wide.rst
 
 2 State
 =======

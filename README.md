@@ -11,6 +11,8 @@ carries eight copies, one per phi sector. A second grade of the same block
 runs at 870 ps (1.149 GHz) with the same RTL, outline and pins. Release 1.2
 adds a ring register that raises the minimum inner hits of a track to three
 or four, made as an engineering change on the routed blocks of both grades.
+Release 1.3 adds a derivative with two-slot hit memories, which completes
+the requirements' ten full-window seeds an event.
 
 ![Floorplan of the routed block: cells shaded by region, the eight hit memories and the window table, the M7 reserve over the lane field and east strip, and the pins on the west, east and south edges](doc/layout.png)
 
@@ -52,6 +54,7 @@ section of its own below.
 | Sign-off, both modes (func and shift), SS, TT and FF | SIGNOFF PASS (run 18, again in run 27) |
 | Sign-off of the 1.15 GHz grade, both modes, SS, TT and FF | SIGNOFF PASS (run 27) |
 | Release 1.2, the MIN_HITS change on both grades' routed blocks | SIGNOFF PASS for both (run 38), see below |
+| Release 1.3, the two-slot derivative `lapidary_tf_wide` | SIGNOFF PASS (run 47), see below |
 | Scan shift through all eight chains, hand-off netlist | passes (`runs/scan.rst`) |
 | Four-state reset simulation, RTL and synthesized netlist | no control output unknown after reset |
 | Reset synchronizer check, synthesized and hand-off netlists | passes |
@@ -64,7 +67,14 @@ Known limits, each written up in its record:
 - At most six full-window seeds an event can complete with these memories
   in this layer order, whatever the schedule, against the requirements'
   budget of ten (the specification, section 6.3). The design completes four
-  when events come back to back and truncates and flags the others.
+  when events come back to back and truncates and flags the others. The
+  derivative of release 1.3 completes twelve.
+- In release 1.0 and every level built on it, a lane in its layer 0 lookup
+  in the first cycle after a slot ends reads the occupancy that the event
+  after next has just cleared, and sends its three-layer track with `trunc`
+  clear, so the event's seed counts come out one short (design review
+  WD-06). No released run meets that cycle, and the released RTL is frozen.
+  The derivative stops such a lane and flags its track.
 - The sign-off's DRC deck checks 38 of the die's 187 windows in one run.
   Sixteen draws passed on the layout of runs 15 and 16, and seventeen (the
   default draw and seeds 17 to 32) on that of run 18, which has every
@@ -272,6 +282,60 @@ byte for byte, so the figures above stand. Run 43 passed `signoff run
 --release` for both ECO levels. Release 1.2.1 is the commit that adds these
 records to 6cd7779 (`runs/min_hits.rst`, section 9).
 
+## Release 1.3: two-slot derivative
+
+Release 1.0's banks give one candidate a cycle, and every seed reads layer 3
+first, so only four full-window seeds finish when events come back to back.
+The derivative `lapidary_tf_wide` keeps the function, the ports, the pins,
+the clocks and the nine macros, and doubles each bank's read width with
+`fakeram7_128x64` hit memories, two slots a word. The binner keeps a 25-bit
+copy of each bin's even-slot stub, so an odd slot is written in one cycle
+with it as the word's lower half, and a lane forms both candidates of a read
+and takes the least of its best hit and the two in its single-cycle loop.
+The specification's section 13 gives the design and the cycle count, and
+`runs/wide.rst` the runs. Its units are `rtl/wide/`, its layout scripts
+`flow/wide/`, and every other file is shared with release 1.0.
+
+![Floorplan of the derivative: the four bank units in one column, each bank's two memories facing across a channel, the lane field under the M7 reserve](doc/layout_wide.png)
+
+The picture is drawn by `make picture LEVEL=lapidary_tf_wide` from the
+routed block of run 47. Each bank's memories A and B face each other across
+a 12 um channel that holds the bank's 64-bit read register, and the four
+banks stand from north (L0) to south (L3).
+
+The derivative's RTL is frozen with the outline of run 47. Run 47 gave
+SIGNOFF PASS against the specification's locked limits of the derivative and
+the die-area goal, and every project check passed: floorplan, layout
+targets, scan shift through all eight chains, four-state reset, reset
+synchronizers, view checks and release 1.0's pin order by edge, layer and
+sequence. The following figures come from the sign-off of run 47. Figures
+that involve the SRAM macros are estimates.
+
+| Target | Limit | Release 1.0 (run 18) | Derivative (run 47) |
+|---|---|---|---|
+| Setup at SS, func, 941 ps | 0 ps | +46.8 ps | +41.3 ps, TNS 0 |
+| Setup at SS, shift, 5 ns | 0 ps | +710.9 ps | +751.9 ps |
+| Hold, every mode and corner | 0 ps | +9.0 ps (FF) | +8.2 ps (FF) |
+| Event period at the stub port | 160 cycles | 160 | 160 |
+| Track latency | 400 cycles | 306 | 277 (311 on the full-window set) |
+| Truncated seeds in the workload | 0 | 0 | 0 |
+| Full-window seeds, back to back | 10 | 4 | 10 of 10 in every event of the full-window set; 12 of 20 when more arrive |
+| Full-window seeds, age deadline ending the slot | - | 7 | 17 of 30 |
+| Size | 96,000 cells (planned 48,000) | 36,588 | 46,486 synthesized |
+| Die area | 21,554 um2 at RTL freeze | 17,821.0 um2 | 179.388 x 120.150 um, 21,553.5 um2 |
+| Utilization | 52% at the floorplan | 52.0% | 52.0% (60.9% routed) |
+| SLVT share of cells | 25% | 3.4% | 7.1% |
+| Region density, routed | 60% | 57.1 to 59.5% | 55.3 to 58.8% |
+| Static IR drop per rail | 3% | 1.35% | 1.25% |
+| Power, workload at 941 ps | - | 44.84 mW | 46.62 mW (37.03 mW in the macros) |
+| Clock skew, insertion delay at SS | - | 28.4 ps, 203.4 ps | 26.9 ps, 228.8 ps |
+| Router and DRC markers | 0 | 0 and 0 | 0 and 0 |
+
+The sign-off's RTL comparison passed, but 632 of its 44,052 compare points,
+the lanes' candidate metrics, rest on 20,000 random cycles and not on a
+proof. The derivative's views are built in `build/flow_wide/handoff/`, and
+the integration notes, section 12, give what a top budgets.
+
 ## Build and test
 
 The test suite that continuous integration runs:
@@ -287,11 +351,14 @@ check and the layout target check. For the 1.15 GHz grade it then runs the
 lock, design and bench checks with the bench at 870 ps, synthesis and
 placement, the early sign-off and the floorplan check. For release 1.2 it
 applies the patches of `eco/min_hits/` to a copy, runs the patched model's
-tests and the lock, design and bench checks of both ECO levels. It closes
-with a count of passed and failed steps.
+tests and the lock, design and bench checks of both ECO levels. For the
+derivative it runs the lock, design and bench checks, synthesis and
+placement, the early sign-off on the placed DEF and the floorplan check. It
+closes with a count of passed and failed steps.
 
-The whole sign-off of the four levels, release 1.0, the grade and the
-MIN_HITS change on each, from a clean checkout to GDS and the hand-off views,
+The whole sign-off of the five levels, release 1.0, the grade, the
+MIN_HITS change on each and the derivative, from a clean checkout to GDS and
+the hand-off views,
 then the sign-off command and the project's own checks on the final layout
 and its views, and for every level but release 1.0 the check of its
 abstract against release 1.0's pin order:
@@ -325,13 +392,13 @@ are listed in `tools/README.rst`.
 | Folder | Content |
 |---|---|
 | `doc/` | specification (`plan.rst`), interface description, integration notes, design review |
-| `rtl/` | SystemVerilog, one module per file |
+| `rtl/` | SystemVerilog, one module per file; `rtl/wide/` holds the derivative's own units |
 | `tb/` | testbench, ring master, macro and clock-gate simulation models |
 | `model/` | Python reference model, vector generator and its tests |
 | `tests/` | vectors written by the generator, scan shift and four-state benches |
 | `constraints/` | functional SDC of each grade, scan shift SDC |
-| `designs/` | design descriptions of the 1.15 GHz grade and of the ECO levels |
-| `flow/` | layout scripts by stage and their settings |
+| `designs/` | design descriptions of the 1.15 GHz grade, the ECO levels and the derivative |
+| `flow/` | layout scripts by stage and their settings; `flow/wide/` holds the derivative's own |
 | `tools/` | tool invocations, synthesis script and tool notes |
 | `scripts/` | test suite and the project's own checks |
 | `signoff/` | sign-off configuration of each level and the specification's locked limits of each grade |
