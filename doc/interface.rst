@@ -119,6 +119,13 @@ is read                                      carries its entry number
 ``MIN_HITS`` write while an event is in      the event keeps the value taken
 search (release 1.2)                         when its slot opened; the write
                                              applies from the next slot
+a seed in its layer 0 lookup in the first    release 1.0 and the levels built
+cycle after its slot ends by the first       on it send its track from three
+word of the event after next                 layers with ``trunc`` clear and
+                                             leave it out of TRUNC_SEEDS; the
+                                             two-slot derivative sends it with
+                                             ``trunc`` set and counts it in
+                                             TRUNC_SEEDS
 ===========================================  ================================
 
 4 Resets at the Ports

@@ -1368,6 +1368,10 @@ M7 reserve from x (um)  about 125                   119.536 (935 of 2,803
                                                     tracks)
 ======================  ==========================  ==========================
 
+The derivative's RTL was frozen with this outline once its first full pass
+was routed and signed off (run 47), at the RTL of commit bf3b050. A later
+change to it needs a reason from a report, a review or a failing test.
+
 The following table gives the regions, each sized from its units'
 synthesized area.
 

@@ -199,6 +199,7 @@ own, with ideal clocks and wires by fanout, and its area counts cells and
 macros. Run 45 tried floorplans in a scratch folder at 4 threads, and its
 figures are the layout tool's own. Runs 46 and 47 ran through ``make`` in the
 working tree, run 46 before the outline was frozen, and gave the same layout.
+Run 47 is the derivative's RTL freeze, at the RTL of commit bf3b050.
 
 .. _six_lane_synthesis: six_lane_synthesis.rst
 .. _six_lane_placement: six_lane_placement.rst
