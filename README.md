@@ -353,7 +353,8 @@ placement, the early sign-off and the floorplan check. For release 1.2 it
 applies the patches of `eco/min_hits/` to a copy, runs the patched model's
 tests and the lock, design and bench checks of both ECO levels. For the
 derivative it runs the lock, design and bench checks, synthesis and
-placement, the early sign-off on the placed DEF and the floorplan check. It
+placement, the equivalence proof of the placed netlist, the early sign-off
+on the placed DEF and the floorplan check. It
 closes with a count of passed and failed steps.
 
 The whole sign-off of the five levels, release 1.0, the grade, the
