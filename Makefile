@@ -91,7 +91,7 @@ LAYOUT_BUILD   := $(if $(ECO),$(ECO_BUILD),$(FLOW_BUILD))
 LAYOUT_HANDOFF := $(LAYOUT_BUILD)/handoff
 LAYOUT_TARGETS := $(if $(ECO),eco-gds eco-handoff,gds handoff)
 
-.PHONY: test cases sim check-function check-early check-floorplan \
+.PHONY: test cases sim check-capacity check-function check-early check-floorplan \
         check-equivalence check-pin-order signoff signoff-level signoff-record clean
 
 # ----------------------------------------------------------------------------
@@ -118,6 +118,12 @@ sim: $(if $(ECO),eco-source)
 	scripts/bench_runs.py files $(DESIGN_JSON) > $(SIM_BUILD)/files.f
 	scripts/bench_runs.py runs $(DESIGN_JSON) > $(SIM_BUILD)/runs.txt
 	$(call sim_run,$(SIM_BUILD)/files.f,$(SIM_BUILD)/runs.txt,$(SIM_BUILD),$(CORE_PERIOD))
+
+# The derivative's count of full-window seeds, held to the specification's
+# bounds from the over-capacity run's log, which the testbench itself cannot
+# bound.
+check-capacity: sim
+	python3 scripts/capacity_check.py tests/cases/over_capacity '$(SIM_BUILD)/test=heavy_light,set=over_capacity.log'
 
 # ----------------------------------------------------------------------------
 # Sign-off checks

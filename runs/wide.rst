@@ -212,9 +212,15 @@ gate with its test enable inverted, which no bench on the RTL can see.
 7 Not Checked
 =============
 
-- The over-capacity run allows truncation, so it would not fail if a
-  ten-seed event after an over-capacity event were cut; only its log lines
-  show that none was.
+- The over-capacity run allows truncation, so the testbench would not fail
+  if a ten-seed event after an over-capacity event were cut. ``make
+  check-capacity`` reads the run's log and fails when a ten-seed event of
+  the set is cut, or when an event cut by the event after next completes
+  fewer than 11 full-window seeds or one cut by the age deadline fewer than
+  16, the specification's bounds for any queue drain (section 13.5). It
+  failed on a log changed to cut event 13 and to leave event 15 ten seeds,
+  and passes on the run (12, 12 and 17 complete, no ten-seed event cut). It
+  runs in CI, not in ``make signoff``.
 - No run puts 40% of an event's stubs in one layer, the failing case of
   WD-03, and no run has a cut event of 28 or more seeds ahead of a ten-seed
   event (WD-07).

@@ -60,11 +60,12 @@ step eco_model          python3 -m pytest -q build/eco/min_hits/src/model
 step eco_function       make --no-print-directory check-function $eco FUNCTION_CHECKS=lock,design,bench
 step grade_eco_function make --no-print-directory check-function $grade_eco FUNCTION_CHECKS=lock,design,bench
 
-# The two-slot derivative: its bench, its flow through placement, the proof
-# of the placed netlist, the early sign-off on the placed DEF and the
-# floorplan check.
+# The two-slot derivative: its bench and full-window count, its flow through
+# placement, the proof of the placed netlist, the early sign-off on the
+# placed DEF and the floorplan check.
 wide=LEVEL=lapidary_tf_wide
 step wide_function    make --no-print-directory check-function $wide FUNCTION_CHECKS=lock,design,bench
+step wide_capacity    make --no-print-directory check-capacity $wide
 step wide_place       make --no-print-directory place $wide
 step wide_equivalence make --no-print-directory check-equivalence $wide
 step wide_early       make --no-print-directory check-early $wide

@@ -352,7 +352,9 @@ lock, design and bench checks with the bench at 870 ps, synthesis and
 placement, the early sign-off and the floorplan check. For release 1.2 it
 applies the patches of `eco/min_hits/` to a copy, runs the patched model's
 tests and the lock, design and bench checks of both ECO levels. For the
-derivative it runs the lock, design and bench checks, synthesis and
+derivative it runs the lock, design and bench checks, the count of
+full-window seeds in its over-capacity run against the specification's
+bounds (`make check-capacity`), synthesis and
 placement, the equivalence proof of the placed netlist, the early sign-off
 on the placed DEF and the floorplan check. It
 closes with a count of passed and failed steps.
