@@ -667,7 +667,7 @@ ports, clocks, port budgets, pin edges and pin order of release 1.0 but a
 larger outline (the specification, section 13). Its views are built by
 ``make signoff-level LEVEL=lapidary_tf_wide`` in ``build/flow_wide/handoff/``
 under the same names as release 1.0's, so a top takes one or the other. The
-figures below come from the sign-off of run 47.
+figures below come from the sign-off of run 48, whose layout is run 47's.
 
 12.1 Outline, Pins and Reserve
 ------------------------------

@@ -162,6 +162,20 @@ Run  Record                  Commit   Stage       WNS (ps)  TNS (ps)  Hold      
 45   `wide`_                 4ad8ef3  routed      +30.5     0.0       +7.7      1         0      12,743.5 (60.9%)
 46   `wide`_                 4ad8ef3  sign-off    +41.3     0.0       +8.2      1         0      12,743.5 (60.9%)
 47   `wide`_                 985edbc  sign-off    +41.3     0.0       +8.2      1         0      12,743.5 (60.9%)
+48   `wide`_                 fc076ab  sign-off,   +46.8     0.0       +9.0      54        0      10,449.4 (60.6%)
+                                      release
+                                      1.0
+48   `wide`_                 fc076ab  sign-off,   +30.3     0.0       +8.9      106       0      10,436.6 (60.5%)
+                                      grade
+48   `wide`_                 fc076ab  sign-off,   +46.8     0.0       +9.6      --        0      10,483.4 (60.8%)
+                                      release
+                                      1.0 ECO
+48   `wide`_                 fc076ab  sign-off,   +30.3     0.0       +8.9      --        0      10,471.4 (60.7%)
+                                      grade ECO
+48   `wide`_                 fc076ab  sign-off,   +41.3     0.0       +8.2      1         0      12,743.5 (60.9%)
+                                      derivative
+49   `wide`_                 fc076ab  release,    +41.3     0.0       +8.2      1         0      12,743.5 (60.9%)
+                                      derivative
 ===  ======================  =======  ==========  ========  ========  ========  ========  =====  ================
 
 The synthesis figures of run 1 are the synthesis tool's own estimate, with
@@ -199,7 +213,10 @@ own, with ideal clocks and wires by fanout, and its area counts cells and
 macros. Run 45 tried floorplans in a scratch folder at 4 threads, and its
 figures are the layout tool's own. Runs 46 and 47 ran through ``make`` in the
 working tree, run 46 before the outline was frozen, and gave the same layout.
-Run 47 is the derivative's RTL freeze, at the RTL of commit bf3b050.
+Run 47 is the derivative's RTL freeze, at the RTL of commit bf3b050. Run 48
+was ``make signoff`` of all five levels from a clean checkout of release
+1.3, with a row for each, and run 49 the sign-off command's release run of
+the derivative on its layout.
 
 .. _six_lane_synthesis: six_lane_synthesis.rst
 .. _six_lane_placement: six_lane_placement.rst

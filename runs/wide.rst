@@ -24,10 +24,12 @@ Run  What                                                Result
                                                          ps with no router marker
 46   the floorplan of run 45 through ``make``, and the   every check passed but the
      whole sign-off                                      record, which had no row
-47   outline frozen, layout rebuilt, sign-off with       RUN47_RESULT
-     ``--record`` and the project's checks
-48   ``make signoff`` from a clean checkout, five         RUN48_RESULT
-     levels
+47   outline frozen, layout rebuilt, sign-off with       SIGNOFF PASS, every project check
+     ``--record`` and the project's checks               passed after two fixes
+48   ``make signoff`` from a clean checkout of fc076ab,  SIGNOFF PASS for all five levels,
+     five levels                                         every project check passed
+49   ``signoff run --release`` of the derivative on the  SIGNOFF PASS with release: true,
+     layout of run 48                                    nothing open
 ===  ==================================================  ==================================
 
 2 Run 44, Synthesis
@@ -161,7 +163,38 @@ abstract's own centres, and it fails when two ports of the order file are
 swapped (``order_stub_data[3]: out of order``). The released levels still
 compare centres as well.
 
-6 Bench
+6 Runs 48 and 49, Release 1.3
+=============================
+
+Run 48 was ``make signoff`` from a clean checkout of commit fc076ab, with an
+empty build folder, at 8 threads. It took 78 min 0 s and gave SIGNOFF PASS
+for all five levels:
+
+.. code-block:: text
+
+   SIGNOFF PASS lapidary_tf: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS lapidary_tf_1150: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS lapidary_tf_min_hits: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   SIGNOFF PASS lapidary_tf_1150_min_hits: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   SIGNOFF PASS lapidary_tf_wide: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The project's checks passed on every level: floorplan (108 of 108 on the
+released levels, 104 on the others), layout targets, scan shift through all
+eight chains, four-state reset, reset synchronizers, view checks and release
+1.0's pin order. The four released levels rebuilt byte for byte as in run 38
+(54 files: synthesized netlists, databases, DEF, GDS and every hand-off
+view, the ECO edits and the shared ECO netlist), so the new make files,
+synthesis script and check scripts leave them as they were. The derivative's
+synthesized netlist, DEF, GDS, netlist, SPEF and hand-off views equal those
+of run 47, and its record check held every figure to the row of run 47.
+Run 49 ran ``signoff run --release`` of the derivative on the layout of run
+48, at 8 threads, in 14 min 11 s, and gave SIGNOFF PASS with ``release:
+true`` and nothing open. Commit fc076ab is therefore release 1.3. Later
+commits add the records, the documents and two CI steps (the proof of the
+derivative's placed netlist and ``make check-capacity``), and change nothing
+that ``make signoff`` builds or checks.
+
+7 Bench
 =======
 
 The locked testbench runs unchanged on the derivative. The level keeps
@@ -209,7 +242,7 @@ Coverage reached 99.53% of lines and 99.22% of branches. The mutants caught
 1.0 (Testbench record, default draw survivor 9): a status counter's clock
 gate with its test enable inverted, which no bench on the RTL can see.
 
-7 Not Checked
+8 Not Checked
 =============
 
 - The over-capacity run allows truncation, so the testbench would not fail

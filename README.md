@@ -45,7 +45,11 @@ committed list of changed points, because the comparison that listed them
 stopped short on a slow machine: run 41, `make signoff` from a clean
 checkout, gave SIGNOFF PASS for all four levels with every project check
 passed, and every layout equal to run 38's byte for byte. Release 1.2 has a
-section of its own below.
+section of its own below. Commit fc076ab is release 1.3, which adds the
+two-slot derivative `lapidary_tf_wide`: run 48, `make signoff` from a clean
+checkout of it, gave SIGNOFF PASS for all five levels with every project
+check passed on each, and rebuilt the four released levels byte for byte.
+The derivative has a section of its own below.
 
 | Item | State |
 |---|---|
@@ -54,7 +58,7 @@ section of its own below.
 | Sign-off, both modes (func and shift), SS, TT and FF | SIGNOFF PASS (run 18, again in run 27) |
 | Sign-off of the 1.15 GHz grade, both modes, SS, TT and FF | SIGNOFF PASS (run 27) |
 | Release 1.2, the MIN_HITS change on both grades' routed blocks | SIGNOFF PASS for both (run 38), see below |
-| Release 1.3, the two-slot derivative `lapidary_tf_wide` | SIGNOFF PASS (run 47), see below |
+| Release 1.3, the two-slot derivative `lapidary_tf_wide` | SIGNOFF PASS (runs 47 and 48), see below |
 | Scan shift through all eight chains, hand-off netlist | passes (`runs/scan.rst`) |
 | Four-state reset simulation, RTL and synthesized netlist | no control output unknown after reset |
 | Reset synchronizer check, synthesized and hand-off netlists | passes |
@@ -303,15 +307,19 @@ routed block of run 47. Each bank's memories A and B face each other across
 a 12 um channel that holds the bank's 64-bit read register, and the four
 banks stand from north (L0) to south (L3).
 
-The derivative's RTL is frozen with the outline of run 47. Run 47 gave
-SIGNOFF PASS against the specification's locked limits of the derivative and
-the die-area goal, and every project check passed: floorplan, layout
-targets, scan shift through all eight chains, four-state reset, reset
-synchronizers, view checks and release 1.0's pin order by edge, layer and
-sequence. The following figures come from the sign-off of run 47. Figures
-that involve the SRAM macros are estimates.
+The derivative's RTL is frozen with the outline of run 47. Release 1.3 is
+commit fc076ab. Run 48, `make signoff` from a clean checkout of it, gave
+SIGNOFF PASS for the derivative against the specification's locked limits
+and the die-area goal, with the record of run 47, and every project check
+passed: floorplan, layout targets, scan shift through all eight chains,
+four-state reset, reset synchronizers, view checks and release 1.0's pin
+order by edge, layer and sequence. `signoff run --release` passed on the same layout (run 49), with nothing open. Later commits add the records
+and two CI steps and change nothing that `make signoff` builds or checks.
+The layout of run 48 equals that of run 47 byte for byte, and the
+following figures come from its sign-off. Figures that involve the SRAM
+macros are estimates.
 
-| Target | Limit | Release 1.0 (run 18) | Derivative (run 47) |
+| Target | Limit | Release 1.0 (run 18) | Derivative (run 48) |
 |---|---|---|---|
 | Setup at SS, func, 941 ps | 0 ps | +46.8 ps | +41.3 ps, TNS 0 |
 | Setup at SS, shift, 5 ns | 0 ps | +710.9 ps | +751.9 ps |
