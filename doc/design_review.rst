@@ -271,7 +271,7 @@ WD-03  With 40% of an event's      medium    Every stub is written in one      `
        about 184 macro cycles an             layer and bin (3,200 flops,       cycles), ``+test=bins``
        event, so the mean event              about 6,800 cells). Planned size  (same-layer bursts)
        period was 184.5 cycles               about 48,000 cells, ceiling
-       and the worst 235, against            96,000.
+       and the worst 235, against            93,000.
        160.1 and 166 in release
        1.0.
 WD-04  One candidate a layer took  medium    The three-way loop keeps n + 8    ``+test=sparse``, the

@@ -1023,7 +1023,7 @@ replaced units        ``lapidary_tf``,              ``lapidary_tf`` in ``rtl/wid
                       ``fetch_arbiter``,
                       ``search_lane``
 full-window seeds     4 an event, back to back      10 an event, back to back (section 13.5)
-planned size          about 37,000 cells,           about 48,000 cells, ceiling 96,000
+planned size          about 37,000 cells,           about 48,000 cells, ceiling 93,000
                       ceiling 74,000
 outline               160.812 x 107.190 um core     fixed at the derivative's own RTL freeze
                                                     (section 13.6)
@@ -1351,7 +1351,8 @@ The binner's 3,324 new flops are the 3,200 copy bits and the wider write
 data. The arbiter grew by its 64-bit read registers, 619 cells where the plan
 gave the whole read path 1,500, because the rest of the read path lies inside
 the lanes, which grew by 3,416 cells. The planned size of about 48,000 cells
-therefore stands at 46,495. The following table gives the outline that the
+therefore stands at 46,495, and the sign-off's cell ceiling is 93,000, twice
+that size. The following table gives the outline that the
 synthesized area fixed at the derivative's RTL freeze.
 
 ======================  ==========================  ==========================

@@ -1,6 +1,6 @@
 kind = "block"
 kit = "asap7"
-cells = 96000
+cells = 93000
 
 [limits]
 ir_drop_pct = 3
@@ -96,3 +96,7 @@ max = 400
 [[goal]]
 figure = "bench_max_workload_truncated_seeds"
 max = 0
+
+[[goal]]
+figure = "die_area_um2"
+max = 21554

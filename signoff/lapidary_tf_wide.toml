@@ -94,11 +94,3 @@ scheme = "reset"
 from   = ["rst_core_n", "rst_ring_n"]
 modes  = ["func"]
 reason = "asynchronous reset inputs, each taken only by a reset synchronizer"
-
-# ----------------------------------------------------------------------------
-# Outline of the derivative's RTL freeze
-# ----------------------------------------------------------------------------
-
-[[goal]]
-figure = "die_area_um2"
-max = 21554

@@ -329,7 +329,7 @@ macros are estimates.
 | Truncated seeds in the workload | 0 | 0 | 0 |
 | Full-window seeds, back to back | 10 | 4 | 10 of 10 in every event of the full-window set; 12 of 20 when more arrive |
 | Full-window seeds, age deadline ending the slot | - | 7 | 17 of 30 |
-| Size | 96,000 cells (planned 48,000) | 36,588 | 46,486 synthesized |
+| Size | 93,000 cells (planned 46,495) | 36,588 | 46,486 synthesized |
 | Die area | 21,554 um2 at RTL freeze | 17,821.0 um2 | 179.388 x 120.150 um, 21,553.5 um2 |
 | Utilization | 52% at the floorplan | 52.0% | 52.0% (60.9% routed) |
 | SLVT share of cells | 25% | 3.4% | 7.1% |
