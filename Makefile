@@ -24,11 +24,12 @@ TOP         := lapidary_tf
 # script then works on a copy of its routed database (eco/eco.mk).
 #
 # The two-slot derivative (lapidary_tf_wide) has units, layout scripts and an
-# outline of its own (rtl/wide, flow/wide) and shares every other file.
+# outline of its own (rtl/wide, flow/wide) and shares every other file. The
+# MIN_HITS change on its routed database is lapidary_tf_wide_min_hits.
 LEVEL       ?= lapidary_tf
 ECO_NAMES   := min_hits
 LEVELS      := lapidary_tf lapidary_tf_1150 $(foreach name,$(ECO_NAMES),lapidary_tf_$(name) lapidary_tf_1150_$(name)) \
-               lapidary_tf_wide
+               lapidary_tf_wide $(foreach name,$(ECO_NAMES),lapidary_tf_wide_$(name))
 
 ECO         := $(strip $(foreach name,$(ECO_NAMES),$(if $(filter %_$(name),$(LEVEL)),$(name))))
 BASE_LEVEL  := $(if $(ECO),$(patsubst %_$(ECO),%,$(LEVEL)),$(LEVEL))

@@ -11,14 +11,29 @@ ECO_SRC      := $(ECO_ROOT)/src
 ECO_BUILD    := $(ECO_ROOT)/$(BASE_LEVEL)
 ECO_PATCHES  := $(sort $(wildcard $(ECO_DIR)/*.patch))
 ECO_POINTS   := $(ECO_DIR)/points.txt
-ECO_TREE     := $(RTL_FILES) $(sort $(wildcard tb/*.sv tb/models/*.sv model/*.py)) \
-                $(shell find tests/cases -type f | sort)
+ECO_TREE     := $(RTL_FILES)
+ECO_SPARES   :=
+
+# The derivative's change has a folder of its own under the change's, with
+# its top's patch, point list and spare cells. The shared patch also edits
+# release 1.0's top, so that file is copied along, unused.
+ifeq ($(BASE_LEVEL),lapidary_tf_wide)
+ECO_ROOT     := build/eco/$(ECO)_wide
+ECO_SRC      := $(ECO_ROOT)/src
+ECO_BUILD    := $(ECO_ROOT)/$(BASE_LEVEL)
+ECO_PATCHES  += $(sort $(wildcard $(ECO_DIR)/wide/*.patch))
+ECO_POINTS   := $(ECO_DIR)/wide/points.txt
+ECO_TREE     += rtl/lapidary_tf.sv
+ECO_SPARES   := $(ECO_DIR)/wide/spares.tcl
+endif
+
+ECO_TREE     += $(sort $(wildcard tb/*.sv tb/models/*.sv model/*.py)) $(shell find tests/cases -type f | sort)
 ECO_RTL      := $(addprefix $(ECO_SRC)/,$(RTL_FILES))
 ECO_NETLIST  := $(ECO_ROOT)/synth/$(FLOW_TOP).v
 ECO_LEFS     := $(foreach flavour,L SL R,$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_$(flavour)_1x_220121a.lef) \
-                $(FLOW_HOME)/platforms/asap7/lef/fakeram7_256x32.lef $(FLOW_HOME)/platforms/asap7/lef/fakeram7_64x28.lef
+                $(foreach macro,$(SYNTH_MACROS),$(FLOW_HOME)/platforms/asap7/lef/$(macro).lef)
 ABS_ECO       = $(abspath $(ECO_BUILD))
-ECO_ENV       = FLOW_BUILD='$(ABS_ECO)' FLOW_SDC='$(abspath $(FLOW_SDC))'
+ECO_ENV       = FLOW_BUILD='$(ABS_ECO)' FLOW_SDC='$(abspath $(FLOW_SDC))' ECO_SPARES='$(if $(ECO_SPARES),$(abspath $(ECO_SPARES)))'
 
 # The project's checks read the changed RTL and its netlist.
 CHECK_RTL          := $(ECO_RTL)
@@ -98,7 +113,7 @@ eco-points-check: $(ECO_NETLIST) $(NETLIST)
 # The cones go into a copy of the released routed database, and any timing
 # repair is a stage of its own on the patched one.
 $(ECO_BUILD)/patched.inputs: $(FLOW_BUILD)/final.odb $(ECO_BUILD)/edits.tcl FORCE
-	$(call content_stamp,$@,$(FLOW_BUILD)/final.odb $(FLOW_BUILD)/scan_order.txt $(ECO_BUILD)/edits.tcl $(ECO_DIR)/eco.tcl $(ECO_DIR)/stage.tcl $(FLOW_COMMON),$(PNR_VERSION))
+	$(call content_stamp,$@,$(FLOW_BUILD)/final.odb $(FLOW_BUILD)/scan_order.txt $(ECO_BUILD)/edits.tcl $(ECO_DIR)/eco.tcl $(ECO_DIR)/stage.tcl $(ECO_SPARES) $(FLOW_COMMON),$(PNR_VERSION))
 
 $(ECO_BUILD)/patched.odb: $(ECO_BUILD)/patched.inputs
 	$(ECO_ENV) FLOW_DB='$(abspath $(FLOW_BUILD))/final.odb' ECO_EDITS='$(ABS_ECO)/edits.tcl' \
@@ -106,7 +121,7 @@ $(ECO_BUILD)/patched.odb: $(ECO_BUILD)/patched.inputs
 	@cat $(ECO_BUILD)/reports/eco/steps.txt
 
 $(ECO_BUILD)/final.inputs: $(ECO_BUILD)/patched.odb FORCE
-	$(call content_stamp,$@,$(ECO_BUILD)/patched.odb $(ECO_BUILD)/patched.spef $(ECO_DIR)/repair.tcl $(ECO_DIR)/stage.tcl flow/reports.tcl $(FLOW_COMMON),$(PNR_VERSION))
+	$(call content_stamp,$@,$(ECO_BUILD)/patched.odb $(ECO_BUILD)/patched.spef $(ECO_DIR)/repair.tcl $(ECO_DIR)/stage.tcl $(FLOW_DIR)/reports.tcl $(FLOW_COMMON),$(PNR_VERSION))
 
 $(ECO_BUILD)/final.odb: $(ECO_BUILD)/final.inputs
 	$(ECO_ENV) FLOW_DB='$(ABS_ECO)/patched.odb' $(call pnr_run,$(ECO_DIR)/repair.tcl,$(ECO_BUILD)/repair.log)
@@ -118,22 +133,22 @@ $(ECO_BUILD)/final.def $(ECO_BUILD)/final.v $(ECO_BUILD)/final.spef $(ECO_BUILD)
 # GDS and hand-off views
 # -----------------------------------------------------------------------------
 $(ECO_BUILD)/gds.inputs: $(ECO_BUILD)/final.odb FORCE
-	$(call content_stamp,$@,$(ECO_BUILD)/final.def flow/gds.py,)
+	$(call content_stamp,$@,$(ECO_BUILD)/final.def $(FLOW_DIR)/gds.py,)
 
 $(ECO_BUILD)/final.gds: $(ECO_BUILD)/gds.inputs
-	$(PYTHON_EXE) flow/gds.py $(FLOW_TOP) $(ECO_BUILD)/final.def $(@:.gds=.new.gds) > $(ECO_BUILD)/gds.log 2>&1 \
+	$(PYTHON_EXE) $(FLOW_DIR)/gds.py $(FLOW_TOP) $(ECO_BUILD)/final.def $(@:.gds=.new.gds) > $(ECO_BUILD)/gds.log 2>&1 \
 		|| { tail -20 $(ECO_BUILD)/gds.log; exit 1; }
 	@mv $(@:.gds=.new.gds) $@
 	@tail -1 $(ECO_BUILD)/gds.log
 
 $(ECO_BUILD)/handoff.inputs: $(ECO_BUILD)/final.odb FORCE
-	$(call content_stamp,$@,$(ECO_BUILD)/final.odb $(ECO_BUILD)/final.spef $(ECO_BUILD)/scan_order.txt flow/handoff.tcl flow/views.tcl $(FLOW_COMMON),$(PNR_VERSION))
+	$(call content_stamp,$@,$(ECO_BUILD)/final.odb $(ECO_BUILD)/final.spef $(ECO_BUILD)/scan_order.txt $(FLOW_DIR)/handoff.tcl $(FLOW_DIR)/views.tcl $(FLOW_COMMON),$(PNR_VERSION))
 
 $(ECO_BUILD)/handoff/$(FLOW_TOP).lef: $(ECO_BUILD)/handoff.inputs
-	$(ECO_ENV) FLOW_DB='$(ABS_ECO)/final.odb' $(call pnr_run,flow/handoff.tcl,$(ECO_BUILD)/handoff.log)
+	$(ECO_ENV) FLOW_DB='$(ABS_ECO)/final.odb' $(call pnr_run,$(FLOW_DIR)/handoff.tcl,$(ECO_BUILD)/handoff.log)
 	for corner in ss ff; do \
 		FLOW_BUILD='$(ABS_ECO)' FLOW_SDC='$(ABS_ECO)/handoff/views.sdc' FLOW_CORNERS=$$corner \
-		FLOW_DB='$(ABS_ECO)/final.odb' $(call pnr_run,flow/views.tcl,$(ECO_BUILD)/views_$$corner.log); \
+		FLOW_DB='$(ABS_ECO)/final.odb' $(call pnr_run,$(FLOW_DIR)/views.tcl,$(ECO_BUILD)/views_$$corner.log); \
 	done
 	@ls $(ECO_BUILD)/handoff
 
@@ -143,7 +158,7 @@ $(ECO_BUILD)/handoff/$(FLOW_TOP).lef: $(ECO_BUILD)/handoff.inputs
 # The released floorplan, and the changed layout without its fill in place of
 # the placed one. Density is left to the layout target check there.
 $(ECO_BUILD)/check.inputs: $(ECO_BUILD)/final.odb FORCE
-	$(call content_stamp,$@,$(FLOW_BUILD)/floorplan.odb $(ECO_BUILD)/unfilled.odb scripts/check_floorplan.tcl scripts/check_common.tcl flow/settings.tcl $(FLOW_LIMITS),)
+	$(call content_stamp,$@,$(FLOW_BUILD)/floorplan.odb $(ECO_BUILD)/unfilled.odb scripts/check_floorplan.tcl scripts/check_common.tcl $(FLOW_DIR)/settings.tcl $(FLOW_LIMITS),)
 
 $(ECO_BUILD)/floorplan_check.log: $(ECO_BUILD)/check.inputs
 	mkdir -p $(ECO_BUILD)/floorplan_check

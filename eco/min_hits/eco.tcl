@@ -409,6 +409,16 @@ foreach entry $new_registers {
     step [format "eco: %s stitched into chain %d after %s, %.1f um away" $plain $chain $best [to_um $best_gap]]
 }
 
+# -----------------------------------------------------------------------------
+# Spare cells
+# -----------------------------------------------------------------------------
+# Only the derivative's change places spares. Their script places them with
+# every other cell locked, clocks and stitches their flops and touches each
+# net that it makes or changes.
+if {[info exists ::env(ECO_SPARES)] && $::env(ECO_SPARES) ne ""} {
+    source $::env(ECO_SPARES)
+}
+
 # The hand-off takes the order from scan_order.txt, as after the clock tree.
 foreach file {scan_chains.txt scan_order.txt} {
     set record [open $build_dir/$file w]

@@ -4,7 +4,7 @@
 # The stage sets stage_name and stage_reports before it sources this file.
 
 set ::clock_tree_built 1
-source [file join [file dirname [info script]] .. .. flow setup.tcl]
+source [file join [file dirname [info script]] .. .. $::env(FLOW_DIR) setup.tcl]
 
 set report_dir $build_dir/reports/$stage_reports
 file mkdir $report_dir
