@@ -225,31 +225,47 @@ Both clocks enter on M5 pins of the south edge, ``clk_core`` at
 x = 103.932 um below the east end of the memory field's middle band and
 ``clk_ring`` at x = 54.156 um just east of the ring ports. Each pin feeds a
 tree of its own inside the block, and the SRAM clock pins hang on the
-``clk_core`` tree beside the registers. The following table gives the trees
-of run 17 at SS and FF from the Hold Paths and Clocks record, section 5. Each
-arrival is taken midway between its early and late rise, and skew is the
-spread over the registers.
+``clk_core`` tree beside the registers.
 
-================================  ===========  ===========  ===========  ===========
-Figure                            clk_core SS  clk_core FF  clk_ring SS  clk_ring FF
-================================  ===========  ===========  ===========  ===========
-registers                         10,074       10,074       496          496
-mean insertion delay (ps)         203.4        121.6        107.3        65.9
-range at the registers (ps)       189.3-217.7  110.5-133.6  94.7-114.7   56.6-72.3
-skew (ps)                         28.4         23.0         20.0         15.7
-SRAM clock pins, mean (ps)        213.3        124.7        -            -
-port registers off the mean (ps)  9.5          4.7          12.5         9.1
-================================  ===========  ===========  ===========  ===========
+The insertion delay of a register is the rise arrival at its clock pin,
+counted from the clock pin of the block and taken midway between the early
+and the late arrival with the sign-off's 5% derates in place. Every
+rising-edge register of the clock is a sink. Clock gates belong to the tree
+and are not sinks, and the SRAM clock pins are counted apart. The mean insertion
+delay is the mean over the registers, which is the arrival that the port
+budgets count from, and the skew is the latest arrival less the earliest.
+Both are taken at SS and at FF on the level's final SPEF, the one handed off
+with the views, with the clock pin driven by the constraints' driving cell
+(``BUFx4_ASAP7_75t_L``), and they grow with the transition at the pin. Port
+registers take a data input or drive a data output, scan ports included, and
+are given by their distance from the mean. The layout target check (``make
+check-targets``) prints these figures for each clock and corner, and every
+table of clock trees in these notes is its output on the final layouts of
+run 48. The sign-off of run 48, which extracts its own parasitics, puts
+release 1.0's ``clk_core`` mean 1.0 ps lower at SS (203.4 ps).
+
+The following table gives the trees of release 1.0.
+
+================================  =============  =============  =============  =============
+Figure                            clk_core SS    clk_core FF    clk_ring SS    clk_ring FF
+================================  =============  =============  =============  =============
+registers                         10,074         10,074         496            496
+mean insertion delay (ps)         204.4          122.0          107.9          66.0
+range at the registers (ps)       190.0-218.8    110.8-133.8    95.1-115.1     56.8-72.4
+skew (ps)                         28.8           23.0           20.0           15.6
+SRAM clock pins, mean (ps)        213.5          124.6          -              -
+port registers off the mean (ps)  -10.5 to +7.4  -5.3 to +4.0   -12.6 to +7.3  -9.2 to +6.3
+================================  =============  =============  =============  =============
 
 The trees inside the block are complete, and the top balances only to the
 clock pins. Every port budget counts from the mean clock arrival at the
 registers of the block, so the clock of the top must reach the ``clk_core``
 pin of a copy earlier than the registers of the top on the stub, seed and
 track paths by the mean insertion delay, and likewise for ``clk_ring`` on the
-ring. That delay falls from 203.4 ps at SS to 121.6 ps at FF, so the balance
-must hold at both corners. The Liberty views carry it as the clock pins'
-minimum and maximum clock tree paths, which a tree builder of the top can take
-as the pins' insertion delay.
+ring. That delay falls from 204.4 ps at SS to 122.0 ps at FF, so the balance
+must hold at both corners. The Liberty views give each clock pin a minimum
+and a maximum clock tree path, which are not this mean, so a tree builder of
+the top must be given the mean as the pins' insertion delay.
 
 5.2 Port Budgets and Hold at the Pins
 -------------------------------------
@@ -510,21 +526,20 @@ release 1.1 (the Speed Grade record).
 10.1 Clocks
 -----------
 
-The following table gives the grade's trees at SS and FF, read as in
-section 5.1 with the sign-off's parasitics of run 26.
+The following table gives the grade's trees, measured as in section 5.1.
 
-================================  ===========  ===========  ===========  ===========
-Figure                            clk_core SS  clk_core FF  clk_ring SS  clk_ring FF
-================================  ===========  ===========  ===========  ===========
-registers                         10,074       10,074       496          496
-mean insertion delay (ps)         213.2        125.7        106.6        64.4
-range at the registers (ps)       197.1-226.7  113.6-139.2  103.3-111.6  61.3-68.7
-skew (ps)                         29.6         25.6         8.4          7.4
-SRAM clock pins, mean (ps)        206.9        119.6        -            -
-port registers off the mean (ps)  12.2         10.4         5.1          4.2
-================================  ===========  ===========  ===========  ===========
+================================  =============  =============  =============  =============
+Figure                            clk_core SS    clk_core FF    clk_ring SS    clk_ring FF
+================================  =============  =============  =============  =============
+registers                         10,074         10,074         496            496
+mean insertion delay (ps)         214.3          126.0          107.2          64.7
+range at the registers (ps)       198.9-228.2    114.3-138.9    104.0-112.2    61.6-68.8
+skew (ps)                         29.4           24.6           8.2            7.2
+SRAM clock pins, mean (ps)        207.1          119.5          -              -
+port registers off the mean (ps)  -9.8 to +12.1  -8.2 to +10.5  -1.7 to +5.0   -0.6 to +4.1
+================================  =============  =============  =============  =============
 
-The mean ``clk_core`` insertion delay is 9.9 ps longer at SS and 4.1 ps
+The mean ``clk_core`` insertion delay is 9.9 ps longer at SS and 4.0 ps
 longer at FF than in release 1.0, so a top that balances its clock to one
 grade's pins must balance it again for the other. The sign-off's own clock
 check puts the ``clk_core`` port registers within 12.2 ps of the mean at SS,
@@ -649,6 +664,23 @@ pin 9.1 ps of hold at SS where the released view asked for none. The ring's
 minimum period in the views rises from about 0.92 ns to 1.15 ns, against its
 10 ns. Every other pin moves by under 2 ps.
 
+The following table gives the changed blocks' trees, measured as in section
+5.1. The new flops join the released trees, so every mean is 0.1 ps above
+that of the released block and every skew is within 0.5 ps of it (sections
+5.1 and 10.1).
+
+================================  ===========  ===========  ===========  ===========
+Figure                            Release 1.0  Release 1.0  1.15 GHz     1.15 GHz
+                                  SS           FF           grade SS     grade FF
+================================  ===========  ===========  ===========  ===========
+``clk_core`` registers            10,083       10,083       10,083       10,083
+``clk_core`` mean insertion (ps)  204.5        122.1        214.4        126.1
+``clk_core`` skew (ps)            28.8         23.0         29.4         24.7
+``clk_ring`` registers            499          499          499          499
+``clk_ring`` mean insertion (ps)  108.0        66.1         107.3        64.8
+``clk_ring`` skew (ps)            20.5         15.9         7.8          7.1
+================================  ===========  ===========  ===========  ===========
+
 11.3 Power and IR Drop
 ----------------------
 
@@ -721,21 +753,26 @@ the table, and 1.29 mW of leakage. Eight copies draw about 373 mW.
 12.3 Clocks and Timing Views
 ----------------------------
 
-The following table gives the clock figures of the derivative at SS and FF
-beside release 1.0's.
+The following table gives the derivative's trees beside release 1.0's,
+measured as in section 5.1. The MIN_HITS change on the derivative
+(``lapidary_tf_wide_min_hits``) has no signed-off layout yet, so its rows are
+empty.
 
-================================  ============  ============  ============
-Figure                            Release 1.0   Derivative    Derivative
-                                  SS            SS            FF
-================================  ============  ============  ============
-``clk_core`` mean insertion (ps)  203.4         228.8         135.7
-``clk_ring`` mean insertion (ps)  107.3         112.4         69.6
-``clk_core`` skew (ps)            28.4          26.9          -
-port registers off the mean (ps)  12.5          11.7          -
-================================  ============  ============  ============
+==========================  ======  ========  ========  ========  ========  ==============
+Level                       Corner  clk_core  clk_core  clk_ring  clk_ring  clk_core port
+                                    mean      skew      mean      skew      registers off
+                                    (ps)      (ps)      (ps)      (ps)      the mean (ps)
+==========================  ======  ========  ========  ========  ========  ==============
+Release 1.0                 SS      204.4     28.8      107.9     20.0      -10.5 to +7.4
+Release 1.0                 FF      122.0     23.0      66.0      15.6      -5.3 to +4.0
+Derivative                  SS      230.6     26.4      112.5     9.3       -4.2 to +11.0
+Derivative                  FF      136.4     19.1      69.5      8.4       -3.9 to +8.0
+Derivative with MIN_HITS    SS
+Derivative with MIN_HITS    FF
+==========================  ======  ========  ========  ========  ========  ==============
 
-A top balances its clock to the derivative's pins 25.4 ps earlier at SS than
-to release 1.0's. The Liberty views at SS and FF carry the clock tree paths,
-and the view check of run 47 matched every port's setup and hold arcs to the
-routed block within 2 ps. The worst hold at FF is +8.2 ps, at a ring input,
+A top balances its clock to the derivative's pins 26.2 ps earlier at SS and
+14.4 ps earlier at FF than to release 1.0's. The Liberty views at SS and FF
+carry the clock tree paths, and the view check of run 47 matched every port's
+setup and hold arcs to the routed block within 2 ps. The worst hold at FF is +8.2 ps, at a ring input,
 and the worst output hold +40.2 ps, at a ring output.

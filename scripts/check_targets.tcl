@@ -78,63 +78,94 @@ expect {$cells > 0 && $fast <= $slvt_share_limit * $cells} slvt_share \
     [format "%.1f%% SLVT of %d cells, limit %.0f%%" [expr {$cells ? 100.0 * $fast / $cells : 0}] $cells [expr {100 * $slvt_share_limit}]]
 
 # -----------------------------------------------------------------------------
-# Clock arrival at the clk_core registers
+# Clock insertion delay and skew
 # -----------------------------------------------------------------------------
-# A SPEF from extraction is read where one is given, else wires are estimated
-# from the placement. Late arrivals are taken at SS and early ones at FF.
-if {[info exists ::env(TARGETS_SPEF)] && $::env(TARGETS_SPEF) ne ""} {
-    foreach corner {ss ff} {
-        read_spef -corner $corner [string map [list %CORNER% $corner] $::env(TARGETS_SPEF)]
-    }
-    set parasitics "extracted"
-} else {
-    estimate_parasitics -placement
-    set parasitics "estimated from the placement"
+# A sink's insertion delay is its rise arrival from the clock port, midway
+# between the early and late arrival under the constraints' derates, which is
+# how the sign-off places the mean that the port budgets count from. It is
+# measured only on the layout's own extracted parasitics.
+proc rise_arrival {pin clock corner} {
+    with_output_to_variable text [list report_arrival -scene $corner -digits 3 $pin]
+    set head "($clock ^) r "
+    set at [string first $head $text]
+    if {$at < 0} { return "" }
+    if {[scan [string range $text [expr {$at + [string length $head]}] end] %f:%f early late] != 2} { return "" }
+    return [expr {($early + $late) / 2}]
 }
-set_propagated_clock [all_clocks]
-
-set clock_pins [all_registers -clock clk_core -clock_pins]
-expect {[llength $clock_pins] > 1000} clock_registers "[llength $clock_pins] register clock pins on clk_core"
 
 proc spread {values} {
-    set mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+    set mean [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}]
     return [list [tcl::mathfunc::min {*}$values] $mean [tcl::mathfunc::max {*}$values]]
 }
 
-# Port registers take an input port or drive an output port of the domain.
-set core_inputs  [get_ports {stub_valid stub_data[*] stub_keep[*] stub_last seed_valid seed_data[*] seed_keep seed_last track_ready}]
-set core_outputs [get_ports {stub_ready seed_ready track_valid track_data[*] track_keep track_last}]
-proc instance_of {pin} {
-    if {[get_property $pin is_port]} { return "" }
-    return [get_full_name [get_cells -of_objects $pin]]
+set spef_pattern [expr {[info exists ::env(TARGETS_SPEF)] ? $::env(TARGETS_SPEF) : ""}]
+if {$spef_pattern ne ""} {
+    foreach corner {ss ff} {
+        read_spef -corner $corner [need_file [string map [list %CORNER% $corner] $spef_pattern]]
+    }
+    note clock_parasitics "$spef_pattern at ss and ff"
 }
-set port_instances {}
-foreach path [find_timing_paths -from $core_inputs -path_delay max -group_path_count 100000 -endpoint_path_count 1] {
-    lappend port_instances [instance_of [get_property $path endpoint]]
-}
-foreach path [find_timing_paths -to $core_outputs -path_delay max -group_path_count 100000 -endpoint_path_count 1] {
-    lappend port_instances [instance_of [get_property $path startpoint]]
-}
-set port_instances [lsort -unique $port_instances]
-set port_pins {}
-foreach pin $clock_pins {
-    if {[lsearch -sorted -exact $port_instances [instance_of $pin]] >= 0} { lappend port_pins $pin }
-}
-expect {[llength $port_pins] > 100} port_registers "[llength $port_pins] clk_core registers on port paths"
+set_propagated_clock [all_clocks]
 
-set core_period [get_property [get_clocks clk_core] period]
-foreach corner {ss ff} property {arrival_max_rise arrival_min_rise} {
-    set arrivals [lmap pin $clock_pins { get_property $pin $property }]
-    lassign [spread $arrivals] earliest mean latest
-    note insertion_$corner [format "clk_core insertion delay %.1f ps mean, %.1f to %.1f ps, skew %.1f ps (%s)" \
-        $mean $earliest $latest [expr {$latest - $earliest}] $parasitics]
+# Port registers take a data input port or drive a data output port.
+set data_inputs  [get_ports -filter "direction == input" {stub_* seed_* track_* ring_* scan_in[*]}]
+set data_outputs [get_ports -filter "direction == output" {stub_* seed_* track_* ring_* scan_out[*]}]
+set port_cells {}
+foreach pin [concat [get_fanout -from $data_inputs -endpoints_only -flat] [get_fanin -to $data_outputs -startpoints_only -flat]] {
+    if {![get_property $pin is_port]} { dict set port_cells [get_full_name [get_cells -of_objects $pin]] 1 }
+}
 
-    # The sign-off's rule for port registers on ASAP7 is 5% of the period or
-    # 30 ps from the mean, so both figures stand beside the spread.
-    set port_arrivals [lmap pin $port_pins { get_property $pin $property }]
-    lassign [spread $port_arrivals] port_earliest port_mean port_latest
-    note port_skew_$corner [format "port registers %+.1f to %+.1f ps about their mean of %.1f ps, rule %.0f ps (5%%) or 30 ps" \
-        [expr {$port_earliest - $port_mean}] [expr {$port_latest - $port_mean}] $port_mean [expr {0.05 * $core_period}]]
+# Sinks are the rising-edge flip-flops, so clock gates are none, and the SRAM
+# clock pins are counted apart.
+set macro_cells {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} { dict set macro_cells [plain_name $inst] 1 }
+}
+foreach clock {clk_core clk_ring} {
+    set registers {}
+    set port_pins {}
+    set sram_pins {}
+    foreach pin [all_registers -rise_clock $clock -edge_triggered -clock_pins] {
+        set cell [get_cells -of_objects $pin]
+        if {[dict exists $macro_cells [string map {\\ {}} [get_full_name $cell]]]} {
+            lappend sram_pins $pin
+            continue
+        }
+        lappend registers $pin
+        if {[dict exists $port_cells [get_full_name $cell]]} { lappend port_pins $pin }
+    }
+    set others [expr {[llength [all_registers -clock $clock -clock_pins]] - [llength $registers] - [llength $sram_pins]}]
+    expect {[llength $registers] > 100 && [llength $port_pins] > 100 && $others == 0} sinks_$clock \
+        "[llength $registers] registers, [llength $port_pins] of them on port paths, [llength $sram_pins] SRAM clock pins and $others other clock pins on $clock"
+    if {$spef_pattern eq ""} {
+        note insertion_$clock "not measured without extracted parasitics"
+        continue
+    }
+
+    # The sign-off holds port registers to 5% of the period or 30 ps from the
+    # mean, whichever is larger.
+    set period [get_property [get_clocks $clock] period]
+    set port_limit [expr {max(0.05 * $period, 30.0)}]
+    foreach corner {ss ff} {
+        set times      [lmap pin $registers { rise_arrival $pin $clock $corner }]
+        set port_times [lmap pin $port_pins { rise_arrival $pin $clock $corner }]
+        set sram_times [lmap pin $sram_pins { rise_arrival $pin $clock $corner }]
+        set missing [llength [lsearch -all -exact [concat $times $sram_times] ""]]
+        expect {$missing == 0} arrivals_${clock}_$corner "$missing of [expr {[llength $times] + [llength $sram_times]}] clock pins without a rise arrival"
+        if {$missing} continue
+
+        lassign [spread $times] earliest mean latest
+        note insertion_${clock}_$corner [format "%d registers, mean %.1f ps, %.1f to %.1f ps, skew %.1f ps" \
+            [llength $times] $mean $earliest $latest [expr {$latest - $earliest}]]
+        if {[llength $sram_times]} {
+            lassign [spread $sram_times] sram_earliest sram_mean sram_latest
+            note sram_clock_${clock}_$corner [format "%d SRAM clock pins, mean %.1f ps, %.1f to %.1f ps" \
+                [llength $sram_times] $sram_mean $sram_earliest $sram_latest]
+        }
+        lassign [spread $port_times] port_earliest port_mean port_latest
+        note port_skew_${clock}_$corner [format "%d port registers %+.1f to %+.1f ps from the mean, limit %.1f ps" \
+            [llength $port_times] [expr {$port_earliest - $mean}] [expr {$port_latest - $mean}] $port_limit]
+    }
 }
 
 # -----------------------------------------------------------------------------

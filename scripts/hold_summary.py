@@ -8,6 +8,8 @@ import collections
 import sys
 from pathlib import Path
 
+from timing_facts import read_facts
+
 INTERFACES = {
     "stub": ("stub_",),
     "seed": ("seed_",),
@@ -26,34 +28,29 @@ def fail(message):
 
 
 # Facts
-if not arguments.facts.is_file():
-    fail(f"no file {arguments.facts}")
 ends = []
 macro_pins = set()
 gate_cells = set()
 sinks = collections.defaultdict(list)
 worst = None
-complete = False
-for number, line in enumerate(arguments.facts.read_text().splitlines(), 1):
-    fields = line.split("\t")
+
+
+def take(fields):
+    global worst
     kind = fields[0]
-    try:
-        if kind == "slack" and fields[1] == "min":
-            ends.append((float(fields[4]) * 1000, fields[3] == "1", fields[5], fields[6]))
-        elif kind == "worst" and fields[1] == "min":
-            worst = float(fields[2]) * 1000
-        elif kind == "macro_pin":
-            macro_pins.add(fields[1])
-        elif kind == "cell" and fields[1].startswith("ICG"):
-            gate_cells.update(fields[3:])
-        elif kind == "sink":
-            sinks[fields[1]].append(float(fields[3]) * 1000)
-        elif kind == "end":
-            complete = True
-    except (IndexError, ValueError):
-        fail(f"{arguments.facts}:{number}: cannot read '{line[:80]}'")
-if not complete:
-    fail(f"{arguments.facts} has no end line, so the run did not finish")
+    if kind == "slack" and fields[1] == "min":
+        ends.append((float(fields[4]) * 1000, fields[3] == "1", fields[5], fields[6]))
+    elif kind == "worst" and fields[1] == "min":
+        worst = float(fields[2]) * 1000
+    elif kind == "macro_pin":
+        macro_pins.add(fields[1])
+    elif kind == "cell" and fields[1].startswith("ICG"):
+        gate_cells.update(fields[3:])
+    elif kind == "sink":
+        sinks[fields[1]].append(float(fields[3]) * 1000)
+
+
+read_facts(arguments.facts, take, fail)
 if not ends or worst is None:
     fail(f"{arguments.facts} has no hold ends")
 

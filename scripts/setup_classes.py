@@ -9,6 +9,8 @@ import re
 import sys
 from pathlib import Path
 
+from timing_facts import read_facts
+
 parser = argparse.ArgumentParser(description="Setup ends by start and end register class, from one mode and corner of a sign-off run.")
 parser.add_argument("facts", type=Path, help="sta.tsv of timing/MODE/CORNER")
 parser.add_argument("--period-shift-ps", type=float, default=0.0,
@@ -23,24 +25,18 @@ def fail(message):
 
 
 # Facts
-if not arguments.facts.is_file():
-    fail(f"no file {arguments.facts}")
 ends = []
 clocks = {}
-complete = False
-for number, line in enumerate(arguments.facts.read_text().splitlines(), 1):
-    fields = line.split("\t")
-    try:
-        if fields[0] == "slack" and fields[1] == "max" and fields[2] == "setup":
-            ends.append((float(fields[4]) * 1000, fields[5], fields[6]))
-        elif fields[0] == "sink":
-            clocks[fields[2].rsplit("/", 1)[0]] = fields[1]
-        elif fields[0] == "end":
-            complete = True
-    except (IndexError, ValueError):
-        fail(f"{arguments.facts}:{number}: cannot read '{line[:80]}'")
-if not complete:
-    fail(f"{arguments.facts} has no end line, so the run did not finish")
+
+
+def take(fields):
+    if fields[0] == "slack" and fields[1] == "max" and fields[2] == "setup":
+        ends.append((float(fields[4]) * 1000, fields[5], fields[6]))
+    elif fields[0] == "sink":
+        clocks[fields[2].rsplit("/", 1)[0]] = fields[1]
+
+
+read_facts(arguments.facts, take, fail)
 if not ends or not clocks:
     fail(f"{arguments.facts} has no setup ends or no clock sinks")
 

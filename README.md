@@ -125,7 +125,7 @@ estimates.
 | SLVT share of cells | 25% | 3.4% |
 | Static IR drop per rail | 3% | 1.35% |
 | Power, workload at 941 ps | - | 44.84 mW (37.04 mW in the macros) |
-| Clock skew, insertion delay at SS | - | 28.4 ps, 203.4 ps |
+| Clock skew, mean insertion delay at SS, layout target check on run 48's layout | - | 28.8 ps, 204.4 ps |
 | Port registers off the mean clock arrival | 5% of the period or 30 ps | 12.5 ps |
 | Router and DRC markers | 0 | 0 and 0 |
 | Region density, placement limit | 60% | 57.1 to 59.5% routed |
@@ -209,7 +209,7 @@ sign-off of run 26. Figures that involve the SRAM macros are estimates.
 | Utilization, routed | - | 60.6% | 60.5% |
 | Static IR drop per rail | 3% | 1.35% | 1.44% |
 | Power, workload | - | 44.84 mW | 47.87 mW |
-| Clock skew, insertion delay at SS | - | 28.4 ps, 203.4 ps | 29.5 ps, 213.2 ps |
+| Clock skew, mean insertion delay at SS, layout target check on run 48's layouts | - | 28.8 ps, 204.4 ps | 29.4 ps, 214.3 ps |
 | Port registers off the mean clock arrival, `clk_core` and `clk_ring` at SS | 5% of the period or 30 ps | 9.4 and 12.5 ps | 12.2 and 5.1 ps |
 | Router and DRC markers | 0 | 0 and 0 | 0 and 0 |
 
@@ -268,6 +268,7 @@ estimates.
 | Region density, routed | 60% | 57.1 to 59.7% | 57.9 to 59.6% |
 | Static IR drop per rail | 3% | 1.35% | 1.44% |
 | Power, workload | - | 44.85 mW | 47.89 mW |
+| Clock skew, mean insertion delay at SS, layout target check on run 48's layouts | - | 28.8 ps, 204.5 ps | 29.4 ps, 214.4 ps |
 | Router and DRC markers | 0 | 0 and 0 | 0 and 0 |
 
 Release 1.2.1 mends the rebuild of release 1.2. The comparison of the
@@ -336,7 +337,7 @@ macros are estimates.
 | Region density, routed | 60% | 57.1 to 59.5% | 55.3 to 58.8% |
 | Static IR drop per rail | 3% | 1.35% | 1.25% |
 | Power, workload at 941 ps | - | 44.84 mW | 46.62 mW (37.03 mW in the macros) |
-| Clock skew, insertion delay at SS | - | 28.4 ps, 203.4 ps | 26.9 ps, 228.8 ps |
+| Clock skew, mean insertion delay at SS, layout target check on run 48's layouts | - | 28.8 ps, 204.4 ps | 26.4 ps, 230.6 ps |
 | Router and DRC markers | 0 | 0 and 0 | 0 and 0 |
 
 The sign-off's RTL comparison passed, but 632 of its 44,052 compare points,
