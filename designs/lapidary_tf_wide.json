@@ -57,7 +57,7 @@
     "seconds": 40,
     "plusargs": [
       "+test=workload",
-      "+test=workload +set=full_windows",
+      "+test=workload +set=layer_share",
       "+test=sparse",
       "+test=heavy_light +set=over_capacity",
       "+test=spacing",

@@ -247,7 +247,7 @@ table lists the findings as for the reviews above.
 Id     Failing case                Severity  Fix                               Covered by
 =====  ==========================  ========  ================================  ===============================
 WD-01  With read-modify-write of   high      One-cycle writes with even-slot   ``+test=workload
-       odd slots and 16-deep                 copies keep release 1.0's         +set=full_windows`` (six
+       odd slots and 16-deep                 copies keep release 1.0's         +set=layer_share`` (six
        queues, the drain after an            drain, and the three-way loop     events back to back, no
        event's last stub word was            makes a full-window seed 65       truncated seed), the
        12 cycles or more in 8% of            cycles. The tenth seed's layer 0  over-capacity run, the
@@ -266,14 +266,15 @@ WD-02  Counted by the rule of the  medium    No pair stage. The loop takes     t
        grant against a budget of
        six.
 WD-03  With 40% of an event's      medium    Every stub is written in one      ``+test=workload
-       stubs in layer 0,                     cycle, with a 25-bit copy of      +set=full_windows`` (every
-       read-modify-write needed              each even-slot stub for every     event admitted at exactly 160
-       about 184 macro cycles an             layer and bin (3,200 flops,       cycles), ``+test=bins``
-       event, so the mean event              about 6,800 cells). Planned size  (same-layer bursts)
-       period was 184.5 cycles               about 48,000 cells, ceiling
-       and the worst 235, against            93,000.
-       160.1 and 166 in release
-       1.0.
+       stubs in layer 0,                     cycle, with a 25-bit copy of      +set=layer_share``, events 6
+       read-modify-write needed              each even-slot stub for every     to 9 (128 of 320 stubs in one
+       about 184 macro cycles an             layer and bin (3,200 flops,       layer, each layer in turn, 182
+       event, so the mean event              about 6,800 cells). Planned size  to 186 macro cycles with
+       period was 184.5 cycles               about 48,000 cells, ceiling       read-modify-write): every event
+       and the worst 235, against            93,000.                           admitted at exactly 160 cycles,
+       160.1 and 166 in release                                                no truncated seed.
+       1.0.                                                                    ``+test=bins`` (same-layer
+                                                                               bursts)
 WD-04  One candidate a layer took  medium    The three-way loop keeps n + 8    ``+test=sparse``, the
        41 cycles a seed with a               cycles a layer, so such a seed    specification's cycle count
        pair stage against 37 in              takes 37 cycles and its event     (section 13.5)
@@ -308,12 +309,14 @@ WD-06  The first word of the       medium    A lookup in the cycle that        t
        ``trunc`` clear, and the
        event's seed counts come
        out one short.
-WD-07  After a cut event of 28 or  low       None within the plan: the seed    the specification's cycle
-       more full-window seeds,               queue discards the cut event's    count (section 13.5); no run
-       the seed queue discards               remaining words one a cycle       has a cut event of 28 seeds
-       its remaining seed words              before the next event can         ahead of a ten-seed event
-       one a cycle before the                dispatch. The limit is stated
-       next event dispatches, so             in section 13.5.
-       the next event's tenth
-       full-window seed is cut.
+WD-07  After a cut event of 28 or  low       None within the plan: the seed    the over-capacity run
+       more full-window seeds,               queue discards the cut event's    (``+test=heavy_light
+       the seed queue discards               remaining words one a cycle       +set=over_capacity``), event
+       its remaining seed words              before the next event can         18 of 32 seeds ahead of
+       one a cycle before the                dispatch. Section 13.5 derives    ten-seed events 19 and 20.
+       next event dispatches, so             the outcome: from 29 to 35 cut    ``make check-capacity`` holds
+       the next event's tenth                seeds the next event completes    event 19 to 9 complete tracks,
+       full-window seed is cut.              exactly nine at any queue drain,  1 truncated and none missing
+                                             and at 28 only when the drain     and event 20 to no truncation
+                                             is 3 or more.
 =====  ==========================  ========  ================================  ===============================

@@ -1245,8 +1245,7 @@ opening (section 4.2, *Late seeds*), ahead of the first seed of event n + 1.
 With K such words the tenth seed of event n + 1 completes when r + K is at
 most 16. A full-window event whose slot lasted 153 cycles or more has taken
 19 seeds from the queue by its cut, so K is the number of its seeds beyond
-the 19th. With all eight lanes stopped, the ten-seed event after it
-completes when the cut event had at most 27 seeds.
+the 19th.
 
 The following table gives the count of an event of ten full-window seeds.
 
@@ -1264,6 +1263,40 @@ after a truncated event (r = 8, K = 0)  173         149          314         8
 Back to back the derivative completes 12 full-window seeds an event when D is
 at most 3 (the 12th updates in slot cycle 157), and 11 otherwise. An event
 beyond that capacity is truncated and flagged as in release 1.0.
+
+*Ten seeds after a cut event.* Let event n hold N full-window seeds, open
+its slot in cycle 162 + D (the event before it has closed) and be cut back
+to back, and let event n + 1 hold ten full-window seeds, every seed of both
+events with a hit in every layer. The slot of event n lasts 160 - D cycles
+and takes seed 19 in slot cycle 152, so 19 seeds have been taken by the cut
+when D is at most 7 and 18 when D is 8. Seed 12, the second of lane 3, would
+make its layer 0 update in slot cycle 157 and present its result in cycle
+161 + D of event n + 1. The following table gives r and K.
+
+==========  ==============================================  ===  ======
+D           Lanes at the cut                                r    K
+==========  ==============================================  ===  ======
+0 to 2      seeds 13 to 19 stopped, lane 3 idle             7    N - 19
+3           seeds 13 to 19 stopped, the result of seed 12   8    N - 19
+            presented in cycle 164
+4 to 7      seeds 12 to 19 stopped                          8    N - 19
+8           seeds 12 to 18 stopped, lane 2 idle             7    N - 18
+==========  ==============================================  ===  ======
+
+The K discarded words delay every seed of event n + 1 by K cycles, so its
+k-th seed completes when its layer 0 update in the schedule table, plus K,
+comes by slot cycle 157 - r. The tenth seed (update in slot cycle 141)
+therefore completes when r + K is at most 16, the ninth (133) when r + K is
+at most 24, and the tenth completes layer 1 (125) when r + K is at most 32.
+From the table, r + K is N - 12 when D is 0 to 2 and N - 11 when D is 3 to
+8. Event n + 1 completes all ten seeds when N is at most 27, and when N is
+28 only if D is at most 2. When N is 29 to 35 it completes exactly nine
+seeds at any D, and its tenth seed is stopped in layer 0 and sends a
+truncated track from layers 3, 2 and 1. The testbench then reports 9
+complete tracks, 1 truncated track and no missing track for event n + 1,
+whose closing word carries ``trunc``. A ten-seed event n + 2 then opens its
+slot with r at most 2 and K = 0, and completes all ten seeds. The
+over-capacity set holds this case with N = 32.
 
 *Age deadline.* When the event after next comes too late to end the slot and
 the event before has closed, the slot opens in cycle 162 + D and the lanes
@@ -1396,34 +1429,40 @@ The locked testbench runs unchanged on the derivative, with a model of
 ``fakeram7_128x64`` beside the other macro models. The level keeps release
 1.0's twelve runs, with two changes. The released full-window run, which
 checked truncated full-window events, becomes the throughput workload's checks
-on the full-window set, where no seed may be truncated. The heavy_light run
-takes the over-capacity set, which begins with heavy_light's events, so that
-run keeps its checks and also truncates full-window events. The following
-table gives the two.
+on the layer-share set, which begins with the six events of the full-window
+set and goes on with four events that each put 40% of their stubs in one
+layer, where no seed may be truncated. The heavy_light run takes the
+over-capacity set, which begins with heavy_light's events, so that run keeps
+its checks and also truncates full-window events. The following table gives
+the two.
 
 ==========================================  ==========================  ================================
 Run                                         Set                         Checks
 ==========================================  ==========================  ================================
-``+test=workload +set=full_windows``        six events of ten           every event admitted exactly 160
+``+test=workload +set=layer_share``         six events of ten           every event admitted exactly 160
                                             full-window seeds, 320      cycles after the one before, no
-                                            stubs each, back to back    truncated seed, every track
-                                                                        equal to the model's, latency
-                                                                        at most 400 cycles
+                                            stubs each, back to back,   truncated seed, every track
+                                            then four events of ten     equal to the model's, latency
+                                            seeds with 128 of their     at most 400 cycles
+                                            320 stubs in layer 0, 1,
+                                            2 and 3 in turn
 ``+test=heavy_light +set=over_capacity``    heavy_light's events, then  heavy_light's checks, every
                                             events of 20, 10, 10, 20,   truncated track equal to the
-                                            10, 10 and 30 full-window   model's result after the layers
-                                            seeds, the last alone       that its lane completed
+                                            10, 10, 32, 10, 10 and 30   model's result after the layers
+                                            full-window seeds, the      that its lane completed
+                                            last alone
 ==========================================  ==========================  ================================
 
 By section 13.5 each 20-seed event completes 12 seeds when D is at most 3,
 and leaves one seed word in the queue at its cut, so the ten-seed event after
-it completes with a margin of at least 7 cycles. The over-capacity run allows
-truncation, so it would not fail if such an event were cut. Its truncation
-lines name each truncated event, and must name none of the ten-seed events.
-The last event, 30 full-window seeds with no event after it, ends at the age
-deadline, where section 13.5 gives 17 complete seeds. The run reported 12
-complete tracks for each 20-seed event, 17 for the 30-seed event, and no
-truncation in any ten-seed event.
+it completes with a margin of at least 7 cycles. The 32-seed event leaves 13
+seed words, so the ten-seed event after it completes exactly nine seeds and
+sends one truncated track, and the ten-seed event after that completes. The
+over-capacity run allows truncation, so it would not fail if a ten-seed event
+were cut. ``make check-capacity`` therefore reads the run's truncation lines
+and holds every event to section 13.5's count. The last event, 30
+full-window seeds with no event after it, ends at the age deadline, where
+section 13.5 gives 17 complete seeds.
 
 Release 1.0, release 1.1 and both ``MIN_HITS`` levels build from their own
 unchanged files and reproduce their netlists, layouts and sign-off figures

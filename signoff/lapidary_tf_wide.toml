@@ -38,7 +38,7 @@ model = ["tb/models/fakeram7_64x28.sv"]
 # Power
 # ----------------------------------------------------------------------------
 
-# The full-window set also runs with the workload's checks, so the run that
+# The layer-share set also runs with the workload's checks, so the run that
 # gives the activity is named in full.
 [power]
 workload = "test=workload"
