@@ -47,21 +47,22 @@
   "bench": {
     "top": "lapidary_tf_tb",
     "files": [
-      "tb/ring_master.sv",
-      "tb/lapidary_tf_tb.sv"
+      "build/eco/min_hits_wide/src/tb/ring_master.sv",
+      "build/eco/min_hits_wide/src/tb/lapidary_tf_tb.sv"
     ],
     "inc": [],
     "data": [
-      "tests/cases"
+      "tests/cases",
+      "build/eco/min_hits_wide/src/tests/cases"
     ],
     "seconds": 40,
     "plusargs": [
       "+test=workload",
-      "+test=workload +set=full_windows +then=min_hits_ring_race +cases=build/eco/min_hits_wide/src/tests/cases",
+      "+test=workload +set=layer_share +then=min_hits_full_windows +cases=build/eco/min_hits_wide/src/tests/cases",
       "+test=sparse",
       "+test=heavy_light +set=over_capacity",
       "+test=spacing +then=min_hits_workload +cases=build/eco/min_hits_wide/src/tests/cases",
-      "+test=bins",
+      "+test=bins +then=min_hits_ring_race +cases=build/eco/min_hits_wide/src/tests/cases",
       "+test=track_stall",
       "+test=core_reset +then=min_hits_core_reset +cases=build/eco/min_hits_wide/src/tests/cases",
       "+test=ring_reset +then=min_hits_ring_reset +cases=build/eco/min_hits_wide/src/tests/cases",
