@@ -142,7 +142,7 @@ $(ECO_BUILD)/final.gds: $(ECO_BUILD)/gds.inputs
 	@tail -1 $(ECO_BUILD)/gds.log
 
 $(ECO_BUILD)/handoff.inputs: $(ECO_BUILD)/final.odb FORCE
-	$(call content_stamp,$@,$(ECO_BUILD)/final.odb $(ECO_BUILD)/final.spef $(ECO_BUILD)/scan_order.txt $(FLOW_DIR)/handoff.tcl $(FLOW_DIR)/views.tcl $(FLOW_COMMON),$(PNR_VERSION))
+	$(call content_stamp,$@,$(ECO_BUILD)/final.odb $(ECO_BUILD)/final.spef $(ECO_BUILD)/scan_order.txt $(FLOW_DIR)/handoff.tcl $(FLOW_DIR)/views.tcl $(if $(ECO_SPARES),scripts/spare_list.tcl) $(FLOW_COMMON),$(PNR_VERSION))
 
 $(ECO_BUILD)/handoff/$(FLOW_TOP).lef: $(ECO_BUILD)/handoff.inputs
 	$(ECO_ENV) FLOW_DB='$(ABS_ECO)/final.odb' $(call pnr_run,$(FLOW_DIR)/handoff.tcl,$(ECO_BUILD)/handoff.log)
@@ -150,6 +150,8 @@ $(ECO_BUILD)/handoff/$(FLOW_TOP).lef: $(ECO_BUILD)/handoff.inputs
 		FLOW_BUILD='$(ABS_ECO)' FLOW_SDC='$(ABS_ECO)/handoff/views.sdc' FLOW_CORNERS=$$corner \
 		FLOW_DB='$(ABS_ECO)/final.odb' $(call pnr_run,$(FLOW_DIR)/views.tcl,$(ECO_BUILD)/views_$$corner.log); \
 	done
+	$(if $(ECO_SPARES),FLOW_DB='$(ABS_ECO)/final.odb' SPARE_LIST='$(ABS_ECO)/handoff/$(FLOW_TOP).spares.txt' \
+		$(call pnr_run,scripts/spare_list.tcl,$(ECO_BUILD)/spare_list.log))
 	@ls $(ECO_BUILD)/handoff
 
 # -----------------------------------------------------------------------------
@@ -158,12 +160,12 @@ $(ECO_BUILD)/handoff/$(FLOW_TOP).lef: $(ECO_BUILD)/handoff.inputs
 # The released floorplan, and the changed layout without its fill in place of
 # the placed one. Density is left to the layout target check there.
 $(ECO_BUILD)/check.inputs: $(ECO_BUILD)/final.odb FORCE
-	$(call content_stamp,$@,$(FLOW_BUILD)/floorplan.odb $(ECO_BUILD)/unfilled.odb scripts/check_floorplan.tcl scripts/check_common.tcl $(FLOW_DIR)/settings.tcl $(FLOW_LIMITS),)
+	$(call content_stamp,$@,$(FLOW_BUILD)/floorplan.odb $(ECO_BUILD)/unfilled.odb scripts/check_floorplan.tcl scripts/check_common.tcl $(FLOW_DIR)/settings.tcl $(FLOW_LIMITS) $(ECO_SPARES),)
 
 $(ECO_BUILD)/floorplan_check.log: $(ECO_BUILD)/check.inputs
 	mkdir -p $(ECO_BUILD)/floorplan_check
 	ln -sfn $(abspath $(FLOW_BUILD))/floorplan.odb $(ECO_BUILD)/floorplan_check/floorplan.odb
 	ln -sfn $(ABS_ECO)/unfilled.odb $(ECO_BUILD)/floorplan_check/place.odb
-	FLOW_BUILD='$(ABS_ECO)/floorplan_check' FLOW_LIMITS='$(FLOW_LIMITS)' FLOORPLAN_ROUTED=1 $(call pnr_run,scripts/check_floorplan.tcl,$@.new) || { cat $@.new; exit 1; }
+	FLOW_BUILD='$(ABS_ECO)/floorplan_check' FLOW_LIMITS='$(FLOW_LIMITS)' FLOORPLAN_ROUTED=1 FLOORPLAN_SPARES='$(ECO_SPARES)' $(call pnr_run,scripts/check_floorplan.tcl,$@.new) || { cat $@.new; exit 1; }
 	@mv $@.new $@
 	@tail -1 $@

@@ -364,5 +364,282 @@ set shortest [tcl::mathfunc::min {*}$core_lengths]
 expect {$longest > 0 && ($longest - $shortest) <= $scan_balance * $longest} scan_balance \
     "core chains from $shortest to $longest flops, limit [expr {100 * $scan_balance}]%"
 
+# -----------------------------------------------------------------------------
+# Spare cells
+# -----------------------------------------------------------------------------
+# Only a level with spares sets FLOORPLAN_SPARES, to the script that placed
+# them, whose settings give the cluster mix, the grid and the lane bins.
+# Clusters are counted by the centre of their cells.
+if {[info exists ::env(FLOORPLAN_SPARES)] && $::env(FLOORPLAN_SPARES) ne ""} {
+    set spare_settings_only 1
+    source [file join $root $::env(FLOORPLAN_SPARES)]
+    proc cell_box {inst} {
+        set box [$inst getBBox]
+        return [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+    proc overlaps {box other} {
+        lassign $box x0 y0 x1 y1
+        lassign $other u0 v0 u1 v1
+        return [expr {$x0 < $u1 && $u0 < $x1 && $y0 < $v1 && $v0 < $y1}]
+    }
+    proc edge_index {edges value} {
+        for {set index 0} {$index < [llength $edges] - 2} {incr index} {
+            if {$value < [lindex $edges $index+1]} break
+        }
+        return $index
+    }
+    proc cut_spans {spans x0 x1} {
+        set result {}
+        foreach span $spans {
+            lassign $span left right
+            if {$x1 <= $left || $x0 >= $right} {
+                lappend result $span
+                continue
+            }
+            if {$x0 > $left} { lappend result [list $left $x0] }
+            if {$x1 < $right} { lappend result [list $x1 $right] }
+        }
+        return $result
+    }
+    proc center_of {inst} {
+        lassign [cell_box $inst] x0 y0 x1 y1
+        return [list [expr {($x0 + $x1) / 2}] [expr {($y0 + $y1) / 2}]]
+    }
+
+    # Clusters and their mix
+    set mix {}
+    set tie_loads 0
+    set cluster_area 0.0
+    foreach {kind name count} $spare_mix {
+        set master [[ord::get_db] findMaster $name]
+        if {$master eq "NULL"} { error "check_floorplan: no cell $name" }
+        dict set mix $kind $count
+        set cluster_area [expr {$cluster_area + $count * [area_of $master]}]
+        foreach mterm [$master getMTerms] {
+            if {[$mterm getIoType] eq "INPUT" && [$mterm getSigType] eq "SIGNAL" && ($kind ne "flop" || [$mterm getName] eq "D")} {
+                incr tie_loads $count
+            }
+        }
+    }
+    set ties [expr {($tie_loads + $spare_tie_loads - 1) / $spare_tie_loads}]
+    dict set mix tie $ties
+    set cluster_area [expr {$cluster_area + $ties * [area_of [[ord::get_db] findMaster $spare_tie]]}]
+
+    set spare_cells {}
+    set members {}
+    set counts {}
+    foreach inst [$block getInsts] {
+        if {![regexp {^spare_([a-z0-9]+)_([a-z]+)(\d+)$} [$inst getName] -> cluster kind index]} continue
+        lappend spare_cells $inst
+        dict lappend members $cluster $inst
+        dict set counts $cluster $kind [expr {[dict exists $counts $cluster $kind] ? [dict get $counts $cluster $kind] + 1 : 1}]
+    }
+    set partial {}
+    dict for {cluster found} $counts {
+        set complete [expr {[dict size $found] == [dict size $mix]}]
+        dict for {kind count} $mix {
+            if {![dict exists $found $kind] || [dict get $found $kind] != $count} { set complete 0 }
+        }
+        if {!$complete} { lappend partial $cluster }
+    }
+    expect {[dict size $members] > 0 && ![llength $partial]} spare_mix \
+        "[dict size $members] clusters of [join [lmap {kind count} $mix { list $count $kind }] {, }], [llength $spare_cells] cells; incomplete: [expr {[llength $partial] ? $partial : "none"}]"
+
+    set centers {}
+    dict for {cluster cells} $members {
+        set sum_x 0
+        set sum_y 0
+        foreach inst $cells {
+            lassign [center_of $inst] x y
+            incr sum_x $x
+            incr sum_y $y
+        }
+        dict set centers $cluster [list [expr {$sum_x / [llength $cells]}] [expr {$sum_y / [llength $cells]}]]
+    }
+
+    # Bank channels run between facing hit memories, up to the ends of their
+    # halos, and take no spare. Nor does any macro's halo.
+    set halo [expr {round($macro_halo * $dbu)}]
+    set memories {}
+    set keepouts {}
+    foreach inst $macros {
+        lassign [cell_box $inst] x0 y0 x1 y1
+        lappend keepouts [list [expr {$x0 - $halo}] [expr {$y0 - $halo}] [expr {$x1 + $halo}] [expr {$y1 + $halo}]]
+        if {[[$inst getMaster] getName] eq $memory_master} { lappend memories [list $x0 $y0 $x1 $y1] }
+    }
+    set channels {}
+    foreach west $memories {
+        lassign $west wx0 wy0 wx1 wy1
+        foreach east $memories {
+            lassign $east ex0 ey0 ex1 ey1
+            set y0 [expr {max($wy0, $ey0)}]
+            set y1 [expr {min($wy1, $ey1)}]
+            if {$ex0 > $wx1 && $ex0 - $wx1 <= round(($bank_channel + 1.0) * $dbu) && $y1 > $y0} {
+                lappend channels [list $wx1 [expr {$y0 - $halo}] $ex0 [expr {$y1 + $halo}]]
+            }
+        }
+    }
+    set in_channel {}
+    foreach inst $spare_cells {
+        foreach box [concat $channels $keepouts] {
+            if {[overlaps [cell_box $inst] $box]} {
+                lappend in_channel [$inst getName]
+                break
+            }
+        }
+    }
+    expect {[llength $channels] > 0 && ![llength $in_channel]} spare_keepout \
+        "[llength $in_channel] spare cells in [llength $channels] bank channels or a macro halo[expr {[llength $in_channel] ? ", such as [lrange $in_channel 0 4]" : ""}]"
+
+    # Room of a tile: its rows outside the channels less the cells other
+    # than spares, by centre.
+    set core_box [$block getCoreArea]
+    set columns [expr {int(ceil([to_um [$core_box dx]] / $spare_pitch))}]
+    set lines   [expr {int(ceil([to_um [$core_box dy]] / $spare_pitch))}]
+    set tile_x {}
+    set tile_y {}
+    for {set i 0} {$i <= $columns} {incr i} { lappend tile_x [expr {[$core_box xMin] + [$core_box dx] * $i / $columns}] }
+    for {set j 0} {$j <= $lines} {incr j} { lappend tile_y [expr {[$core_box yMin] + [$core_box dy] * $j / $lines}] }
+    set room {}
+    foreach row [$block getRows] {
+        set row_box [$row getBBox]
+        set y [$row_box yMin]
+        set j [edge_index $tile_y [expr {($y + [$row_box yMax]) / 2}]]
+        set spans [list [list [$row_box xMin] [$row_box xMax]]]
+        foreach channel $channels {
+            lassign $channel cx0 cy0 cx1 cy1
+            if {$y < $cy1 && [$row_box yMax] > $cy0} { set spans [cut_spans $spans $cx0 $cx1] }
+        }
+        foreach span $spans {
+            lassign $span left right
+            for {set i 0} {$i < $columns} {incr i} {
+                set length [expr {min($right, [lindex $tile_x $i+1]) - max($left, [lindex $tile_x $i])}]
+                if {$length > 0} { dict incr room c${i}r$j [expr {$length * [$row_box dy]}] }
+            }
+        }
+    }
+    dict for {tile area} $room { dict set room $tile [expr {double($area) / $dbu / $dbu}] }
+    foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        if {[$master isBlock] || [$master getType] eq "CORE_SPACER" || [string match spare_* [$inst getName]]} continue
+        set box [cell_box $inst]
+        set outside 1
+        foreach channel $channels { if {[overlaps $box $channel]} { set outside 0 } }
+        if {!$outside} continue
+        lassign [center_of $inst] x y
+        set tile c[edge_index $tile_x $x]r[edge_index $tile_y $y]
+        if {[dict exists $room $tile]} { dict set room $tile [expr {[dict get $room $tile] - [area_of $master]}] }
+    }
+
+    # Clusters by tile
+    set held {}
+    dict for {cluster center} $centers {
+        lassign $center x y
+        dict lappend held c[edge_index $tile_x $x]r[edge_index $tile_y $y] $cluster
+    }
+    for {set j 0} {$j < $lines} {incr j} {
+        for {set i 0} {$i < $columns} {incr i} {
+            set tile c${i}r$j
+            set free [expr {[dict exists $room $tile] ? [dict get $room $tile] : 0.0}]
+            set found [expr {[dict exists $held $tile] ? [dict get $held $tile] : {}}]
+            if {$free < $cluster_area && ![llength $found]} {
+                puts [format "NOTE spare_tile: %s has no room for a cluster of %.2f um2 (%.1f um2)" $tile $cluster_area $free]
+                continue
+            }
+            expect {[llength $found] > 0} spare_tile [format "%s (%.1f x %.1f um, %.1f um2 of free rows beside the spares): %s" \
+                $tile [to_um [expr {[lindex $tile_x $i+1] - [lindex $tile_x $i]}]] \
+                [to_um [expr {[lindex $tile_y $j+1] - [lindex $tile_y $j]}]] $free \
+                [expr {[llength $found] ? [join $found {, }] : "no cluster"}]]
+        }
+    }
+
+    # Clusters by lane field: a bin of the lane region belongs to the lane
+    # with the most cell area in it.
+    lassign $region_box(lane) lane_x0 lane_y0 lane_x1 lane_y1
+    set lane_x0 [expr {round($lane_x0 * $dbu)}]
+    set lane_y0 [expr {round($lane_y0 * $dbu)}]
+    set lane_x1 [expr {round($lane_x1 * $dbu)}]
+    set lane_y1 [expr {round($lane_y1 * $dbu)}]
+    set bin [expr {round($spare_lane_bin * $dbu)}]
+    set lane_count 0
+    set lane_area {}
+    foreach inst [$block getInsts] {
+        if {![regexp {^g_lane\\?\[(\d+)\\?\]\.} [$inst getName] -> lane]} continue
+        set lane_count [expr {max($lane_count, $lane + 1)}]
+        lassign [center_of $inst] x y
+        if {$x < $lane_x0 || $x >= $lane_x1 || $y < $lane_y0 || $y >= $lane_y1} continue
+        set key [expr {($x - $lane_x0) / $bin}],[expr {($y - $lane_y0) / $bin}]
+        dict set lane_area $key,$lane [expr {([dict exists $lane_area $key,$lane] ? [dict get $lane_area $key,$lane] : 0.0) + [area_of [$inst getMaster]]}]
+    }
+    set owner {}
+    set owned {}
+    dict for {key area} $lane_area {
+        lassign [split $key ,] i j lane
+        if {![dict exists $owned $i,$j] || $area > [dict get $owned $i,$j]} {
+            dict set owner $i,$j $lane
+            dict set owned $i,$j $area
+        }
+    }
+    set lane_clusters {}
+    dict for {cluster center} $centers {
+        lassign $center x y
+        if {$x < $lane_x0 || $x >= $lane_x1 || $y < $lane_y0 || $y >= $lane_y1} continue
+        set key [expr {($x - $lane_x0) / $bin}],[expr {($y - $lane_y0) / $bin}]
+        if {[dict exists $owner $key]} { dict lappend lane_clusters [dict get $owner $key] $cluster }
+    }
+    for {set lane 0} {$lane < $lane_count} {incr lane} {
+        set found [expr {[dict exists $lane_clusters $lane] ? [dict get $lane_clusters $lane] : {}}]
+        set bins [llength [lmap {key value} $owner { if {$value == $lane} { set key } else continue }]]
+        expect {[llength $found] > 0} spare_lane \
+            "lane $lane ($bins bins of the lane region): [expr {[llength $found] ? [join $found {, }] : "no cluster"}]"
+    }
+
+    # Gate inputs and flop data from tie cells, flop clocks from ungated leaves
+    proc tied {iterm} {
+        set net [$iterm getNet]
+        if {$net eq "NULL"} { return 0 }
+        foreach other [$net getITerms] {
+            if {[$other getIoType] eq "OUTPUT" && [string match TIE* [[[$other getInst] getMaster] getName]]} { return 1 }
+        }
+        return 0
+    }
+    set loose {}
+    set tied_inputs 0
+    foreach inst $spare_cells {
+        if {[$inst findITerm CLK] ne "NULL"} continue
+        foreach iterm [$inst getITerms] {
+            if {[$iterm getIoType] ne "INPUT" || [$iterm getSigType] ne "SIGNAL"} continue
+            if {[tied $iterm]} { incr tied_inputs } else { lappend loose [$inst getName]/[[$iterm getMTerm] getName] }
+        }
+    }
+    expect {$tied_inputs > 0 && ![llength $loose]} spare_ties \
+        "$tied_inputs spare gate inputs on tie cells, untied: [expr {[llength $loose] ? [lrange $loose 0 4] : "none"}]"
+
+    set bad_flops {}
+    set spare_flops 0
+    foreach inst $spare_cells {
+        if {[$inst findITerm CLK] eq "NULL"} continue
+        incr spare_flops
+        set net [[$inst findITerm CLK] getNet]
+        set gated 0
+        set root ""
+        for {set depth 0} {$depth < 32 && $net ne "NULL"} {incr depth} {
+            if {[llength [$net getBTerms]]} {
+                set root [[lindex [$net getBTerms] 0] getName]
+                break
+            }
+            set driver ""
+            foreach iterm [$net getITerms] { if {[$iterm getIoType] eq "OUTPUT"} { set driver [$iterm getInst] } }
+            if {$driver eq ""} break
+            if {[string match ICG* [[$driver getMaster] getName]]} { set gated 1 }
+            set input [expr {[$driver findITerm CLK] ne "NULL" ? "CLK" : "A"}]
+            set net [[$driver findITerm $input] getNet]
+        }
+        if {$gated || $root ni {clk_core clk_ring} || ![tied [$inst findITerm D]]} { lappend bad_flops [$inst getName] }
+    }
+    expect {$spare_flops > 0 && ![llength $bad_flops]} spare_flops \
+        "$spare_flops spare flops, tied data and ungated clocks but for [expr {[llength $bad_flops] ? [lrange $bad_flops 0 4] : "none"}]"
+}
+
 puts "$passed passed, $failed failed"
 if {$failed} { exit 1 }
