@@ -93,7 +93,7 @@ LAYOUT_HANDOFF := $(LAYOUT_BUILD)/handoff
 LAYOUT_TARGETS := $(if $(ECO),eco-gds eco-handoff,gds handoff)
 
 .PHONY: test cases sim check-capacity check-function check-early check-floorplan \
-        check-equivalence check-pin-order signoff signoff-level signoff-record clean
+        check-equivalence check-pin-order signoff signoff-stream signoff-level signoff-record clean
 
 # ----------------------------------------------------------------------------
 # Test suite (continuous integration)
@@ -140,13 +140,32 @@ check-early: $(FLOW_BUILD)/place.def
 
 check-floorplan: $(if $(ECO),eco-floorplan-check,floorplan-check)
 
-# The whole sign-off of every level, release 1.0 first, since every other
-# level's abstract is checked against its pin order, and each engineering
-# change after the level that it starts from.
+# The whole sign-off of every level. Release 1.0's layout and views come
+# first, since every other level's abstract is checked against its pin order.
+# The released levels of release 1.0's outline and the derivative's levels
+# then run side by side, each engineering change after the level that it
+# starts from, each at the pinned thread count, with a log of their own.
+SIGNOFF_STREAMS := released derivative
+STREAM_released   := lapidary_tf $(foreach name,$(ECO_NAMES),lapidary_tf_$(name)) \
+                     lapidary_tf_1150 $(foreach name,$(ECO_NAMES),lapidary_tf_1150_$(name))
+STREAM_derivative := lapidary_tf_wide $(foreach name,$(ECO_NAMES),lapidary_tf_wide_$(name))
+
 signoff:
+	$(MAKE) --no-print-directory gds handoff LEVEL=lapidary_tf
+	mkdir -p build/signoff_logs
+	jobs=""; \
+	$(foreach stream,$(SIGNOFF_STREAMS),$(MAKE) --no-print-directory signoff-stream STREAM_LEVELS='$(STREAM_$(stream))' \
+	  SIGNOFF_FLAGS='$(SIGNOFF_FLAGS)' > build/signoff_logs/$(stream).log 2>&1 & jobs="$$jobs $$!"; ) \
 	status=0; \
-	for level in $(LEVELS); do \
-	  $(MAKE) --no-print-directory signoff-level LEVEL=$$level SIGNOFF_FLAGS='$(SIGNOFF_FLAGS)' || status=1; \
+	for job in $$jobs; do wait $$job || status=1; done; \
+	grep -h '^== ' $(foreach stream,$(SIGNOFF_STREAMS),build/signoff_logs/$(stream).log); \
+	exit $$status
+
+signoff-stream:
+	status=0; \
+	for level in $(STREAM_LEVELS); do \
+	  $(MAKE) --no-print-directory signoff-level LEVEL=$$level SIGNOFF_FLAGS='$(SIGNOFF_FLAGS)' RELEASE_VIEWS_BUILT=1 \
+	    && echo "== $$level passed" || { echo "== $$level FAILED"; status=1; }; \
 	done; \
 	exit $$status
 
@@ -165,21 +184,24 @@ signoff-level: $(LAYOUT_TARGETS)
 	$(MAKE) --no-print-directory check-resets RESET_NETLIST=$(LAYOUT_HANDOFF)/$(TOP).v || status=1; \
 	$(MAKE) --no-print-directory check-views VIEWS_HANDOFF=$(LAYOUT_HANDOFF) VIEWS_DB=$(LAYOUT_BUILD)/final.odb || status=1; \
 	if [ $(LEVEL) != lapidary_tf ]; then $(MAKE) --no-print-directory check-pin-order || status=1; fi; \
+	if [ $(BASE_LEVEL) = lapidary_tf_wide ]; then $(MAKE) --no-print-directory check-capacity || status=1; fi; \
 	exit $$status
 
 # An abstract against release 1.0's pin order, which is built first.
 RELEASE_PINS := build/flow/handoff/$(TOP).pins
 
 check-pin-order:
-	$(MAKE) --no-print-directory handoff LEVEL=lapidary_tf
+	$(if $(RELEASE_VIEWS_BUILT),,$(MAKE) --no-print-directory handoff LEVEL=lapidary_tf)
 	mkdir -p $(CHECK_BUILD)/pin_order
 	VIEWS_HANDOFF=$(LAYOUT_HANDOFF) VIEWS_DB=$(LAYOUT_BUILD)/final.odb VIEWS_PINS=$(RELEASE_PINS) \
 	  VIEWS_PIN_CENTRES=$(if $(filter lapidary_tf_wide,$(BASE_LEVEL)),0,1) \
 	  tools/layout_check.sh check_pin_order scripts/check_lef.tcl $(CHECK_BUILD)/pin_order/lef.log
 
-# The same, writing the run's main figures to runs/signoff.csv.
-signoff-record: SIGNOFF_FLAGS = --record
-signoff-record: signoff
+# The same, writing the run's main figures to runs/signoff.csv, one level
+# after another, since every level's row goes into the one file.
+signoff-record:
+	$(MAKE) --no-print-directory gds handoff LEVEL=lapidary_tf
+	$(MAKE) --no-print-directory signoff-stream STREAM_LEVELS='$(LEVELS)' SIGNOFF_FLAGS=--record
 
 clean:
 	rm -rf build/flow build/flow_1150 build/flow_wide build/signoff* build/sim* build/checks* build/eco build/test

@@ -71,6 +71,14 @@ step wide_equivalence make --no-print-directory check-equivalence $wide
 step wide_early       make --no-print-directory check-early $wide
 step wide_floorplan   make --no-print-directory check-floorplan $wide
 
+# The MIN_HITS change on the derivative: its patches, its model's tests, its
+# bench and its full-window count.
+wide_eco=LEVEL=lapidary_tf_wide_min_hits
+step wide_eco_source   make --no-print-directory eco-source $wide_eco
+step wide_eco_model    python3 -m pytest -q build/eco/min_hits_wide/src/model
+step wide_eco_function make --no-print-directory check-function $wide_eco FUNCTION_CHECKS=lock,design,bench
+step wide_eco_capacity make --no-print-directory check-capacity $wide_eco
+
 # ----------------------------------------------------------------------------
 # Summary
 # ----------------------------------------------------------------------------
