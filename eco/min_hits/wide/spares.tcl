@@ -501,7 +501,9 @@ dict for {cluster center} $centers {
     }
     for {set index 0} {$index < $tie_count} {incr index} {
         set tie [find_inst spare_${cluster}_tie$index]
-        set net [odb::dbNet_create $block spare_${cluster}_tie$index]
+        # A net must not take its tie cell's name, which a Verilog module
+        # cannot hold twice.
+        set net [odb::dbNet_create $block spare_${cluster}_low$index]
         [lindex [lmap iterm [$tie getITerms] { if {[$iterm isOutputSignal]} { set iterm } else continue }] 0] connect $net
         foreach iterm [lrange $loads [expr {$index * $spare_tie_loads}] [expr {($index + 1) * $spare_tie_loads - 1}]] {
             $iterm connect $net
