@@ -158,7 +158,7 @@ signoff:
 	  SIGNOFF_FLAGS='$(SIGNOFF_FLAGS)' > build/signoff_logs/$(stream).log 2>&1 & jobs="$$jobs $$!"; ) \
 	status=0; \
 	for job in $$jobs; do wait $$job || status=1; done; \
-	grep -h '^== ' $(foreach stream,$(SIGNOFF_STREAMS),build/signoff_logs/$(stream).log); \
+	grep -h '^== ' $(foreach stream,$(SIGNOFF_STREAMS),build/signoff_logs/$(stream).log) || status=1; \
 	exit $$status
 
 signoff-stream:
