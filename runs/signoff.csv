@@ -91,3 +91,31 @@ lapidary_tf_wide,setup_slack_ns,0.041332
 lapidary_tf_wide,synth_cells,46486
 lapidary_tf_wide,timed_endpoints,60524
 lapidary_tf_wide,wire_length_um,449427
+lapidary_tf_wide_min_hits,bench_event_cycles,160
+lapidary_tf_wide_min_hits,bench_full_windows_min3_event_cycles,160
+lapidary_tf_wide_min_hits,bench_full_windows_min3_track_latency_cycles,311
+lapidary_tf_wide_min_hits,bench_full_windows_min3_truncated_seeds,0
+lapidary_tf_wide_min_hits,bench_full_windows_min4_event_cycles,160
+lapidary_tf_wide_min_hits,bench_full_windows_min4_track_latency_cycles,311
+lapidary_tf_wide_min_hits,bench_full_windows_min4_truncated_seeds,0
+lapidary_tf_wide_min_hits,bench_min3_event_cycles,160
+lapidary_tf_wide_min_hits,bench_min3_track_latency_cycles,277
+lapidary_tf_wide_min_hits,bench_min3_truncated_seeds,0
+lapidary_tf_wide_min_hits,bench_min4_event_cycles,160
+lapidary_tf_wide_min_hits,bench_min4_track_latency_cycles,277
+lapidary_tf_wide_min_hits,bench_min4_truncated_seeds,0
+lapidary_tf_wide_min_hits,bench_track_latency_cycles,277
+lapidary_tf_wide_min_hits,bench_workload_truncated_seeds,0
+lapidary_tf_wide_min_hits,cell_area_um2,9847.13
+lapidary_tf_wide_min_hits,core_area_um2,20911.1
+lapidary_tf_wide_min_hits,die_area_um2,21553.5
+lapidary_tf_wide_min_hits,excepted_endpoints,940
+lapidary_tf_wide_min_hits,exceptions,14
+lapidary_tf_wide_min_hits,hold_slack_ns,0.008344
+lapidary_tf_wide_min_hits,max_delays_ns,0.941
+lapidary_tf_wide_min_hits,period_ns,0.941
+lapidary_tf_wide_min_hits,power_mw,46.7969
+lapidary_tf_wide_min_hits,setup_slack_ns,0.039449
+lapidary_tf_wide_min_hits,synth_cells,45965
+lapidary_tf_wide_min_hits,timed_endpoints,60732
+lapidary_tf_wide_min_hits,wire_length_um,459597

@@ -38,7 +38,7 @@ model = ["tb/models/fakeram7_64x28.sv"]
 # Power
 # ----------------------------------------------------------------------------
 
-# The full-window set also runs with the workload's checks, so the run that
+# The layer-share set also runs with the workload's checks, so the run that
 # gives the activity is named in full.
 [power]
 workload = "test=workload"
@@ -98,9 +98,167 @@ reason = "asynchronous reset inputs, each taken only by a reset synchronizer"
 # ----------------------------------------------------------------------------
 # Engineering change
 # ----------------------------------------------------------------------------
+# The spare gates' outputs have no net, so the structure check finds no
+# constant output among them and an [[allow]] entry for spare_* would match
+# no finding. The hand-off's spare-cell list names them.
 
 [frozen]
 start  = "build/flow_wide/final.def"
 keep   = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-except = ["spare_*"]
-reason = "the change adds the MIN_HITS registers and the spare cells, whose flops join released clock nets, and removes the gates that the new cones leave without a load"
+except = [
+  # new registers, added to the clock tree
+  "u_event_control.search_min_hits[0]$_SDFFE_PP0P_",
+  "u_event_control.search_min_hits[1]$_SDFFE_PP1P_",
+  "u_event_control.search_min_hits[2]$_SDFFE_PP0P_",
+  "u_ring_node.u_snapshot.held[182]$_DFF_P_",
+  "u_ring_node.u_snapshot.held[183]$_DFF_P_",
+  "u_ring_node.u_snapshot.held[184]$_DFF_P_",
+  "u_ring_node.u_snapshot.snapshot_copy[182]$_SDFF_PP0_",
+  "u_ring_node.u_snapshot.snapshot_copy[183]$_SDFF_PP0_",
+  "u_ring_node.u_snapshot.snapshot_copy[184]$_SDFF_PP0_",
+  "u_seed_dispatch.min_hits[0]$_SDFFE_PP0P_",
+  "u_seed_dispatch.min_hits[1]$_SDFFE_PP1P_",
+  "u_seed_dispatch.min_hits[2]$_SDFFE_PP0P_",
+  # spare cells, whose flops join ungated clock leaves
+  "spare_*",
+  # gates left dead by the change and removed (66, from the stage's list)
+  "g_lane[0].u_search_lane._2584_",
+  "g_lane[1].u_search_lane._2606_",
+  "g_lane[2].u_search_lane._2609_",
+  "g_lane[3].u_search_lane._2582_",
+  "g_lane[4].u_search_lane._2608_",
+  "g_lane[5].u_search_lane._2637_",
+  "g_lane[6].u_search_lane._2567_",
+  "g_lane[7].u_search_lane._2606_",
+  "g_lane[7].u_search_lane._2607_",
+  "remap3204",
+  "remap3205",
+  "remap3206",
+  "remap3207",
+  "remap3208",
+  "remap3209",
+  "remap3211",
+  "remap3212",
+  "remap3214",
+  "remap3215",
+  "remap3217",
+  "remap3218",
+  "remap3221",
+  "remap3223",
+  "remap3467",
+  "u_ring_node._1551_",
+  "u_ring_node._1552_",
+  "u_ring_node._1557_",
+  "u_ring_node._1558_",
+  "u_ring_node._1559_",
+  "u_ring_node._1560_",
+  "u_ring_node._1572_",
+  "u_ring_node._1744_",
+  "u_ring_node._1745_",
+  "u_ring_node._1746_",
+  "u_ring_node._1747_",
+  "u_ring_node._1761_",
+  "u_ring_node._1762_",
+  "u_ring_node._1763_",
+  "u_ring_node._1765_",
+  "u_ring_node._1768_",
+  "u_ring_node._1771_",
+  "u_ring_node._1772_",
+  "u_ring_node._1773_",
+  "u_ring_node._1774_",
+  "u_ring_node._1775_",
+  "u_ring_node._1779_",
+  "u_ring_node._1782_",
+  "u_ring_node._1784_",
+  "u_ring_node._1785_",
+  "u_ring_node._1786_",
+  "u_ring_node._1787_",
+  "u_ring_node._1789_",
+  "u_ring_node._1790_",
+  "u_ring_node._1791_",
+  "u_ring_node._1792_",
+  "u_ring_node._1793_",
+  "u_ring_node._1794_",
+  "u_ring_node._1797_",
+  "u_track_formatter._3559_",
+  "u_track_formatter._3560_",
+  "u_track_formatter._3561_",
+  "u_track_formatter._3562_",
+  "u_track_formatter._3565_",
+  "u_track_formatter._5004_",
+  "u_track_formatter._5026_",
+  "u_track_formatter._5033_",
+]
+reason = "the change adds twelve registers (MIN_HITS, the value of the event in search and the snapshot's new bits), whose clock pins join the released clock nets, and 40 clusters of spare cells, whose flops join ungated leaves of their clock, and removes the gates that the new cones leave without a load"
+
+# ----------------------------------------------------------------------------
+# Targets of the change (specification, section 14.4)
+# ----------------------------------------------------------------------------
+
+[[goal]]
+figure = "cells_added"
+max = 1850
+
+[[goal]]
+figure = "cells_removed"
+max = 100
+
+[[goal]]
+figure = "cells_resized"
+max = 0
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max = 2000
+
+[[goal]]
+figure = "bench_full_windows_min3_event_cycles"
+max = 160
+
+[[goal]]
+figure = "bench_full_windows_min3_track_latency_cycles"
+max = 400
+
+[[goal]]
+figure = "bench_full_windows_min3_truncated_seeds"
+max = 0
+
+[[goal]]
+figure = "bench_full_windows_min4_event_cycles"
+max = 160
+
+[[goal]]
+figure = "bench_full_windows_min4_track_latency_cycles"
+max = 400
+
+[[goal]]
+figure = "bench_full_windows_min4_truncated_seeds"
+max = 0
+
+[[goal]]
+figure = "bench_min3_event_cycles"
+max = 160
+
+[[goal]]
+figure = "bench_min3_track_latency_cycles"
+max = 400
+
+[[goal]]
+figure = "bench_min3_truncated_seeds"
+max = 0
+
+[[goal]]
+figure = "bench_min4_event_cycles"
+max = 160
+
+[[goal]]
+figure = "bench_min4_track_latency_cycles"
+max = 400
+
+[[goal]]
+figure = "bench_min4_truncated_seeds"
+max = 0
