@@ -320,3 +320,62 @@ WD-07  After a cut event of 28 or  low       None within the plan: the seed    t
                                              and at 28 only when the drain     and event 20 to no truncation
                                              is 3 or more.
 =====  ==========================  ========  ================================  ===============================
+
+7 Review of the Derivative with MIN_HITS and Spare Cells
+========================================================
+
+The derivative with the ``MIN_HITS`` register and spare cells (the
+specification, section 14) was reviewed by reading, apart from its design,
+against the requirements, the whole plan and the interface description, for
+faults in ordinary operation, at limits, errors and mode changes, and
+against the budgets. The review found no fault in ordinary operation. The
+plan was corrected as each fix says, and no requirement was eased. The
+following table lists the findings as for the reviews above.
+
+=====  ==========================  ========  ================================  ===============================
+Id     Failing case                Severity  Fix                               Covered by
+=====  ==========================  ========  ================================  ===============================
+WM-01  ``MIN_HITS`` written to 4,  medium    None in function. The interface   ``+test=core_reset`` and
+       then a core reset in                  description's section 5.4         ``+test=ring_reset`` with their
+       mid-traffic: the register             already gives these windows       ``MIN_HITS`` phases: a read of
+       returns to 2, but reads               (the value from before a core     0x043 during each reset in
+       are answered from the                 reset until 12 ``clk_ring``       mid-traffic and in the first
+       ring-side copy, which the             cycles after its release, 0 in    ``clk_ring`` cycle after it
+       handshake cannot refresh              the first 16 after a ring         ends, held to those outcomes
+       during the reset, so a                reset), and the level keeps them  (specification, section 14.5)
+       read during it and some               (specification, section 14.1).
+       ring cycles after returns
+       4. After a ring reset alone
+       the copy may read 0.
+WM-02  The new flops and spare     medium    New flops load through a data     the sign-off's frozen check
+       flops would need new clock            multiplexer and join the clock    (clock tree, with the new
+       gates under a frozen,                 net of the nearest register of    registers and ``spare_*``
+       gated tree, and a spare               their clock. Spare flops take     named), the floorplan check's
+       flop on a gated leaf of               the nearest ungated leaf of       spare clock item, and the
+       the west strip is clocked             ``clk_core``, or of ``clk_ring``  clock figures before and after
+       only when one layer and               in the ring node's area, at most  the change (runs record)
+       bin is written.                       two clusters a leaf.
+WM-03  A spare flop with a reset   low       Spare flops are ``SDFHx1``, the   the scan shift simulation
+       pin brings an asynchronous            design's scan form without a      through every chain, the
+       reset into the function,              reset pin, D tied low, stitched   floorplan check's chain
+       one outside the chains                at the chain tails and clocked    balance (core chains 2,006 and
+       becomes a non-scan flop,              from a leaf.                      2,007 flops)
+       and one with a tied clock
+       is an unconstrained
+       endpoint.
+WM-04  A set of 4 flops and 40     medium    A whole cluster of 2 flops and    the floorplan check's count of
+       gates spread over about 35            28 gates at each tile of a 28 um  clusters per tile and per
+       sites leaves about 1.3                grid with free rows and one in    lane, and the layout target
+       cells a site, and a lane              each lane's field: 40 clusters,   check's region density with
+       change needs eight times              1.48% of the cell area, bounded   the spares placed
+       the set.                              by the memory field's 60%
+                                             (specification, section 14.3).
+WM-05  About 2% of the hand-off    low       The spares are there for changes  the specification's section
+       netlist's cells do nothing            in metal alone after release.     14.3 and the hand-off's
+       in the function.                      Their purpose and number are      spare-cell list. The structure
+                                             derived, the cell figures count   check finds no constant output
+                                             them apart, and the hand-off      among the spares, whose outputs
+                                             lists each by name. Their         have no net, and fails a named
+                                             outputs are left without a net.   entry that matches no finding,
+                                                                               so the configuration holds none
+=====  ==========================  ========  ================================  ===============================

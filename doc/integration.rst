@@ -754,9 +754,8 @@ the table, and 1.29 mW of leakage. Eight copies draw about 373 mW.
 ----------------------------
 
 The following table gives the derivative's trees beside release 1.0's,
-measured as in section 5.1. The MIN_HITS change on the derivative
-(``lapidary_tf_wide_min_hits``) has no signed-off layout yet, so its rows are
-empty.
+measured as in section 5.1, and those of the ``MIN_HITS`` change on the
+derivative (``lapidary_tf_wide_min_hits``, section 13).
 
 ==========================  ======  ========  ========  ========  ========  ==============
 Level                       Corner  clk_core  clk_core  clk_ring  clk_ring  clk_core port
@@ -767,8 +766,8 @@ Release 1.0                 SS      204.4     28.8      107.9     20.0      -10.
 Release 1.0                 FF      122.0     23.0      66.0      15.6      -5.3 to +4.0
 Derivative                  SS      230.6     26.4      112.5     9.3       -4.2 to +11.0
 Derivative                  FF      136.4     19.1      69.5      8.4       -3.9 to +8.0
-Derivative with MIN_HITS    SS
-Derivative with MIN_HITS    FF
+Derivative with MIN_HITS    SS      231.1     33.6      114.2     9.6       -3.5 to +18.1
+Derivative with MIN_HITS    FF      136.7     22.4      70.4      7.8       -3.6 to +10.5
 ==========================  ======  ========  ========  ========  ========  ==============
 
 A top balances its clock to the derivative's pins 26.2 ps earlier at SS and

@@ -117,7 +117,7 @@ reset                                        ends
 two read-back selects before the result      the later one wins; the result
 is read                                      carries its entry number
 ``MIN_HITS`` write while an event is in      the event keeps the value taken
-search (release 1.2)                         when its slot opened; the write
+search (releases 1.2 and 1.4)                when its slot opened; the write
                                              applies from the next slot
 a seed in its layer 0 lookup in the first    release 1.0 and the levels built
 cycle after its slot ends by the first       on it send its track from three
@@ -181,7 +181,7 @@ Code   Meaning
 0      accepted, and will be performed
 1      busy, the write FIFO was full, not performed
 2      rejected, the address is not writable
-3      rejected, the value is out of range (``MIN_HITS`` only, release 1.2)
+3      rejected, the value is out of range (``MIN_HITS`` only, releases 1.2, 1.4)
 =====  =======================================================================
 
 5.3 Register Map
@@ -199,7 +199,8 @@ Address     Name            Access  Content
 0x041       RB_DATA         R       read-back entry content, data[27:0]
 0x042       RB_STATUS       R       data[31] valid, data[5:0] entry number
 0x043       MIN_HITS        R/W     minimum inner hits of a track, data[2:0],
-                                    2 after the core reset (release 1.2)
+                                    2 after the core reset (releases 1.2
+                                    and 1.4)
 0x080       EVENTS          R       events closed
 0x081       STUBS           R       stubs accepted (halves with keep set)
 0x082       DROPPED         R       stubs dropped at full bins
@@ -208,7 +209,8 @@ Address     Name            Access  Content
 0x085       TRUNC_EVENTS    R       events whose search slot was truncated
 0x086       UNDISPATCHED    R       seeds discarded without dispatch
 0x087       FAILED          R       seeds that ended with fewer than two hits
-                                    (fewer than ``MIN_HITS`` in release 1.2)
+                                    (fewer than ``MIN_HITS`` in releases 1.2
+                                    and 1.4)
 0x088       TRUNC_SEEDS     R       seeds whose search was stopped
 ==========  ==============  ======  ===========================================
 
@@ -224,9 +226,12 @@ never waits on ``clk_core``.
 ----------------------
 
 Blocks of release 1.2, which is made as an engineering change on the routed
-releases 1.0 and 1.1, hold the register ``MIN_HITS`` in ``clk_core``. The
-blocks of releases 1.0 and 1.1 do not have it, and there a track needs two
-inner hits and address 0x043 is not listed.
+releases 1.0 and 1.1, and of release 1.4, made the same way on the routed
+two-slot derivative of release 1.3, hold the register ``MIN_HITS`` in
+``clk_core``. The register map of release 1.4 is release 1.2's, and its
+outcomes below are release 1.2's. The blocks of releases 1.0, 1.1 and 1.3 do
+not have it, and there a track needs two inner hits and address 0x043 is not
+listed.
 
 A seed sends a track word only when its result has at least ``MIN_HITS``
 inner hits (bits set in the mask). The others are counted in ``FAILED``, the

@@ -41,6 +41,9 @@ Minimum inner hits             2, 3 or 4 by a ring register, release 1.2,
                                made as an ECO on both grades (section 12)
 Two-slot derivative            ``lapidary_tf_wide``, eight ``fakeram7_128x64``,
                                ten full-window seeds an event (section 13)
+Derivative with ``MIN_HITS``   ``lapidary_tf_wide_min_hits``, release 1.4, the
+                               block for the top, with 40 clusters of spare
+                               cells (section 14)
 =============================  ==============================================
 
 2 Data Formats
@@ -1471,3 +1474,192 @@ configuration are files of its own. The make files, the synthesis script and
 the check scripts that every level shares take the level's macros and layout
 folder, with release 1.0's as the default, so the released levels run the
 same commands on the same inputs.
+
+
+14 Derivative with the Minimum-Hits Register and Spare Cells
+============================================================
+
+Release 1.4 is the block that the top uses: the derivative of section 13,
+which completes ten full-window seeds an event, with the register
+``MIN_HITS`` of section 12. The derivative's RTL is frozen and released, so
+the register is brought into its routed database by the method of section
+12.2, and the same change places a designed set of spare cells, so that
+later changes to the block can be made in the metal layers alone. The level
+is ``lapidary_tf_wide_min_hits``. It starts from the routed database of
+``lapidary_tf_wide``, which make rebuilds from release 1.3's files byte for
+byte, and its sign-off configuration includes the derivative's locked limits
+unchanged.
+
+14.1 Function
+-------------
+
+The function at the ports and registers is the derivative's (section 13),
+its stop of a lane in a layer-0 lookup at the cut included, with
+``MIN_HITS`` exactly as section 12.1 and the interface description, section
+5.4, give it. The register map is release 1.2's (interface description,
+section 5.3). A read of ``MIN_HITS`` is answered from the ring-side copy, so
+from a core reset's assertion until 12 ``clk_ring`` cycles after its release
+it may return the value from before the reset, and in the first 16
+``clk_ring`` cycles after a ring reset it may return 0. No change of the
+logic removes these windows, which release 1.2 already gives.
+
+The change is made of the released change's patches (``eco/min_hits``) and
+a patch of the derivative's top (``eco/min_hits/wide/top.patch``), which
+wires the register and the event's value between the ring node, event
+control, dispatch and formatter as release 1.2's top does. The six new flops
+of ``MIN_HITS`` and the event's value load through a multiplexer at their
+data input and join the clock net of the nearest register of their clock,
+so that the clock tree keeps its gates and branches.
+
+14.2 Method
+-----------
+
+The steps of section 12.2 run on the derivative's routed database, with the
+derivative's synthesis script, constraints and macros. The comparison of the
+derivative's synthesized netlist with the patched one lists the same 32
+pins as release 1.2 (25 points, 12 of them new registers), and the list is
+committed as ``eco/min_hits/wide/points.txt`` with both netlists' digests.
+The cones hold 386 gates and 398 new nets behind 234 cone inputs, and the
+change leaves 66 gates without a load. After the cones are legalized and
+their flops stitched, the spare cells of section 14.3 are placed in the same
+stage, with every other cell locked, and their nets join the nets that are
+routed again. The repair stage holds the spare cells as it holds the
+released ones.
+
+14.3 Spare Cells
+----------------
+
+The set is sized for a later change of a few flops and some tens of gates in
+one unit, made in metal alone, and for a change in the search lane, which
+must be made in all eight lanes. Each cluster therefore holds a whole set of
+cells that metal can combine into such logic, and the clusters cover the
+core on a grid, with one more in each lane. The following table gives a
+cluster.
+
+==============  ========================  =====  ===========================
+Kind            Cell                      Count  Connection
+==============  ========================  =====  ===========================
+scan flop       ``SDFHx1_ASAP7_75t_L``    2      D tied low, clocked, in the
+                                                 scan chains
+XOR2            ``XOR2x1_ASAP7_75t_L``    2      inputs tied low, output open
+AOI22           ``AOI22x1_ASAP7_75t_L``   3      inputs tied low, output open
+OAI22           ``OAI22x1_ASAP7_75t_L``   3      inputs tied low, output open
+NAND2           ``NAND2x1_ASAP7_75t_L``   6      inputs tied low, output open
+NOR2            ``NOR2x1_ASAP7_75t_L``    6      inputs tied low, output open
+buffer          ``BUFx2_ASAP7_75t_L``     2      input tied low, output open
+inverter        ``INVx1_ASAP7_75t_L``     6      input tied low, output open
+tie             ``TIELOx1_ASAP7_75t_L``   4      16 loads each at most
+==============  ========================  =====  ===========================
+
+A cluster is 34 cells and 3.59 um2. The flops are the design's own scan form
+without a reset pin, because the logic resets synchronously, and each cell is
+named ``spare_<cluster>_<cell>``.
+
+*Number and grid.* Every point of the core should lie within about 20 um of
+a cluster. A square tile of 28 um has its corners 19.8 um from its centre, so
+the core of 177.2 x 118.0 um is divided into 7 x 5 tiles of 25.3 x 23.6 um.
+Three tiles hold only a bank's macros and channel, so 32 tiles get a cluster,
+placed on the free rows nearest the tile's centre. A tile that crosses a
+region edge takes its cluster on the side with the lower density. Each of the
+eight lanes gets one more cluster in its own part of the lane region (the
+6 um bins in which its cells have most area), because a lane change needs
+eight copies. The set is 40 clusters, 1,360 cells and 143.5 um2, 1.48% of
+the 9,702.6 um2 of cells. Every row point outside the bank channels lies
+within 18.1 um of a cluster. No spare is placed in a bank channel or over a
+macro or its halo.
+
+*Density.* The spares count against the 60% region density. The memory field
+holds seven clusters and reaches 59.8% with them, so the set is bounded
+there: a cluster of the planned 2% of the cell area (about 4.85 um2) would
+take the memory field past 60%.
+
+*Clocks and scan.* Each spare flop is clocked from the nearest ungated leaf
+net of ``clk_core``, or of ``clk_ring`` for the three clusters in the ring
+node's area (the box of its ``clk_ring`` flops), never from a leaf behind a
+clock gate, so that a flop stays usable for any later logic. A leaf takes at
+most two clusters, and the farthest flop stands 25.4 um from its leaf. The
+spare flops are stitched at the tails of their clock's scan chains, so the
+seven ``clk_core`` chains hold 2,006 or 2,007 flops and the ``clk_ring``
+chain 493, and the scan shift simulation shifts through them. The spare
+gates' outputs are left without a net, so the sign-off's structure check,
+which judges the outputs that drive a net, finds no constant output among
+them, and an entry naming them would match no finding and fail. The
+hand-off's spare-cell list names every spare, its tie or clock net and its
+place instead. The spares serve no function of this release, and they are
+counted apart from the function's cells in every figure.
+
+14.4 Targets
+------------
+
+The change's targets bound the sign-off's comparison with the derivative's
+routed database, which counts neither fill nor taps. They are derived from
+the listing of section 14.2 and the spare set of section 14.3. The following
+table gives them.
+
+====================  =======  ===============================================
+Figure                Bound    Derivation
+====================  =======  ===============================================
+cells added           1,850    386 gates, 12 registers and 3 port-net buffers
+                               of the cones, 1,360 spare cells, and about 50
+                               for repair buffers, as in section 12.3
+cells removed         100      the 66 gates that the cones leave without a
+                               load, as in release 1.2
+cells resized         0        released cells are held in repair
+cells moved           0        legalization moves only new cells
+nets rerouted         2,000    about 1,050 nets whose pins change (735 of the
+                               cones, 160 tie nets, the spare flops' clock,
+                               scan and output nets), and the neighbours that
+                               detailed routing rips up, which were a third of
+                               that in release 1.2
+====================  =======  ===============================================
+
+The bench's phases on the full-window set and on the workload at
+``MIN_HITS`` of 3 and 4 are held to the workload's bounds: 160 cycles an
+event, 400 cycles of latency and no truncated seed. Every limit of the
+derivative holds unchanged, with the spares placed.
+
+14.5 Verification
+-----------------
+
+The locked testbench runs with release 1.2's bench patch and the level's own
+(``eco/min_hits/wide/bench.patch``), which applies after it. The level keeps
+the derivative's twelve runs, and eight of them go on with a ``MIN_HITS``
+phase, as the following table gives.
+
+==============================================  ========================  ===================================
+Run                                             Phase                     Checks
+==============================================  ========================  ===================================
+``+test=workload +set=layer_share``             ``min_hits_full_windows`` the workload's checks on the
+                                                                          full-window set at 3 and at 4
+``+test=spacing``                               ``min_hits_workload``     the workload at 3 and at 4
+``+test=bins``                                  ``min_hits_ring_race``    a write raced by a ring reset
+``+test=core_reset``                            ``min_hits_core_reset``   reads of 0x043 during a core reset
+                                                                          and in the first ``clk_ring`` cycle
+                                                                          after it
+``+test=ring_reset``                            ``min_hits_ring_reset``   a read of 0x043 offered through a
+                                                                          ring reset
+``+test=ring_load``                             ``min_hits_registers``    register access, range and the
+                                                                          write FIFO
+``+test=stalls +seed=1``                        ``min_hits_write``        writes swept across events
+==============================================  ========================  ===================================
+
+The workload's checks run on the full-window set at ``MIN_HITS`` 2 in the
+plain run and at 3 and 4 in the phase. In the phases, release 1.2's set of
+graded events is replaced by one whose four full-window events carry 24
+seeds each, because the derivative completes the ten seeds of release 1.2's
+events and the phases must still judge truncated results against the event's
+value. A read of 0x043 during a core reset in mid-traffic, and one taken in
+the first ``clk_ring`` cycle after its release, must return the value from
+before the reset or 2. A read offered through a ring reset in mid-traffic
+must be neither taken nor answered before the node's release, must be taken
+in the first ``clk_ring`` cycle after it and must return 0 or the held value,
+and a read 16 ``clk_ring`` cycles after the release must return the held
+value. The over-capacity run and ``make check-capacity`` hold the level to
+section 13.5's counts. The vectors come from the reference model with release
+1.2's model patch: in the patched copy of the sources,
+``python3 model/gen_wide_min_hits.py tests/cases`` writes the sets
+``full_windows_min3``, ``full_windows_min4`` and ``min_events_wide``, which
+``eco/min_hits/wide/cases.patch`` holds.
+
+Release 1.0, release 1.1, both levels of release 1.2 and the derivative
+rebuild byte for byte. The spare cells add no logic that the bench can reach.
