@@ -20,9 +20,17 @@ Folder       Release      Change
 min_hits     1.2          the ring register ``MIN_HITS`` sets the minimum
                           inner hits of a track to 2, 3 or 4 (specification,
                           section 12), on the routed databases of both grades
+min_hits     1.4          the same register on the two-slot derivative's
+                          routed database, with 40 clusters of spare cells
+                          (specification, section 14); its own files are in
+                          ``min_hits/wide``
 ===========  ===========  ====================================================
 
 ``eco.mk`` holds the make rules that every change shares. A change's level is
 named after the released level that it starts from, so ``make signoff-level
 LEVEL=lapidary_tf_min_hits`` builds release 1.0's database, applies the
-change to a copy of it and signs the result off.
+change to a copy of it and signs the result off. On the derivative
+(``LEVEL=lapidary_tf_wide_min_hits``) the change builds under
+``build/eco/min_hits_wide``. There the shared patches are followed by the
+derivative top's own, and the committed point list, the bench's and model's
+own patches and the spare-cell script come from ``min_hits/wide``.
