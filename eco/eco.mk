@@ -25,6 +25,9 @@ ECO_PATCHES  += $(sort $(wildcard $(ECO_DIR)/wide/*.patch))
 ECO_POINTS   := $(ECO_DIR)/wide/points.txt
 ECO_TREE     += rtl/lapidary_tf.sv
 ECO_SPARES   := $(ECO_DIR)/wide/spares.tcl
+PICTURE_DEF  := $(ECO_BUILD)/final.def
+PICTURE_BUILD := $(ECO_BUILD)
+PICTURE_PNG  := doc/layout_wide_min_hits.png
 endif
 
 ECO_TREE     += $(sort $(wildcard tb/*.sv tb/models/*.sv model/*.py)) $(shell find tests/cases -type f | sort)

@@ -24,6 +24,7 @@ REGIONS = {
     'east':   (0xd8665c, 'east strip'),
 }
 OTHER    = 0xa8a8a8
+SPARE    = 0xc020b0
 INK      = 0x202020
 MACRO    = 0xfafafa
 RESERVE  = 0x7b3fa0
@@ -207,6 +208,7 @@ def main():
     for region, (colour, _) in REGIONS.items():
         sketch.layer(region, colour, width=0)
     sketch.layer('other', OTHER, width=0)
+    sketch.layer('spare', SPARE, width=0)
     sketch.layer('boundary', BOUNDARY, fill=False, line=sketch.dashes())
     sketch.layer('reserve', RESERVE, pattern=sketch.hatch(), width=2)
     sketch.layer('macro', MACRO, frame=INK)
@@ -301,7 +303,10 @@ def main():
     # Legend under the die
     legend_y = die.bottom - 19.0
     entries = [(region, label) for region, (_, label) in REGIONS.items()]
-    entries += [('other', 'other cells'), ('macro', 'SRAM macro'), ('reserve', 'M7 reserve')]
+    entries += [('other', 'other cells')]
+    if any(region == 'spare' for region, _ in shapes['cell']):
+        entries += [('spare', 'spare cells')]
+    entries += [('macro', 'SRAM macro'), ('reserve', 'M7 reserve')]
     pitch = die.width() / len(entries)
     for number, (layer, label) in enumerate(entries):
         x = die.left + number * pitch

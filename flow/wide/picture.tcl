@@ -51,8 +51,8 @@ if {$reserve_count == 0} { error "picture.tcl: no $reserve_layer obstruction in 
 # Macros and cells
 # -----------------------------------------------------------------------------
 # Fill and tap cells are left out. Every other cell is tagged with the
-# region whose units hold it and with its unit, or with "other" for clock,
-# repair and hold buffers.
+# region whose units hold it and with its unit, with "spare" for a spare
+# cell, or with "other" for clock, repair and hold buffers.
 set cell_count 0
 set macro_count 0
 foreach inst [$block getInsts] {
@@ -64,8 +64,9 @@ foreach inst [$block getInsts] {
         continue
     }
     if {[$master getType] in {CORE_SPACER CORE_WELLTAP ENDCAP}} continue
-    set tag "other -"
+    set tag [expr {[string match spare_* $name] ? "spare -" : "other -"}]
     foreach region {west memory lane east} {
+        if {$tag ne "other -"} break
         foreach pattern [set ${region}_units] {
             if {[string match $pattern $name]} { set tag "$region [lindex [split $name .] 0]"; break }
         }
