@@ -775,3 +775,76 @@ A top balances its clock to the derivative's pins 26.2 ps earlier at SS and
 carry the clock tree paths, and the view check of run 47 matched every port's
 setup and hold arcs to the routed block within 2 ps. The worst hold at FF is +8.2 ps, at a ring input,
 and the worst output hold +40.2 ps, at a ring output.
+
+13 Release 1.4: MIN_HITS and Spare Cells on the Derivative
+==========================================================
+
+Release 1.4 is the block that meets every target with ``MIN_HITS``: the
+derivative of section 12, which completes ten full-window seeds an event,
+with the register of section 11 and 40 clusters of spare cells, made as an
+ECO on the derivative's routed database (the specification, section 14).
+Its views are built by ``make signoff-level LEVEL=lapidary_tf_wide_min_hits``
+in ``build/eco/min_hits_wide/lapidary_tf_wide/handoff/`` under the same names
+as the derivative's, with one more file, ``lapidary_tf.spares.txt``. After
+the core reset ``MIN_HITS`` is 2, so the block behaves as the derivative
+until the ring writes the register. The figures below come from the sign-off
+of run 52, whose layout run 53, the clean sign-off of release 1.4 (commit
+951b2ab), rebuilt byte for byte.
+
+13.1 Pins, Abstract and Constraints
+-----------------------------------
+
+The outline, the pin order file and every ``PIN`` section of the abstract
+equal the derivative's, so a top that takes the derivative takes release
+1.4 without moving a wire at the pins. The abstract differs in its
+obstructions, where the new cells, the spares and their wires lie, and none
+enters the M7 reserve. The hand-off constraints set the ring budgets
+against the ``clk_ring`` register whose arrival is nearest the mean, which
+is now the spare flop ``spare_c3r0_flop0`` in the ring node's area. Its
+clock pin stays where it is if a later change uses the flop.
+
+13.2 Spare Cells
+----------------
+
+The spare-cell list gives one line a cell: its name
+(``spare_<cluster>_<cell>``), master, lower-left corner in um, orientation,
+cluster, and the net on its clock pin (flops) or its tie net (gates and tie
+cells). A later change in metal alone takes gates and flops from the cluster
+nearest its logic. The following table gives the set.
+
+=====================  ========================================================
+Item                   Value
+=====================  ========================================================
+clusters               40: one on each of 32 tiles of a 7 x 5 grid (25.3 x
+                       23.6 um) with free rows, one in each lane's field
+cells a cluster        2 ``SDFHx1``, 2 ``XOR2x1``, 3 ``AOI22x1``, 3
+                       ``OAI22x1``, 6 ``NAND2x1``, 6 ``NOR2x1``, 2 ``BUFx2``,
+                       6 ``INVx1`` and 4 ``TIELOx1``, all LVT
+total                  1,360 cells, 143.5 um2
+reach                  every row point outside the bank channels within
+                       18.1 um of a cluster
+gate inputs            tied low, outputs without a net
+flops                  D tied low, clocked from an ungated leaf (27 of
+                       ``clk_core``, 3 of ``clk_ring``), at the tails of the
+                       scan chains
+=====================  ========================================================
+
+The scan order file lists the spare flops in their chain positions, so a
+top's scan flow sees them.
+
+13.3 Timing Views, Power and IR Drop
+------------------------------------
+
+The view check of run 52 matched every port's setup and hold arcs in the
+Liberty views at SS and FF to the routed block within 0.81 ps. The block's
+trees are in the table of section 12.3. The spare flops load 30 leaves with
+two to four pins each, so the ``clk_core`` skew at SS rises from 26.4 to
+33.6 ps and its mean by 0.5 ps, and the port registers lie 18.1 ps at most
+from the mean, within the sign-off's 47.1 ps. A top balances its clock to
+release 1.4's pins 0.5 ps earlier at SS than to the derivative's.
+
+The sign-off's power at the workload, with ``MIN_HITS`` at its reset value,
+is 46.80 mW, 0.18 mW above the derivative, and the static drop is 8.76 mV
+(1.25%) on VSS, as for the derivative, so the budgets of section 12.2 hold.
+The SRAM figures, and so the total and the drop, are estimates as in
+section 8.

@@ -176,6 +176,30 @@ Run  Record                  Commit   Stage       WNS (ps)  TNS (ps)  Hold      
                                       derivative
 49   `wide`_                 fc076ab  release,    +41.3     0.0       +8.2      1         0      12,743.5 (60.9%)
                                       derivative
+50   `wide_min_hits`_        21193bb  ECO, no     +29.0     0.0       +2.6      --        0      --
+                                      spares
+51   `wide_min_hits`_        38fac31  ECO         +28.6     0.0       +7.7      --        0      12,920.9 (61.8%)
+52   `wide_min_hits`_        a20392d  sign-off,   +39.4     0.0       +8.3      --        0      12,920.9 (61.8%)
+                                      derivative
+                                      ECO
+53   `wide_min_hits`_        951b2ab  sign-off,   +46.8     0.0       +9.0      54        0      10,449.4 (60.6%)
+                                      release
+                                      1.0
+53   `wide_min_hits`_        951b2ab  sign-off,   +30.3     0.0       +8.9      106       0      10,436.6 (60.5%)
+                                      grade
+53   `wide_min_hits`_        951b2ab  sign-off,   +46.8     0.0       +9.6      --        0      10,483.4 (60.8%)
+                                      release
+                                      1.0 ECO
+53   `wide_min_hits`_        951b2ab  sign-off,   +30.3     0.0       +8.9      --        0      10,471.4 (60.7%)
+                                      grade ECO
+53   `wide_min_hits`_        951b2ab  sign-off,   +41.3     0.0       +8.2      1         0      12,743.5 (60.9%)
+                                      derivative
+53   `wide_min_hits`_        951b2ab  sign-off,   +39.4     0.0       +8.3      --        0      12,920.9 (61.8%)
+                                      derivative
+                                      ECO
+54   `wide_min_hits`_        951b2ab  release,    +39.4     0.0       +8.3      --        0      12,920.9 (61.8%)
+                                      derivative
+                                      ECO
 ===  ======================  =======  ==========  ========  ========  ========  ========  =====  ================
 
 The synthesis figures of run 1 are the synthesis tool's own estimate, with
@@ -216,7 +240,15 @@ working tree, run 46 before the outline was frozen, and gave the same layout.
 Run 47 is the derivative's RTL freeze, at the RTL of commit bf3b050. Run 48
 was ``make signoff`` of all five levels from a clean checkout of release
 1.3, with a row for each, and run 49 the sign-off command's release run of
-the derivative on its layout.
+the derivative on its layout. Runs 50 to 54 belong to release 1.4, the
+``MIN_HITS`` change on the derivative. Run 50 ran the change's stage without
+spares in a scratch folder, and its figures are the layout tool's own after
+the cones were routed, before repair. Run 51 ran the change with its spares
+through ``make``, and its figures are the layout tool's own after repair.
+Run 52 signed off the level with ``--record``. Run 53 was ``make signoff`` of
+all six levels from a clean checkout of release 1.4, with a row for each,
+and run 54 the sign-off command's release run of the new level on its
+layout.
 
 .. _six_lane_synthesis: six_lane_synthesis.rst
 .. _six_lane_placement: six_lane_placement.rst
@@ -232,6 +264,7 @@ the derivative on its layout.
 .. _closure: closure.rst
 .. _min_hits: min_hits.rst
 .. _wide: wide.rst
+.. _wide_min_hits: wide_min_hits.rst
 
 2 State
 =======

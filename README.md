@@ -12,7 +12,9 @@ runs at 870 ps (1.149 GHz) with the same RTL, outline and pins. Release 1.2
 adds a ring register that raises the minimum inner hits of a track to three
 or four, made as an engineering change on the routed blocks of both grades.
 Release 1.3 adds a derivative with two-slot hit memories, which completes
-the requirements' ten full-window seeds an event.
+the requirements' ten full-window seeds an event. Release 1.4 brings the
+minimum-hits register into the derivative's routed block with 40 clusters of
+spare cells, and is the block that meets every target with it.
 
 ![Floorplan of the routed block: cells shaded by region, the eight hit memories and the window table, the M7 reserve over the lane field and east strip, and the pins on the west, east and south edges](doc/layout.png)
 
@@ -49,7 +51,13 @@ section of its own below. Commit fc076ab is release 1.3, which adds the
 two-slot derivative `lapidary_tf_wide`: run 48, `make signoff` from a clean
 checkout of it, gave SIGNOFF PASS for all five levels with every project
 check passed on each, and rebuilt the four released levels byte for byte.
-The derivative has a section of its own below.
+The derivative has a section of its own below. Commit 951b2ab is release
+1.4, the MIN_HITS change on the derivative with spare cells
+(`lapidary_tf_wide_min_hits`), the block that meets every target with
+MIN_HITS: run 53, `make signoff` from a clean checkout of it, gave SIGNOFF
+PASS for all six levels with every project check passed on each, and
+rebuilt the five released levels byte for byte. Release 1.4 has a section of
+its own below.
 
 | Item | State |
 |---|---|
@@ -59,6 +67,7 @@ The derivative has a section of its own below.
 | Sign-off of the 1.15 GHz grade, both modes, SS, TT and FF | SIGNOFF PASS (run 27) |
 | Release 1.2, the MIN_HITS change on both grades' routed blocks | SIGNOFF PASS for both (run 38), see below |
 | Release 1.3, the two-slot derivative `lapidary_tf_wide` | SIGNOFF PASS (runs 47 and 48), see below |
+| Release 1.4, MIN_HITS and spare cells on the derivative, `lapidary_tf_wide_min_hits` | SIGNOFF PASS (runs 52 and 53), release bar passed (run 54), see below |
 | Scan shift through all eight chains, hand-off netlist | passes (`runs/scan.rst`) |
 | Four-state reset simulation, RTL and synthesized netlist | no control output unknown after reset |
 | Reset synchronizer check, synthesized and hand-off netlists | passes |
@@ -97,6 +106,11 @@ Known limits, each written up in its record:
   check simulates the RTL without scan chains or assertions. The other three
   change no output word that the specification bounds.
   The testbench record (`runs/bench.rst`) gives each one.
+- Release 1.4: the spare set is 1.48% of the cell area, not the plan's
+  about 2%, because the memory field's 60% density bounds it, and the spare
+  flops raise the `clk_core` skew at SS from 26.4 to 33.6 ps
+  (`runs/wide_min_hits.rst`, section 9). The derivative's DRC was read on
+  eight draws and release 1.4's on five; the draws may overlap.
 - Release 1.2: a write of `MIN_HITS` answered within about a ring cycle
   before a ring reset can be lost, as a table write can, and no run covers
   that window. The six new flops load through a data multiplexer, not a
@@ -345,6 +359,63 @@ the lanes' candidate metrics, rest on 20,000 random cycles and not on a
 proof. The derivative's views are built in `build/flow_wide/handoff/`, and
 the integration notes, section 12, give what a top budgets.
 
+## Release 1.4: MIN_HITS and spare cells on the derivative
+
+The top needs one block with both release 1.2's `MIN_HITS` register and
+release 1.3's ten full-window seeds. The derivative's RTL is frozen, so
+`lapidary_tf_wide_min_hits` brings the register into its routed database by
+release 1.2's method: the shared patches of `eco/min_hits/` and a patch of
+the derivative's top, a committed list of 32 changed points, the cones
+copied in with every released cell locked, and repair of new cells and nets
+only. The same stage places 40 clusters of spare cells (two scan flops and
+28 gates each) on a 28 um grid and in each lane's field, so that later
+changes can be made in metal alone. The specification's section 14 gives
+the change, the spare set and the targets, and `runs/wide_min_hits.rst` the
+runs.
+
+![Floorplan of release 1.4: the derivative's layout with the 40 spare clusters marked, one on each tile of a 28 um grid and one in each lane's field, none in the bank channels](doc/layout_wide_min_hits.png)
+
+The picture is drawn by `make picture LEVEL=lapidary_tf_wide_min_hits` from
+the routed block of run 52. The outline, pins, macros and released cells are
+the derivative's, and the spare clusters are marked.
+
+Release 1.4 is commit 951b2ab. Run 52 gave SIGNOFF PASS for the level with
+`--record`, run 53, `make signoff` from a clean checkout of the release,
+rebuilt its layout byte for byte and gave SIGNOFF PASS again with the
+change's goals, and `signoff run --release` passed on the same layout (run
+54). In both runs every project check passed: floorplan with the spare clusters counted per tile and per
+lane, layout targets, scan shift through all eight chains and the spare
+flops, four-state reset, reset synchronizers, view checks, release 1.0's pin
+order by edge, layer and sequence, and the count of full-window seeds. The
+following figures come from its sign-off and checks, beside the derivative's
+of run 48. Figures that involve the SRAM macros are estimates.
+
+| Target | Limit | Derivative (run 48) | Release 1.4 (run 52) |
+|---|---|---|---|
+| Setup at SS, func, 941 ps | 0 ps | +41.3 ps | +39.4 ps, TNS 0 |
+| Setup at SS, shift, 5 ns | 0 ps | +751.9 ps | +751.5 ps |
+| Hold, every mode and corner | 0 ps | +8.2 ps (FF) | +8.3 ps (FF) |
+| Event period at the stub port, MIN_HITS 2, 3 and 4 | 160 cycles | 160 | 160, 160 and 160 |
+| Track latency on the full-window set, MIN_HITS 2, 3 and 4 | 400 cycles | 311 | 311, 311 and 311 |
+| Truncated seeds in the workload and the full-window set | 0 | 0 | 0 |
+| Full-window seeds, back to back | 10 | 10 of 10 | 10 of 10 |
+| Size, synthesized | 93,000 cells | 46,486 | 45,965 (the change's netlist, synthesized again) |
+| Placed cells, function's and spares apart | - | 51,538 | 51,887 and 1,360 |
+| Spare cells' area | - | - | 143.5 um2, 1.48% of the cell area |
+| Change against the derivative: added, removed, resized, moved, nets rerouted | 1,850, 100, 0, 0, 2,000 | - | 1,775, 66, 0, 0, 1,375 |
+| Die area | 21,554 um2 | 21,553.5 um2 | 21,553.5 um2 |
+| SLVT share of cells | 25% | 7.1% | 7.0% |
+| Region density, routed, with the spares | 60% | 55.3 to 58.8% | 56.8 to 59.8% |
+| Static IR drop per rail | 3% | 1.25% | 1.25% |
+| Power, workload at 941 ps | - | 46.62 mW | 46.80 mW |
+| Clock skew, mean insertion delay at SS, layout target check | - | 26.4 ps, 230.6 ps | 33.6 ps, 231.1 ps |
+| Router and DRC markers | 0 | 0 and 0 | 0 and 0 |
+
+The spare flops add two to four pins to 30 clock leaves, which is where the
+skew rises. The level's views, with the spare-cell list, are built in
+`build/eco/min_hits_wide/lapidary_tf_wide/handoff/`, and the integration
+notes, section 13, give what a top needs.
+
 ## Build and test
 
 The test suite that continuous integration runs:
@@ -365,20 +436,27 @@ derivative it runs the lock, design and bench checks, the count of
 full-window seeds in its over-capacity run against the specification's
 bounds (`make check-capacity`), synthesis and
 placement, the equivalence proof of the placed netlist, the early sign-off
-on the placed DEF and the floorplan check. It
-closes with a count of passed and failed steps.
+on the placed DEF and the floorplan check. For release 1.4 it applies the
+patches to a copy, runs the patched model's tests, the lock, design and bench
+checks and the count of full-window seeds. It closes with a count of passed
+and failed steps.
 
-The whole sign-off of the five levels, release 1.0, the grade, the
-MIN_HITS change on each and the derivative, from a clean checkout to GDS and
-the hand-off views,
-then the sign-off command and the project's own checks on the final layout
-and its views, and for every level but release 1.0 the check of its
-abstract against release 1.0's pin order:
+The whole sign-off of the six levels, release 1.0, the grade, the MIN_HITS
+change on each, the derivative and the MIN_HITS change on it, from a clean
+checkout to GDS and the hand-off views, then the sign-off command and the
+project's own checks on the final layout and its views, for every level but
+release 1.0 the check of its abstract against release 1.0's pin order, and
+for the derivative's levels the count of full-window seeds:
 
     make signoff
 
+It builds release 1.0's layout and views first, then runs the four levels of
+release 1.0's outline and the two of the derivative's side by side, each at
+8 threads, with their logs in `build/signoff_logs/`.
+
 `make signoff-level LEVEL=lapidary_tf_1150` signs off one level. An ECO
-level (`LEVEL=lapidary_tf_min_hits` or `lapidary_tf_1150_min_hits`) builds
+level (`LEVEL=lapidary_tf_min_hits`, `lapidary_tf_1150_min_hits` or
+`lapidary_tf_wide_min_hits`) builds
 its released level first and then its own stages: `make eco-source` (the
 patched copy), `eco-synth`, `eco-edits` (the cones behind the committed
 list of differing points), `eco-points` and `eco-points-check` (a new
