@@ -389,17 +389,15 @@ foreach entry $new_registers {
     set position [lsearch -exact $order $best]
     set plain [string map {\\ {}} [$inst getName]]
     set previous [find_inst [string map {[ \\[ ] \\]} $best]]
+    # The last flop of a chain drives scan_out through its port buffer, which
+    # a flop stitched behind it would bypass, so the stage stops there.
     if {$position == [llength $order] - 1} {
-        set bterm [$block findBTerm scan_out\[$chain\]]
-        set link [$bterm getNet]
-        $bterm disconnect
-        $bterm connect [net_of $inst QN]
-    } else {
-        set next_iterm [[find_inst [string map {[ \\[ ] \\]} [lindex $order $position+1]]] findITerm SI]
-        set link [$next_iterm getNet]
-        $next_iterm disconnect
-        $next_iterm connect [net_of $inst QN]
+        error "eco: $plain would follow $best, the last flop of chain $chain, and take scan_out\[$chain\] off its port buffer"
     }
+    set next_iterm [[find_inst [string map {[ \\[ ] \\]} [lindex $order $position+1]]] findITerm SI]
+    set link [$next_iterm getNet]
+    $next_iterm disconnect
+    $next_iterm connect [net_of $inst QN]
     [$inst findITerm SI] connect $link
     [$inst findITerm SE] connect [net_of $previous SE]
     touch $link
