@@ -20,6 +20,36 @@ file copy -force $build_dir/scan_order.txt $handoff_dir/scan_chains.txt
 file copy -force $build_dir/final.spef $handoff_dir/$design_top.spef
 write_sdc -digits 3 $handoff_dir/$design_top.sdc
 
+# Port budgets count from the register nearest the mean clock arrival. A
+# level whose spares a later metal change may take (HANDOFF_FUNCTIONAL_REFERENCE)
+# names the nearest functional register instead, by the same rule.
+if {[info exists ::env(HANDOFF_FUNCTIONAL_REFERENCE)] && $::env(HANDOFF_FUNCTIONAL_REFERENCE) eq "1"} {
+    set file [open $handoff_dir/$design_top.sdc r]
+    set text [read $file]
+    close $file
+    set swaps {}
+    foreach {match clock pin} [regexp -all -inline {\-clock \[get_clocks \{(\S+)\}\][^\n]*-reference_pin \[get_pins \{(spare_[^/]+/CLK)\}\]} $text] {
+        if {[dict exists $swaps $pin]} continue
+        set found [::clock_arrival::sinks $clock]
+        set offsets {}
+        dict for {corner pins} $found {
+            set mean [::clock_arrival::mean $pins]
+            dict for {sink time} $pins {
+                if {[string match spare_* [get_full_name $sink]]} continue
+                dict lappend offsets [get_full_name $sink] [expr {abs($time - $mean)}]
+            }
+        }
+        if {![dict size $offsets]} { error "handoff: no functional register of $clock to reference" }
+        set ranked [lmap {sink gaps} $offsets { list [tcl::mathfunc::max {*}$gaps] $sink }]
+        set chosen [lindex [lsort -real -index 0 [lsort -index 1 $ranked]] 0 1]
+        dict set swaps $pin $chosen
+        puts "handoff: $clock budgets count from $chosen, not from the spare $pin"
+    }
+    set file [open $handoff_dir/$design_top.sdc w]
+    puts -nonewline $file [string map [concat {*}[lmap {pin chosen} $swaps { list "{$pin}" "{$chosen}" }]] $text]
+    close $file
+}
+
 # The timing views are made from the same constraints without the driving
 # cells, whose slow-corner delay would enter every arc of a view.
 set source [open $handoff_dir/$design_top.sdc r]
