@@ -603,10 +603,23 @@ if {[info exists ::env(FLOORPLAN_SPARES)] && $::env(FLOORPLAN_SPARES) ne ""} {
         }
         return 0
     }
+    # A metal-only change lists the spares that it took, and those leave
+    # their ties.
+    set used {}
+    if {[info exists ::env(FLOORPLAN_SPARES_USED)] && $::env(FLOORPLAN_SPARES_USED) ne ""} {
+        set list [open $::env(FLOORPLAN_SPARES_USED) r]
+        foreach line [split [read $list] \n] {
+            if {[regexp {^\s*(#|$)} $line]} continue
+            dict set used [lindex $line 0] 1
+        }
+        close $list
+        if {![dict size $used]} { error "check_floorplan: $::env(FLOORPLAN_SPARES_USED) lists no spare" }
+    }
+
     set loose {}
     set tied_inputs 0
     foreach inst $spare_cells {
-        if {[$inst findITerm CLK] ne "NULL"} continue
+        if {[$inst findITerm CLK] ne "NULL" || [dict exists $used [$inst getName]]} continue
         foreach iterm [$inst getITerms] {
             if {[$iterm getIoType] ne "INPUT" || [$iterm getSigType] ne "SIGNAL"} continue
             if {[tied $iterm]} { incr tied_inputs } else { lappend loose [$inst getName]/[[$iterm getMTerm] getName] }
@@ -639,6 +652,59 @@ if {[info exists ::env(FLOORPLAN_SPARES)] && $::env(FLOORPLAN_SPARES) ne ""} {
     }
     expect {$spare_flops > 0 && ![llength $bad_flops]} spare_flops \
         "$spare_flops spare flops, tied data and ungated clocks but for [expr {[llength $bad_flops] ? [lrange $bad_flops 0 4] : "none"}]"
+
+    # Free spares of each cluster against the specification's table. A gate
+    # is free with every input tied and its output open, and taken with no
+    # input tied and its output driving a net.
+    if {[info exists ::env(FLOORPLAN_SPARES_FREE)] && $::env(FLOORPLAN_SPARES_FREE) ne ""} {
+        set kinds {xor aoi oai nand nor buf inv flop}
+        set expected {}
+        set list [open $::env(FLOORPLAN_SPARES_FREE) r]
+        foreach line [split [read $list] \n] {
+            if {[regexp {^\s*(#|$)} $line]} continue
+            if {[llength $line] != [llength $kinds] + 1 || ![string is integer -strict [join [lrange $line 1 end] ""]]} {
+                error "check_floorplan: unparsed line in $::env(FLOORPLAN_SPARES_FREE): $line"
+            }
+            dict set expected [lindex $line 0] [lrange $line 1 end]
+        }
+        close $list
+        set counts {}
+        set unclear {}
+        set taken 0
+        foreach inst $spare_cells {
+            regexp {^spare_([a-z0-9]+)_([a-z]+)\d+$} [$inst getName] -> cluster kind
+            if {![dict exists $counts $cluster]} { dict set counts $cluster [lrepeat [llength $kinds] 0] }
+            if {$kind eq "tie"} continue
+            if {$kind eq "flop"} {
+                set free [tied [$inst findITerm D]]
+            } else {
+                set inputs [lmap iterm [$inst getITerms] {
+                    if {[$iterm getIoType] ne "INPUT" || [$iterm getSigType] ne "SIGNAL"} continue
+                    tied $iterm
+                }]
+                set output [[$inst findITerm Y] getNet]
+                set free [expr {$output eq "NULL" && 0 ni $inputs}]
+                set busy [expr {$output ne "NULL" && 1 ni $inputs}]
+                if {!$free && !$busy} { lappend unclear [$inst getName] }
+                if {$busy} {
+                    incr taken
+                    if {![dict exists $used [$inst getName]]} { lappend unclear [$inst getName] }
+                }
+            }
+            if {$free} {
+                set at [lsearch -exact $kinds $kind]
+                dict set counts $cluster [lreplace [dict get $counts $cluster] $at $at [expr {[lindex [dict get $counts $cluster] $at] + 1}]]
+            }
+        }
+        set wrong {}
+        foreach cluster [lsort -dictionary [lsort -unique [concat [dict keys $counts] [dict keys $expected]]]] {
+            set found [expr {[dict exists $counts $cluster] ? [dict get $counts $cluster] : "none"}]
+            set wanted [expr {[dict exists $expected $cluster] ? [dict get $expected $cluster] : "none"}]
+            if {$found ne $wanted} { lappend wrong "$cluster has {$found}, the table {$wanted}" }
+        }
+        expect {[dict size $expected] > 0 && ![llength $wrong] && ![llength $unclear] && $taken == [dict size $used]} spare_free \
+            "[dict size $counts] clusters counted against the table, $taken spare gates taken, [dict size $used] listed; differ: [expr {[llength $wrong] ? [lrange $wrong 0 3] : "none"}]; neither free nor taken, or taken and unlisted: [expr {[llength $unclear] ? [lrange $unclear 0 4] : "none"}]"
+    }
 }
 
 puts "$passed passed, $failed failed"
