@@ -26,13 +26,20 @@ TOP         := lapidary_tf
 # The two-slot derivative (lapidary_tf_wide) has units, layout scripts and an
 # outline of its own (rtl/wide, flow/wide) and shares every other file. The
 # MIN_HITS change on its routed database is lapidary_tf_wide_min_hits.
+#
+# The z acceptance change (lapidary_tf_wide_min_hits_zwin) is made in metal
+# alone on that level's final database (eco/zwin/zwin.mk). It builds the
+# MIN_HITS change of the derivative as it stands and works on a copy.
 LEVEL       ?= lapidary_tf
 ECO_NAMES   := min_hits
+METAL_NAMES := zwin
 LEVELS      := lapidary_tf lapidary_tf_1150 $(foreach name,$(ECO_NAMES),lapidary_tf_$(name) lapidary_tf_1150_$(name)) \
-               lapidary_tf_wide $(foreach name,$(ECO_NAMES),lapidary_tf_wide_$(name))
+               lapidary_tf_wide $(foreach name,$(ECO_NAMES),lapidary_tf_wide_$(name)) \
+               $(foreach name,$(METAL_NAMES),lapidary_tf_wide_min_hits_$(name))
 
-ECO         := $(strip $(foreach name,$(ECO_NAMES),$(if $(filter %_$(name),$(LEVEL)),$(name))))
-BASE_LEVEL  := $(if $(ECO),$(patsubst %_$(ECO),%,$(LEVEL)),$(LEVEL))
+METAL       := $(strip $(foreach name,$(METAL_NAMES),$(if $(filter lapidary_tf_wide_min_hits_$(name),$(LEVEL)),$(name))))
+ECO         := $(if $(METAL),min_hits,$(strip $(foreach name,$(ECO_NAMES),$(if $(filter %_$(name),$(LEVEL)),$(name)))))
+BASE_LEVEL  := $(if $(METAL),lapidary_tf_wide,$(if $(ECO),$(patsubst %_$(ECO),%,$(LEVEL)),$(LEVEL)))
 
 # Every level names its layout folder, because the folder is exported to the
 # check scripts and a nested make for another level must not inherit it.
@@ -80,17 +87,27 @@ CHECK_BUILD := $(CHECK_BUILD)_$(ECO)
 SIM_BUILD   := $(SIM_BUILD)_$(ECO)
 DESIGN_JSON := designs/$(LEVEL).json
 endif
+ifneq ($(METAL),)
+SIGNOFF_OUT := $(SIGNOFF_OUT)_$(METAL)
+CHECK_BUILD := $(CHECK_BUILD)_$(METAL)
+SIM_BUILD   := $(SIM_BUILD)_$(METAL)
+endif
+CAPACITY_CASES := tests/cases/over_capacity
 
 include flow/flow.mk
 include scripts/checks.mk
 ifneq ($(ECO),)
 include eco/eco.mk
 endif
+ifneq ($(METAL),)
+include eco/$(METAL)/$(METAL).mk
+endif
 
 # The layout that a level signs off: the released flow's, or the change's.
-LAYOUT_BUILD   := $(if $(ECO),$(ECO_BUILD),$(FLOW_BUILD))
+LAYOUT_BUILD   := $(if $(METAL),$(METAL_BUILD),$(if $(ECO),$(ECO_BUILD),$(FLOW_BUILD)))
 LAYOUT_HANDOFF := $(LAYOUT_BUILD)/handoff
-LAYOUT_TARGETS := $(if $(ECO),eco-gds eco-handoff,gds handoff)
+LAYOUT_TARGETS := $(if $(METAL),metal-gds metal-handoff,$(if $(ECO),eco-gds eco-handoff,gds handoff))
+SOURCE_TARGET  := $(if $(METAL),metal-source,$(if $(ECO),eco-source))
 
 .PHONY: test cases sim check-capacity check-function check-early check-floorplan \
         check-equivalence check-pin-order signoff signoff-stream signoff-level signoff-record clean
@@ -114,7 +131,7 @@ cases:
 # Testbench under the four-state simulator
 # ----------------------------------------------------------------------------
 
-sim: $(if $(ECO),eco-source)
+sim: $(SOURCE_TARGET)
 	mkdir -p $(SIM_BUILD)
 	scripts/bench_runs.py files $(DESIGN_JSON) > $(SIM_BUILD)/files.f
 	scripts/bench_runs.py runs $(DESIGN_JSON) > $(SIM_BUILD)/runs.txt
@@ -124,7 +141,7 @@ sim: $(if $(ECO),eco-source)
 # bounds from the over-capacity run's log, which the testbench itself cannot
 # bound.
 check-capacity: sim
-	python3 scripts/capacity_check.py tests/cases/over_capacity '$(SIM_BUILD)/test=heavy_light,set=over_capacity.log'
+	python3 scripts/capacity_check.py $(CAPACITY_CASES) '$(SIM_BUILD)/test=heavy_light,set=over_capacity.log'
 
 # ----------------------------------------------------------------------------
 # Sign-off checks
@@ -132,13 +149,13 @@ check-capacity: sim
 
 FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
 
-check-function: $(if $(ECO),eco-source)
+check-function: $(SOURCE_TARGET)
 	signoff run $(CONFIG) -j $(FLOW_THREADS) --only $(FUNCTION_CHECKS) --out $(SIGNOFF_OUT)/function
 
 check-early: $(FLOW_BUILD)/place.def
 	signoff run $(CONFIG) -j $(FLOW_THREADS) --early $(FLOW_BUILD)/place.def --out $(SIGNOFF_OUT)/early
 
-check-floorplan: $(if $(ECO),eco-floorplan-check,floorplan-check)
+check-floorplan: $(if $(METAL),metal-floorplan-check,$(if $(ECO),eco-floorplan-check,floorplan-check))
 
 # The whole sign-off of every level. Release 1.0's layout and views come
 # first, since every other level's abstract is checked against its pin order.
@@ -148,7 +165,8 @@ check-floorplan: $(if $(ECO),eco-floorplan-check,floorplan-check)
 SIGNOFF_STREAMS := released derivative
 STREAM_released   := lapidary_tf $(foreach name,$(ECO_NAMES),lapidary_tf_$(name)) \
                      lapidary_tf_1150 $(foreach name,$(ECO_NAMES),lapidary_tf_1150_$(name))
-STREAM_derivative := lapidary_tf_wide $(foreach name,$(ECO_NAMES),lapidary_tf_wide_$(name))
+STREAM_derivative := lapidary_tf_wide $(foreach name,$(ECO_NAMES),lapidary_tf_wide_$(name)) \
+                     $(foreach name,$(METAL_NAMES),lapidary_tf_wide_min_hits_$(name))
 
 signoff:
 	$(MAKE) --no-print-directory gds handoff LEVEL=lapidary_tf

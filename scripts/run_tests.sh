@@ -79,6 +79,14 @@ step wide_eco_model    python3 -m pytest -q build/eco/min_hits_wide/src/model
 step wide_eco_function make --no-print-directory check-function $wide_eco FUNCTION_CHECKS=lock,design,bench
 step wide_eco_capacity make --no-print-directory check-capacity $wide_eco
 
+# The z acceptance change made in metal on that level: its patches on the
+# copy, its model's tests, its bench and its full-window count.
+zwin=LEVEL=lapidary_tf_wide_min_hits_zwin
+step zwin_source   make --no-print-directory metal-source $zwin
+step zwin_model    python3 -m pytest -q build/eco/zwin/src/model
+step zwin_function make --no-print-directory check-function $zwin FUNCTION_CHECKS=lock,design,bench
+step zwin_capacity make --no-print-directory check-capacity $zwin
+
 # ----------------------------------------------------------------------------
 # Summary
 # ----------------------------------------------------------------------------
