@@ -176,7 +176,7 @@ PICTURE_PNG   ?= doc/layout.png
 
 picture: $(PICTURE_DEF)
 	@mkdir -p $(PICTURE_BUILD)
-	PICTURE_DEF='$(abspath $(PICTURE_DEF))' PICTURE_SHAPES='$(abspath $(PICTURE_BUILD))/picture_shapes.txt' \
+	PICTURE_DEF='$(abspath $(PICTURE_DEF))' PICTURE_SPARES_USED='$(PICTURE_SPARES_USED)' PICTURE_SHAPES='$(abspath $(PICTURE_BUILD))/picture_shapes.txt' \
 		openroad -no_splash -threads $(FLOW_THREADS) -exit $(FLOW_DIR)/picture.tcl > $(PICTURE_BUILD)/picture.log 2>&1 \
 		|| { tail -20 $(PICTURE_BUILD)/picture.log; exit 1; }
 	@tail -1 $(PICTURE_BUILD)/picture.log

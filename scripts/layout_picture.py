@@ -25,6 +25,7 @@ REGIONS = {
 }
 OTHER    = 0xa8a8a8
 SPARE    = 0xc020b0
+TAKEN    = 0x101010
 INK      = 0x202020
 MACRO    = 0xfafafa
 RESERVE  = 0x7b3fa0
@@ -209,6 +210,7 @@ def main():
         sketch.layer(region, colour, width=0)
     sketch.layer('other', OTHER, width=0)
     sketch.layer('spare', SPARE, width=0)
+    sketch.layer('taken', TAKEN, width=0)
     sketch.layer('boundary', BOUNDARY, fill=False, line=sketch.dashes())
     sketch.layer('reserve', RESERVE, pattern=sketch.hatch(), width=2)
     sketch.layer('macro', MACRO, frame=INK)
@@ -306,12 +308,14 @@ def main():
     entries += [('other', 'other cells')]
     if any(region == 'spare' for region, _ in shapes['cell']):
         entries += [('spare', 'spare cells')]
+    if any(region == 'taken' for region, _ in shapes['cell']):
+        entries += [('taken', 'spares taken')]
     entries += [('macro', 'SRAM macro'), ('reserve', 'M7 reserve')]
     pitch = die.width() / len(entries)
     for number, (layer, label) in enumerate(entries):
         x = die.left + number * pitch
         sketch.box(layer, db.DBox(x, legend_y, x + 3.0, legend_y + 2.2))
-        sketch.text('label', label, x + 4.0, legend_y + 1.1, 1.8, 'w')
+        sketch.text('label', label, x + 4.0, legend_y + 1.1, 1.8 if len(entries) < 9 else 1.5, 'w')
 
     target = db.DBox(die.left - 8.0, legend_y - 1.5, die.right + 8.0, bracket_y + label_height + 2.5)
     write_png(sys.argv[2], sketch.pixels(target, WIDTH_PX))

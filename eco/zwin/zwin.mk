@@ -19,12 +19,13 @@ ABS_METAL      = $(abspath $(METAL_BUILD))
 METAL_ENV      = FLOW_BUILD='$(ABS_METAL)' FLOW_SDC='$(abspath $(FLOW_SDC))'
 
 # The project's checks read the changed RTL and its netlist.
-CHECK_RTL          := $(METAL_RTL)
-FOUR_STATE_NETLIST := $(METAL_NETLIST)
-CAPACITY_CASES     := $(METAL_SRC)/tests/cases/over_capacity
-PICTURE_DEF        := $(METAL_BUILD)/final.def
-PICTURE_BUILD      := $(METAL_BUILD)
-PICTURE_PNG        := doc/layout_wide_min_hits_zwin.png
+CHECK_RTL           := $(METAL_RTL)
+FOUR_STATE_NETLIST  := $(METAL_NETLIST)
+CAPACITY_CASES      := $(METAL_SRC)/tests/cases/over_capacity
+PICTURE_DEF         := $(METAL_BUILD)/final.def
+PICTURE_BUILD       := $(METAL_BUILD)
+PICTURE_PNG         := doc/layout_wide_min_hits_zwin.png
+PICTURE_SPARES_USED := $(abspath $(METAL_BUILD))/reports/map/spares_used.txt
 
 .PHONY: metal-source metal-synth metal-points metal-points-check metal-map metal-final metal-gds \
         metal-handoff metal-floorplan-check

@@ -52,7 +52,17 @@ if {$reserve_count == 0} { error "picture.tcl: no $reserve_layer obstruction in 
 # -----------------------------------------------------------------------------
 # Fill and tap cells are left out. Every other cell is tagged with the
 # region whose units hold it and with its unit, with "spare" for a spare
-# cell, or with "other" for clock, repair and hold buffers.
+# cell, "taken" for a spare that a metal change took (PICTURE_SPARES_USED),
+# or with "other" for clock, repair and hold buffers.
+set taken {}
+if {[info exists ::env(PICTURE_SPARES_USED)] && $::env(PICTURE_SPARES_USED) ne ""} {
+    set list [open $::env(PICTURE_SPARES_USED) r]
+    foreach line [split [read $list] \n] {
+        if {[regexp {^\s*(#|$)} $line]} continue
+        dict set taken [lindex $line 0] 1
+    }
+    close $list
+}
 set cell_count 0
 set macro_count 0
 foreach inst [$block getInsts] {
@@ -65,6 +75,7 @@ foreach inst [$block getInsts] {
     }
     if {[$master getType] in {CORE_SPACER CORE_WELLTAP ENDCAP}} continue
     set tag [expr {[string match spare_* $name] ? "spare -" : "other -"}]
+    if {[dict exists $taken $name]} { set tag "taken -" }
     foreach region {west memory lane east} {
         if {$tag ne "other -"} break
         foreach pattern [set ${region}_units] {
