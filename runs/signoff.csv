@@ -119,3 +119,31 @@ lapidary_tf_wide_min_hits,setup_slack_ns,0.039449
 lapidary_tf_wide_min_hits,synth_cells,45965
 lapidary_tf_wide_min_hits,timed_endpoints,60732
 lapidary_tf_wide_min_hits,wire_length_um,459597
+lapidary_tf_wide_min_hits_zwin,bench_event_cycles,160
+lapidary_tf_wide_min_hits_zwin,bench_full_windows_min3_event_cycles,160
+lapidary_tf_wide_min_hits_zwin,bench_full_windows_min3_track_latency_cycles,311
+lapidary_tf_wide_min_hits_zwin,bench_full_windows_min3_truncated_seeds,0
+lapidary_tf_wide_min_hits_zwin,bench_full_windows_min4_event_cycles,160
+lapidary_tf_wide_min_hits_zwin,bench_full_windows_min4_track_latency_cycles,311
+lapidary_tf_wide_min_hits_zwin,bench_full_windows_min4_truncated_seeds,0
+lapidary_tf_wide_min_hits_zwin,bench_min3_event_cycles,160
+lapidary_tf_wide_min_hits_zwin,bench_min3_track_latency_cycles,277
+lapidary_tf_wide_min_hits_zwin,bench_min3_truncated_seeds,0
+lapidary_tf_wide_min_hits_zwin,bench_min4_event_cycles,160
+lapidary_tf_wide_min_hits_zwin,bench_min4_track_latency_cycles,277
+lapidary_tf_wide_min_hits_zwin,bench_min4_truncated_seeds,0
+lapidary_tf_wide_min_hits_zwin,bench_track_latency_cycles,277
+lapidary_tf_wide_min_hits_zwin,bench_workload_truncated_seeds,0
+lapidary_tf_wide_min_hits_zwin,cell_area_um2,9847.13
+lapidary_tf_wide_min_hits_zwin,core_area_um2,20911.1
+lapidary_tf_wide_min_hits_zwin,die_area_um2,21553.5
+lapidary_tf_wide_min_hits_zwin,excepted_endpoints,940
+lapidary_tf_wide_min_hits_zwin,exceptions,14
+lapidary_tf_wide_min_hits_zwin,hold_slack_ns,0.008344
+lapidary_tf_wide_min_hits_zwin,max_delays_ns,0.941
+lapidary_tf_wide_min_hits_zwin,period_ns,0.941
+lapidary_tf_wide_min_hits_zwin,power_mw,46.8092
+lapidary_tf_wide_min_hits_zwin,setup_slack_ns,0.035651
+lapidary_tf_wide_min_hits_zwin,synth_cells,45832
+lapidary_tf_wide_min_hits_zwin,timed_endpoints,60732
+lapidary_tf_wide_min_hits_zwin,wire_length_um,463042
