@@ -24,6 +24,9 @@ min_hits     1.4          the same register on the two-slot derivative's
                           routed database, with 40 clusters of spare cells
                           (specification, section 14); its own files are in
                           ``min_hits/wide``
+zwin         1.5          the z acceptance narrowed from 384 to 320 in metal
+                          alone, on release 1.4's final database with its
+                          spare cells (specification, section 15)
 ===========  ===========  ====================================================
 
 ``eco.mk`` holds the make rules that every change shares. A change's level is
@@ -34,3 +37,13 @@ change to a copy of it and signs the result off. On the derivative
 ``build/eco/min_hits_wide``. There the shared patches are followed by the
 derivative top's own, and the committed point list, the bench's and model's
 own patches and the spare-cell script come from ``min_hits/wide``.
+
+A change in metal alone has make rules of its own (``zwin/zwin.mk``), since
+it adds no cell. ``make signoff-level LEVEL=lapidary_tf_wide_min_hits_zwin``
+builds release 1.4's final database as above, copies release 1.4's patched
+sources and applies the patches of ``zwin`` on top (``make metal-source``),
+synthesizes the copy (``metal-synth``), reads the committed point list
+(``metal-points`` and ``metal-points-check`` compare the netlists again),
+maps the tests onto spare cells (``metal-map``), routes the changed nets
+(``metal-final``) and builds the GDS and the views (``metal-gds`` and
+``metal-handoff``) under ``build/eco/zwin``.

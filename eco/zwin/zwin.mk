@@ -102,11 +102,13 @@ $(METAL_BUILD)/mapped.odb: $(METAL_BUILD)/mapped.inputs
 	@cat $(METAL_BUILD)/reports/map/steps.txt
 
 $(METAL_BUILD)/final.inputs: $(METAL_BUILD)/mapped.odb FORCE
-	$(call content_stamp,$@,$(METAL_BUILD)/mapped.odb $(METAL_BUILD)/reports/map/nets.txt $(METAL_DIR)/route.tcl eco/min_hits/stage.tcl $(FLOW_DIR)/reports.tcl $(FLOW_COMMON),$(PNR_VERSION))
+	$(call content_stamp,$@,$(METAL_BUILD)/mapped.odb $(METAL_BUILD)/reports/map/nets.txt $(METAL_DIR)/route.tcl eco/min_hits/stage.tcl $(FLOW_DIR)/reports.tcl scripts/net_layers.py $(FLOW_COMMON),$(PNR_VERSION))
 
+# The layers that the changed nets use are listed beside the final views.
 $(METAL_BUILD)/final.odb: $(METAL_BUILD)/final.inputs
 	$(METAL_ENV) FLOW_DB='$(ABS_METAL)/mapped.odb' $(call pnr_run,$(METAL_DIR)/route.tcl,$(METAL_BUILD)/route.log)
-	@cat $(METAL_BUILD)/reports/final/steps.txt $(METAL_BUILD)/reports/final/summary.txt
+	python3 scripts/net_layers.py $(METAL_BUILD)/final.def $(METAL_BUILD)/reports/map/nets.txt > $(METAL_BUILD)/reports/final/layers.txt
+	@cat $(METAL_BUILD)/reports/final/steps.txt $(METAL_BUILD)/reports/final/summary.txt $(METAL_BUILD)/reports/final/layers.txt
 
 $(METAL_BUILD)/final.def $(METAL_BUILD)/final.v $(METAL_BUILD)/final.spef $(METAL_BUILD)/unfilled.odb: $(METAL_BUILD)/final.odb ;
 
