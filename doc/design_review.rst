@@ -379,3 +379,51 @@ WM-05  About 2% of the hand-off    low       The spares are there for changes  t
                                              outputs are left without a net.   entry that matches no finding,
                                                                                so the configuration holds none
 =====  ==========================  ========  ================================  ===============================
+
+8 Review of the Metal-Only Change of the Z Acceptance
+=====================================================
+
+The change of the z acceptance to 320 in metal alone (the specification,
+section 15) was reviewed by reading, apart from its design, against the
+requirements, the whole plan and release 1.4's layout. The review found no
+fault in the function. The plan was corrected as each fix says, and no
+requirement was eased. The following table lists the findings as for the
+reviews above.
+
+=====  ==========================  ========  ================================  ===============================
+Id     Failing case                Severity  Fix                               Covered by
+=====  ==========================  ========  ================================  ===============================
+ZW-01  The vector generator        medium    The generator is patched with     the regenerated cases of every
+       draws an accepted far                 the change: its bands of          run, the model's tests on the
+       candidate from 340 to                 accepted far candidates reach     patched copy (``make test``
+       ``ZWIN``, an empty range              down from ``ZWIN``, and a band    step ``zwin_model``), and the
+       at 320 that stops the                 of ``ZWIN`` + 1 to 384 holds      generator writing release
+       ``bins`` set in its first             candidates that release 1.4       1.4's sets byte for byte with
+       lane event, and the                   accepted (specification,          the bound set back to 384
+       heavy-layer band from 320             section 15.7).
+       to ``ZWIN`` always gives
+       320.
+ZW-02  An AND placed after the     medium    The test joins the early term of  the endpoints of the tapped nets
+       acceptance net, which                 the final acceptance gate         timed before and after, with
+       settles last, lengthens               (``data_valid``, and presence in  their worst of each group, in
+       the path that the                     the odd slot), and every          the specification, section
+       single-cycle loop reads,              endpoint that a tapped net        15.5, and the run record; the
+       and the taps also load                reaches is timed at SS before     sign-off's setup at SS
+       dz bits 9 to 6, which feed            routing; slow taps take a spare
+       the compare, the metric               buffer (specification, sections
+       selection and the                     15.2, 15.3 and 15.5).
+       registered dz.
+ZW-03  The hand-off spare list     low       The change's script records the   the floorplan check's count of
+       shows the spares that the             spares that it takes, the list    free spares per cluster against
+       change uses as free, so               marks each cell free or with its  ``eco/zwin/spares_free.txt``,
+       the next change can take              test, and the specification       which failed on a table with
+       one and break a lane's z              gives the free spares of each     one count changed and on a used
+       test.                                 cluster (section 15.3).           list with one cell left out
+ZW-04  A boundary candidate that   low       Each boundary candidate is its    the phase ``zwin_boundary`` of
+       ties or loses hides a                 layer's only best if accepted,    ``+test=sparse``: 96
+       wrong acceptance, and a               and the cases form a phase of an  candidates in every lane and
+       thirteenth run would                  existing run (specification,      both slots against the model;
+       exceed the limit of                   section 15.7).                    it reported 64 differing
+       twelve.                                                                 candidates with the RTL at 384
+                                                                               and 32 at 319
+=====  ==========================  ========  ================================  ===============================

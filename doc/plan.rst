@@ -41,9 +41,11 @@ Minimum inner hits             2, 3 or 4 by a ring register, release 1.2,
                                made as an ECO on both grades (section 12)
 Two-slot derivative            ``lapidary_tf_wide``, eight ``fakeram7_128x64``,
                                ten full-window seeds an event (section 13)
-Derivative with ``MIN_HITS``   ``lapidary_tf_wide_min_hits``, release 1.4, the
-                               block for the top, with 40 clusters of spare
-                               cells (section 14)
+Derivative with ``MIN_HITS``   ``lapidary_tf_wide_min_hits``, release 1.4,
+                               with 40 clusters of spare cells (section 14)
+z acceptance of 320            ``lapidary_tf_wide_min_hits_zwin``, release
+                               1.5, release 1.4 changed in metal alone, the
+                               block for the top (section 15)
 =============================  ==============================================
 
 2 Data Formats
@@ -1663,3 +1665,257 @@ section 13.5's counts. The vectors come from the reference model with release
 
 Release 1.0, release 1.1, both levels of release 1.2 and the derivative
 rebuild byte for byte. The spare cells add no logic that the bench can reach.
+
+15 Metal-Only Change: Z Acceptance of 320
+=========================================
+
+The top integrates release 1.4 and keeps its base layers, so the next change
+to the block is made in the metal and via layers alone, with the spare cells
+of section 14.3. It narrows the lanes' z acceptance ``ZWIN`` from 384 to 320
+z units, for operation at higher pileup, where the wider window admits more
+wrong stubs. The level is ``lapidary_tf_wide_min_hits_zwin``. It starts from
+release 1.4's final database, fill included, which make rebuilds from the
+release's files byte for byte, and its sign-off configuration includes the
+derivative's locked limits unchanged.
+
+15.1 Function
+-------------
+
+The function at the ports and registers is release 1.4's (section 14.1),
+with a candidate accepted only when -320 <= dz <= 320 (section 3.4 with
+``ZWIN`` at 320). The phi test, the ports, the register map and the track and
+closing words are unchanged. The bounds that section 3 derives from ``ZWIN``
+become the following.
+
+======================  ================  ================
+Bound                   ``ZWIN`` = 384    ``ZWIN`` = 320
+======================  ================  ================
+accepted dz             -384 to 384       -320 to 320
+metric of a hit         at most 672       at most 640
+metric sum S            at most 2,688     at most 2,560
+======================  ================  ================
+
+The ranges of P, C, Z and T in section 3.2 still bound the state, and the
+ten bits to which the lane keeps dz remain exact for every accepted
+candidate.
+
+15.2 Gate-Level Change
+----------------------
+
+The patched copy of release 1.4's sources (``eco/zwin/rtl.patch`` sets the
+package constant) is synthesized with the derivative's script and
+constraints. A complete comparison with release 1.4's synthesized netlist
+finds 16 of 31,607 points changed: the next state of
+``candidate_accepted[0]`` and ``candidate_accepted[1]`` in each of the eight
+lanes, and nothing else. The list is committed as ``eco/zwin/points.txt``
+with both netlists' digests, and the build stops on a netlist that differs.
+
+In release 1.4's netlist the next state of each acceptance register is one
+AND gate (``AND5x1``) of the z compare, the phi compares and one early term.
+The early term holds ``data_valid`` and the core reset, and for the odd slot
+also the presence test, and its slack at SS is 273 to 409 ps. Because
+320 < 384, the new acceptance is the old one and a test on the ten kept bits
+of dz (b9 to b0), which are exact whenever the old test passes. The old
+logic accepts, and the new one rejects, dz of 321 to 384 (b9..b6 of 0101
+with a nonzero low part, or 0110) and dz of -384 to -321 (1010). The test
+therefore passes the early term X unless one of these holds, and its output
+replaces X at the AND gate. The z compare keeps its released path, because
+it settles last.
+
+The test is factored so that b9, the latest bit, passes one gate and b8 two,
+into the spare cells' mix without an AND or OR gate. The following table
+gives the thirteen gates of one test.
+
+===============  ========  ======================  =============================
+Net              Cell      Inputs                  Function
+===============  ========  ======================  =============================
+``nor54``        NOR2      b5, b4                  b5 and b4 clear
+``nor32``        NOR2      b3, b2                  b3 and b2 clear
+``nor10``        NOR2      b1, b0                  b1 and b0 clear
+``any52``        NAND2     nor54, nor32            one of b5 to b2 set
+``any10``        INV       nor10                   one of b1, b0 set
+``low_six``      AOI22 or  b6, any52, any10        not (b6 and a nonzero low
+                 OAI22                             part)
+``not_b7``       INV       b7                      not b7
+``above``        NAND2     not_b7, low_six         b7, or b6 and a nonzero low
+                                                   part
+``not_pos``      NAND2     b8, above               not (b8 and above)
+``pos_block``    NAND2     X, not_pos              not X, or b8 and above
+``neg_block``    OAI22     X, X, b8, b6            not X, or b8 and b6 clear
+``not_b9``       INV       b9                      not b9
+``accept``       AOI22     b9, neg_block, not_b9,  not neg_block when b9 is
+                           pos_block               set, not pos_block otherwise
+===============  ========  ======================  =============================
+
+With b9 clear, ``accept`` is X unless b8 is set and dz is above 320. With b9
+set, it is X unless b8 and b6 are clear, that is dz of -384 to -321 (b9..b8
+of 10 with b7 set in every accepted dz). The sign-off's comparison of the
+final netlist with the resynthesized RTL proves every register equal.
+
+15.3 Spare Cells
+----------------
+
+A test takes three NOR2, four NAND2, three INV, one AOI22, one OAI22 and one
+more AOI22 or OAI22. A cluster has six NAND2, so it holds one test, and the
+sixteen tests take sixteen clusters. The taps load ten adder outputs of a
+lane, which the z compare and the metric selection also read, so each test
+takes a cluster near its dz cells. The change's script (``eco/zwin/map.tcl``)
+matches tests to clusters so that the longest wire from the dz cells through
+the cluster to the acceptance gate, the return counted a quarter because it
+carries one net with slack to spare, is as short as it can be, and each test
+then takes its nearest cluster that leaves the rest matched. Lanes 0, 3, 5
+and 7 take their own cluster for one test. Lane 1's own cluster stands about
+30 um east of its dz cells and takes no test. The following table gives the
+cluster of each test.
+
+=====  ===============  ===============
+Lane   Even slot        Odd slot
+=====  ===============  ===============
+0      lane0            c5r2
+1      c4r2             c4r3
+2      c4r4             c3r4
+3      c5r3             lane3
+4      lane6            c5r1
+5      lane5            lane2
+6      lane4            c4r1
+7      lane7            c5r4
+=====  ===============  ===============
+
+A tap to a distant cluster can push a dz bit's slew at SS past the library's
+320 ps. Every tap whose slew the placement estimate puts above 300 ps (the
+estimate read up to 20 ps above the extracted slew) is driven by a spare
+buffer from the free cluster nearest the bit's driver, slowest tap first.
+Seven taps are buffered: bit 6 of lane 6's and lane 7's even slots, bit 8 of
+lane 7's odd slot, bits 6, 8 and 2 of lane 1's odd slot and bit 6 of lane
+0's even slot, with buffers of clusters c4r1, c5r3, c4r2, lane4 and c5r2, 5.5
+to 14.1 um from the bit's driver. The script stops if more than 16 taps need
+a buffer.
+
+The change takes 215 spare cells (208 gates and 7 buffers) and adds no cell,
+removes none, and moves or sizes none. Each spare input leaves its tie net
+for a functional net, each taken gate's output drives a new net, and the
+spare flops stay as they are. The script records the spares that it takes
+(``reports/map/spares_used.txt``), the hand-off's spare-cell list marks each
+cell free or with the test that took it, and the floorplan check counts the
+free spares of every cluster against ``eco/zwin/spares_free.txt``. The
+following table gives the free spares of the clusters that the change
+touched, every other cluster keeping its whole set of section 14.3.
+
+===============================  ====  ====  ====  =====  ====  ====  ====  ====
+Cluster                          XOR2  AOI   OAI   NAND2  NOR2  BUF   INV   flop
+===============================  ====  ====  ====  =====  ====  ====  ====  ====
+whole set (24 clusters)          2     3     3     6      6     2     6     2
+c3r4, c4r3, c4r4, c5r1, c5r4,    2     1     2     2      3     2     3     2
+lane0, lane2, lane3, lane5,
+lane6, lane7
+c4r1, c5r2, lane4                2     1     2     2      3     1     3     2
+c4r2, c5r3                       2     1     2     2      3     0     3     2
+===============================  ====  ====  ====  =====  ====  ====  ====  ====
+
+905 spare gates, the 80 spare flops and every tie cell remain free. Lane 1's
+cluster and 23 grid clusters keep the whole set, so a later change of the
+size of this one still finds a cluster within about 30 um of every lane's
+dz cells.
+
+15.4 Targets
+------------
+
+The change's targets bound the sign-off's comparison with release 1.4's
+final database, fill included. The nets bound is derived from the listing of
+section 15.2, before the layout run. The following table gives them.
+
+====================  =====  ================================================
+Figure                Bound  Derivation
+====================  =====  ================================================
+cells added           0      spare cells only
+cells removed         0      gates left without a load stay in place
+cells resized         0      no repair that sizes
+cells moved           0      no placement step
+nets rerouted         700    16 tests of 24 nets each (10 dz bits, the early
+                             term and 13 new outputs) and the 4 tie nets of
+                             each test's cluster, 448 nets, with up to 16
+                             buffered taps of 5 nets each (the new output and
+                             the 4 tie nets of the buffer's cluster), 528
+                             nets, and the neighbours that detailed routing
+                             rips up, which were a third of that in release
+                             1.2
+====================  =====  ================================================
+
+Every limit of the derivative holds unchanged, and the bench's throughput
+goals are release 1.4's.
+
+15.5 Timing
+-----------
+
+The test lengthens the path from the bank-to-lane data register through the
+dz subtractor to ``candidate_accepted``, which the single-cycle best-hit loop
+reads in the next cycle, and the taps add pins and wire to the dz nets,
+which also feed the z compare, the metric selection and the registered dz.
+Before routing, the mapping stage times at SS every endpoint that a tapped
+net reaches, 336 in all, from release 1.4's extracted parasitics and from
+placement estimates before and after the change, and expects the routed
+slack to move by the estimate's difference. After routing the same
+endpoints are timed on the layout tool's extraction. The following table
+gives the worst endpoint of each group, each column its own worst.
+
+=========================  ============  ============  ============
+Endpoints                  Release 1.4   Expected      Extracted
+=========================  ============  ============  ============
+``candidate_accepted`` 16  96.7 ps       50.7 ps       45.7 ps
+``candidate_metric`` 160   49.6 ps       26.8 ps       23.8 ps
+``candidate_z`` 160        349.1 ps      269.6 ps      271.9 ps
+=========================  ============  ============  ============
+
+A miss would be mended in metal alone, by another cluster, another factoring
+or a spare buffer on the tap, never by sizing or adding a cell.
+
+15.6 Capacity
+-------------
+
+The narrower window changes no read count, because a lane reads every
+occupied slot of its window's bins, and only removes hits. A layer without a
+hit makes its lane a cycle earlier, which section 13.5 allows for, so its
+bounds of 11 full-window seeds back to back and 16 at the age deadline hold.
+The outcome after a cut event (9 complete, 1 truncated, 0 missing for 29 to
+35 seeds) assumes a hit in every layer of both events, and the patched
+generator keeps the over-capacity set's events so, which its own test
+checks. ``make check-capacity`` holds the level's over-capacity run to
+section 13.5 unchanged.
+
+15.7 Verification
+-----------------
+
+The locked testbench runs with release 1.4's bench patches and the level's
+own (``eco/zwin/bench.patch``), which applies after them. The level keeps
+release 1.4's twelve runs, and every run reads the vectors that the
+reference model and the vector generator write with ``ZWIN`` at 320 into the
+patched copy of the sources, which ``eco/zwin/cases.patch`` holds. The bench
+patch makes that folder the default, because the released vectors expect the
+old acceptance. The generator's bands of accepted far candidates reach down
+from ``ZWIN``, and the candidates that it places to be rejected in z lie
+between ``ZWIN`` + 1 and 384, where release 1.4 accepted them (ZW-01). In
+the patched copy, ``python3 gen_cases.py ../tests/cases`` and the same for
+``gen_wide_cases.py``, ``gen_wide_min_hits.py`` and ``gen_zwin_cases.py``,
+run from ``model/``, write the sets.
+
+The sparse run goes on with the phase ``zwin_boundary`` (ZW-04), whose set
+the following table gives.
+
+==========  ====================================================================
+Item        Value
+==========  ====================================================================
+events      12 of eight seeds, 480 cycles apart, so that every lane is idle
+            when a slot opens and seed i goes to lane i
+candidates  one a seed at dz of +320, -320, +321, -321, +384 or -384, in the
+            even and in the odd slot of a word in every lane (96)
+layer       the candidate shares the window's only bin with one other accepted
+            stub, whose phi residual and metric are larger than the
+            candidate's
+check       every track word equal to the model's, whose word holds the
+            candidate's address exactly when the model accepts it
+==========  ====================================================================
+
+A candidate that a lane accepts or rejects wrongly therefore changes the
+address of its layer in the track word. With the RTL at ``ZWIN`` = 384 the
+phase reports the 64 candidates at +-321 and +-384 as differing, and at 319
+the 32 at +-320. Releases 1.0 to 1.4 rebuild byte for byte.
