@@ -848,3 +848,81 @@ is 46.80 mW, 0.18 mW above the derivative, and the static drop is 8.76 mV
 (1.25%) on VSS, as for the derivative, so the budgets of section 12.2 hold.
 The SRAM figures, and so the total and the drop, are estimates as in
 section 8.
+
+14 Release 1.5: Z Acceptance of 320 in Metal Alone
+==================================================
+
+Release 1.5 is the block that meets every target with the narrower z
+acceptance: release 1.4 with ``ZWIN`` at 320, changed in the metal and via
+layers alone with release 1.4's spare cells (the specification, section
+15). Its views are built by ``make signoff-level
+LEVEL=lapidary_tf_wide_min_hits_zwin`` in
+``build/eco/zwin/lapidary_tf_wide/handoff/`` under release 1.4's names. The
+figures below come from the sign-off of run 58, whose layout the empty-folder
+build and run 59, the clean sign-off of release 1.5, rebuilt byte for byte.
+
+14.1 What a Top Swaps
+---------------------
+
+Every cell of release 1.4 stands where it stood, fill included, and the
+sign-off's comparison with release 1.4's final layout finds no change in
+ports, pins, pin order, outline, placement, clock tree or base layers. A top
+that holds release 1.4's base layers therefore takes release 1.5 with new
+metal and via masks alone. The following table gives the views.
+
+========================  ====================================================
+View                      Change from release 1.4
+========================  ====================================================
+GDS                       metal and via layers of 455 nets (M2 to M7, V1 to
+                          V6); base layers equal
+LEF                       every ``PIN`` section equal; obstructions differ
+pin order                 equal
+netlist, SPEF             the 16 tests on spare cells, 455 nets changed
+Liberty at SS and FF      new arcs from the changed timing; view check within
+                          0.81 ps of the routed block
+SDC                       ``clk_ring`` reference register changed (section
+                          14.2)
+spare-cell list           a column that marks each spare free or with the
+                          test that took it
+========================  ====================================================
+
+14.2 Constraints
+----------------
+
+The hand-off constraints count each port budget from the register whose
+clock arrival is nearest the mean. Release 1.4's take the spare flop
+``spare_c3r0_flop0`` for ``clk_ring``, which a later metal change could
+take. Release 1.5's constraints name the nearest functional register
+instead, by the same rule. The following table gives the reference of each
+level.
+
+========================  ====================================  ====================================================
+Level                     ``clk_core``                          ``clk_ring``
+========================  ====================================  ====================================================
+release 1.4               ``u_seed_queue.port_data[12]``        ``spare_c3r0_flop0``
+release 1.5               ``u_seed_queue.port_data[12]``        ``u_ring_node.u_write_fifo.u_sync_read_gray.stage1[0]``
+========================  ====================================  ====================================================
+
+The ``clk_ring`` reference of release 1.5 is the first stage of a pointer
+synchronizer, whose clock pin serves as a reference like any other. Release
+1.4's views stay as released.
+
+14.3 Spare Cells
+----------------
+
+The change takes 215 spares: thirteen gates in each of 16 clusters and seven
+buffers. The spare-cell list marks them with their test (``lane1.slot1``,
+for example). 905 spare gates, all 80 spare flops and every tie cell stay
+free, and the specification, section 15.3, gives the free spares of every
+cluster. A later change takes only spares that the list marks free.
+
+14.4 Timing, Power and IR Drop
+------------------------------
+
+Setup at SS is +35.7 ps (+39.4 ps in release 1.4), on a metric path of lane
+1 that reads a tapped dz bit, and hold at FF is +8.3 ps as before. The
+``clk_core`` tree is unchanged, so its mean insertion at SS (231.1 ps) and
+the port registers' offsets stay within 0.3 ps of release 1.4's. The power
+at the workload is 46.81 mW, 0.01 mW above release 1.4, and the static drop
+is 8.76 mV (1.25%) on VSS, as before. The SRAM figures, and so the total and
+the drop, are estimates as in section 8.
