@@ -200,6 +200,16 @@ Run  Record                  Commit   Stage       WNS (ps)  TNS (ps)  Hold      
 54   `wide_min_hits`_        951b2ab  release,    +39.4     0.0       +8.3      --        0      12,920.9 (61.8%)
                                       derivative
                                       ECO
+55   `wide_min_hits_zwin`_   d5cf29d  mapping,    -46.7     --        --        --        --     12,920.9 (61.8%)
+                                      expected
+56   `wide_min_hits_zwin`_   69a811d  metal ECO,  +24.8     0.0       +7.7      --        0      12,920.9 (61.8%)
+                                      trial
+                                      sign-off
+57   `wide_min_hits_zwin`_   b121daf  metal ECO,  +35.7     0.0       +8.3      --        0      12,920.9 (61.8%)
+                                      trial
+                                      sign-off
+58   `wide_min_hits_zwin`_   3a41c78  sign-off,   +35.7     0.0       +8.3      --        0      12,920.9 (61.8%)
+                                      metal ECO
 ===  ======================  =======  ==========  ========  ========  ========  ========  =====  ================
 
 The synthesis figures of run 1 are the synthesis tool's own estimate, with
@@ -248,7 +258,13 @@ through ``make``, and its figures are the layout tool's own after repair.
 Run 52 signed off the level with ``--record``. Run 53 was ``make signoff`` of
 all six levels from a clean checkout of release 1.4, with a row for each,
 and run 54 the sign-off command's release run of the new level on its
-layout.
+layout. Runs 55 to 58 belong to release 1.5, the z acceptance change in
+metal on release 1.4. Runs 55 to 57 ran through ``make`` in the working tree
+on top of the named commit, with the level's scripts not yet committed. Run 55's setup is the
+mapping stage's expectation from placement estimates, with no routing. Run
+56's figures are the layout tool's own after routing, and run 57's the
+sign-off's of a trial run without the function checks. Run 58 signed off the
+level with ``--record``.
 
 .. _six_lane_synthesis: six_lane_synthesis.rst
 .. _six_lane_placement: six_lane_placement.rst
@@ -265,6 +281,7 @@ layout.
 .. _min_hits: min_hits.rst
 .. _wide: wide.rst
 .. _wide_min_hits: wide_min_hits.rst
+.. _wide_min_hits_zwin: wide_min_hits_zwin.rst
 
 2 State
 =======
