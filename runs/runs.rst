@@ -210,6 +210,25 @@ Run  Record                  Commit   Stage       WNS (ps)  TNS (ps)  Hold      
                                       sign-off
 58   `wide_min_hits_zwin`_   3a41c78  sign-off,   +35.7     0.0       +8.3      --        0      12,920.9 (61.8%)
                                       metal ECO
+59   `wide_min_hits_zwin`_   5d9f6ac  sign-off,   +46.8     0.0       +9.0      54        0      10,449.4 (60.6%)
+                                      release
+                                      1.0
+59   `wide_min_hits_zwin`_   5d9f6ac  sign-off,   +30.3     0.0       +8.9      106       0      10,436.6 (60.5%)
+                                      grade
+59   `wide_min_hits_zwin`_   5d9f6ac  sign-off,   +46.8     0.0       +9.6      --        0      10,483.4 (60.8%)
+                                      release
+                                      1.0 ECO
+59   `wide_min_hits_zwin`_   5d9f6ac  sign-off,   +30.3     0.0       +8.9      --        0      10,471.4 (60.7%)
+                                      grade ECO
+59   `wide_min_hits_zwin`_   5d9f6ac  sign-off,   +41.3     0.0       +8.2      1         0      12,743.5 (60.9%)
+                                      derivative
+59   `wide_min_hits_zwin`_   5d9f6ac  sign-off,   +39.4     0.0       +8.3      --        0      12,920.9 (61.8%)
+                                      derivative
+                                      ECO
+59   `wide_min_hits_zwin`_   5d9f6ac  sign-off,   +35.7     0.0       +8.3      --        0      12,920.9 (61.8%)
+                                      metal ECO
+60   `wide_min_hits_zwin`_   5d9f6ac  release,    +35.7     0.0       +8.3      --        0      12,920.9 (61.8%)
+                                      metal ECO
 ===  ======================  =======  ==========  ========  ========  ========  ========  =====  ================
 
 The synthesis figures of run 1 are the synthesis tool's own estimate, with
@@ -264,7 +283,9 @@ on top of the named commit, with the level's scripts not yet committed. Run 55's
 mapping stage's expectation from placement estimates, with no routing. Run
 56's figures are the layout tool's own after routing, and run 57's the
 sign-off's of a trial run without the function checks. Run 58 signed off the
-level with ``--record``.
+level with ``--record``. Run 59 was ``make signoff`` of all seven levels
+from a clean checkout of release 1.5, with a row for each, and run 60 the
+sign-off command's release run of the new level on its layout.
 
 .. _six_lane_synthesis: six_lane_synthesis.rst
 .. _six_lane_placement: six_lane_placement.rst

@@ -28,6 +28,10 @@ Run  What                                                Result
      sign-off without the function checks                deck check passed
 58   ``make signoff-level`` with ``--record`` (3a41c78   SIGNOFF PASS, every project check
      and the layout of 57)                               passed
+59   ``make signoff`` from a clean checkout of 5d9f6ac,  SIGNOFF PASS for all seven levels,
+     seven levels                                        every project check passed
+60   ``signoff run --release`` of the new level on the   SIGNOFF PASS with release: true,
+     layout of run 59                                    nothing open
 ===  ==================================================  ==================================
 
 2 Runs 55 and 56, Mapping
@@ -219,13 +223,30 @@ cycles (632 in release 1.4), the lanes' acceptance and metric registers
 among them. The comparison with the resynthesized netlist proves every
 register.
 
-5 Rebuild from Empty Folders
-============================
+5 Rebuild from Empty Folders and Runs 59 and 60
+==============================================
 
 The change's build folder was moved aside and the stages built again
 (``make metal-gds metal-handoff``, 56 s). The mapped and final databases,
 the DEF, GDS, netlist, SPEF and every hand-off view came out byte for byte
 as in run 58.
+
+Run 59 was ``make signoff`` from a clean checkout of 5d9f6ac with an empty
+build folder, 8 threads a level, and took 81 min 52 s with exit 0. Release
+1.0's layout and views were built first, and the four levels of release
+1.0's outline then ran beside the three of the derivative, in 79.4 and
+78.4 min. Every level gave SIGNOFF PASS (29 or 30 checks) and passed every
+project check, and the three derivative levels passed ``make
+check-capacity``. The six released levels' final DEF, GDS, netlist and SPEF
+and every hand-off view (79 files) equal release 1.4's run 53 byte for byte,
+and the new level's 16 files (the mapped and final databases, DEF, GDS,
+netlist, SPEF and the ten hand-off files) equal run 58's and the empty-folder
+build's. Run 60, ``signoff run --release`` on run 59's layout of the new
+level, gave SIGNOFF PASS with release: true and nothing open (30 checks, 21
+min 30 s).
+
+``.ci/run`` on a clean clone of c5c927e with an empty home folder passed
+its 33 steps in 20 min 1 s, beside run 60 and a DRC draw.
 
 6 Checks Seen to Fail
 =====================
