@@ -248,7 +248,45 @@ min 30 s).
 ``.ci/run`` on a clean clone of c5c927e with an empty home folder passed
 its 33 steps in 20 min 1 s, beside run 60 and a DRC draw.
 
-6 Checks Seen to Fail
+6 DRC Windows
+=============
+
+The sign-off's DRC deck runs on 47 of the die's 234 windows (18 x 13, about
+10 x 9.2 um) in one draw, and ``--seed`` draws others.
+``scripts/drc_windows.py`` finds the window of each clipped layout that a
+draw leaves in its report folder and gives the union over draws. The same
+seed reads the same windows on every level of the derivative's outline, so
+release 1.4's draws and release 1.5's first draws cover the same windows.
+The following table gives the union of each level's draws, every draw with
+no violation.
+
+=============  =======================================  =================
+Level          Draws (``--only drc`` at 4 threads)      Windows read
+=============  =======================================  =================
+release 1.4    the default (runs 52 and 53) and seeds   146 of 234, 62.4%
+               17 to 20
+release 1.5    the default (runs 58 to 60) and seeds    211 of 234, 90.2%
+               17 to 43 and 45
+=============  =======================================  =================
+
+On release 1.5 the draws were stopped after 29. The last ten added one
+window between them. The 23 windows never read lie over the memory macros,
+in columns 5, 6, 8 and 9 (x of 50 to 100 um), and 39 to 99% of each is
+SRAM, which the deck reads as a black box. Windows with as much macro area
+elsewhere were read, so the draw reaches them, but rarely. The union's log
+is the following:
+
+.. code-block:: text
+
+   build/signoff_wide_min_hits_zwin/full: 47 windows, 47 not read before, 47 of 234 read so far (20.1%)
+   build/drc/lapidary_tf_wide_min_hits_zwin_seed17: 47 windows, 33 not read before, 80 of 234 read so far (34.2%)
+   build/drc/lapidary_tf_wide_min_hits_zwin_seed36: 47 windows, 3 not read before, 210 of 234 read so far (89.7%)
+   build/drc/lapidary_tf_wide_min_hits_zwin_seed43: 47 windows, 1 not read before, 211 of 234 read so far (90.2%)
+   union: 211 of 234 windows (90.2% of the die)
+   not read: (5,1) (5,5) (5,6) (5,8) (5,11) (5,12) (6,4) (6,5) (6,7) (6,11) (6,12) (8,1) (8,4)
+             (8,5) (8,7) (8,11) (8,12) (9,5) (9,6) (9,7) (9,8) (9,11) (9,12)
+
+7 Checks Seen to Fail
 =====================
 
 The floorplan check's count of free spares failed on a copy of
@@ -274,10 +312,14 @@ the nearest flop of the first new register is last in chain 3, it stopped:
 
 Its output on the unedited inputs is release 1.4's, byte for byte.
 
-7 Not Checked
+8 Not Checked
 =============
 
 ``make metal-points-check`` ended with the list of differences incomplete
 four times while a sign-off or a DRC draw ran beside it, as the tools'
-notes describe for a loaded machine. The committed list was written by
-complete comparisons on an idle machine.
+notes describe for a loaded machine. On the idle machine it found the same
+16 points, all in the committed list. The DRC deck read 211 of the die's
+234 windows over 29 draws (section 6), and the 23 others, over the memory
+macros, were never read. The slack that the mapping stage expects rests on
+placement estimates, which read up to 10 ps from the layout tool's
+extraction after routing here.

@@ -14,7 +14,9 @@ or four, made as an engineering change on the routed blocks of both grades.
 Release 1.3 adds a derivative with two-slot hit memories, which completes
 the requirements' ten full-window seeds an event. Release 1.4 brings the
 minimum-hits register into the derivative's routed block with 40 clusters of
-spare cells, and is the block that meets every target with it.
+spare cells. Release 1.5 narrows the lanes' z acceptance from 384 to 320 in
+the metal and via layers alone, with those spare cells, and is the block
+that meets every target with the narrower window.
 
 ![Floorplan of the routed block: cells shaded by region, the eight hit memories and the window table, the M7 reserve over the lane field and east strip, and the pins on the west, east and south edges](doc/layout.png)
 
@@ -57,7 +59,12 @@ The derivative has a section of its own below. Commit 951b2ab is release
 MIN_HITS: run 53, `make signoff` from a clean checkout of it, gave SIGNOFF
 PASS for all six levels with every project check passed on each, and
 rebuilt the five released levels byte for byte. Release 1.4 has a section of
-its own below.
+its own below. Commit 5d9f6ac is release 1.5, the z acceptance of 320 made in
+metal alone on release 1.4 (`lapidary_tf_wide_min_hits_zwin`), the block
+that meets every target with the narrower window: run 59, `make signoff`
+from a clean checkout of it, gave SIGNOFF PASS for all seven levels with
+every project check passed on each, and rebuilt the six released levels byte
+for byte. Release 1.5 has a section of its own below.
 
 | Item | State |
 |---|---|
@@ -68,6 +75,7 @@ its own below.
 | Release 1.2, the MIN_HITS change on both grades' routed blocks | SIGNOFF PASS for both (run 38), see below |
 | Release 1.3, the two-slot derivative `lapidary_tf_wide` | SIGNOFF PASS (runs 47 and 48), see below |
 | Release 1.4, MIN_HITS and spare cells on the derivative, `lapidary_tf_wide_min_hits` | SIGNOFF PASS (runs 52 and 53), release bar passed (run 54), see below |
+| Release 1.5, z acceptance of 320 in metal alone, `lapidary_tf_wide_min_hits_zwin` | SIGNOFF PASS (runs 58 and 59), release bar passed (run 60), see below |
 | Scan shift through all eight chains, hand-off netlist | passes (`runs/scan.rst`) |
 | Four-state reset simulation, RTL and synthesized netlist | no control output unknown after reset |
 | Reset synchronizer check, synthesized and hand-off netlists | passes |
@@ -109,8 +117,14 @@ Known limits, each written up in its record:
 - Release 1.4: the spare set is 1.48% of the cell area, not the plan's
   about 2%, because the memory field's 60% density bounds it, and the spare
   flops raise the `clk_core` skew at SS from 26.4 to 33.6 ps
-  (`runs/wide_min_hits.rst`, section 9). The derivative's DRC was read on
-  eight draws and release 1.4's on five; the draws may overlap.
+  (`runs/wide_min_hits.rst`, section 9). Release 1.4's DRC was read on five
+  draws, which covered 146 of the die's 234 windows (62.4%).
+- Release 1.5: a spare cluster holds one z test, not the two that the plan
+  expected (a test takes four of its six NAND2), so the sixteen tests take
+  sixteen clusters and lane 1's own cluster takes none. The worst slew at SS
+  is 317.6 ps against 320 ps, at an unbuffered tap of lane 1's odd slot.
+  Its DRC was read on 29 draws, which covered 211 of the die's 234
+  windows, and the 23 left lie over the memory macros (`runs/wide_min_hits_zwin.rst`).
 - Release 1.2: a write of `MIN_HITS` answered within about a ring cycle
   before a ring reset can be lost, as a table write can, and no run covers
   that window. The six new flops load through a data multiplexer, not a
@@ -416,6 +430,66 @@ skew rises. The level's views, with the spare-cell list, are built in
 `build/eco/min_hits_wide/lapidary_tf_wide/handoff/`, and the integration
 notes, section 13, give what a top needs.
 
+## Release 1.5: z acceptance of 320 in metal alone
+
+The top integrates release 1.4 and keeps its base layers, so
+`lapidary_tf_wide_min_hits_zwin` narrows the lanes' z acceptance `ZWIN` from
+384 to 320 in the metal and via layers alone. A comparison of release 1.4's
+synthesized netlist with the changed one lists the 16 acceptance registers.
+Each register's test on the ten kept bits of dz is built from thirteen spare
+gates of one cluster and joins the early term of its final AND gate, so the
+z compare keeps its released path. Seven slow taps take a spare buffer.
+Only pin connections and wires change: 455 nets, no cell added, removed,
+moved or sized, fill and clock tree as released. The specification's
+section 15 gives the change, the spares that each test takes and those left,
+and the targets, and `runs/wide_min_hits_zwin.rst` the runs.
+
+![Floorplan of release 1.5: release 1.4's layout with its spare clusters, the spares that the z tests took drawn dark in sixteen clusters of the lane field](doc/layout_wide_min_hits_zwin.png)
+
+The picture is drawn by `make picture LEVEL=lapidary_tf_wide_min_hits_zwin`
+from the layout of run 58. Every cell stands where release 1.4 placed it,
+and the taken spares are drawn dark.
+
+Release 1.5 is commit 5d9f6ac. Run 58 gave SIGNOFF PASS for the level with
+`--record`, run 59, `make signoff` from a clean checkout of the release,
+rebuilt its layout byte for byte and gave SIGNOFF PASS again with the
+change's goals, and `signoff run --release` passed on the same layout (run
+60). In both runs every project check passed:
+floorplan with the free spares of each cluster counted against the
+specification, layout targets, scan shift through all eight chains,
+four-state reset, reset synchronizers, view checks, release 1.0's pin order
+and the count of full-window seeds. The following figures come from run 58,
+beside release 1.4's of run 52. Figures that involve the SRAM macros are
+estimates.
+
+| Target | Limit | Release 1.4 (run 52) | Release 1.5 (run 58) |
+|---|---|---|---|
+| Setup at SS, func, 941 ps | 0 ps | +39.4 ps | +35.7 ps, TNS 0 |
+| Setup at SS, shift, 5 ns | 0 ps | +751.5 ps | +751.5 ps |
+| Hold, every mode and corner | 0 ps | +8.3 ps (FF) | +8.3 ps (FF) |
+| Event period at the stub port, MIN_HITS 2, 3 and 4 | 160 cycles | 160 | 160, 160 and 160 |
+| Track latency on the full-window set, MIN_HITS 2, 3 and 4 | 400 cycles | 311 | 311, 311 and 311 |
+| Truncated seeds in the workload and the full-window set | 0 | 0 | 0 |
+| Full-window seeds, back to back | 10 | 10 of 10 | 10 of 10 (12 in each cut event) |
+| Change against release 1.4: added, removed, resized, moved, nets rerouted | 0, 0, 0, 0, 700 | - | 0, 0, 0, 0, 468 |
+| Base layers, placement, clock tree, pins against release 1.4 | unchanged | - | unchanged |
+| Spare cells taken | - | - | 215 of 1,360 (905 gates and 80 flops left) |
+| Worst endpoint behind the tapped nets, SS, extracted | - | 49.6 ps | 23.8 ps (layout tool), +35.7 ps (sign-off) |
+| Die area | 21,554 um2 | 21,553.5 um2 | 21,553.5 um2 |
+| SLVT share of cells | 25% | 7.0% | 7.0% |
+| Region density, routed, with the spares | 60% | 56.8 to 59.8% | 56.8 to 59.8% |
+| Static IR drop per rail | 3% | 1.25% | 1.25% |
+| Power, workload at 941 ps | - | 46.80 mW | 46.81 mW |
+| Clock skew, mean insertion delay at SS, layout target check | - | 33.6 ps, 231.1 ps | 33.8 ps, 231.1 ps |
+| Slew at SS | 320 ps | 292.4 ps | 317.6 ps |
+| Router and DRC markers | 0 | 0 and 0 | 0 and 0 |
+
+The level's views, with the spare-cell list marking each spare free or with
+the test that took it, are built in
+`build/eco/zwin/lapidary_tf_wide/handoff/`, and the integration notes,
+section 14, give what a top swaps: the metal and via masks and the views,
+with the pins, pin order and base layers of release 1.4.
+
 ## Build and test
 
 The test suite that continuous integration runs:
@@ -438,11 +512,12 @@ bounds (`make check-capacity`), synthesis and
 placement, the equivalence proof of the placed netlist, the early sign-off
 on the placed DEF and the floorplan check. For release 1.4 it applies the
 patches to a copy, runs the patched model's tests, the lock, design and bench
-checks and the count of full-window seeds. It closes with a count of passed
-and failed steps.
+checks and the count of full-window seeds, and for release 1.5 the same on
+its own copy. It closes with a count of passed and failed steps.
 
-The whole sign-off of the six levels, release 1.0, the grade, the MIN_HITS
-change on each, the derivative and the MIN_HITS change on it, from a clean
+The whole sign-off of the seven levels, release 1.0, the grade, the MIN_HITS
+change on each, the derivative, the MIN_HITS change on it and the z
+acceptance change in metal on that, from a clean
 checkout to GDS and the hand-off views, then the sign-off command and the
 project's own checks on the final layout and its views, for every level but
 release 1.0 the check of its abstract against release 1.0's pin order, and
@@ -451,7 +526,7 @@ for the derivative's levels the count of full-window seeds:
     make signoff
 
 It builds release 1.0's layout and views first, then runs the four levels of
-release 1.0's outline and the two of the derivative's side by side, each at
+release 1.0's outline and the three of the derivative's side by side, each at
 8 threads, with their logs in `build/signoff_logs/`.
 
 `make signoff-level LEVEL=lapidary_tf_1150` signs off one level. An ECO
@@ -462,7 +537,11 @@ patched copy), `eco-synth`, `eco-edits` (the cones behind the committed
 list of differing points), `eco-points` and `eco-points-check` (a new
 comparison of the netlists, written over the committed list or held against
 it), `eco-patch`, `eco-final` (the repair stage), `eco-gds` and
-`eco-handoff`.
+`eco-handoff`. The metal-only level (`LEVEL=lapidary_tf_wide_min_hits_zwin`) builds
+release 1.4 and then `make metal-source`, `metal-synth`, `metal-points` and
+`metal-points-check`, `metal-map` (the tests on spare cells), `metal-final`
+(routing of the changed nets), `metal-gds` and `metal-handoff`
+(`eco/README.rst`).
 
 Other targets: `make synth`, `floorplan`, `place`, `cts`, `route`, `eco`
 (the last timing repair on the routed block), `gds`, `handoff` (each stage
