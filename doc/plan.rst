@@ -1782,14 +1782,37 @@ Lane   Even slot        Odd slot
 =====  ===============  ===============
 
 A tap to a distant cluster can push a dz bit's slew at SS past the library's
-320 ps. Every tap whose slew the placement estimate puts above 300 ps (the
-estimate read up to 20 ps above the extracted slew) is driven by a spare
-buffer from the free cluster nearest the bit's driver, slowest tap first.
+320 ps. Every tap whose slew the placement estimate puts above 300 ps is
+driven by a spare buffer from the free cluster nearest the bit's driver,
+slowest tap first.
 Seven taps are buffered: bit 6 of lane 6's and lane 7's even slots, bit 8 of
 lane 7's odd slot, bits 6, 8 and 2 of lane 1's odd slot and bit 6 of lane
 0's even slot, with buffers of clusters c4r1, c5r3, c4r2, lane4 and c5r2, 5.5
 to 14.1 um from the bit's driver. The script stops if more than 16 taps need
 a buffer.
+
+The estimate errs both ways at the taps. ``make metal-tap-slews`` reads the
+worst slew at SS of each of the 176 tap nets on the mapped database, from
+placement as the mapping reads it, and again with the routed parasitics. On
+release 1.5's layout (run 61) the following table gives the estimate less the
+extracted slew, with the parasitics that the sign-off extracts at SS and with
+the layout tool's, which the hand-off SPEF carries.
+
+==========================  ===============  ===============  ===============
+Extraction                  Estimate low by  Estimate high    Taps read low
+                            at most (ps)     by at most (ps)
+==========================  ===============  ===============  ===============
+sign-off                    22.0             44.9             79 of 176
+layout tool, hand-off SPEF  45.1             40.9             131 of 176
+==========================  ===============  ===============  ===============
+
+The worst case is the unbuffered tap of lane 1's odd slot at
+``spare_c4r3_nor2/A``, estimated at 295.4 ps, which the sign-off reads at
+317.6 ps and the hand-off SPEF at 340.5 ps, above the library's limit. A
+later metal change must therefore keep each tap's estimate at least 50 ps
+under the limit, buffering every tap estimated above 270 ps, and read the
+routed taps with ``make metal-tap-slews`` on both extractions before it is
+signed off.
 
 The change takes 215 spare cells (208 gates and 7 buffers) and adds no cell,
 removes none, and moves or sizes none. Each spare input leaves its tie net

@@ -46,4 +46,6 @@ synthesizes the copy (``metal-synth``), reads the committed point list
 (``metal-points`` and ``metal-points-check`` compare the netlists again),
 maps the tests onto spare cells (``metal-map``), routes the changed nets
 (``metal-final``) and builds the GDS and the views (``metal-gds`` and
-``metal-handoff``) under ``build/eco/zwin``.
+``metal-handoff``) under ``build/eco/zwin``. ``make metal-tap-slews`` reads the slew at each
+tap of the routed layout, from placement and extracted, and gives the
+estimate's error (``TAP_SPEF`` may name the sign-off's extraction at SS).

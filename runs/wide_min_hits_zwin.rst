@@ -111,6 +111,12 @@ first. Seven taps were buffered, 5.5 to 14.1 um from their drivers:
 The trial sign-off then passed 22 checks with the function checks left out,
 among them frozen, equivalence, slack, electrical, LVS and DRC.
 
+Correction, 2026-12-21: the estimate does not read only above the extracted
+slew. The second tap above, estimated at 317 ps, was extracted at 321.5 ps,
+and over all 176 taps of the final layout the estimate lies from 22.0 ps
+below to 44.9 ps above the sign-off's extraction (the Release 1.5.1 record,
+section 3).
+
 4 Run 58, Sign-off
 ==================
 

@@ -28,7 +28,7 @@ PICTURE_PNG         := doc/layout_wide_min_hits_zwin.png
 PICTURE_SPARES_USED := $(abspath $(METAL_BUILD))/reports/map/spares_used.txt
 
 .PHONY: metal-source metal-synth metal-points metal-points-check metal-map metal-final metal-gds \
-        metal-handoff metal-floorplan-check
+        metal-handoff metal-floorplan-check metal-tap-slews
 
 metal-source:          $(METAL_SRC)/applied
 metal-synth:           $(METAL_NETLIST)
@@ -111,6 +111,17 @@ $(METAL_BUILD)/final.odb: $(METAL_BUILD)/final.inputs
 	@cat $(METAL_BUILD)/reports/final/steps.txt $(METAL_BUILD)/reports/final/summary.txt $(METAL_BUILD)/reports/final/layers.txt
 
 $(METAL_BUILD)/final.def $(METAL_BUILD)/final.v $(METAL_BUILD)/final.spef $(METAL_BUILD)/unfilled.odb: $(METAL_BUILD)/final.odb ;
+
+# The slew at each tap, estimated from placement as the mapping stage reads
+# it and extracted after routing, to judge the buffering threshold.
+# TAP_SPEF may name the sign-off's own extraction at SS instead.
+TAP_SPEF   ?= $(METAL_BUILD)/final.spef
+TAP_REPORT ?= tap_slews.txt
+
+metal-tap-slews: $(METAL_BUILD)/final.odb
+	$(METAL_ENV) FLOW_DB='$(ABS_METAL)/mapped.odb' TAP_SPEF='$(abspath $(TAP_SPEF))' TAP_REPORT='$(TAP_REPORT)' \
+		$(call pnr_run,$(METAL_DIR)/tap_slews.tcl,$(METAL_BUILD)/tap_slews.log)
+	@cat $(METAL_BUILD)/reports/taps/steps.txt
 
 # -----------------------------------------------------------------------------
 # GDS and hand-off views
