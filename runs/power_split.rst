@@ -182,5 +182,5 @@ does not log how it forms its sources, and that the flow replaces the SRAMs'
 Liberty power rather than adding to it rests on the recomputed totals, which
 agree within 0.2 mW. The specification gives 3% per rail without naming the
 supply, and the two analyses take 0.70 V and 0.63 V. Neither counts glitch
-power or the top's own grid. The integration notes (section 4) give the
-figure that a top should budget.
+power or the top's own grid. The integration notes (sections 11.5 and 12.3)
+give the figure that a top should budget.

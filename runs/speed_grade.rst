@@ -374,7 +374,7 @@ seed queue. ``scripts/hold_summary.py`` on the sign-off's FF timing facts
 gives +11.8 ps from register to register and +11.3 ps from register to
 macro, against +10.9 and +20.1 ps in release 1.0. Every input interface
 keeps more hold at its pins than in release 1.0 except ``scan_in``
-(+13.8 against +14.5 ps), and the integration notes, section 10.2, give the
+(+13.8 against +14.5 ps), and the integration notes, section 12.2, give the
 top each figure. Run 21's worst hold was +6.4 ps at ``scan_in[3]``.
 
 9 Pin Order against Release 1.0
