@@ -345,8 +345,8 @@ WM-01  ``MIN_HITS`` written to 4,  medium    None in function. The interface   `
        during the reset, so a                reset), and the level keeps them  (specification, section 14.5)
        read during it and some               (specification, section 14.1).
        ring cycles after returns
-       4. After a ring reset alone
-       the copy may read 0.
+       4. After a ring reset
+       alone the copy may read 0.
 WM-02  The new flops and spare     medium    New flops load through a data     the sign-off's frozen check
        flops would need new clock            multiplexer and join the clock    (clock tree, with the new
        gates under a frozen,                 net of the nearest register of    registers and ``spare_*``

@@ -1628,22 +1628,22 @@ The locked testbench runs with release 1.2's bench patch and the level's own
 the derivative's twelve runs, and eight of them go on with a ``MIN_HITS``
 phase, as the following table gives.
 
-==============================================  ========================  ===================================
-Run                                             Phase                     Checks
-==============================================  ========================  ===================================
-``+test=workload +set=layer_share``             ``min_hits_full_windows`` the workload's checks on the
-                                                                          full-window set at 3 and at 4
-``+test=spacing``                               ``min_hits_workload``     the workload at 3 and at 4
-``+test=bins``                                  ``min_hits_ring_race``    a write raced by a ring reset
-``+test=core_reset``                            ``min_hits_core_reset``   reads of 0x043 during a core reset
-                                                                          and in the first ``clk_ring`` cycle
-                                                                          after it
-``+test=ring_reset``                            ``min_hits_ring_reset``   a read of 0x043 offered through a
-                                                                          ring reset
-``+test=ring_load``                             ``min_hits_registers``    register access, range and the
-                                                                          write FIFO
-``+test=stalls +seed=1``                        ``min_hits_write``        writes swept across events
-==============================================  ========================  ===================================
+==============================================  ==========================  ===================================
+Run                                             Phase                       Checks
+==============================================  ==========================  ===================================
+``+test=workload +set=layer_share``             ``min_hits_full_windows``   the workload's checks on the
+                                                                            full-window set at 3 and at 4
+``+test=spacing``                               ``min_hits_workload``       the workload at 3 and at 4
+``+test=bins``                                  ``min_hits_ring_race``      a write raced by a ring reset
+``+test=core_reset``                            ``min_hits_core_reset``     reads of 0x043 during a core reset
+                                                                            and in the first ``clk_ring`` cycle
+                                                                            after it
+``+test=ring_reset``                            ``min_hits_ring_reset``     a read of 0x043 offered through a
+                                                                            ring reset
+``+test=ring_load``                             ``min_hits_registers``      register access, range and the
+                                                                            write FIFO
+``+test=stalls +seed=1``                        ``min_hits_write``          writes swept across events
+==============================================  ==========================  ===================================
 
 The workload's checks run on the full-window set at ``MIN_HITS`` 2 in the
 plain run and at 3 and 4 in the phase. In the phases, release 1.2's set of

@@ -140,8 +140,9 @@ Figure                       Run 10        Run 12
 Setup, func SS               +43.2 ps      +46.2 ps
 Setup, func TT / FF          +186.2 /      +200.5 /
                              +248.2 ps     +256.9 ps
-Hold, func SS / TT / FF      +13.8 / +13.8 +18.0 / +14.7
-                             / +9.4 ps     / +9.1 ps
+Hold, func SS / TT / FF      +13.8 /       +18.0 /
+                             +13.8 /       +14.7 /
+                             +9.4 ps       +9.1 ps
 Setup, shift SS              +702.0 ps     +719.6 ps
 Clock latency, skew          212.8, 25.8   211.8, 24.9
                              ps            ps

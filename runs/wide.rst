@@ -261,11 +261,12 @@ gate with its test enable inverted, which no bench on the RTL can see.
   lanes' candidate metrics.
 - The sign-off's DRC deck reads 47 of the die's 234 windows a run.
 
-After release 1.3 the derivative's runs took the layer-share set and a cut
-event of 32 seeds, ``make check-capacity`` joined ``make signoff``, and seven
-more DRC draws passed on the derivative's final layout (record of release
-1.4, sections 5 and 7). The tables above give the sets as they were in runs
-44 to 49.
+  After release 1.3 the derivative's runs took the layer-share set and a cut
+  event of 32 seeds, ``make check-capacity`` joined ``make signoff``, and
+  seven more DRC draws passed on the derivative's final layout (record of
+  release 1.4, sections 5 and 7). The tables above give the sets as they were
+  in runs 44 to 49.
+
 - Timing and power of the SRAM macros rest on their typical-only views with
   10% derates, so those figures are estimates. The Liberty area of
   ``fakeram7_128x64`` is 344 um2 and its LEF 361 um2; the floorplan uses the

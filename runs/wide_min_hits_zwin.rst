@@ -230,7 +230,7 @@ among them. The comparison with the resynthesized netlist proves every
 register.
 
 5 Rebuild from Empty Folders and Runs 59 and 60
-==============================================
+===============================================
 
 The change's build folder was moved aside and the stages built again
 (``make metal-gds metal-handoff``, 56 s). The mapped and final databases,
