@@ -20,6 +20,50 @@ def fail(message):
 # whole cells and wires that reach into the window, and a macro's pins crowd
 # at its edge, so the window is the grid cell at the middle of the span of
 # shape centres, with the outer hundredth on each side left out.
+def overlap(a, b):
+    width = min(a[2], b[2]) - max(a[0], b[0])
+    height = min(a[3], b[3]) - max(a[1], b[1])
+    return width * height if width > 0 and height > 0 else 0.0
+
+
+# Macros and cell rows of the routed DEF, in um. Rows are cut around the
+# macros, so the area of rows in a window is what cells can fill there.
+def floor_shapes(def_file, lef_files):
+    sizes = {}
+    for lef in lef_files:
+        name = None
+        for line in Path(lef).read_text().splitlines():
+            words = line.split()
+            if len(words) >= 2 and words[0] == "MACRO":
+                name = words[1]
+            elif name and len(words) >= 4 and words[0] == "SIZE":
+                sizes[name] = (float(words[1]), float(words[3]))
+    text = Path(def_file).read_text()
+    units = float(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
+    macros = []
+    for name, master, x, y, orient in re.findall(
+            r"^\s*- (\S+) (\S+) \+ (?:FIXED|PLACED) \( (-?\d+) (-?\d+) \) (\S+)", text, re.M):
+        if master not in sizes:
+            continue
+        width, height = sizes[master]
+        if orient in ("E", "W", "FE", "FW"):
+            width, height = height, width
+        left, bottom = int(x) / units, int(y) / units
+        macros.append((name.replace("\\", ""), (left, bottom, left + width, bottom + height)))
+    if not macros:
+        fail(f"{def_file}: no macro of the given LEF files is placed")
+    site_height = None
+    rows = []
+    for x, y, count, step in re.findall(r"^ROW \S+ \S+ (-?\d+) (-?\d+) \S+ DO (\d+) BY 1 STEP (\d+) 0 ;", text, re.M):
+        rows.append((int(x) / units, int(y) / units, int(count) * int(step) / units))
+    ys = sorted({row[1] for row in rows})
+    if len(ys) < 2:
+        fail(f"{def_file}: fewer than two rows")
+    site_height = ys[1] - ys[0]
+    rows = [(x, y, x + length, y + site_height) for x, y, length in rows]
+    return macros, rows
+
+
 def window_of(path, columns, rows, width, height):
     layout = db.Layout()
     layout.read(str(path))
@@ -58,6 +102,8 @@ def window_of(path, columns, rows, width, height):
 parser = argparse.ArgumentParser()
 parser.add_argument("--die", nargs=2, type=float, required=True, metavar=("WIDTH", "HEIGHT"))
 parser.add_argument("--grid", nargs=2, type=int, required=True, metavar=("COLUMNS", "ROWS"))
+parser.add_argument("--def", dest="def_file", help="routed DEF, to describe the windows never read")
+parser.add_argument("--lef", action="append", default=[], help="a macro LEF file, for the macros' sizes")
 parser.add_argument("draws", nargs="+", help="sign-off output folders of the DRC check")
 args = parser.parse_args()
 columns, rows = args.grid
@@ -86,3 +132,16 @@ missing = sorted((column, row) for column in range(columns) for row in range(row
 print(f"union: {len(read)} of {columns * rows} windows ({100 * len(read) / (columns * rows):.1f}% of the die)")
 if missing:
     print("not read: " + " ".join(f"({column},{row})" for column, row in missing))
+if missing and args.def_file:
+    macros, cell_rows = floor_shapes(args.def_file, args.lef)
+    pitch_x = width / columns
+    pitch_y = height / rows
+    for column, row in missing:
+        box = (column * pitch_x, row * pitch_y, (column + 1) * pitch_x, (row + 1) * pitch_y)
+        area = pitch_x * pitch_y
+        under = [(name, overlap(box, shape)) for name, shape in macros if overlap(box, shape) > 0]
+        sram = sum(share for _, share in under)
+        cells = sum(overlap(box, shape) for shape in cell_rows)
+        names = ", ".join(name for name, _ in under) or "no macro"
+        print(f"  ({column},{row}) x {box[0]:.1f} to {box[2]:.1f}, y {box[1]:.1f} to {box[3]:.1f} um: "
+              f"SRAM {100 * sram / area:.0f}%, cell rows {100 * cells / area:.0f}%; {names}")
