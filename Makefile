@@ -96,6 +96,7 @@ CAPACITY_CASES := tests/cases/over_capacity
 
 include flow/flow.mk
 include scripts/checks.mk
+include scripts/figures.mk
 ifneq ($(ECO),)
 include eco/eco.mk
 endif

@@ -174,8 +174,10 @@ east    100 on M4   M4 pins at the edge, M2 and M3 within 0.054 um, M5 and
 ======  ==========  ========================================================
 
 Cell rows, wells and implants stay 1.08 um inside every edge. Apart from the
-pins, and an M4 strip 0.084 um deep along the west pin column, the shapes of
-the block keep at least 0.031 um from every edge. Each layer's nearest shape
+pins, an M4 strip 0.084 um deep along the west pin column and M5 obstructions
+at the south pins (a strip 0.037 um deep along the ring pins and up to
+0.469 um deep over the single pins), the shapes of the block keep at least
+0.031 um from every edge. Each layer's nearest shape
 stands farther out than that layer's minimum spacing in the ASAP7 technology
 LEF (18 nm on M2 and M3, 24 nm on M4 and M5, 32 nm on M6 and M7). A
 neighbour may therefore abut the north edge with no space between the
@@ -374,7 +376,10 @@ have no hold check, and the resets are bounded as section 6.1 gives.
 
 The hand-off constraints count the budgets of each clock from the clock pin
 of one register, which the hand-off takes as the functional register nearest
-the mean arrival. A spare flop is never the reference, so a later metal
+the mean arrival when the constraints are read, before the routed parasitics.
+On the hand-off parasitics the references therefore lie a few picoseconds
+from the mean, as the table below gives, and other registers lie nearer. A
+spare flop is never the reference, so a later metal
 change that takes spare flops leaves the references in place. The following
 table gives each reference and its midway arrival against the register mean
 of section 5.1 on run 61's layout.
@@ -874,7 +879,7 @@ that abstract.
 ======  ==========  ========================================================
 Edge    Pins        Nearest shapes of the block
 ======  ==========  ========================================================
-north   none        M3 at 0.103 um, M2 to M7 within 0.26 um, M8 at 1.27 um,
+north   none        M3 at 0.103 um, M2 to M7 within 0.27 um, M8 at 1.27 um,
                     M9 supply pins at 1.071 um
 south   121 on M5   M5 pins at the edge, M2 to M4, M6 and M7 within 0.15 um,
                     M8 at 1.28 um, M9 supply pins at 1.071 um
@@ -885,8 +890,9 @@ east    100 on M4   M4 pins at the edge, M2 and M3 within 0.054 um, M5 and
 ======  ==========  ========================================================
 
 As in release 1.5, cell rows, wells and implants stay 1.08 um inside every
-edge, and apart from the pins and the M4 strip along the west pin column the
-shapes keep at least 0.031 um from every edge. M8 and M9 stay over 1 um
+edge, and apart from the pins, the M4 strip along the west pin column and the
+M5 obstructions at the south pins (up to 0.565 um deep over the single pins)
+the shapes keep at least 0.031 um from every edge. M8 and M9 stay over 1 um
 inside every edge. The pin counts, and so the channels and the rules for
 stacking copies, are those of section 2.3.
 
@@ -901,7 +907,7 @@ of run 17 found no signal wire on M7 inside the band. The power grid ends its
 M7 straps one strap spacing west of it (the Supply Grid record, section 3).
 In run 17 the hand-off reported the band clear, and the nearest M7
 obstruction of the LEF ends at x = 108.512 um. The view check of the same run
-found no M7 pin shape in the band either. The LEF obstructs 80% of M6 and 89%
+found no M7 pin shape in the band either. The LEF obstructs 80% of M6 and 88%
 of M8 within the band.
 
 11.5 Supply and IR Drop
@@ -964,7 +970,9 @@ clock to release 1.5's pins 26.7 ps earlier at SS and 14.7 ps earlier at FF
 than to release 1.0's.
 
 In the functional constraints the budgets count from the clock pin of the
-block register nearest the mean at every corner. The following table gives
+block register nearest the mean when the constraints are read, as in section
+5.2, and on run 61's release 1.0 layout the ``clk_core`` reference arrives
+3.6 ps after the mean at SS. The following table gives
 the worst hold slack of each interface at FF in run 17, from the Hold Paths
 and Clocks record, section 4. The 8 ps hold uncertainty is inside every
 figure.
@@ -1311,9 +1319,10 @@ equal the derivative's and release 1.5's, so a top that takes the derivative
 takes release 1.4 without moving a wire at the pins. The abstract differs
 from the derivative's in its obstructions, where the new cells, the spares
 and their wires lie, and none enters the M7 reserve. The hand-off constraints
-set the ring budgets against the ``clk_ring`` register whose arrival is
-nearest the mean, which is the spare flop ``spare_c3r0_flop0`` in the ring
-node's area. Its clock pin stays where it is if a later change uses the
+set the ring budgets against the ``clk_ring`` register nearest the mean when
+the constraints are read, which is the spare flop ``spare_c3r0_flop0`` in the
+ring node's area, 4.9 ps after the mean at SS on run 61's release 1.4
+layout. Its clock pin stays where it is if a later change uses the
 flop, and release 1.5's constraints take a functional register instead
 (section 5.2).
 

@@ -229,6 +229,8 @@ Run  Record                  Commit   Stage       WNS (ps)  TNS (ps)  Hold      
                                       metal ECO
 60   `wide_min_hits_zwin`_   5d9f6ac  release,    +35.7     0.0       +8.3      --        0      12,920.9 (61.8%)
                                       metal ECO
+61   `release_1_5_1`_        5d9f6ac  rebuild,    +23.8     0.0       +7.7      --        0      12,920.9 (61.8%)
+                                      metal ECO
 ===  ======================  =======  ==========  ========  ========  ========  ========  =====  ================
 
 The synthesis figures of run 1 are the synthesis tool's own estimate, with
@@ -285,7 +287,10 @@ mapping stage's expectation from placement estimates, with no routing. Run
 sign-off's of a trial run without the function checks. Run 58 signed off the
 level with ``--record``. Run 59 was ``make signoff`` of all seven levels
 from a clean checkout of release 1.5, with a row for each, and run 60 the
-sign-off command's release run of the new level on its layout.
+sign-off command's release run of the new level on its layout. Run 61
+rebuilt the layouts and views of all seven levels from a clean checkout of
+release 1.5 without the sign-off, and its row gives the layout tool's own
+figures of release 1.5.
 
 .. _six_lane_synthesis: six_lane_synthesis.rst
 .. _six_lane_placement: six_lane_placement.rst
@@ -303,6 +308,7 @@ sign-off command's release run of the new level on its layout.
 .. _wide: wide.rst
 .. _wide_min_hits: wide_min_hits.rst
 .. _wide_min_hits_zwin: wide_min_hits_zwin.rst
+.. _release_1_5_1: release_1_5_1.rst
 
 2 State
 =======

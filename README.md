@@ -109,7 +109,8 @@ builds its start first (the release document, sections 4.2 and 7.1).
 Other targets: `make synth`, `floorplan`, `place`, `cts`, `route`, `eco` (the
 last timing repair), `gds`, `handoff` (each stage reruns only when its inputs'
 content changes), `make sim`, `make cases` (the vectors in `tests/cases/` from
-the model), `make picture`, `make check-views`, `make signoff-record`.
+the model), `make picture`, `make check-views`, `make integration-figures`
+(the integration notes' measured figures), `make signoff-record`.
 
 The following table lists release 1.5's hand-off views.
 
