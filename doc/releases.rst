@@ -44,8 +44,8 @@ Release  Commit      Level                                Change                
                                                           (section 6)
 1.5      5d9f6ac     ``lapidary_tf_wide_min_hits_zwin``   z acceptance of 320 in the metal  run 59     run 60
                                                           and via layers alone (section 7)
-1.5.1    (pending)   no new level                         documents reworked, DRC windows   run 63     run 64
-                                                          of release 1.0's outline counted  (planned)  (planned)
+1.5.1    7199243     no new level                         documents reworked, tap slews     run 63     run 64
+                                                          read, DRC windows counted
                                                           (section 8)
 =======  ==========  ===================================  ================================  =========  =========
 
@@ -63,7 +63,7 @@ Release  Levels signed off   Rebuilt byte for byte
 1.3      5 (run 48)          the four released levels
 1.4      6 (run 53)          the five released levels
 1.5      7 (run 59)          the six released levels
-1.5.1    (pending)           (pending)
+1.5.1    7 (run 63)          the seven levels, equal to run 61's
 =======  ==================  ========================================
 
 The following table gives the state of each item of the design and its
@@ -663,11 +663,43 @@ the pins, pin order and base layers of release 1.4.
 ===============
 
 Release 1.5.1 changes no level. It reworks the README, the integration notes
-and this release document around release 1.5, and adds the count of the DRC
-windows that the deck's draws read on release 1.0's outline. Its commit is
-(pending). Run 63, ``make signoff`` from a clean checkout of it, and run 64,
-``signoff run --release``, are planned, and their results are (pending). The
-share of the die read on each released layout is (pending).
+and this release document around release 1.5, reads the slew at release
+1.5's taps against both extractions (the specification, section 15.3), and
+counts the DRC windows that the sign-off's draws have read on every released
+layout (the Release 1.5.1 record). Release 1.5.1 is commit 7199243. Run 63,
+``make signoff`` from a clean checkout of it, gave SIGNOFF PASS for all
+seven levels with every project check passed, and its 93 layout and view
+files equal those of run 61, a rebuild of release 1.5, byte for byte. Every
+sign-off figure that ``runs/signoff.csv`` records came out equal. Run 64,
+``signoff run --release`` on release 1.5's layout of run 63, passed with
+nothing open.
+
+The following table gives the share of the die that the DRC draws have read
+on each released layout, every draw having passed.
+
+===================  =======  ===========================  =============
+Layout               Draws    Source of the windows        Windows read
+===================  =======  ===========================  =============
+release 1.0          23       its own draws                166 of 187,
+                                                           88.8%
+grade                11       its own draws                150 of 187,
+                                                           80.2%
+release 1.2 on       5        its default, release 1.0's   115 of 187,
+release 1.0                   seeds                        61.5%
+release 1.2 on the   5        its default, the grade's     116 of 187,
+grade                         seeds                        62.0%
+release 1.3          8        its default, release 1.5's   180 of 234,
+                              seeds                        76.9%
+release 1.4          5        its own draws                146 of 234,
+                                                           62.4%
+release 1.5          29       its own draws                211 of 234,
+                                                           90.2%
+===================  =======  ===========================  =============
+
+The windows never read lie over the memory macros but for one cell-row
+window of release 1.0 and six more of the grade. A seed reads the same
+windows on the levels of one outline but for one or two, so the unions taken
+from another level's seeds may differ by about a window a draw.
 
 9 Known Limits
 ==============
@@ -688,9 +720,11 @@ Each of the following limits is written up in the record or section named.
 - On release 1.0's outline the sign-off's DRC deck checks 38 of the die's
   187 windows in one run. Sixteen draws passed on the layout of runs 15 and
   16, and seventeen (the default draw and seeds 17 to 32) on that of run 18,
-  which has every recorded figure of run 16. The draws overlap, so some
-  windows may never have been checked (the Closure and Release 1.0 record,
-  section 6).
+  which has every recorded figure of run 16 (the Closure and Release 1.0
+  record, section 6). Those seventeen read 162 of the 187 windows, and 23
+  draws 166 (88.8%); the grade's 11 draws read 150 (80.2%). The windows
+  never read lie over the memory macros but for one corner of cell rows on
+  release 1.0 and six on the grade (the Release 1.5.1 record, section 5).
 - Hold at FF of release 1.0 is +9.0 ps with the 8 ps uncertainty in. The
   worst ends are a shift path in the ring node and the ring inputs. A 15 ps
   repair margin bought 4.8 ps of hold for 542 buffers and 5 ps of setup, and

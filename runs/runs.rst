@@ -231,6 +231,10 @@ Run  Record                  Commit   Stage       WNS (ps)  TNS (ps)  Hold      
                                       metal ECO
 61   `release_1_5_1`_        5d9f6ac  rebuild,    +23.8     0.0       +7.7      --        0      12,920.9 (61.8%)
                                       metal ECO
+63   `release_1_5_1`_        7199243  sign-off,   +35.7     0.0       +8.3      --        0      12,920.9 (61.8%)
+                                      metal ECO
+64   `release_1_5_1`_        7199243  release,    +35.7     0.0       +8.3      --        0      12,920.9 (61.8%)
+                                      metal ECO
 ===  ======================  =======  ==========  ========  ========  ========  ========  =====  ================
 
 The synthesis figures of run 1 are the synthesis tool's own estimate, with
@@ -290,7 +294,11 @@ from a clean checkout of release 1.5, with a row for each, and run 60 the
 sign-off command's release run of the new level on its layout. Run 61
 rebuilt the layouts and views of all seven levels from a clean checkout of
 release 1.5 without the sign-off, and its row gives the layout tool's own
-figures of release 1.5.
+figures of release 1.5. Run 62, the DRC draws on run 61's layouts, has no
+row. Run 63 was ``make signoff`` of all seven levels from a clean checkout
+of release 1.5.1, whose figures equal run 59's at every level, and its row
+gives release 1.5's. Run 64 was the release run of release 1.5 on its
+layout.
 
 .. _six_lane_synthesis: six_lane_synthesis.rst
 .. _six_lane_placement: six_lane_placement.rst

@@ -292,6 +292,13 @@ is the following:
    not read: (5,1) (5,5) (5,6) (5,8) (5,11) (5,12) (6,4) (6,5) (6,7) (6,11) (6,12) (8,1) (8,4)
              (8,5) (8,7) (8,11) (8,12) (9,5) (9,6) (9,7) (9,8) (9,11) (9,12)
 
+Correction, 2026-12-21: a seed reads the same windows on the levels of one
+outline but for one or two. In run 63 the default draw of release 1.5 read
+one window that those of the derivative and release 1.4 did not, and one of
+theirs was left out, and on release 1.0's outline each seed drawn on both
+release 1.0 and the grade read one or two windows of its own on each (the
+Release 1.5.1 record, section 5).
+
 7 Checks Seen to Fail
 =====================
 

@@ -18,9 +18,8 @@ gives every release with its figures.
 
 ![Release 1.5: the routed block with its 40 spare clusters, the spares that the z tests took drawn dark in sixteen clusters of the lane field](doc/layout_wide_min_hits_zwin.png)
 
-`make picture LEVEL=lapidary_tf_wide_min_hits_zwin` draws it from the layout of
-run 58. Every cell stands where release 1.4 placed it, and the 215 spares
-that the z tests took are drawn dark.
+`make picture LEVEL=lapidary_tf_wide_min_hits_zwin` draws it from run 58's layout.
+Every cell stands where release 1.4 placed it.
 
 ## 1 Targets
 
@@ -54,11 +53,13 @@ slack of any path through a macro.
 ## 2 Status
 
 Every sign-off check and every project check of every level is closed. Run
-59, `make signoff` from a clean checkout of commit 5d9f6ac, gave SIGNOFF PASS
-for all seven levels with every project check passed, and rebuilt byte for
-byte the six released levels and the layout that run 58 signed off at commit
-3a41c78. Run 60, the release run, passed with nothing open. The limits of
-section 4 stay open, none failing a check, and so does release 1.5.1.
+63, `make signoff` from a clean checkout of commit 7199243 (release 1.5.1),
+gave SIGNOFF PASS for all seven levels with every project check passed. Its
+layouts and views equal those of run 61, a rebuild of commit 5d9f6ac, byte
+for byte, and give every recorded sign-off figure of runs 58 and 59. The
+figures above come from run 58 (commit 3a41c78, rebuilt by run 59 from
+5d9f6ac) and run 18 (commit fcf019b). Open, none failing a check: the limits
+of section 4, among them unread DRC windows and one tap net's hand-off slew.
 
 ## 3 Releases
 
@@ -74,13 +75,13 @@ clean checkout of its commit and `signoff run --release` on that layout.
 | 1.3 | fc076ab | `lapidary_tf_wide` | two-slot derivative, ten full-window seeds an event | run 48 | run 49 |
 | 1.4 | 951b2ab | `lapidary_tf_wide_min_hits` | `MIN_HITS` and 40 spare clusters on the derivative | run 53 | run 54 |
 | 1.5 | 5d9f6ac | `lapidary_tf_wide_min_hits_zwin` | z acceptance of 320 in metal alone | run 59 | run 60 |
-| 1.5.1 | (pending) | no new level | README, integration notes and release document reworked, DRC windows on release 1.0's outline counted | run 63 (planned) | run 64 (planned) |
+| 1.5.1 | 7199243 | no new level | README, integration notes and release document reworked, tap slews read, DRC windows counted | run 63 | run 64 |
 
 ## 4 Known Limits
 
 The release document, section 9, gives these and the older levels' in full.
 
-- DRC windows: 211 of the die's 234 on release 1.5 (90.2%), the 23 never read lying over the memory macros, and 146 on release 1.4 (62.4%) (the Z Acceptance of 320 in Metal record, section 6), the other released layouts (pending)
+- DRC windows read, share of the die: release 1.5 90.2%, 1.4 62.4%, 1.3 76.9%, 1.2 61.5% and 62.0%, 1.0 88.8%, the grade 80.2%. The windows never read lie mostly over the memory macros (the Release 1.5.1 record, section 5).
 - The worst slew of release 1.5 at SS is 317.6 ps against 320 ps, at an unbuffered tap of lane 1's odd slot, and the hand-off SPEF puts that net at 340.5 ps, over the limit (the integration notes, section 5.4, and the specification, section 15.3).
 - A spare cluster holds one z test, so the sixteen tests took sixteen clusters, and 905 spare gates and 80 spare flops are left (the specification, section 15.3).
 - The spare set is 1.48% of the cell area, not about 2%, and its flops raise the `clk_core` skew at SS from 26.4 to 33.6 ps (the Minimum Inner Hits and Spare Cells record, sections 4 and 9).
@@ -98,19 +99,17 @@ document gives, and closes with a count of passed and failed steps.
 
 `make signoff` takes the seven levels from a clean checkout to GDS and the
 hand-off views, then runs the sign-off command and the project's own checks
-on each final layout and its views, for every level but release 1.0 the check
-of its abstract against release 1.0's pin order, and for the derivative's
-levels the count of full-window seeds. It builds release 1.0 first, then runs
-the four levels of its outline and the three of the derivative's side by
-side at 8 threads each, with logs in `build/signoff_logs/`. `make
+on each final layout and its views, with release 1.0's pin order and, for
+the derivative's levels, the count of full-window seeds. It builds release
+1.0 first, then the four levels of its outline beside the three of the
+derivative's at 8 threads each (logs in `build/signoff_logs/`). `make
 signoff-level LEVEL=lapidary_tf_1150` signs off one level, and a changed level
 builds its start first (the release document, sections 4.2 and 7.1).
 
 Other targets: `make synth`, `floorplan`, `place`, `cts`, `route`, `eco` (the
 last timing repair), `gds`, `handoff` (each stage reruns only when its inputs'
-content changes), `make sim`, `make cases` (the vectors in `tests/cases/` from
-the model), `make picture`, `make check-views`, `make integration-figures`
-(the integration notes' measured figures), `make signoff-record`.
+content changes), `make sim`, `make cases` (vectors from the model), `make
+picture`, `make check-views`, `make integration-figures`, `make signoff-record`.
 
 The following table lists release 1.5's hand-off views.
 
