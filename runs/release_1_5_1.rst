@@ -282,7 +282,10 @@ Level                               Setup at    Hold at    Power       IR drop
 ==================================  ==========  =========  ==========  =========
 
 ``.ci/run`` on a clean clone of 7199243 with an empty home folder passed its
-33 steps in 42 min 7 s, beside run 63 and two DRC draws.
+33 steps in 42 min 7 s, beside run 63 and two DRC draws, and again in
+31 min 24 s, its first 5 min beside a 14-process read of the DRC windows.
+Neither run met the 20 min aim. The same steps took 10 min 51 s on an idle
+machine for release 1.5.
 
 7 Run 64, Release Run
 =====================
