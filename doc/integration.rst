@@ -472,10 +472,12 @@ edges after its input falls and ends four edges after it rises, and the
 ready and valid outputs of its domain are low in between (the interface
 description, section 4). The constraints bound each reset wire to its
 synchronizers at 941 ps without clock latency and time no hold on it, so the
-top may assert and release either reset at any time. On run 61's layout the
-wire inside the block, with the setup time of the synchronizer flops, takes
-11.3 ps from ``rst_core_n`` and 28.0 ps from ``rst_ring_n`` at SS, without a
-driving cell, and the top bounds its own reset wires at 941 ps less these.
+top may assert and release either reset without regard to the clock edges.
+The release of ``rst_ring_n`` must also meet the clock rule of the interface
+description, section 4. On run 61's layout the wire inside the block, with
+the setup time of the synchronizer flops, takes 11.3 ps from ``rst_core_n``
+and 28.0 ps from ``rst_ring_n`` at SS, without a driving cell, and the top
+bounds its own reset wires at 941 ps less these.
 The timing views carry no reset arc (section 10.1). The following table gives
 what a reset of one domain alone does, as the specification gives it in
 section 7.2 and the interface description in section 5.4.
@@ -514,9 +516,10 @@ writes are performed in ``clk_core`` in the order accepted, also when they
 were accepted while the core was in reset. An entry is read back by writing
 its number to ``RB_SELECT`` (0x040), reading ``RB_STATUS`` (0x042) until its
 valid bit is set and its entry number matches, and then reading ``RB_DATA``
-(0x041). The flit format, the hop count and the register map are given in
-the interface description, section 5. Both resets keep the table, so it is
-loaded once after power-up.
+(0x041). A core reset clears the read-back result, so a select performed
+before it must be written again. The flit format, the hop count and the
+register map are given in the interface description, section 5. Both resets
+keep the table, so it is loaded once after power-up.
 
 6.3 MIN_HITS Register
 ---------------------

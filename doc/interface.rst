@@ -66,16 +66,19 @@ scan ports (shift)     40% of 5 ns         scan shift at 200 MHz
 A word is transferred at a rising edge of the port's clock at which valid and
 ready are both high. A sender holds valid high and the word stable until it is
 taken. A receiver may hold ready low for any time. While an output port's valid
-is low, its data, keep and last outputs hold the last word sent, or zero
-after reset. The two input ports are
-independent, and upstream must not hold one back until the other moves.
+is low, its data, keep and last outputs hold the last word sent. From the edge
+at which a reset acts (section 4) to the next edge, they may change while
+valid is low. They are zero from then until the next word is offered. The two
+input ports are independent, and upstream must not hold one back until the
+other moves.
 
 ``stub_keep`` and ``seed_keep`` mark words that carry payload, and
 ``_last`` marks the last word of an event. An event with no stubs, no seeds or
-no tracks is a single word with keep clear and last set. A stub word with
-both keep bits clear and last clear is accepted and ignored. On the track
-port every event ends with one closing word (keep clear, last set), after all
-of its track words (keep set, last clear).
+no tracks is a single word with keep clear and last set. On either input port
+the last word of an event may have keep clear. It ends the event and carries
+nothing. A word with keep and last clear is accepted and ignored on either
+input port. On the track port every event ends with one closing word (keep
+clear, last set), after all of its track words (keep set, last clear).
 
 Seed event k after the core reset belongs to stub event k. The seed index of
 a track is the position of its seed within the seed event, counting every
@@ -142,6 +145,11 @@ accepted as the first word of event 0, and a flit offered on the ring in the
 first cycle after release is taken. A reset of one domain alone leaves the
 other domain's ports working.
 
+``rst_ring_n`` must be released while ``clk_core`` runs at least 1.5 times as
+fast as ``clk_ring``, or the ring link can stay in reset until the next ring
+reset. Accepted ring writes are then not performed, and reads of RB_DATA,
+RB_STATUS, ``MIN_HITS`` and the counters return 0.
+
 5 Ring
 ======
 
@@ -184,11 +192,17 @@ Code   Meaning
 3      rejected, the value is out of range (``MIN_HITS`` only, releases 1.2, 1.4)
 =====  =======================================================================
 
+The write FIFO has four entries. The ring side sees the entry of a performed
+write free at most one ``clk_core`` cycle and three ``clk_ring`` cycles after
+the ``clk_core`` edge at which the write is performed, and a write executed at
+any later ``clk_ring`` edge can take it.
+
 5.3 Register Map
 ----------------
 
-The following table gives the register map. Reads of addresses not listed
-return 0. Counters are 16 bits wide, wrap, are read in data[15:0] and count
+The following table gives the register map. Reads of addresses not listed,
+and of TABLE and RB_SELECT, return 0. Read data bits outside a register's
+field are 0. Counters are 16 bits wide, wrap, are read in data[15:0] and count
 from the core reset.
 
 ==========  ==============  ======  ===========================================
@@ -208,19 +222,19 @@ Address     Name            Access  Content
 0x084       TRACKS          R       track words sent
 0x085       TRUNC_EVENTS    R       events whose search slot was truncated
 0x086       UNDISPATCHED    R       seeds discarded without dispatch
-0x087       FAILED          R       seeds that ended with fewer than two hits
-                                    (fewer than ``MIN_HITS`` in releases 1.2
-                                    and 1.4)
+0x087       FAILED          R       dispatched seeds that sent no track,
+                                    stopped ones included
 0x088       TRUNC_SEEDS     R       seeds whose search was stopped
 ==========  ==============  ======  ===========================================
 
 Writes to TABLE and RB_SELECT pass the write FIFO and are performed in
 ``clk_core`` in the order accepted. A write of RB_SELECT clears the read-back
 valid bit; the core then reads the entry and sets RB_DATA, the entry number
-and the valid bit together. RB_DATA, RB_STATUS and the counters are answered
-from ring-side copies that a request and acknowledge handshake refreshes
-continuously, so a read returns a value at most a few ring cycles old and
-never waits on ``clk_core``.
+and the valid bit together. RB_DATA, RB_STATUS, the counters and ``MIN_HITS``
+are answered from ring-side copies that a request and acknowledge handshake
+refreshes continuously, so a read never waits on ``clk_core``. At any ratio
+of the two clocks, a read returns a value that the register held at most 8
+``clk_ring`` cycles and 4 ``clk_core`` cycles before the read is executed.
 
 5.4 Minimum Inner Hits
 ----------------------
@@ -261,11 +275,10 @@ write, since it clears the FIFO's read side (section 7.2 of the
 specification).
 
 A read of ``MIN_HITS`` returns the value in data[2:0] and zero in
-data[31:3]. Like the counters it is answered from the ring-side copy, so it
-returns a value that the register held at most 12 ``clk_ring`` cycles before
-the read is executed. A core reset holds the copy off (section 7.2 of the
-specification), so from the reset's assertion until 12 ``clk_ring`` cycles
-after its release a read may return the value from before the reset. In the
+data[31:3]. Like the counters it is answered from the ring-side copy, within
+the bound of section 5.3. A core reset holds the copy off (section 7.2 of the
+specification), so from the reset's assertion until that bound has passed
+after the reset ends a read may return the value from before the reset. In the
 first 16 ``clk_ring`` cycles after the ring reset is released the copy may
 still be cleared, and a read may return 0.
 

@@ -29,7 +29,8 @@ Core clock ``clk_core``        941 ps (1.0625 GHz)
 Ring clock ``clk_ring``        10 ns, asynchronous to ``clk_core``
 Event period                   160 cycles, up to 320 stubs an event
 Latency                        last word of an event at most 400 cycles after
-                               its first stub word
+                               its first stub word, under the conditions of
+                               section 6.4
 Search lanes (``LANES``)       8 (the parameter accepts 4 to 8)
 Memories                       eight ``fakeram7_256x32``, one
                                ``fakeram7_64x28``
@@ -389,6 +390,10 @@ first of:
 3. the age deadline: 364 cycles after the acceptance of event n's first stub
    word.
 
+A slot that opens at its age deadline or later ends in the cycle in which it
+opens. Its seeds are then discarded and counted, and its closing word carries
+``trunc``.
+
 *Truncation.* When the slot ends by 2 or 3 while a seed is still open, every
 lane still searching is stopped. The step under way in the cycle in which the
 slot ends still completes, a fit update included, and nothing starts after
@@ -419,10 +424,11 @@ within a truncated event.
 
 *Late seeds.* The slot never waits for seeds that have not arrived. Seed
 words of an event that has already closed, up to and including its
-``seed_last`` word, are discarded as they reach the head of the seed queue and
-counted as undispatched, and the next seed event then pairs with the next
-stub event. A seed list longer than the 32-entry queue is no exception: its
-remaining words are taken and discarded after the close.
+``seed_last`` word, are discarded one a cycle as they reach the head of the
+seed queue, whether or not a slot is open, and are counted as undispatched.
+The next seed event then pairs with the next stub event. A seed list longer
+than the 32-entry queue is no exception: its remaining words are taken and
+discarded after the close.
 
 *Close.* The event is closed when its closing word enters the formatter's
 output stage, after every lane result of the event. The closing word's
@@ -484,8 +490,8 @@ The formatter takes finished lane results round-robin, drops those with fewer
 than two hits, builds the track word and writes it into a 16-entry output
 FIFO, one word a cycle. Once the event's search slot has ended and every lane
 result of the event has been taken, it writes the closing word. Track order
-within an event is free, because the seed index identifies each track.
-Events leave in order.
+within an event is free. The seed index tells apart the tracks of 32
+consecutive seeds. Events leave in order.
 
 4.7 Ring Node
 -------------
@@ -632,7 +638,9 @@ With events back to back the search slot of an event ends by about cycle 320
 after its first stub, and at most ``LANES`` results plus the closing word
 remain, so the closing word leaves by about cycle 335 while ``track_ready``
 stays high. When events are sparse the age deadline ends the slot at cycle
-364 instead. The limit is 400.
+364 instead. The limit of 400 cycles (section 4.2, *Age deadline*) holds while
+``track_ready`` stays high and upstream offers the stub words of the event and
+of the event before it without pauses.
 
 7 Clocks and Resets
 ===================
@@ -657,9 +665,11 @@ core
 =====================  ==================  ====================================
 
 Each crossing path is bounded at 941 ps with ``set_max_delay
--ignore_clock_latency``, with a false path for hold. The crossings work at
-any ratio of the two clock frequencies, and only the ring port budgets assume
-the 10 ns ring clock.
+-ignore_clock_latency``, with a false path for hold. Once both resets have
+ended, the crossings work at any ratio of the two clock frequencies, and only
+the ring port budgets assume the 10 ns ring clock. The release of
+``rst_ring_n`` needs a faster ``clk_core`` (the interface description,
+section 4).
 
 7.2 Resets
 ----------
@@ -696,6 +706,9 @@ write FIFO, ring side            unaffected; writes     cleared
                                  then answered busy
 status counters                  cleared                ring copies cleared,
                                                         refreshed after
+table read-back result           cleared, a select      kept
+                                 performed before must
+                                 be written again
 ``ring_in_ready``,               unaffected             held low
 ``ring_out_valid``
 window table contents            kept                   kept
@@ -710,7 +723,11 @@ A core reset holds off the snapshot capture but does not clear the
 acknowledge, so a copy in progress on the ring side never sees the held data
 change under it. The ring reset restarts both halves, and the core half stays
 in reset until it has seen the ring half enter and leave reset, so a short
-``rst_ring_n`` pulse cannot replay old FIFO entries to the core.
+``rst_ring_n`` pulse cannot replay old FIFO entries to the core. The core
+half looks for the ring half's reset flag only after its own synchronizer of
+``rst_ring_n`` has released, four ``clk_core`` edges after the input rises,
+and the flag falls five ``clk_ring`` edges after the rise. The release
+therefore needs ``clk_core`` clearly faster than ``clk_ring``.
 
 8 Test
 ======
@@ -1245,12 +1262,12 @@ event n's closing word enters the output stage in cycle 164 + r. The slot of
 event n + 1 opens in the cycle after, 165 + r, unless its own input ends
 later (cycle 161 + D), and lasts 157 - r cycles. With all eight lanes
 stopped it opens in cycle 173 and lasts 149 cycles. Seed words of event n
-still in the seed queue at its close are discarded one a cycle from the
-opening (section 4.2, *Late seeds*), ahead of the first seed of event n + 1.
-With K such words the tenth seed of event n + 1 completes when r + K is at
-most 16. A full-window event whose slot lasted 153 cycles or more has taken
-19 seeds from the queue by its cut, so K is the number of its seeds beyond
-the 19th.
+still in the seed queue at its close are discarded one a cycle from the cycle
+after the close (section 4.2, *Late seeds*), ahead of the first seed of event
+n + 1. With K such words the tenth seed of event n + 1 completes when r + K
+is at most 16. A full-window event whose slot lasted 153 cycles or more has
+taken 19 seeds from the queue by its cut, so K is the number of its seeds
+beyond the 19th.
 
 The following table gives the count of an event of ten full-window seeds.
 
@@ -1266,8 +1283,10 @@ after a truncated event (r = 8, K = 0)  173         149          314         8
 ======================================  ==========  ===========  ==========  ========
 
 Back to back the derivative completes 12 full-window seeds an event when D is
-at most 3 (the 12th updates in slot cycle 157), and 11 otherwise. An event
-beyond that capacity is truncated and flagged as in release 1.0.
+at most 3 (the 12th updates in slot cycle 157), and 11 otherwise. After a
+truncated event with K = 0 it completes 11 (the 11th updates in slot cycle
+149). An event beyond that capacity is truncated and flagged as in release
+1.0.
 
 *Ten seeds after a cut event.* Let event n hold N full-window seeds, open
 its slot in cycle 162 + D (the event before it has closed) and be cut back

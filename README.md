@@ -37,7 +37,7 @@ slack of any path through a macro.
 | Event period at the stub port | 160 cycles | 160 at `MIN_HITS` 2, 3 and 4 | 160 |
 | Track latency from the first stub word | 400 cycles | 277, 311 on the full-window set | 306 |
 | Truncated seeds in the workload | 0 | 0 | 0 |
-| Full-window seeds completed in an event | 10 | 10 of 10 back to back, 12 in each cut event, 17 at the age deadline | 4 back to back, 7 at the age deadline, at most 6 by any schedule |
+| Full-window seeds completed in an event | 10 | 10 of 10 back to back, up to 12 after a closed event and 11 after a truncated one, 16 or 17 at the age deadline | 4 back to back, 7 at the age deadline, at most 6 by any schedule |
 | Cells, ceiling at twice the plan | 93,000 for 46,495 planned (74,000 for about 37,000) | 45,832 synthesized, 53,247 placed with 1,360 spares | 36,588 synthesized |
 | Die area | 21,554 um2 (17,821 um2) | 179.388 x 120.150 um, 21,553.5 um2 | 162.972 x 109.350 um, 17,821.0 um2 |
 | Utilization | 52% at the floorplan | 52.0% (run 47), 61.8% routed | 52.0%, 60.6% routed |
