@@ -30,13 +30,6 @@ set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram7_*]
 set_timing_derate -late  1.10 -cell_delay [get_lib_cells */fakeram7_*]
 
 # -----------------------------------------------------------------------------
-# Mode
-# -----------------------------------------------------------------------------
-# The chains shift with scan_en held high, which selects SI at every scan
-# flop and opens every clock gate.
-set_case_analysis 1 [get_ports scan_en]
-
-# -----------------------------------------------------------------------------
 # Port environment
 # -----------------------------------------------------------------------------
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
@@ -64,6 +57,21 @@ set_input_delay  {*}$core_edge -max $shift_budget $core_inputs
 set_input_delay  {*}$core_edge -min 0             $core_inputs
 set_output_delay {*}$core_edge -max $shift_budget $core_outputs
 set_output_delay {*}$core_edge -min 0             $core_outputs
+
+# -----------------------------------------------------------------------------
+# Scan enable
+# -----------------------------------------------------------------------------
+# scan_en reaches the scan flops and clock gates of both domains, so it
+# carries the shift budget against each clock. Against the other domain's
+# clock it is bounded at one shift period, in place of the crossings' bound
+# below, which its input delay alone would exceed.
+set scan_enable [get_ports scan_en]
+set_input_delay {*}$core_edge -max $shift_budget $scan_enable
+set_input_delay {*}$core_edge -min 0             $scan_enable
+set_input_delay {*}$ring_edge -max $shift_budget $scan_enable -add_delay
+set_input_delay {*}$ring_edge -min 0             $scan_enable -add_delay
+set_max_delay $shift_period -ignore_clock_latency -from [get_clocks clk_core] -through $scan_enable -to [get_clocks clk_ring]
+set_max_delay $shift_period -ignore_clock_latency -from [get_clocks clk_ring] -through $scan_enable -to [get_clocks clk_core]
 
 # -----------------------------------------------------------------------------
 # Ring domain ports

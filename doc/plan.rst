@@ -737,7 +737,8 @@ are eight chains: seven on ``clk_core``, balanced to within 5% of each other,
 and one on ``clk_ring``, so no chain mixes clocks and no lockup latch is
 needed. The flops of ``sync_cell`` and ``reset_sync`` stay out of the chains.
 ``scan_en`` drives the test enable of every clock gate. Every register group
-that shares an enable is clocked through a ``clock_gate``.
+that shares an enable is clocked through a ``clock_gate``. The shift mode
+times ``scan_en`` as a port, with 40% of the 5 ns period against each clock.
 
 9 Floorplan
 ===========
@@ -835,7 +836,8 @@ record                  the cause, the change and the figures before and after
 
 An ECO is signed off from a clean checkout in the same way as the released
 block. The released database is built first, and the ECO's script then runs
-on a copy of it.
+on a copy of it. The shift constraints serve every level, and a correction
+to them that changes no layout is made in place.
 
 11 Speed Grade at 1.15 GHz
 ==========================
