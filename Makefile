@@ -30,15 +30,24 @@ TOP         := lapidary_tf
 # The z acceptance change (lapidary_tf_wide_min_hits_zwin) is made in metal
 # alone on that level's final database (eco/zwin/zwin.mk). It builds the
 # MIN_HITS change of the derivative as it stands and works on a copy.
+#
+# Release 1.0's lane is mended by the lookup-stop change, an engineering
+# change on each grade's routed database that makes the sign-off layout of
+# lapidary_tf and lapidary_tf_1150. The MIN_HITS change of both grades
+# carries the same patch. The flow's own targets (place, floorplan-check and
+# the others of flow/flow.mk) still build and check the released databases.
 LEVEL       ?= lapidary_tf
 ECO_NAMES   := min_hits
 METAL_NAMES := zwin
+MEND        := lookup_stop
+MEND_LEVELS := lapidary_tf lapidary_tf_1150
 LEVELS      := lapidary_tf lapidary_tf_1150 $(foreach name,$(ECO_NAMES),lapidary_tf_$(name) lapidary_tf_1150_$(name)) \
                lapidary_tf_wide $(foreach name,$(ECO_NAMES),lapidary_tf_wide_$(name)) \
                $(foreach name,$(METAL_NAMES),lapidary_tf_wide_min_hits_$(name))
 
 METAL       := $(strip $(foreach name,$(METAL_NAMES),$(if $(filter lapidary_tf_wide_min_hits_$(name),$(LEVEL)),$(name))))
-ECO         := $(if $(METAL),min_hits,$(strip $(foreach name,$(ECO_NAMES),$(if $(filter %_$(name),$(LEVEL)),$(name)))))
+ECO         := $(strip $(if $(METAL),min_hits,$(if $(filter $(MEND_LEVELS),$(LEVEL)),$(MEND),\
+               $(foreach name,$(ECO_NAMES),$(if $(filter %_$(name),$(LEVEL)),$(name))))))
 BASE_LEVEL  := $(if $(METAL),lapidary_tf_wide,$(if $(ECO),$(patsubst %_$(ECO),%,$(LEVEL)),$(LEVEL)))
 
 # Every level names its layout folder, because the folder is exported to the
@@ -159,7 +168,7 @@ check-early: $(FLOW_BUILD)/place.def
 check-floorplan: $(if $(METAL),metal-floorplan-check,$(if $(ECO),eco-floorplan-check,floorplan-check))
 
 # The whole sign-off of every level. Release 1.0's layout and views come
-# first, since every other level's abstract is checked against its pin order.
+# first, since every level's abstract is checked against its pin order.
 # The released levels of release 1.0's outline and the derivative's levels
 # then run side by side, each engineering change after the level that it
 # starts from, each at the pinned thread count, with a log of their own.
@@ -202,7 +211,7 @@ signoff-level: $(LAYOUT_TARGETS)
 	$(MAKE) --no-print-directory check-four-state || status=1; \
 	$(MAKE) --no-print-directory check-resets RESET_NETLIST=$(LAYOUT_HANDOFF)/$(TOP).v || status=1; \
 	$(MAKE) --no-print-directory check-views VIEWS_HANDOFF=$(LAYOUT_HANDOFF) VIEWS_DB=$(LAYOUT_BUILD)/final.odb || status=1; \
-	if [ $(LEVEL) != lapidary_tf ]; then $(MAKE) --no-print-directory check-pin-order || status=1; fi; \
+	$(MAKE) --no-print-directory check-pin-order || status=1; \
 	if [ $(BASE_LEVEL) = lapidary_tf_wide ]; then $(MAKE) --no-print-directory check-capacity || status=1; fi; \
 	exit $$status
 

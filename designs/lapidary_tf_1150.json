@@ -1,23 +1,23 @@
 {
   "top": "lapidary_tf",
   "files": [
-    "rtl/lapidary_tf_pkg.sv",
-    "rtl/clock_gate.sv",
-    "rtl/sync_cell.sv",
-    "rtl/reset_sync.sv",
-    "rtl/hit_memory.sv",
-    "rtl/window_table.sv",
-    "rtl/ring_write_fifo.sv",
-    "rtl/ring_snapshot.sv",
-    "rtl/ring_node.sv",
-    "rtl/stub_binner.sv",
-    "rtl/event_control.sv",
-    "rtl/seed_queue.sv",
-    "rtl/seed_dispatch.sv",
-    "rtl/fetch_arbiter.sv",
-    "rtl/search_lane.sv",
-    "rtl/track_formatter.sv",
-    "rtl/lapidary_tf.sv"
+    "build/eco/lookup_stop/src/rtl/lapidary_tf_pkg.sv",
+    "build/eco/lookup_stop/src/rtl/clock_gate.sv",
+    "build/eco/lookup_stop/src/rtl/sync_cell.sv",
+    "build/eco/lookup_stop/src/rtl/reset_sync.sv",
+    "build/eco/lookup_stop/src/rtl/hit_memory.sv",
+    "build/eco/lookup_stop/src/rtl/window_table.sv",
+    "build/eco/lookup_stop/src/rtl/ring_write_fifo.sv",
+    "build/eco/lookup_stop/src/rtl/ring_snapshot.sv",
+    "build/eco/lookup_stop/src/rtl/ring_node.sv",
+    "build/eco/lookup_stop/src/rtl/stub_binner.sv",
+    "build/eco/lookup_stop/src/rtl/event_control.sv",
+    "build/eco/lookup_stop/src/rtl/seed_queue.sv",
+    "build/eco/lookup_stop/src/rtl/seed_dispatch.sv",
+    "build/eco/lookup_stop/src/rtl/fetch_arbiter.sv",
+    "build/eco/lookup_stop/src/rtl/search_lane.sv",
+    "build/eco/lookup_stop/src/rtl/track_formatter.sv",
+    "build/eco/lookup_stop/src/rtl/lapidary_tf.sv"
   ],
   "inc": [],
   "clocks": [
@@ -47,8 +47,8 @@
   "bench": {
     "top": "lapidary_tf_tb",
     "files": [
-      "tb/ring_master.sv",
-      "tb/lapidary_tf_tb.sv"
+      "build/eco/lookup_stop/src/tb/ring_master.sv",
+      "build/eco/lookup_stop/src/tb/lapidary_tf_tb.sv"
     ],
     "inc": [],
     "data": [
@@ -59,7 +59,7 @@
       "+test=workload",
       "+test=full_windows",
       "+test=sparse",
-      "+test=heavy_light",
+      "+test=heavy_light +set=over_capacity",
       "+test=spacing",
       "+test=bins",
       "+test=track_stall",
@@ -71,7 +71,7 @@
     ]
   },
   "spec": "doc/plan.rst",
-  "model": "model/lapidary_tf_model.py",
+  "model": "build/eco/lookup_stop/src/model/lapidary_tf_model.py",
   "macros": [
     "fakeram7_256x32",
     "fakeram7_64x28"

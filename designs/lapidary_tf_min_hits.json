@@ -60,7 +60,7 @@
       "+test=workload",
       "+test=full_windows +then=min_hits_ring_race +cases=build/eco/min_hits/src/tests/cases",
       "+test=sparse",
-      "+test=heavy_light",
+      "+test=heavy_light +set=over_capacity",
       "+test=spacing +then=min_hits_workload +cases=build/eco/min_hits/src/tests/cases",
       "+test=bins",
       "+test=track_stall",

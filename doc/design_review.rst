@@ -299,13 +299,13 @@ Id     Failing case                Severity  Fix                               C
 WD-06  The first word of the       medium    A lookup in the cycle that        the over-capacity run
        event after next clears               raises ``truncate`` counts as     (``+test=heavy_light
        the searched buffer's                 stopping, so the seed is          +set=over_capacity``), event
-       occupancy at the edge                 flagged truncated after the       10. Release 1.0's RTL fails
-       that raises ``truncate``.             layers that it completed. The     the same run at event 10,
-       A lane in its layer-0                 released lane keeps the fault,    seed 17. The released levels
-       lookup in that cycle                  because release 1.0's RTL is      run no such case, so none of
-       reads an empty window,                frozen, and the specification,    their runs covers it.
-       finishes and sends its                section 4.2, says so.
-       three-layer track with
+       occupancy at the edge                 flagged truncated after the       10, in the bench of every
+       that raises ``truncate``.             layers that it completed.         level. Release 1.0's lane
+       A lane in its layer-0                 Release 1.0's levels take the     fails it at event 10, seed
+       lookup in that cycle                  same term by the lookup-stop      17, and the sign-off's faults
+       reads an empty window,                ECO (specification, section       check plants that lane in
+       finishes and sends its                16).                              each level of release 1.0's
+       three-layer track with                                                  line.
        ``trunc`` clear, and the
        event's seed counts come
        out one short.

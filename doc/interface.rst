@@ -122,13 +122,13 @@ is read                                      carries its entry number
 ``MIN_HITS`` write while an event is in      the event keeps the value taken
 search (releases 1.2 and 1.4)                when its slot opened; the write
                                              applies from the next slot
-a seed in its layer 0 lookup in the first    release 1.0 and the levels built
-cycle after its slot ends by the first       on it send its track from three
-word of the event after next                 layers with ``trunc`` clear and
-                                             leave it out of TRUNC_SEEDS; the
-                                             two-slot derivative sends it with
-                                             ``trunc`` set and counts it in
-                                             TRUNC_SEEDS
+a seed in its layer 0 lookup in the first    stopped like any seed at the
+cycle after its slot ends by the first       cut: its track from the layers
+word of the event after next                 that it completed is sent with
+                                             ``trunc`` set when it has enough
+                                             hits, it counts in TRUNC_SEEDS
+                                             and the closing word carries
+                                             ``trunc``
 ===========================================  ================================
 
 4 Resets at the Ports

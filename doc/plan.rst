@@ -402,13 +402,11 @@ completed once its fit update is done; the layer in progress is discarded)
 and is sent as a track word with ``trunc`` set when it has at least two hits.
 A fit update in that cycle uses read data that left the memory at least four
 cycles before, so the reuse of the buffer by event n+2 can never reach a
-result through read data. The occupancy lookup is an exception. The edge at
-which event n+2's first word is taken clears the buffer's occupancy, and in
-release 1.0 and the levels built on it a lane in its layer 0 lookup in the
-next cycle reads an empty window, finishes and sends its three-layer track
-with ``trunc`` clear, so the event's seed counts come out one short. The
-derivative of section 13 stops such a lane and flags its track (section
-13.4). A seed stopped before it completes layer 3 gives no track. Seeds of
+result through read data. The occupancy lookup is an exception, because the
+edge at which event n+2's first word is taken clears the buffer's occupancy.
+A lane in a lookup in the cycle in which the slot ends is therefore stopped
+too, whatever its lookup finds (section 13.4, and section 16 for release
+1.0's levels). A seed stopped before it completes layer 3 gives no track. Seeds of
 the event not yet dispatched are discarded and counted. A seed that completed
 all four layers is not truncated. The closing word carries ``trunc`` when
 seeds were left undispatched at the cut or a lane result came back
@@ -1190,8 +1188,7 @@ A lane that is in its occupancy lookup when the cut reaches it (section 4.2,
 other layers. When the slot ends because the stub port has taken the first
 word of the event after next, that word clears the searched buffer's
 occupancy counters at the slot's last edge, so a lookup in the next cycle
-sees an empty window. Under the released rule a lane in its layer 0 lookup
-would then finish without layer 0 and send its track with ``trunc`` clear.
+sees an empty window. Section 16 gives release 1.0's lane the same rule.
 
 13.5 Cycle Count
 ----------------
@@ -1963,3 +1960,81 @@ A candidate that a lane accepts or rejects wrongly therefore changes the
 address of its layer in the track word. With the RTL at ``ZWIN`` = 384 the
 phase reports the 64 candidates at +-321 and +-384 as differing, and at 319
 the 32 at +-320. Releases 1.0 to 1.4 rebuild byte for byte.
+
+16 Engineering Change: Lookup Stop
+==================================
+
+The first stub word of event n + 2 clears the occupancy of the buffer that
+event n searches at the edge that ends event n's slot (section 4.2,
+*Truncation*), so a lane in its layer 0 lookup in the next cycle reads an
+empty window. Release 1.0's lane then finished without layer 0 and sent its
+three-layer track with ``trunc`` clear, and the event's seed counts came out
+one short (design review, WD-06). The lookup-stop change gives release 1.0's
+lane the derivative's rule (section 13.4): a lane in a lookup in the cycle in
+which ``truncate`` is raised is stopped. It is an ECO on the routed databases
+of both grades, and ``lapidary_tf`` and ``lapidary_tf_1150`` sign off the
+changed layouts. The MIN_HITS change of both grades (section 12) carries the
+same patch, and release 1.0's and release 1.1's databases are built from the
+released files as before.
+
+16.1 Logic Change
+-----------------
+
+One term is added to the lane's stop condition, so that its ``truncated``
+flag is set as for any other stopped step. The step register is unchanged,
+because an empty lookup already moved to ``STEP_FINISH``. The comparison of
+section 12.2, step 3, lists exactly the eight lanes' ``truncated`` flags,
+whose next state becomes
+
+.. code-block:: text
+
+   truncated' = released next state | (step == STEP_LOOKUP & truncate & ~load)
+
+16.2 Method
+-----------
+
+A copy of each flag's fan-in cone back to registers, as section 12.2 makes
+it, would take 1,780 gates. The change instead adds three gates a lane, 24
+in all: an AND3 of the three step bits that are 0 in ``STEP_LOOKUP``, a NOR
+of the fourth bit's inverse and ``load``, and an AO gate that adds their
+product with ``truncate`` to the flag's released data net. Where the lane
+holds only an inverted copy of ``truncate``, that copy joins the NOR
+instead. ``eco/lookup_stop/edits.py`` writes
+them from the released synthesized and routed netlists. It takes ``load`` at
+the seed clock gate's enable and ``truncate`` at a released pin of the lane,
+and stops unless each step bit and each flag's data net reach the same
+source through buffers and inverters in both netlists. Steps 5 to 8 of
+section 12.2 then place, route and repair the gates with every released
+cell held. On the MIN_HITS levels the cone copy takes the MIN_HITS points
+and the script the eight flags, in one ECO.
+
+16.3 Targets
+------------
+
+The following table gives the change's own targets on ``lapidary_tf`` and
+``lapidary_tf_1150``. On the MIN_HITS levels the 24 gates fall within the
+450 cells of section 12.3.
+
+====================  =======  ===============================================
+Figure                Bound    Derivation
+====================  =======  ===============================================
+cells added           40       24 gates, and up to 16 repair buffers
+cells removed         0        no released gate loses its last load
+cells resized         0        released cells are held in repair
+cells moved           0        legalization moves only new cells
+nets rerouted         250      about 75 nets whose pins change, and the
+                               neighbours that detailed routing rips up
+====================  =======  ===============================================
+
+16.4 Verification
+-----------------
+
+In the bench of each changed level the heavy-light run reads the
+over-capacity set (``+test=heavy_light +set=over_capacity``), which starts
+with the heavy_light events unchanged, as in the derivative's bench. With
+release 1.0's lane it fails at event 10, seed 17, whose three-layer track
+comes out with ``trunc`` clear, and the undispatched and truncated seeds
+then count one short. The sign-off plants release 1.0's
+lane in each level's copy (``eco/lookup_stop/faults``) and requires the bench
+to fail. The sign-off's equivalence check compares each final layout with
+the changed RTL.

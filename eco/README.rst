@@ -27,6 +27,10 @@ min_hits     1.4          the same register on the two-slot derivative's
 zwin         1.5          the z acceptance narrowed from 384 to 320 in metal
                           alone, on release 1.4's final database with its
                           spare cells (specification, section 15)
+lookup_stop  1.6          release 1.0's lane stopped in a lookup at the cut,
+                          on both grades' routed databases and within the
+                          MIN_HITS change of both grades (specification,
+                          section 16)
 ===========  ===========  ====================================================
 
 ``eco.mk`` holds the make rules that every change shares. A change's level is
@@ -37,6 +41,14 @@ change to a copy of it and signs the result off. On the derivative
 ``build/eco/min_hits_wide``. There the shared patches are followed by the
 derivative top's own, and the committed point list, the bench's and model's
 own patches and the spare-cell script come from ``min_hits/wide``.
+
+The lookup-stop change makes the sign-off layouts of ``lapidary_tf`` and
+``lapidary_tf_1150`` under ``build/eco/lookup_stop``, with the MIN_HITS
+change's layout scripts. Its gates come from ``lookup_stop/edits.py``
+rather than from a copy of each point's cone, and the MIN_HITS change of both
+grades applies its patch and its gates beside its own cones.
+``lookup_stop/faults`` holds release 1.0's lane as a patch on each built copy,
+which the sign-off plants to see the bench fail.
 
 A change in metal alone has make rules of its own (``zwin/zwin.mk``), since
 it adds no cell. ``make signoff-level LEVEL=lapidary_tf_wide_min_hits_zwin``

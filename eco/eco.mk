@@ -13,6 +13,23 @@ ECO_PATCHES  := $(sort $(wildcard $(ECO_DIR)/*.patch))
 ECO_POINTS   := $(ECO_DIR)/points.txt
 ECO_TREE     := $(RTL_FILES)
 ECO_SPARES   :=
+ECO_SCRIPTS  := $(ECO_DIR)
+
+# The lookup-stop change mends release 1.0's lane on both grades, with the
+# layout scripts of the MIN_HITS change, which take any list of edits. The
+# MIN_HITS change of both grades carries its patch too.
+ECO_EDITOR   := scripts/eco_cones.py scripts/netlist.py
+
+ifeq ($(ECO),lookup_stop)
+ECO_SCRIPTS  := eco/min_hits
+ECO_EDITOR   := eco/lookup_stop/edits.py scripts/netlist.py $(FLOW_BUILD)/final.v
+endif
+ifeq ($(ECO),min_hits)
+ifneq ($(BASE_LEVEL),lapidary_tf_wide)
+ECO_PATCHES  += $(sort $(wildcard eco/lookup_stop/*.patch))
+ECO_EDITOR   += eco/lookup_stop/edits.py $(FLOW_BUILD)/final.v
+endif
+endif
 
 # The derivative's change has a folder of its own under the change's, with
 # its top's patch, point list and spare cells. The shared patch also edits
@@ -88,14 +105,26 @@ $(ECO_NETLIST): $(ECO_ROOT)/synth.inputs
 # the committed list, which names the digests of the netlists that it was made
 # from. The comparison's own listing of differences can end early on a slow or
 # loaded machine, so it never feeds the build (tools/README.rst).
-$(ECO_BUILD)/edits.inputs: $(ECO_NETLIST) $(NETLIST) FORCE
-	$(call content_stamp,$@,$(ECO_NETLIST) $(NETLIST) $(ECO_POINTS) scripts/eco_points_list.py scripts/eco_cones.py scripts/netlist.py,)
+$(ECO_BUILD)/edits.inputs: $(ECO_NETLIST) $(NETLIST) $(filter %.v,$(ECO_EDITOR)) FORCE
+	$(call content_stamp,$@,$(ECO_NETLIST) $(NETLIST) $(ECO_POINTS) scripts/eco_points_list.py $(ECO_EDITOR),)
+
+# The lookup-stop change adds its few gates to the released logic, where a
+# copy of each point's whole cone would take 1,780 gates. Beside the MIN_HITS
+# change, the cone copy takes the other points.
+STOP_POINTS := u_search_lane.truncated
 
 $(ECO_BUILD)/edits.tcl: $(ECO_BUILD)/edits.inputs
 	python3 scripts/eco_points_list.py read --committed $(ECO_POINTS) --released $(NETLIST) \
 		--changed $(ECO_NETLIST) --out $(ECO_BUILD)/points.txt
-	python3 scripts/eco_cones.py $(ECO_NETLIST) $(NETLIST) $(ECO_BUILD)/points.txt --lef $(ECO_LEFS) \
-		--out $@.new --summary $(ECO_BUILD)/cones.txt
+	$(if $(filter lookup_stop,$(ECO)),, \
+	grep -vF '$(STOP_POINTS)' $(ECO_BUILD)/points.txt > $(ECO_BUILD)/points_cones.txt; \
+	python3 scripts/eco_cones.py $(ECO_NETLIST) $(NETLIST) $(ECO_BUILD)/points_cones.txt --lef $(ECO_LEFS) \
+		--out $@.new --summary $(ECO_BUILD)/cones.txt)
+	$(if $(filter eco/lookup_stop/edits.py,$(ECO_EDITOR)), \
+	python3 eco/lookup_stop/edits.py $(NETLIST) $(FLOW_BUILD)/final.v $(ECO_BUILD)/points.txt \
+		$(if $(filter lookup_stop,$(ECO)),--out $@.new --summary $(ECO_BUILD)/cones.txt, \
+		--append --out $(ECO_BUILD)/stop_edits.tcl --summary $(ECO_BUILD)/stop_cones.txt; \
+		cat $(ECO_BUILD)/stop_edits.tcl >> $@.new))
 	@mv $@.new $@
 
 # A new comparison, written over the committed list, and one that only reports
@@ -116,18 +145,18 @@ eco-points-check: $(ECO_NETLIST) $(NETLIST)
 # The cones go into a copy of the released routed database, and any timing
 # repair is a stage of its own on the patched one.
 $(ECO_BUILD)/patched.inputs: $(FLOW_BUILD)/final.odb $(ECO_BUILD)/edits.tcl FORCE
-	$(call content_stamp,$@,$(FLOW_BUILD)/final.odb $(FLOW_BUILD)/scan_order.txt $(ECO_BUILD)/edits.tcl $(ECO_DIR)/eco.tcl $(ECO_DIR)/stage.tcl $(ECO_SPARES) $(FLOW_COMMON),$(PNR_VERSION))
+	$(call content_stamp,$@,$(FLOW_BUILD)/final.odb $(FLOW_BUILD)/scan_order.txt $(ECO_BUILD)/edits.tcl $(ECO_SCRIPTS)/eco.tcl $(ECO_SCRIPTS)/stage.tcl $(ECO_SPARES) $(FLOW_COMMON),$(PNR_VERSION))
 
 $(ECO_BUILD)/patched.odb: $(ECO_BUILD)/patched.inputs
 	$(ECO_ENV) FLOW_DB='$(abspath $(FLOW_BUILD))/final.odb' ECO_EDITS='$(ABS_ECO)/edits.tcl' \
-		ECO_CHAINS='$(abspath $(FLOW_BUILD))/scan_order.txt' $(call pnr_run,$(ECO_DIR)/eco.tcl,$(ECO_BUILD)/eco.log)
+		ECO_CHAINS='$(abspath $(FLOW_BUILD))/scan_order.txt' $(call pnr_run,$(ECO_SCRIPTS)/eco.tcl,$(ECO_BUILD)/eco.log)
 	@cat $(ECO_BUILD)/reports/eco/steps.txt
 
 $(ECO_BUILD)/final.inputs: $(ECO_BUILD)/patched.odb FORCE
-	$(call content_stamp,$@,$(ECO_BUILD)/patched.odb $(ECO_BUILD)/patched.spef $(ECO_DIR)/repair.tcl $(ECO_DIR)/stage.tcl $(FLOW_DIR)/reports.tcl $(FLOW_COMMON),$(PNR_VERSION))
+	$(call content_stamp,$@,$(ECO_BUILD)/patched.odb $(ECO_BUILD)/patched.spef $(ECO_SCRIPTS)/repair.tcl $(ECO_SCRIPTS)/stage.tcl $(FLOW_DIR)/reports.tcl $(FLOW_COMMON),$(PNR_VERSION))
 
 $(ECO_BUILD)/final.odb: $(ECO_BUILD)/final.inputs
-	$(ECO_ENV) FLOW_DB='$(ABS_ECO)/patched.odb' $(call pnr_run,$(ECO_DIR)/repair.tcl,$(ECO_BUILD)/repair.log)
+	$(ECO_ENV) FLOW_DB='$(ABS_ECO)/patched.odb' $(call pnr_run,$(ECO_SCRIPTS)/repair.tcl,$(ECO_BUILD)/repair.log)
 	@cat $(ECO_BUILD)/reports/final/steps.txt $(ECO_BUILD)/reports/final/summary.txt
 
 $(ECO_BUILD)/final.def $(ECO_BUILD)/final.v $(ECO_BUILD)/final.spef $(ECO_BUILD)/unfilled.odb: $(ECO_BUILD)/final.odb ;

@@ -6,9 +6,9 @@ include = "signoff/lapidary_tf_1150.limits.toml"
 design  = "designs/lapidary_tf_1150.json"
 
 [files]
-synth = "build/flow_1150/synth/lapidary_tf.v"
-def   = "build/flow_1150/final.def"
-gds   = "build/flow_1150/final.gds"
+synth = "build/eco/lookup_stop/synth/lapidary_tf.v"
+def   = "build/eco/lookup_stop/lapidary_tf_1150/final.def"
+gds   = "build/eco/lookup_stop/lapidary_tf_1150/final.gds"
 
 # ----------------------------------------------------------------------------
 # Modes
@@ -88,3 +88,47 @@ scheme = "reset"
 from   = ["rst_core_n", "rst_ring_n"]
 modes  = ["func"]
 reason = "asynchronous reset inputs, each taken only by a reset synchronizer"
+
+# ----------------------------------------------------------------------------
+# Engineering change
+# ----------------------------------------------------------------------------
+
+[frozen]
+start  = "build/flow_1150/final.def"
+keep   = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
+except = []
+reason = "the lookup-stop change adds 24 gates, three a lane, and no register, and removes nothing"
+
+# ----------------------------------------------------------------------------
+# Targets of the change (specification, section 16)
+# ----------------------------------------------------------------------------
+
+[[goal]]
+figure = "cells_added"
+max = 40
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max = 250
+
+# ----------------------------------------------------------------------------
+# Faults
+# ----------------------------------------------------------------------------
+# Release 1.0's lane, which sends a lane's three-layer track with trunc clear
+# when the cut meets its layer-0 lookup, fails the over-capacity run.
+
+[[fault]]
+patch = "eco/lookup_stop/faults/lane_lookup_stop.patch"
+fails = "bench"

@@ -224,3 +224,13 @@ max = 400
 [[goal]]
 figure = "bench_min4_truncated_seeds"
 max = 0
+
+# ----------------------------------------------------------------------------
+# Faults
+# ----------------------------------------------------------------------------
+# Release 1.0's lane, which sends a lane's three-layer track with trunc clear
+# when the cut meets its layer-0 lookup, fails the over-capacity run.
+
+[[fault]]
+patch = "eco/lookup_stop/faults/lane_min_hits.patch"
+fails = "bench"
