@@ -94,3 +94,9 @@ scheme = "reset"
 from   = ["rst_core_n", "rst_ring_n"]
 modes  = ["func"]
 reason = "asynchronous reset inputs, each taken only by a reset synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_core_n", "rst_ring_n"]
+modes  = ["shift"]
+reason = "the same reset synchronizers while the chains shift, since they stay out of the chains and no reset is bypassed"
