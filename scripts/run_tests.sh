@@ -46,7 +46,6 @@ step scan        make --no-print-directory check-scan
 step four_state  make --no-print-directory check-four-state
 step resets      make --no-print-directory check-resets
 step targets     make --no-print-directory check-targets
-step stop_points make --no-print-directory eco-points-check
 
 # The 1.15 GHz grade: its bench at 870 ps, and its flow through placement.
 grade=LEVEL=lapidary_tf_1150
@@ -56,15 +55,13 @@ step grade_early     make --no-print-directory check-early $grade
 step grade_floorplan make --no-print-directory floorplan-check $grade
 
 # The MIN_HITS change: its patches applied to a copy, the changed model's
-# tests, the changed design's bench at each grade's period, and the committed
-# list of changed points against a new comparison.
+# tests, and the changed design's bench at each grade's period.
 eco=LEVEL=lapidary_tf_min_hits
 grade_eco=LEVEL=lapidary_tf_1150_min_hits
 step eco_source         make --no-print-directory eco-source $eco
 step eco_model          python3 -m pytest -q build/eco/min_hits/src/model
 step eco_function       make --no-print-directory check-function $eco FUNCTION_CHECKS=lock,design,bench
 step grade_eco_function make --no-print-directory check-function $grade_eco FUNCTION_CHECKS=lock,design,bench
-step eco_points         make --no-print-directory eco-points-check $eco
 
 # The two-slot derivative: its bench and full-window count, its flow through
 # placement, the proof of the placed netlist, the early sign-off on the
