@@ -55,9 +55,12 @@ ECO_LEFS     := $(foreach flavour,L SL R,$(FLOW_HOME)/platforms/asap7/lef/asap7s
 ABS_ECO       = $(abspath $(ECO_BUILD))
 ECO_ENV       = FLOW_BUILD='$(ABS_ECO)' FLOW_SDC='$(abspath $(FLOW_SDC))' ECO_SPARES='$(if $(ECO_SPARES),$(abspath $(ECO_SPARES)))'
 
-# The project's checks read the changed RTL and its netlist.
+# The project's checks read the changed RTL and its netlist, which the
+# four-state check synthesizes where no layout has built it yet.
 CHECK_RTL          := $(ECO_RTL)
 FOUR_STATE_NETLIST := $(ECO_NETLIST)
+
+check-four-state: $(ECO_NETLIST)
 
 .PHONY: eco-source eco-synth eco-edits eco-points eco-points-check eco-patch eco-final eco-gds eco-handoff \
         eco-floorplan-check
