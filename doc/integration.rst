@@ -574,7 +574,8 @@ operation, and every functional view assumes it low.
 The tester shifts both clocks at 200 MHz. The shift constraints give every
 port 40% of the 5 ns period, counted from the mean clock arrival at the
 registers, and time the same 5% derates and uncertainties as the functional
-mode. The scan order file lists one flop a line, with its chain and its
+mode. ``scan_en`` carries that budget against each clock, so its tree to the
+scan flops and clock gates is held to the shift period in both domains. The scan order file lists one flop a line, with its chain and its
 instance name in the hand-off netlist, from ``scan_in`` to ``scan_out``.
 Capture has not been simulated and no test patterns have been generated, so
 the fault coverage is unknown.
@@ -797,6 +798,13 @@ list, and this section gives what differs. Release 1.0 was signed off in run
 and Release 1.0 record). Run 18 rebuilt the netlist, layout, GDS and views of
 run 17 byte for byte, and the figures below were read from the reports of
 run 17, so each figure that names run 17 holds for the release.
+
+Since release 1.6 the four levels of release 1.0's outline (sections 11 to
+13) carry the lookup-stop ECO of the specification, section 16: 24 gates
+placed and routed on each released database, with every released cell, the
+ports, pins, outline and clock trees kept. Their views therefore differ from
+the released ones only by those gates and the nets that they touch, and the
+release document, section 9, gives their sign-off figures.
 
 11.1 Views
 ----------

@@ -1999,14 +1999,14 @@ in all: an AND3 of the three step bits that are 0 in ``STEP_LOOKUP``, a NOR
 of the fourth bit's inverse and ``load``, and an AO gate that adds their
 product with ``truncate`` to the flag's released data net. Where the lane
 holds only an inverted copy of ``truncate``, that copy joins the NOR
-instead. ``eco/lookup_stop/edits.py`` writes
-them from the released synthesized and routed netlists. It takes ``load`` at
-the seed clock gate's enable and ``truncate`` at a released pin of the lane,
-and stops unless each step bit and each flag's data net reach the same
-source through buffers and inverters in both netlists. Steps 5 to 8 of
-section 12.2 then place, route and repair the gates with every released
-cell held. On the MIN_HITS levels the cone copy takes the MIN_HITS points
-and the script the eight flags, in one ECO.
+instead. ``eco/lookup_stop/edits.py`` writes them from the released
+synthesized and routed netlists. It takes ``load`` at the seed clock gate's
+enable and ``truncate`` at a released pin of the lane, and stops unless each
+step bit and each flag's data net reach the same source through buffers and
+inverters in both netlists. Steps 5 to 8 of section 12.2 then place, route
+and repair the gates with every released cell held. On the MIN_HITS levels
+the cone copy takes the MIN_HITS points and the script the eight flags, in
+one ECO.
 
 16.3 Targets
 ------------
@@ -2029,12 +2029,11 @@ nets rerouted         250      about 75 nets whose pins change, and the
 16.4 Verification
 -----------------
 
-In the bench of each changed level the heavy-light run reads the
-over-capacity set (``+test=heavy_light +set=over_capacity``), which starts
-with the heavy_light events unchanged, as in the derivative's bench. With
-release 1.0's lane it fails at event 10, seed 17, whose three-layer track
-comes out with ``trunc`` clear, and the undispatched and truncated seeds
-then count one short. The sign-off plants release 1.0's
-lane in each level's copy (``eco/lookup_stop/faults``) and requires the bench
-to fail. The sign-off's equivalence check compares each final layout with
-the changed RTL.
+In the bench of each changed level the heavy-light run reads the over-
+capacity set (``+test=heavy_light +set=over_capacity``), which starts with
+the heavy_light events unchanged, as in the derivative's bench. With release
+1.0's lane it fails at event 10, seed 17, whose three-layer track comes out
+with ``trunc`` clear, and the undispatched and truncated seeds then count
+one short. The sign-off plants release 1.0's lane in each level's copy
+(``eco/lookup_stop/faults``) and requires the bench to fail. The sign-off's
+equivalence check compares each final layout with the changed RTL.

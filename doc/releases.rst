@@ -47,6 +47,9 @@ Release  Commit      Level                                Change                
 1.5.1    7199243     no new level                         documents reworked, tap slews     run 63     run 64
                                                           read, DRC windows counted
                                                           (section 8)
+1.6      2ff9f77     the four levels of release 1.0's     lookup-stop ECO on release 1.0's  run 67     run 68
+                     outline; ``scan_en`` timed at        lane, ``scan_en`` timed in the
+                     every level                          shift mode (section 9)
 =======  ==========  ===================================  ================================  =========  =========
 
 Each clean sign-off gave SIGNOFF PASS for every level that the commit
@@ -64,6 +67,7 @@ Release  Levels signed off   Rebuilt byte for byte
 1.4      6 (run 53)          the five released levels
 1.5      7 (run 59)          the six released levels
 1.5.1    7 (run 63)          the seven levels, equal to run 61's
+1.6      7 (run 67)          every layout equal to run 65's
 =======  ==================  ========================================
 
 The following table gives the state of each item of the design and its
@@ -89,6 +93,9 @@ Release 1.4                         ``MIN_HITS`` and spare cells on the derivati
 Release 1.5                         z acceptance of 320 in metal alone,
                                     ``lapidary_tf_wide_min_hits_zwin``, SIGNOFF PASS (runs 58 and 59),
                                     release bar passed (run 60), section 7
+Release 1.6                         lookup-stop ECO on the four levels of release 1.0's outline,
+                                    ``scan_en`` timed in the shift mode at every level, SIGNOFF PASS (run 67),
+                                    section 9
 Scan shift                          through all eight chains of the hand-off netlist, passes (the Scan
                                     Chains record)
 Four-state reset simulation         RTL and synthesized netlist, no control output unknown after reset
@@ -635,7 +642,7 @@ Hold, every mode and corner                      0 ps              +8.3 ps (FF) 
 Event period at the stub port, MIN_HITS 2 to 4   160 cycles        160                   160, 160 and 160
 Latency on the full-window set, MIN_HITS 2 to 4  400 cycles        311                   311, 311 and 311
 Truncated seeds, workload and full-window set    0                 0                     0
-Full-window seeds, back to back                  10                10 of 10              10 of 10 (12 in each cut event)
+Full-window seeds, back to back                  10                10 of 10              10 of 10 (up to 12 in a cut event)
 Cells added, removed, resized, moved             0, 0, 0, 0        \-                    0, 0, 0, 0
 Nets rerouted                                    700               \-                    468
 Base layers, placement, clock tree, pins         unchanged from    \-                    unchanged
@@ -701,8 +708,65 @@ window of release 1.0 and six more of the grade. A seed reads the same
 windows on the levels of one outline but for one or two, so the unions taken
 from another level's seeds may differ by about a window a draw.
 
-9 Known Limits
-==============
+9 Release 1.6: Lookup Stop and Scan Enable
+==========================================
+
+9.1 Change
+----------
+
+Release 1.6 mends release 1.0's lane on the four levels of release 1.0's
+outline. A lane in its layer 0 lookup in the cycle after the slot's end by
+the first word of the event after next read the occupancy that this word
+had just cleared, and sent its three-layer track with ``trunc`` clear
+(design review, WD-06). The lookup-stop ECO gives the lane the derivative's
+stop rule with 24 gates on each grade's routed database, and the MIN_HITS
+change of both grades carries the same patch and gates (the specification,
+section 16). ``lapidary_tf`` and ``lapidary_tf_1150`` now sign off the
+changed layouts, and the released databases are built as before. The bench
+of each of the four levels runs the heavy-light test on the over-capacity
+set, which release 1.0's lane fails at event 10, seed 17, and the sign-off
+plants that lane in each level's copy and sees the bench fail.
+
+Release 1.6 also times ``scan_en`` in the shift mode at every level, with
+40% of the 5 ns period against each clock, where both modes had held it
+constant. No layout changes for it, and the three levels of the derivative
+keep their layouts and views.
+
+9.2 Sign-off
+------------
+
+Release 1.6 is commit 2ff9f77. Run 67, ``make signoff`` from a clean
+checkout of it, gave SIGNOFF PASS for all seven levels with every project
+check passed, release 1.0's pin order checked on ``lapidary_tf`` too. Its
+layouts and views equal those of runs 65 and 66 byte for byte, and every
+figure that ``runs/signoff.csv`` records came out equal. The derivative's
+three levels keep their layouts and views, which no input of the change
+touches. Run 68, ``signoff run --release`` on run 67's layouts of the four
+changed levels and of release 1.5, passed on each with nothing open. The
+following table gives the changed levels' figures of run 67, which the Lookup
+Stop and Scan Enable Timing record, section 5, sets beside release 1.5.1's.
+
+=============================  ==================  ==================  ==================  ==================
+Figure                         ``lapidary_tf``     ``lapidary_tf_      ``lapidary_tf_      ``lapidary_tf_
+                                                   1150``              min_hits``          1150_min_hits``
+=============================  ==================  ==================  ==================  ==================
+Setup at SS, func (ps)         +46.8               +30.3               +46.9               +30.3
+Hold, every mode (ps)          +9.0                +8.9                +9.6                +8.9
+Cells added, removed           24, 0               24, 0               430, 66             439, 66
+Nets rerouted                  91                  88                  1,021               937
+Power, workload (mW, est.)     44.84               47.87               44.86               47.89
+=============================  ==================  ==================  ==================  ==================
+
+Each level of release 1.0's outline plants release 1.0's lane in a copy and
+its bench fails on the over-capacity run, and the sign-off's equivalence
+check compares each final layout with the changed RTL. ``scan_en`` meets the
+shift budget with at least 1,486 ps of setup at SS and 16.7 ps of hold at FF
+on every level. Both figures come from OpenROAD on run 66's layouts and the
+sign-off's parasitics, and the sign-off's own slack check passed in both
+modes at every corner.
+
+10 Known Limits
+===============
 
 Each of the following limits is written up in the record or section named.
 
@@ -711,12 +775,6 @@ Each of the following limits is written up in the record or section named.
   requirements' budget of ten (the specification, section 6.3). Release 1.0
   completes four when events come back to back and truncates and flags the
   others. The derivative of release 1.3 completes twelve.
-- In release 1.0 and every level built on it, a lane in its layer 0 lookup
-  in the first cycle after a slot ends reads the occupancy that the event
-  after next has just cleared, and sends its three-layer track with
-  ``trunc`` clear, so the event's seed counts come out one short (the design
-  review, finding WD-06). No released run meets that cycle, and the released
-  RTL is frozen. The derivative stops such a lane and flags its track.
 - On release 1.0's outline the sign-off's DRC deck checks 38 of the die's
   187 windows in one run. Sixteen draws passed on the layout of runs 15 and
   16, and seventeen (the default draw and seeds 17 to 32) on that of run 18,

@@ -235,6 +235,65 @@ Run  Record                  Commit   Stage       WNS (ps)  TNS (ps)  Hold      
                                       metal ECO
 64   `release_1_5_1`_        7199243  release,    +35.7     0.0       +8.3      --        0      12,920.9 (61.8%)
                                       metal ECO
+65   `lookup_stop`_          0bc13fe  ECO,        +37.2     0.0       +9.8      --        0      10,452.1 (60.6%)
+                                      release
+                                      1.0
+65   `lookup_stop`_          0bc13fe  ECO,        +24.3     0.0       +9.8      --        0      10,439.2 (60.6%)
+                                      grade
+65   `lookup_stop`_          0bc13fe  ECO,        +37.1     0.0       +10.3     --        0      10,486.0 (60.8%)
+                                      release
+                                      1.0
+                                      MIN_HITS
+65   `lookup_stop`_          0bc13fe  ECO,        +24.1     0.0       +9.8      --        0      10,473.8 (60.8%)
+                                      grade
+                                      MIN_HITS
+66   `lookup_stop`_          f3030dc  sign-off,   +46.8     0.0       +9.0      --        0      10,452.1 (60.6%)
+                                      release
+                                      1.0
+66   `lookup_stop`_          f3030dc  sign-off,   +30.3     0.0       +8.9      --        0      10,439.2 (60.6%)
+                                      grade
+66   `lookup_stop`_          f3030dc  sign-off,   +46.9     0.0       +9.6      --        0      10,486.0 (60.8%)
+                                      release
+                                      1.0
+                                      MIN_HITS
+66   `lookup_stop`_          f3030dc  sign-off,   +30.3     0.0       +8.9      --        0      10,473.8 (60.8%)
+                                      grade
+                                      MIN_HITS
+67   `lookup_stop`_          2ff9f77  sign-off,   +46.8     0.0       +9.0      --        0      10,452.1 (60.6%)
+                                      release
+                                      1.0 ECO
+67   `lookup_stop`_          2ff9f77  sign-off,   +30.3     0.0       +8.9      --        0      10,439.2 (60.6%)
+                                      grade
+                                      ECO
+67   `lookup_stop`_          2ff9f77  sign-off,   +46.9     0.0       +9.6      --        0      10,486.0 (60.8%)
+                                      release
+                                      1.0
+                                      MIN_HITS
+67   `lookup_stop`_          2ff9f77  sign-off,   +30.3     0.0       +8.9      --        0      10,473.8 (60.8%)
+                                      grade
+                                      MIN_HITS
+67   `lookup_stop`_          2ff9f77  sign-off,   +41.3     0.0       +8.2      1         0      12,743.5 (60.9%)
+                                      derivative
+67   `lookup_stop`_          2ff9f77  sign-off,   +39.4     0.0       +8.3      --        0      12,920.9 (61.8%)
+                                      derivative
+                                      ECO
+67   `lookup_stop`_          2ff9f77  sign-off,   +35.7     0.0       +8.3      --        0      12,920.9 (61.8%)
+                                      metal ECO
+68   `lookup_stop`_          2ff9f77  release,    +46.8     0.0       +9.0      --        0      10,452.1 (60.6%)
+                                      release
+                                      1.0 ECO
+68   `lookup_stop`_          2ff9f77  release,    +30.3     0.0       +8.9      --        0      10,439.2 (60.6%)
+                                      grade
+                                      ECO
+68   `lookup_stop`_          2ff9f77  release,    +46.9     0.0       +9.6      --        0      10,486.0 (60.8%)
+                                      release
+                                      1.0
+                                      MIN_HITS
+68   `lookup_stop`_          2ff9f77  release,    +30.3     0.0       +8.9      --        0      10,473.8 (60.8%)
+                                      grade
+                                      MIN_HITS
+68   `lookup_stop`_          2ff9f77  release,    +35.7     0.0       +8.3      --        0      12,920.9 (61.8%)
+                                      metal ECO
 ===  ======================  =======  ==========  ========  ========  ========  ========  =====  ================
 
 The synthesis figures of run 1 are the synthesis tool's own estimate, with
@@ -298,7 +357,12 @@ figures of release 1.5. Run 62, the DRC draws on run 61's layouts, has no
 row. Run 63 was ``make signoff`` of all seven levels from a clean checkout
 of release 1.5.1, whose figures equal run 59's at every level, and its row
 gives release 1.5's. Run 64 was the release run of release 1.5 on its
-layout.
+layout. Run 65 made the lookup-stop ECO on the four levels of release 1.0's
+outline in the working tree, and its rows give the layout tool's figures.
+Run 66 signed those four levels off with ``--record``. Run 67 was ``make
+signoff`` of all seven levels from a clean checkout of release 1.6, whose
+layouts equal those of runs 65 and 66, and run 68 the release run of the
+four changed levels and of release 1.5 on its layouts.
 
 .. _six_lane_synthesis: six_lane_synthesis.rst
 .. _six_lane_placement: six_lane_placement.rst
@@ -317,6 +381,7 @@ layout.
 .. _wide_min_hits: wide_min_hits.rst
 .. _wide_min_hits_zwin: wide_min_hits_zwin.rst
 .. _release_1_5_1: release_1_5_1.rst
+.. _lookup_stop: lookup_stop.rst
 
 2 State
 =======

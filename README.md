@@ -14,7 +14,10 @@ full-window seeds an event, with the ring register `MIN_HITS` (2, 3 or 4
 inner hits a track), 40 clusters of spare cells, and the lanes' z acceptance
 narrowed from 384 to 320 in the metal and via layers alone. The integration
 notes, sections 1 to 10, describe it for a top, and the release document
-gives every release with its figures.
+gives every release with its figures. Release 1.6 signs off all seven levels
+with `scan_en` timed in the shift mode, and gives the four levels of release
+1.0's outline a lane that flags a seed stopped in its lookup at the cut, by
+an ECO of 24 gates (the specification, section 16).
 
 ![Release 1.5: the routed block with its 40 spare clusters, the spares that the z tests took drawn dark in sixteen clusters of the lane field](doc/layout_wide_min_hits_zwin.png)
 
@@ -53,13 +56,16 @@ slack of any path through a macro.
 ## 2 Status
 
 Every sign-off check and every project check of every level is closed. Run
-63, `make signoff` from a clean checkout of commit 7199243 (release 1.5.1),
-gave SIGNOFF PASS for all seven levels with every project check passed. Its
-layouts and views equal those of run 61, a rebuild of commit 5d9f6ac, byte
-for byte, and give every recorded sign-off figure of runs 58 and 59. The
-figures above come from run 58 (commit 3a41c78, rebuilt by run 59 from
-5d9f6ac) and run 18 (commit fcf019b). Open, none failing a check: the limits
-of section 4, among them unread DRC windows and one tap net's hand-off slew.
+67, `make signoff` from a clean checkout of commit 2ff9f77 (release 1.6),
+gave SIGNOFF PASS for all seven levels with every project check passed, and
+run 68 passed the sign-off's release bars on the four changed levels and on
+release 1.5. The derivative's three levels keep their layouts and views,
+which no input of the change touches. The figures above come from run 58
+(commit 3a41c78, rebuilt by run 59 from 5d9f6ac) and run 18 (commit
+fcf019b). Release 1.6's figures of the four levels of release 1.0's outline
+are in the release document, section 9. Open, none failing a check: the
+limits of section 4, among them unread DRC windows and one tap net's
+hand-off slew.
 
 ## 3 Releases
 
@@ -76,10 +82,11 @@ clean checkout of its commit and `signoff run --release` on that layout.
 | 1.4 | 951b2ab | `lapidary_tf_wide_min_hits` | `MIN_HITS` and 40 spare clusters on the derivative | run 53 | run 54 |
 | 1.5 | 5d9f6ac | `lapidary_tf_wide_min_hits_zwin` | z acceptance of 320 in metal alone | run 59 | run 60 |
 | 1.5.1 | 7199243 | no new level | README, integration notes and release document reworked, tap slews read, DRC windows counted | run 63 | run 64 |
+| 1.6 | 2ff9f77 | the four levels of release 1.0's outline, and `scan_en` at every level | lookup-stop ECO on release 1.0's lane, `scan_en` timed in the shift mode | run 67 | run 68 |
 
 ## 4 Known Limits
 
-The release document, section 9, gives these and the older levels' in full.
+The release document, section 10, gives these and the older levels' in full.
 
 - DRC windows read, share of the die: release 1.5 90.2%, 1.4 62.4%, 1.3 76.9%, 1.2 61.5% and 62.0%, 1.0 88.8%, the grade 80.2%. The windows never read lie mostly over the memory macros (the Release 1.5.1 record, section 5).
 - The worst slew of release 1.5 at SS is 317.6 ps against 320 ps, at an unbuffered tap of lane 1's odd slot, and the hand-off SPEF puts that net at 340.5 ps, over the limit (the integration notes, section 5.4, and the specification, section 15.3).
@@ -88,14 +95,15 @@ The release document, section 9, gives these and the older levels' in full.
 - The SRAM macros' timing and power rest on typical-only views with 10% derates, and the macros are black boxes in the merged GDS (the integration notes, section 10.3).
 - A ring reset within about a ring cycle after a `MIN_HITS` write is answered can lose the write (the interface description, section 5.4).
 - The RTL comparison rests 635 of 44,088 compare points, the lanes' acceptance and metric registers among them, on random cycles (the Z Acceptance of 320 in Metal record, section 4).
-- Levels on release 1.0's outline complete at most six full-window seeds an event, and carry design review finding WD-06 (the release document, section 9).
+- Levels on release 1.0's outline complete at most six full-window seeds an event (the release document, section 10).
 
 ## 5 Build and Test
 
 `make test`, which continuous integration runs, covers release 1.0 from the
-model's tests and the bench through placement, the equivalence proof, the
-early sign-off and the layout checks, then each later level as the release
-document gives, and closes with a count of passed and failed steps.
+model's tests and the bench of the changed lane through the released flow's
+placement, the equivalence proof, the early sign-off and the layout checks,
+then each later level as the release document gives, and closes with a
+count of passed and failed steps.
 
 `make signoff` takes the seven levels from a clean checkout to GDS and the
 hand-off views, then runs the sign-off command and the project's own checks
@@ -104,7 +112,10 @@ the derivative's levels, the count of full-window seeds. It builds release
 1.0 first, then the four levels of its outline beside the three of the
 derivative's at 8 threads each (logs in `build/signoff_logs/`). `make
 signoff-level LEVEL=lapidary_tf_1150` signs off one level, and a changed level
-builds its start first (the release document, sections 4.2 and 7.1).
+builds its start first (the release document, sections 4.2 and 7.1). The
+levels `lapidary_tf` and `lapidary_tf_1150` sign off the lookup-stop ECO on
+their released databases, which `make gds handoff` and the flow's other
+targets still build.
 
 Other targets: `make synth`, `floorplan`, `place`, `cts`, `route`, `eco` (the
 last timing repair), `gds`, `handoff` (each stage reruns only when its inputs'
