@@ -225,7 +225,8 @@ changed netlist missing, and the new comparison of the lookup-stop point
 list ended with its list incomplete. The first now synthesizes the netlist
 (bfe7d72), and the comparisons left continuous integration (78eb120). On
 commit 2ff9f77 it passed all 33 steps in 24 min 7 s at nice 10 beside run
-67.
+67, and on commit 3c26ad7, which adds this record, in 11 min 42 s on the
+idle machine.
 
 7 Run 68, Release Runs
 ======================
